@@ -1,0 +1,279 @@
+=================================
+Carrier phase recovery: interface
+=================================
+
+This is what is seen at the ports and registers of ``cpr``. The arithmetic
+and the cycle-level timing behind it are given in the specification
+(doc/spec.rst). Figures are for ``SUBCARRIERS`` = 16.
+
+Ports
+=====
+
+All ports are synchronous to ``clk`` except ``rst_n``. Lane ``k`` owns bits
+``32k+31:32k`` of ``lane_data`` and subcarrier ``k`` owns bits ``16k+15:16k``
+of ``phase_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - east
+     - core clock ``core_clk``, 889 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - east
+     - asynchronous reset, active low
+   * - ``lane_valid``
+     - in
+     - 16
+     - south
+     - word present
+   * - ``lane_ready``
+     - out
+     - 16
+     - south
+     - low only while the block is in reset
+   * - ``lane_data``
+     - in
+     - 512
+     - south
+     - X error [31:20], Y error [19:8], energy [7:0]
+   * - ``phase_valid``
+     - out
+     - 16
+     - north
+     - high in every cycle out of reset
+   * - ``phase_data``
+     - out
+     - 256
+     - north
+     - phase, a 16-bit binary angle
+   * - ``cfg_in_valid``, ``cfg_in_data``
+     - in
+     - 1, 16
+     - east
+     - configuration packets
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - east
+     - configuration word accepted
+   * - ``cfg_out_valid``, ``cfg_out_data``
+     - out
+     - 1, 16
+     - east
+     - read-back answers; data is 0 while valid is low
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - east
+     - read-back word taken
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - east
+     - test mode and shift enable, both 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - east
+     - scan chains
+
+Lane and phase links
+====================
+
+A lane word is accepted at a rising edge at which ``lane_valid`` and
+``lane_ready`` are high. The block never stalls a lane: ``lane_ready`` is high
+in every cycle out of reset. A cycle without a word is a gap. The phase for a
+word accepted in cycle ``a`` appears in cycle ``a + D + 16``. ``phase_valid``
+is high in every cycle out of reset, gaps and refills included, and the
+derotator takes a phase in every cycle. The phase return has no ready.
+
+Configuration packets
+=====================
+
+A packet is a header word followed, for a write, by its data words. Every
+packet addresses ``count`` consecutive 16-bit registers starting at
+``address``.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15
+     - 1 for a write, 0 for a read
+   * - 14:13
+     - ``count - 1`` (1 to 4 words)
+   * - 12:8
+     - reserved, ignored
+   * - 7:0
+     - ``address`` of the first register
+
+A write carries ``count`` data words, the first for ``address``. A read
+carries no data, and its answer is ``count`` words on ``cfg_out`` in address
+order, with no header. Answers leave in the order of their reads. A read of an
+unmapped address returns 0, and a write to an unmapped or read-only address is
+accepted and ignored. Addresses above 255 cannot be formed, and a packet that
+runs past address 255 wraps to address 0.
+
+Registers
+=========
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``id``
+     - read
+     - 0x4350
+     - block identifier
+   * - 0x01
+     - ``subcarriers``
+     - read
+     - 16
+     - ``SUBCARRIERS``
+   * - 0x02
+     - ``kp``
+     - read/write
+     - 0x0040
+     - loop gain, 15:0
+   * - 0x03
+     - ``ki``
+     - read/write
+     - 0x0004
+     - integral gain, 15:0
+   * - 0x04
+     - ``g``
+     - read/write
+     - 0x0020
+     - tracker gain, 15:0
+   * - 0x05
+     - ``alpha``
+     - read/write
+     - 4
+     - smoothing shift, 3:0
+   * - 0x06
+     - ``loop_control``
+     - read/write
+     - 0
+     - hold 0, clear 1 (reads 0)
+   * - 0x07
+     - ``status``
+     - read
+     - 0
+     - bit 0: ``f`` is at either limit
+   * - 0x08
+     - ``theta_low``
+     - read
+     - 0
+     - ``theta`` 15:0
+   * - 0x09
+     - ``theta_high``
+     - read
+     - 0
+     - ``theta`` 23:16 in 7:0
+   * - 0x0A
+     - ``freq_low``
+     - read
+     - 0
+     - ``f`` 15:0
+   * - 0x0B
+     - ``freq_high``
+     - read
+     - 0
+     - ``f`` 23:16 in 7:0
+
+Each subcarrier ``k`` has four registers at ``0x40 + 4k``.
+
+.. list-table:: Per-subcarrier registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x40 + 4k
+     - ``control``
+     - read/write
+     - 0x8000
+     - enable 15, ``D`` 6:0
+   * - 0x41 + 4k
+     - ``weight``
+     - read
+     - 0
+     - weight in use, 7:0
+   * - 0x42 + 4k
+     - ``residual_low``
+     - read
+     - 0
+     - ``r(k)`` 15:0
+   * - 0x43 + 4k
+     - ``residual_high``
+     - read
+     - 0
+     - ``r(k)`` 23:16 in 7:0
+
+Unused bits read 0 and are ignored on write. ``weight`` reads the weight by
+which the word leaving the line in the snapshot cycle is multiplied.
+
+Timing
+======
+
+A write data word accepted in cycle ``a`` takes effect in cycle ``a + 3``. A
+read header accepted in cycle ``a`` returns the registers as they stand in
+cycle ``a + 3``, and its answer enters the 8-word answer queue at the end of
+cycle ``a + 5``. ``cfg_in_ready`` is high when the queued and pending answer
+words number 4 or fewer. The master must drain ``cfg_out`` without waiting for
+``cfg_in_ready``, because a full queue stops writes as well as reads.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write to ``theta``, ``f`` or ``r(k)`` in the cycle of a loop update
+     - The registers are read-only. The write is accepted and ignored, and the update proceeds.
+   * - Write of ``D`` during traffic
+     - The new ``D`` is in effect 3 cycles after the data word is accepted, and the line refills for ``D + 4`` cycles. Words accepted in the cycle before the new ``D`` takes effect and later are delivered at the new delay. Earlier words still in the line are delivered as gaps.
+   * - Write of the same ``D`` or of the enable bit alone
+     - No refill.
+   * - Loop clear at an epoch boundary
+     - The clear zeroes ``theta``, ``f`` and every ``r(k)``. The epoch boundary latches and moves weights as usual.
+   * - Loop clear with hold set
+     - Clear wins in its cycle, and hold applies from the next.
+   * - Read while ``cfg_out_ready`` is low
+     - The read is accepted while ``cfg_in_ready`` is high. Its answer waits in the queue.
+   * - Write to a register that is being read back
+     - A read returns the value in cycle ``a + 3`` of its header. A write accepted before the header is seen, and one accepted after it is not, whatever the state of the queue.
+   * - Reset in the middle of a packet or an answer
+     - The packet and the answer are lost. The first word accepted after reset is a header, so the master must drop its packet and any partial answer.
+   * - Reset of the block alone
+     - The block has one clock and one reset. Reset clears all state but the SRAM contents, and no port accepts a transfer in reset.
+
+Integration notes
+=================
+
+* The configuration master drains ``cfg_out`` independently of
+  ``cfg_in_ready``, and restarts its packet after ``rst_n`` is asserted.
+* The chip provides a VDD and a VSS bump over each SRAM couple, and the bump
+  pitch over the block is at most 50 um for each rail.
+* The clock latency of the block from its ``clk`` pin is given in the README
+  with the run that measured it, and the lane logic's clock must match it.

@@ -1,0 +1,524 @@
+=====================================
+Carrier phase recovery: specification
+=====================================
+
+The carrier phase recovery block (``cpr``) recovers the common carrier phase
+of the digital subcarriers of a 400G coherent receiver and returns a corrected
+phase to each subcarrier's derotator in every cycle. It is one flat ASAP7 hard
+macro with a single clock, ``core_clk`` on port ``clk``, at 889 ps
+(1.125 GHz). The chip has one instance. It sits between the subcarrier
+equalizer lanes on its south edge and their derotators on its north edge.
+
+The number of subcarriers is the parameter ``SUBCARRIERS`` (even, 12 to 20).
+The value used is 16, and every figure below is for 16 unless a formula is
+given. One SRAM serves each pair of subcarriers. Ports, registers and the
+configuration packet format are specified in the interface specification
+(doc/interface.rst).
+
+Data path
+=========
+
+Every cycle each lane may deliver a 32-bit word. The word holds the X and Y
+decision-directed phase-error sums and an error energy.
+
+.. list-table:: Lane word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 31:20
+     - X error
+     - signed, two's complement
+   * - 19:8
+     - Y error
+     - signed, two's complement
+   * - 7:0
+     - energy
+     - unsigned
+
+The words of each subcarrier pass through a programmable delay line that
+realigns the streams, then through a noise estimator that weights each
+subcarrier by its inverse noise variance. Thirty-two weighting multipliers and
+a combining tree form the common phase error ``e``, the weighted mean of all
+live errors. A second-order loop filter integrates ``e`` into a phase and a
+frequency, and a residual tracker per subcarrier adds that subcarrier's own
+phase offset before the phase is returned.
+
+Cycle numbering
+---------------
+
+Cycles are numbered from the first cycle after reset, cycle 0. A word is
+accepted in cycle ``a`` when ``lane_valid`` and ``lane_ready`` are both high at
+the rising edge that ends cycle ``a``. Its phase is on ``phase_data`` in cycle
+``a + D + 16``, where ``D`` is the subcarrier's programmed delay. The phase
+output is therefore 16 cycles later than the programmed delay, against a bound
+of 18 in the requirements.
+
+For the arithmetic below, the word accepted in cycle ``a`` leaves the delay
+line in cycle ``t = a + D + 5``. All later stages are timed from ``t``.
+
+Capture, gap code and gap flag
+------------------------------
+
+A cycle in which a lane delivers no word is a gap. It is carried through the
+delay line as the gap word, with both errors equal to -2048 (``12'h800``) and
+energy 0. A delivered error of -2048 is changed to -2047 at capture, so the gap
+code costs no SRAM bit.
+
+Each word leaves the delay line with a gap flag. The flag is set when
+
+* the word is the gap word,
+* the word lies in a refill of the line (see `Delay line`_), or
+* the subcarrier is disabled (its enable bit is 0 in cycle ``t``).
+
+A flagged word gives a zero product, counts as energy 255 in its estimator, and
+holds its residual tracker.
+
+Delay line
+----------
+
+Subcarrier ``k`` of pair ``p = k/2`` uses SRAM ``p``. The word that leaves
+the line in cycle ``t`` is the word accepted in cycle ``t - D - 5``, where
+``D`` is the subcarrier's delay (0 to 127, so every 7-bit value is legal).
+
+The line is refilled after reset and after every write that changes ``D``.
+Let ``s`` be the first cycle in which the new ``D`` is in effect (cycle 0
+after reset). Every word that leaves the line in cycles ``s`` to ``s + D + 3``
+is flagged, and from cycle ``s + D + 4`` the line delivers the words accepted
+from cycle ``s - 1`` onwards. A write of the current value of ``D`` changes
+nothing. Stale or uninitialised SRAM rows are never delivered as data.
+
+The SRAM schedule that gives these rules is given in `Implementation`_.
+
+Noise estimator
+---------------
+
+Each subcarrier smooths its error energy with a first-order filter. The state
+``S`` is 16 bits unsigned, in units of 1/256 of an energy step. With ``u`` the
+energy of the word that leaves the line in cycle ``t`` (255 for a flagged
+word) and ``alpha`` the smoothing shift in effect in cycle ``t``,
+
+.. code-block:: none
+
+   S(t+1) = S(t) + floor(((u << 8) - S(t)) / 2**alpha)
+
+The division is an arithmetic right shift, so it rounds toward minus infinity.
+``S`` stays within 0 to 65280. Reset sets ``S`` to 65280.
+
+The weight is read from a table over the normalised mantissa of ``S``:
+
+.. code-block:: none
+
+   v = S + 256                      # 256 to 65536
+   q = floor(log2(v))               # 8 to 16
+   m = floor(v / 2**(q - 7))        # 128 to 255
+   R = floor(32768 / m)             # 128 to 256
+   weight(S) = min(255, floor(R / 2**(q - 8)))
+
+A clean subcarrier (``S`` = 0) gets 255, and a silent one (``S`` = 65280)
+gets 1.
+
+Weight epochs
+-------------
+
+Weights change once per epoch of 32 cycles. The boundaries are cycles
+``B(n) = 32 n`` for ``n`` = 1, 2 and so on.
+
+1. At boundary ``n`` the shadow weight of each subcarrier is latched as
+   ``weight(S(B(n)))``, or as 0 when every word that left its line in cycles
+   ``B(n) - 32`` to ``B(n) - 1`` was flagged. A silent or disabled subcarrier
+   therefore drops out of the sum.
+2. The shadow weights are summed into ``W(n)``, and the reciprocal of
+   ``W(n)`` is formed during epoch ``n``.
+3. The words that leave the lines in cycles ``B(n+1)`` to ``B(n+2) - 1`` are
+   multiplied by the shadow weights latched at boundary ``n`` and normalised
+   with the reciprocal of ``W(n)``.
+
+Before ``B(2)`` every weight in use and the weight sum are 0. A weight
+therefore takes effect between 33 and 64 cycles after the energy that formed
+it. Words leaving the line in cycle ``t`` are said to use the weights
+``w(k, t)`` and sum ``W(t)``.
+
+Combining
+---------
+
+The root sum for cycle ``t`` adds two products for each subcarrier:
+
+.. code-block:: none
+
+   P(k, t) = 0                                  if flagged
+           = w(k, t) * (X(k, t) + Y(k, t))      otherwise
+   Sum(t)  = sum over k of P(k, t)
+
+Each polarisation product is an exact 12 by 8 bit product, and the sum is
+exact (25 bits signed for 16 subcarriers). The common phase error is the
+weighted mean over both polarisations, so the normaliser divides by twice the
+weight sum:
+
+.. code-block:: none
+
+   if W = 0:  e(t) = 0
+   else:      z = floor(log2(W))
+              r = floor((2**(16 + z) - 1) / W)      # 16 bits, 32767 to 65535
+              e(t) = rnd(Sum(t) * r, 17 + z)
+
+Here ``rnd(x, n)`` divides ``x`` by ``2**n`` and rounds to nearest with ties
+away from zero: ``sign(x) * floor((|x| + 2**(n-1)) / 2**n)``. ``e`` lies
+within -2047 to 2047 and is held in 12 bits. When every live subcarrier has
+the same error on both polarisations, ``e`` equals that error.
+
+Gain products
+-------------
+
+The loop gain ``kp``, the integral gain ``ki`` and the tracker gain ``g`` are
+16-bit unsigned registers. With the values in effect in cycle ``t + 7``:
+
+.. code-block:: none
+
+   Kp(t) = rnd(kp * e(t), 8)
+   Ki(t) = rnd(ki * e(t), 12)
+   Ge(t) = rnd(g * e(t), 8)
+   Go(k, t) = rnd(g * (X(k, t) + Y(k, t)), 9)   # g times the subcarrier's own mean error
+
+Loop filter
+-----------
+
+The phase ``theta`` and the frequency ``f`` are 24-bit registers. ``theta``
+is a binary angle and wraps. ``f`` is signed and saturates at -8388608 and
+8388607. For the word that left the lines in cycle ``t``:
+
+.. code-block:: none
+
+   theta(t+9) = (theta(t+8) + f(t+8) + Kp(t)) mod 2**24
+   f(t+9)     = sat(f(t+8) + Ki(t))
+
+Both updates are single-cycle additions with no multicycle path and no
+retiming across the registers.
+
+Residual trackers
+-----------------
+
+Each subcarrier has a 24-bit accumulator ``r(k)`` that wraps. It answers the
+same common error as ``theta``, one cycle later:
+
+.. code-block:: none
+
+   r(k, t+10) = (r(k, t+9) + Go(k, t) - Ge(t)) mod 2**24   if word (k, t) is not flagged
+   r(k, t+10) = r(k, t+9)                                   otherwise
+
+When every live subcarrier has the same error ``c`` on both polarisations,
+``e`` is ``c``, ``Go`` and ``Ge`` are equal, and every ``r(k)`` stays still.
+
+Phase output
+------------
+
+The copy of ``theta`` delayed by one cycle is ``thetab``, and
+``thetab(c) = theta(c - 1)``. The phase of subcarrier ``k`` is
+
+.. code-block:: none
+
+   phase(k, c+1) = bits 23:8 of (thetab(c) + r(k, c))
+
+so the phase in cycle ``t + 11`` uses ``theta(t+9)`` and ``r(k, t+10)``, both
+of which include ``e(t)``. ``phase_valid`` is high in every cycle out of
+reset, gaps and refills included. The derotator takes one phase in every cycle.
+
+Loop hold and clear
+-------------------
+
+The loop control register has a hold bit and a clear bit. While hold is 1 in
+cycle ``c``, ``theta``, ``f`` and every ``r(k)`` keep their cycle ``c`` values
+in cycle ``c + 1``. A write of 1 to clear makes ``theta``, ``thetab``, ``f``
+and every ``r(k)`` zero in the cycle in which the write takes effect. Clear
+overrides hold and the loop update in that cycle. Neither touches the
+estimators, the weights or the epoch count.
+
+Latency
+=======
+
+.. list-table:: Pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Place
+   * - Lane capture
+     - 1
+     - south band
+   * - Delay line, fixed part (hold, write, read, window)
+     - 4
+     - columns
+   * - Weighting multiply
+     - 2
+     - columns
+   * - Column, half and root sums
+     - 3
+     - columns, quarter points, centre
+   * - Normalise
+     - 2
+     - centre
+   * - Gain products
+     - 1
+     - centre, trackers
+   * - Loop registers and ``Ge`` broadcast
+     - 1
+     - centre, quarter points
+   * - ``thetab`` broadcast and trackers
+     - 1
+     - quarter points, north band
+   * - Phase output register
+     - 1
+     - north band
+   * - Total beyond D
+     - 16
+     -
+
+The two spare cycles against the bound of 18 are kept for timing repair.
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low. It is synchronised by two flip-flops
+that it clears asynchronously, and the synchronised reset is distributed
+through one register to each region. Every region therefore enters and leaves
+reset in the same cycle.
+
+* If ``rst_n`` is low at any time in cycle ``c``, the block is in reset in
+  cycle ``c + 1``.
+* If ``rst_n`` is high through cycles ``c``, ``c + 1`` and ``c + 2``, and the
+  block was in reset in cycle ``c + 2``, then cycle ``c + 3`` is cycle 0, the
+  first cycle out of reset.
+
+In reset, ``lane_ready``, ``phase_valid``, ``cfg_in_ready`` and
+``cfg_out_valid`` are low, so no port accepts or delivers a transfer. Every
+register is set to its reset value at each rising edge in reset. Reset clears
+all state but the SRAM contents: the hold, window and capture registers hold
+the gap word, estimators hold 65280, weights and weight sums are 0, ``theta``,
+``f`` and every ``r(k)`` are 0, configuration registers take the reset values
+given in the interface specification, the configuration parser expects a
+header and the answer queue is empty. ``phase_data`` and ``cfg_out_data`` are
+0 from the second cycle in reset.
+
+In cycle 0 every port is ready. A word accepted in cycle 0 is delivered, and a
+configuration header accepted in cycle 0 is decoded. In scan mode the internal
+reset is taken from ``rst_n`` directly.
+
+Configuration
+=============
+
+The configuration stream and the read-back stream are 16-bit valid/ready
+links. Packet formats, register addresses and reset values are in the
+interface specification. Timing is as follows.
+
+* A data word of a write packet accepted in cycle ``a`` takes effect in cycle
+  ``a + 3`` for every register, global or per subcarrier.
+* A read header accepted in cycle ``a`` returns every word of its answer as
+  it stands in cycle ``a + 3``. A multi-word value such as ``theta`` is
+  therefore one snapshot, and a read sees every write accepted before it.
+* The answer enters the answer queue at the end of cycle ``a + 5``. The queue
+  holds 8 words. Its oldest word is on ``cfg_out_data`` with ``cfg_out_valid``
+  high from the next cycle, and the next word follows in the cycle after each
+  transfer.
+* ``cfg_in_ready`` is high in a cycle out of reset when the words in the queue
+  plus the words of accepted reads not yet in the queue number 4 or fewer,
+  counted at the start of the cycle. It never depends on ``cfg_out_ready`` in
+  the same cycle.
+
+A full answer queue stops every packet, writes included. The master must
+drain ``cfg_out`` without waiting for ``cfg_in_ready``. When ``rst_n`` is
+asserted, the master must drop its current packet and any partial answer and
+start again with a header, because reset clears the parser and the queue.
+
+Implementation
+==============
+
+This part is informative. It gives the structure that meets the rules above.
+
+Delay line
+----------
+
+SRAM ``p`` is a ``fakeregfile_128x64`` with both ports on ``core_clk``.
+Address bit 6 selects the subcarrier of the pair and bits 5:0 the row. A row
+holds two consecutive words, the earlier in bits 31:0. One free-running 7-bit
+cycle count ``n`` (reset to 0 with cycle 0) gives every address.
+
+* The even subcarrier holds its odd-cycle word for one cycle and writes the
+  row ``{word(n), held word}`` at row ``n[6:1]`` at the edge that ends an even
+  cycle. The odd subcarrier does the same on odd cycles. The write port is
+  busy in every cycle and ``wmask_in`` is tied high.
+* Each subcarrier reads on the parity opposite to its writes, row
+  ``n[6:1] - floor(D/2)``. At ``D`` = 0 it reads the row written in the cycle
+  before, and no row is read in the cycle in which it is written.
+* ``rdata_out`` is registered inside the macro and feeds a three-word window
+  directly. The window delivers the earlier word one cycle after the read data
+  for even ``D`` and two cycles after for odd ``D``.
+* The largest delay is 127, because row ``n[6:1] - 63`` is read one cycle
+  before it is written again.
+
+The fixed part of the line is 4 cycles for every ``D``: hold, write, read and
+window. A refill counter per subcarrier forces the gap flag for ``D + 4``
+cycles after reset or a change of ``D``.
+
+Weight epoch
+------------
+
+A 5-bit epoch count marks the boundaries. At boundary ``n`` the estimator
+weights are latched into shadow registers, a 16-input adder sums them, and a
+sequential divider forms ``r`` and ``z`` from ``W(n)`` in about 20 cycles. At
+boundary ``n + 1`` the shadow weights move into the multiplier weight
+registers, which are clock-gated and load once per epoch, and the normaliser
+switches to the new reciprocal 5 cycles later, when the first products made
+with those weights reach it. The clock-gate wrapper enables its clock while its
+region is in reset, so gated registers reset like the others.
+
+Floorplan and clocking
+======================
+
+Sizes
+-----
+
+The outline is a 1.5:1 rectangle, wide in x, sized for 48% starting
+utilization. The core area is the placed cell area, taps included, plus the
+eight SRAMs (8 x 280.9 um2), divided by 0.48. An estimate of 8,300 um2 of
+cells gives about 181 by 121 um. The outline is fixed at RTL freeze from the
+trial placement, and the figures of that run are given in the README.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins (16 subcarriers)
+     - Pins (20 subcarriers)
+   * - South
+     - ``lane_valid``, ``lane_ready``, ``lane_data``, 34 a lane
+     - 544
+     - 680
+   * - North
+     - ``phase_valid``, ``phase_data``, 17 a subcarrier
+     - 272
+     - 340
+   * - East
+     - ``clk``, ``rst_n``, configuration, scan
+     - 56
+     - 56
+
+Pins are on M5 on the south and north edges and on M4 on the east edge, in
+subcarrier order with subcarrier 0 at the west end. ``clk`` is the southmost
+pin of the east edge.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - South band
+     - y 0 to 8 um
+     - lane capture registers under their pin groups
+   * - SRAM row
+     - y 8 to 42 um
+     - SRAMs ``2q`` and ``2q+1`` back to back at x = (2q + 1) W/8, ``2q`` in R0 with pins facing west, ``2q+1`` in MY with pins facing east
+   * - Columns
+     - y 8 to 85 um
+     - per pair, beside its SRAM's pins: hold and window registers, estimators, four multipliers, column sum
+   * - Centre
+     - x about W/2, y 60 to 90 um
+     - half and root sums, reciprocal, normaliser, gains, loop filter
+   * - North band
+     - y 85 um to the top
+     - residual trackers and phase output registers under their pins
+   * - East end
+     - x above 0.9 W, south half
+     - reset synchroniser and configuration front end beside ``clk``
+
+The couples leave channels of about 28 um, each shared by two facing pin
+edges, and about 14 um at the west and east ends. Each of the 80 live SRAM
+inputs of a macro needs about five hold buffers, because the macro's Liberty
+asks 50 ps of hold at every corner. Rows beside a macro can be too short for
+the stock tap command, so taps are placed in every row segment and the 30 um
+tap distance is checked on the placed design.
+
+Clock
+-----
+
+The clock enters at the south-east corner. A trunk on M6 and M7, with a
+double-width and double-spacing rule, runs about 150 um from the pin to the
+tree root at the centre of the register mass, and a balanced tree of low-Vt
+buffers fans out from there. Both SRAM clock pins hang on the register tree.
+
+.. list-table:: Clock budget at SS
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Trunk
+     - 60 ps (estimate)
+   * - Tree
+     - 200 to 250 ps (estimate)
+   * - Insertion from the ``clk`` pin
+     - at most 350 ps
+   * - Skew
+     - at most 80 ps
+   * - Port registers against the mean arrival
+     - within 44 ps (5% of the period)
+   * - Clock slew at typical
+     - at most 60 ps
+
+The clock latency must match that of the lane logic, because data is traded
+in every cycle. The integration notes state the latency that the chip must
+match.
+
+Timing budget
+-------------
+
+.. list-table:: Port budgets in mode func
+   :header-rows: 1
+
+   * - Ports
+     - Outside delay
+     - Left inside the block
+   * - ``lane_valid``, ``lane_data`` (in), ``lane_ready`` (out)
+     - 400 ps
+     - 889 - 400 - 27 = 462 ps
+   * - ``phase_valid``, ``phase_data`` (out)
+     - 445 ps
+     - 417 ps
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - 490 ps
+     - 372 ps
+   * - ``rst_n``
+     - max delay 889 ps
+     -
+
+Every port is registered next to its pin, so each port path is one register
+and its wire. ``cfg_in_ready`` cannot depend on ``cfg_out_ready``, because
+889 - 490 - 490 - 27 leaves -118 ps for such a path. Scan shift runs at 10 ns
+with 4 ns port budgets.
+
+Power
+-----
+
+Rails are on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9. M7
+carries only via stacks. The SRAMs are strapped on M5 over their M4 supply
+pins. The block draws roughly 40 to 60 mW, of which 24 mW is the SRAMs at
+3 mW each, or about 2 to 3 W/mm2. Static drop is held to 3% per rail, 21 mV
+at the typical 0.7 V. The feed points are the chip's bump sites over the
+block, VDD and VSS each on a 50 um pitch and offset by half a pitch. The SRAM
+band draws 3 to 4 W/mm2, so a VDD and a VSS bump sit over each SRAM couple and
+the M5 and M6 straps are denser over the macros.
+
+Test
+====
+
+Modes are ``func`` (``scan_mode`` = ``scan_en`` = 0, 889 ps) and ``shift``
+(``scan_mode`` = ``scan_en`` = 1, 10 ns). Full scan uses eight chains of
+balanced length, stitched by placement. ASAP7 scan flip-flops have only an
+inverted output, so the chains invert. Clock gates are ICG cells behind a
+wrapper with ``scan_en`` on the test enable. SRAM writes are blocked while
+``scan_en`` is high. The scan ports stand in the RTL with ``scan_out`` tied
+low until scan insertion.
