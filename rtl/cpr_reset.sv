@@ -1,0 +1,46 @@
+module cpr_reset (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic lane_reset,
+  output logic column_reset,
+  output logic centre_reset,
+  output logic north_reset,
+  output logic config_reset
+);
+
+  logic synced_n;
+  logic released;
+
+  cpr_reset_sync u_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .synced_n (synced_n)
+  );
+
+  // the synchroniser flops are cleared asynchronously and cannot be scanned,
+  // so scan mode takes the reset from the pin
+  assign released = scan_mode ? rst_n : synced_n;
+
+  // one register per region
+  logic lane_reset_q;
+  logic column_reset_q;
+  logic centre_reset_q;
+  logic north_reset_q;
+  logic config_reset_q;
+
+  always_ff @(posedge clk) begin
+    lane_reset_q <= ~released;
+    column_reset_q <= ~released;
+    centre_reset_q <= ~released;
+    north_reset_q <= ~released;
+    config_reset_q <= ~released;
+  end
+
+  assign lane_reset = lane_reset_q;
+  assign column_reset = column_reset_q;
+  assign centre_reset = centre_reset_q;
+  assign north_reset = north_reset_q;
+  assign config_reset = config_reset_q;
+
+endmodule
