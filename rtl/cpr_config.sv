@@ -1,0 +1,224 @@
+module cpr_config #(
+  parameter int SOURCES = 25
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      cfg_in_valid,
+  output logic                      cfg_in_ready,
+  input  logic [15:0]               cfg_in_data,
+  output logic                      cfg_out_valid,
+  input  logic                      cfg_out_ready,
+  output logic [15:0]               cfg_out_data,
+  output logic                      cfg_write,
+  output logic                      cfg_read,
+  output logic [7:0]                cfg_address,
+  output logic [15:0]               cfg_data,
+  input  logic [SOURCES-1:0][63:0]  read_data
+);
+
+  localparam int DEPTH = 8;
+
+  logic ready_q;
+  logic out_valid_q;
+  logic accept;
+  logic pop;
+
+  assign cfg_in_ready = ready_q && !rst;
+  assign cfg_out_valid = out_valid_q && !rst;
+  assign accept = cfg_in_valid && cfg_in_ready;
+  assign pop = cfg_out_valid && cfg_out_ready;
+
+  // packet parser
+  logic       expect_header_q;
+  logic [1:0] remaining_q;
+  logic [7:0] pointer_q;
+  logic       header;
+  logic       read_header;
+  logic       write_header;
+  logic       data_word;
+
+  assign header = accept && expect_header_q;
+  assign read_header = header && !cfg_in_data[15];
+  assign write_header = header && cfg_in_data[15];
+  assign data_word = accept && !expect_header_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expect_header_q <= 1'b1;
+      remaining_q <= '0;
+      pointer_q <= '0;
+    end else if (write_header) begin
+      expect_header_q <= 1'b0;
+      remaining_q <= cfg_in_data[14:13];
+      pointer_q <= cfg_in_data[7:0];
+    end else if (data_word) begin
+      pointer_q <= pointer_q + 8'd1;
+      if (remaining_q == 2'd0) begin
+        expect_header_q <= 1'b1;
+      end else begin
+        remaining_q <= remaining_q - 2'd1;
+      end
+    end
+  end
+
+  // accepted word
+  logic        word_write_q;
+  logic        word_read_q;
+  logic [7:0]  word_address_q;
+  logic [15:0] word_data_q;
+  logic [1:0]  word_count_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_write_q <= 1'b0;
+      word_read_q <= 1'b0;
+      word_address_q <= '0;
+      word_data_q <= '0;
+      word_count_q <= '0;
+    end else begin
+      word_write_q <= data_word;
+      word_read_q <= read_header;
+      if (accept) begin
+        word_address_q <= expect_header_q ? cfg_in_data[7:0] : pointer_q;
+        word_data_q <= cfg_in_data;
+        word_count_q <= cfg_in_data[14:13];
+      end
+    end
+  end
+
+  // configuration bus, two cycles after acceptance
+  logic        bus_write_q;
+  logic        bus_read_q;
+  logic [7:0]  bus_address_q;
+  logic [15:0] bus_data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_write_q <= 1'b0;
+      bus_read_q <= 1'b0;
+      bus_address_q <= '0;
+      bus_data_q <= '0;
+    end else begin
+      bus_write_q <= word_write_q;
+      bus_read_q <= word_read_q;
+      if (word_write_q || word_read_q) begin
+        bus_address_q <= word_address_q;
+        bus_data_q <= word_data_q;
+      end
+    end
+  end
+
+  assign cfg_write = bus_write_q;
+  assign cfg_read = bus_read_q;
+  assign cfg_address = bus_address_q;
+  assign cfg_data = bus_data_q;
+
+  // reads in flight, from the bus cycle to the queue
+  logic [3:0]      tag_q;
+  logic [3:0][1:0] tag_count_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_q <= '0;
+      tag_count_q <= '0;
+    end else begin
+      tag_q <= {tag_q[2:0], word_read_q};
+      tag_count_q <= {tag_count_q[2:0], word_count_q};
+    end
+  end
+
+  // read-back from every source
+  logic [63:0] gathered;
+  logic [63:0] gathered_q;
+
+  always_comb begin
+    gathered = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      gathered = gathered | read_data[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gathered_q <= '0;
+    end else if (tag_q[2]) begin
+      gathered_q <= gathered;
+    end
+  end
+
+  // answer queue, oldest word in entry 0 and empty entries zero
+  logic             insert;
+  logic [2:0]       insert_words;
+  logic [DEPTH-1:0][15:0] entry_q;
+  logic [DEPTH-1:0][15:0] entry_stay;
+  logic [DEPTH-1:0][15:0] entry_shift;
+  logic [3:0]       fill_q;
+  logic [3:0]       fill_stay;
+  logic [3:0]       fill_shift;
+
+  assign insert = tag_q[3];
+  assign insert_words = insert ? 3'(tag_count_q[3]) + 3'd1 : 3'd0;
+  assign fill_stay = fill_q + 4'(insert_words);
+  assign fill_shift = fill_stay - 4'd1;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_stay[i] = entry_q[i];
+      entry_shift[i] = i < DEPTH - 1 ? entry_q[i+1] : '0;
+      for (int j = 0; j < 4; j++) begin
+        if (j < int'(insert_words)) begin
+          if (int'(fill_q) + j == i) begin
+            entry_stay[i] = gathered_q[16*j +: 16];
+          end
+          if (int'(fill_q) + j == i + 1) begin
+            entry_shift[i] = gathered_q[16*j +: 16];
+          end
+        end
+      end
+    end
+  end
+
+  // a transfer on cfg_out selects between two prepared states, so the
+  // port path is one multiplexer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_q <= '0;
+      fill_q <= '0;
+      out_valid_q <= 1'b0;
+    end else if (pop) begin
+      entry_q <= entry_shift;
+      fill_q <= fill_shift;
+      out_valid_q <= fill_shift != 4'd0;
+    end else begin
+      entry_q <= entry_stay;
+      fill_q <= fill_stay;
+      out_valid_q <= fill_stay != 4'd0;
+    end
+  end
+
+  assign cfg_out_data = entry_q[0];
+
+  // queued and pending answer words, counted for the next cycle
+  logic [3:0] total_q;
+  logic [2:0] read_words;
+  logic [3:0] total_stay;
+  logic [3:0] total_shift;
+
+  assign read_words = read_header ? 3'(cfg_in_data[14:13]) + 3'd1 : 3'd0;
+  assign total_stay = total_q + 4'(read_words);
+  assign total_shift = total_stay - 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      total_q <= '0;
+      ready_q <= 1'b1;
+    end else if (pop) begin
+      total_q <= total_shift;
+      ready_q <= total_shift <= 4'd4;
+    end else begin
+      total_q <= total_stay;
+      ready_q <= total_stay <= 4'd4;
+    end
+  end
+
+endmodule

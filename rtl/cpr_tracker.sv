@@ -1,0 +1,155 @@
+module cpr_tracker #(
+  parameter int INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [12:0] own_error,
+  input  logic        own_flag,
+  input  logic [19:0] ge_term,
+  input  logic [23:0] thetab,
+  input  logic        cfg_write,
+  input  logic        cfg_read,
+  input  logic [7:0]  cfg_address,
+  input  logic [15:0] cfg_data,
+  output logic [15:0] phase,
+  output logic [63:0] read_data
+);
+
+  localparam logic [7:0] RESIDUAL_LOW = 8'(8'h42 + 4 * INDEX);
+  localparam logic [7:0] RESIDUAL_HIGH = 8'(8'h43 + 4 * INDEX);
+
+  // own copies of the tracker gain and loop control, written with the centre's
+  logic [15:0] gain_q;
+  logic        hold_q;
+  logic        clear;
+
+  assign clear = cfg_write && cfg_address == 8'h06 && cfg_data[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gain_q <= 16'h0020;
+      hold_q <= 1'b0;
+    end else if (cfg_write) begin
+      if (cfg_address == 8'h04) begin
+        gain_q <= cfg_data;
+      end
+      if (cfg_address == 8'h06) begin
+        hold_q <= cfg_data[0];
+      end
+    end
+  end
+
+  // own error to t+7 and flag to t+9
+  logic [5:0][12:0] error_delay_q;
+  logic [7:0]       flag_delay_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_delay_q <= '0;
+      flag_delay_q <= '1;
+    end else begin
+      error_delay_q <= {error_delay_q[4:0], own_error};
+      flag_delay_q <= {flag_delay_q[6:0], own_flag};
+    end
+  end
+
+  // own gain product, less one when negative for the rounding
+  logic signed [12:0] late_error;
+  logic signed [29:0] product;
+  logic signed [20:0] product_q;
+
+  assign late_error = error_delay_q[5];
+  assign product = late_error * $signed({1'b0, gain_q}) - $signed(30'(late_error[12]));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_q <= '0;
+    end else begin
+      product_q <= product[28:8];
+    end
+  end
+
+  logic signed [20:0] go_rounded;
+  logic [19:0]        go_q;
+
+  assign go_rounded = (product_q + 21'sd1) >>> 1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      go_q <= '0;
+    end else begin
+      go_q <= go_rounded[19:0];
+    end
+  end
+
+  // residual accumulator
+  logic [23:0] acc_q;
+  logic [23:0] acc_next;
+
+  assign acc_next = acc_q + {{4{go_q[19]}}, go_q} - {{4{ge_term[19]}}, ge_term};
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      acc_q <= '0;
+    end else if (!hold_q && !flag_delay_q[7]) begin
+      acc_q <= acc_next;
+    end
+  end
+
+  // phase output
+  logic [23:0] phase_sum;
+  logic [15:0] phase_q;
+
+  assign phase_sum = thetab + acc_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_q <= '0;
+    end else begin
+      phase_q <= phase_sum[23:8];
+    end
+  end
+
+  assign phase = phase_q;
+
+  // read-back of r(k) as it stands one cycle after the bus
+  logic       read_q;
+  logic [7:0] read_address_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_q <= 1'b0;
+      read_address_q <= '0;
+    end else begin
+      read_q <= cfg_read;
+      read_address_q <= cfg_address;
+    end
+  end
+
+  logic [63:0] slots;
+
+  always_comb begin
+    slots = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (read_address_q + 8'(i) == RESIDUAL_LOW) begin
+        slots[16*i +: 16] = acc_q[15:0];
+      end
+      if (read_address_q + 8'(i) == RESIDUAL_HIGH) begin
+        slots[16*i +: 16] = {8'h00, acc_q[23:16]};
+      end
+    end
+  end
+
+  logic [63:0] read_data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_data_q <= '0;
+    end else if (read_q) begin
+      read_data_q <= slots;
+    end
+  end
+
+  assign read_data = read_data_q;
+
+endmodule
