@@ -1,0 +1,176 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/libs.tcl
+
+# the floorplan needs no timing views
+suppress_message ORD 2011
+read_technology
+read_verilog $::env(NETLIST)
+link_design cpr
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# cell area after the scan swap
+set cell_area 0.0
+set sram_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $sram_master} {
+    incr sram_count
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+if {$sram_count != 8} {
+  error "expected 8 instances of $sram_master, found $sram_count"
+}
+
+# outline, taps counted from a first guess of the rows
+set tap [$db findMaster $tap_master]
+set tap_width [expr {[$tap getWidth] / double($dbu)}]
+set tap_area [expr {$tap_width * $row_height}]
+set width [expr {sqrt(($cell_area + 8 * $sram_area) / $utilization * $aspect)}]
+set rows [expr {round($width / $aspect / $row_height)}]
+set taps_per_row [expr {ceil($width / $tap_pitch) + 1 + 8}]
+set tap_total [expr {$rows * $taps_per_row * $tap_area}]
+set core_area [expr {($cell_area + $tap_total + 8 * $sram_area) / $utilization}]
+set width [expr {sqrt($core_area * $aspect)}]
+set rows [expr {round($width / $aspect / $row_height)}]
+set height [expr {$rows * $row_height}]
+set sites [expr {round($core_area / $height / $site_width)}]
+set width [expr {$sites * $site_width}]
+puts [format "floorplan: cells %.1f um2, taps %.1f um2, outline %.3f x %.3f um" $cell_area $tap_total $width $height]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SRAM couples back to back, pins facing the channels
+set srams [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  if {![regexp {g_pair\\?\[(\d+)\\?\]} [$inst getName] -> pair]} {
+    error "cannot tell the pair of SRAM [$inst getName]"
+  }
+  dict set srams $pair $inst
+}
+set sram [$db findMaster $sram_master]
+set sram_width [expr {[$sram getWidth] / double($dbu)}]
+set sram_height [expr {[$sram getHeight] / double($dbu)}]
+set couple_west {}
+set couple_east {}
+for {set q 0} {$q < 4} {incr q} {
+  set centre [expr {(2 * $q + 1) * $width / 8.0}]
+  set west_x [expr {floor(($centre - $sram_width) / $site_width) * $site_width}]
+  set east_x [expr {ceil(($west_x + $sram_width) / $site_width) * $site_width}]
+  place_macro -macro_name [[dict get $srams [expr {2 * $q}]] getName] -location [list $west_x $sram_y] -orientation R0 -exact
+  place_macro -macro_name [[dict get $srams [expr {2 * $q + 1}]] getName] -location [list $east_x $sram_y] -orientation MY -exact
+  lappend couple_west $west_x
+  lappend couple_east [expr {$east_x + $sram_width}]
+}
+foreach inst [dict values $srams] {
+  $inst setPlacementStatus FIRM
+}
+
+# rows around the macros
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# The stock tap command leaves short rows beside the macros without taps,
+# so every row piece gets a tap at each end and then one every tap_pitch.
+set tap_count 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_x0 [$box xMin]
+  set row_x1 [expr {[$box xMax] - [$tap getWidth]}]
+  set step [expr {round($site_width * $dbu)}]
+  set positions [list $row_x0 $row_x1]
+  set pieces [expr {int(ceil(($row_x1 - $row_x0) / ($tap_pitch * $dbu)))}]
+  for {set i 1} {$i < $pieces} {incr i} {
+    set x [expr {$row_x0 + round(($row_x1 - $row_x0) * $i / double($pieces) / $step) * $step}]
+    lappend positions $x
+  }
+  foreach x [lsort -integer -unique $positions] {
+    set inst [odb::dbInst_create $block $tap "TAP_$tap_count"]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus LOCKED
+    incr tap_count
+  }
+}
+puts "floorplan: $tap_count taps"
+
+# lane pins under their pair's column, phase pins under their subcarrier
+proc track_x {x} {
+  return [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+}
+proc track_y {y} {
+  return [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
+}
+
+proc place_row_of_pins {names layer x0 x1 y} {
+  set count [llength $names]
+  set pitch [expr {floor(($x1 - $x0) / $count / 0.048) * 0.048}]
+  if {$pitch < 0.096} {
+    error "no room for $count pins between $x0 and $x1"
+  }
+  set start [track_x [expr {($x0 + $x1 - ($count - 1) * $pitch) / 2.0}]]
+  set i 0
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer -location [list [expr {$start + $i * $pitch}] $y] -force_to_die_boundary
+    incr i
+  }
+}
+
+for {set pair 0} {$pair < 8} {incr pair} {
+  set q [expr {$pair / 2}]
+  if {$pair % 2 == 0} {
+    set x1 [expr {[lindex $couple_west $q] - $sram_halo}]
+    set x0 [expr {$q == 0 ? 0.0 : ([lindex $couple_east [expr {$q - 1}]] + [lindex $couple_west $q]) / 2.0}]
+  } else {
+    set x0 [expr {[lindex $couple_east $q] + $sram_halo}]
+    set x1 [expr {$q == 3 ? $width : ([lindex $couple_east $q] + [lindex $couple_west [expr {$q + 1}]]) / 2.0}]
+  }
+  set names {}
+  foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    lappend names "lane_valid\[$lane\]" "lane_ready\[$lane\]"
+    for {set bit 0} {$bit < 32} {incr bit} {
+      lappend names "lane_data\[[expr {32 * $lane + $bit}]\]"
+    }
+  }
+  place_row_of_pins $names $lane_pin_layer $x0 $x1 0.0
+}
+
+for {set sub 0} {$sub < 16} {incr sub} {
+  set names [list "phase_valid\[$sub\]"]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend names "phase_data\[[expr {16 * $sub + $bit}]\]"
+  }
+  place_row_of_pins $names $phase_pin_layer [expr {$sub * $width / 16.0}] [expr {($sub + 1) * $width / 16.0}] $height
+}
+
+# east edge from the south: clock, configuration, reset, scan
+set names [list clk cfg_in_valid cfg_in_ready]
+for {set bit 0} {$bit < 16} {incr bit} { lappend names "cfg_in_data\[$bit\]" }
+lappend names cfg_out_valid cfg_out_ready
+for {set bit 0} {$bit < 16} {incr bit} { lappend names "cfg_out_data\[$bit\]" }
+lappend names rst_n scan_mode scan_en
+for {set bit 0} {$bit < 8} {incr bit} { lappend names "scan_in\[$bit\]" }
+for {set bit 0} {$bit < 8} {incr bit} { lappend names "scan_out\[$bit\]" }
+set i 0
+foreach name $names {
+  place_pin -pin_name $name -layer $east_pin_layer -location [list $width [track_y [expr {$east_pin_start + $i * $east_pin_pitch}]]] -force_to_die_boundary
+  incr i
+}
+
+# every port placed
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no pin"
+  }
+}
+
+save_stage 1_floorplan

@@ -1,0 +1,62 @@
+# kit
+set build_dir $::env(FLOW_BUILD)
+set platform_dir $::env(PLATFORM_DIR)
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_L
+set sram_master fakeregfile_128x64
+set sram_lef $::env(SRAM_LEF)
+set sram_lib $::env(SRAM_LIB)
+set vt_tags {L R SL}
+
+# floorplan
+set utilization 0.48
+set aspect 1.5
+set sram_area 280.9
+set sram_y 8.64
+set sram_halo 1.08
+set tap_pitch 25.0
+set lane_pin_layer M5
+set phase_pin_layer M5
+set east_pin_layer M4
+set east_pin_pitch 0.96
+set east_pin_start 1.0
+
+# power grid
+set rail_width 0.018
+set core_m5_pitch 5.4
+set sram_m5_pitch 1.08
+set core_m6_pitch 5.4
+set mesh_width 1.6
+set mesh_pitch 10.8
+set mesh_m8_offset 2.749
+set stack_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# placement and repair
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set ocv_derate 0.05
+set sram_derate 0.10
+set scan_chains 8
+set scan_band_height 4.32
+
+# clock tree
+set trunk_layers {M6 M7}
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_step 45.0
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 50
+set insertion_target 350
+set skew_target 80
+
+# static drop
+set supply_volts 0.70
+set sram_power 0.003
+set bump_pitch 50.0
+set bump_size 16.0
+set drop_target_pct 3.0
