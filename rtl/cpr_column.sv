@@ -46,7 +46,7 @@ module cpr_column #(
   logic [1:0]  own_flag_q;
   logic        read_pending_q;
   logic [7:0]  read_address_q;
-  logic [63:0] read_data_q;
+  logic [35:0] read_data_q;
 
   // cycle count and epoch strobes
   always_ff @(posedge clk) begin
@@ -184,17 +184,18 @@ module cpr_column #(
     end
   end
 
-  // read-back: registers sampled in the cycle after cfg_read
-  function automatic logic [15:0] register_value(input logic [7:0] address,
-                                                 input logic [1:0] enable,
-                                                 input logic [13:0] delay,
-                                                 input logic [15:0] weight_in_use);
+  // read-back: registers sampled in the cycle after cfg_read, bits 15 and 7:0
+  // only, as bits 14:8 of every register here read 0
+  function automatic logic [8:0] register_bits(input logic [7:0] address,
+                                               input logic [1:0] enable,
+                                               input logic [13:0] delay,
+                                               input logic [15:0] weight_in_use);
     case (address)
-      CONTROL_EVEN: register_value = {enable[0], 8'h00, delay[6:0]};
-      WEIGHT_EVEN:  register_value = {8'h00, weight_in_use[7:0]};
-      CONTROL_ODD:  register_value = {enable[1], 8'h00, delay[13:7]};
-      WEIGHT_ODD:   register_value = {8'h00, weight_in_use[15:8]};
-      default:      register_value = 16'h0000;
+      CONTROL_EVEN: register_bits = {enable[0], 1'b0, delay[6:0]};
+      WEIGHT_EVEN:  register_bits = {1'b0, weight_in_use[7:0]};
+      CONTROL_ODD:  register_bits = {enable[1], 1'b0, delay[13:7]};
+      WEIGHT_ODD:   register_bits = {1'b0, weight_in_use[15:8]};
+      default:      register_bits = 9'h000;
     endcase
   endfunction
 
@@ -213,10 +214,13 @@ module cpr_column #(
       read_data_q <= '0;
     else if (read_pending_q)
       for (int slot = 0; slot < 4; slot++)
-        read_data_q[16*slot +: 16] <= register_value(read_address_q + 8'(slot), enable_q, delay_q, weight);
+        read_data_q[9*slot +: 9] <= register_bits(read_address_q + 8'(slot), enable_q, delay_q, weight);
   end
 
-  assign read_data = read_data_q;
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    assign read_data[16*slot +: 16] = {read_data_q[9*slot + 8], 7'h00, read_data_q[9*slot +: 8]};
+  end
+
   assign column_sum = column_sum_q;
   assign own_error = own_error_q;
   assign own_flag = own_flag_q;
