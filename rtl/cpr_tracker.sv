@@ -53,32 +53,36 @@ module cpr_tracker #(
     end
   end
 
-  // own gain product, less one when negative for the rounding
+  // own gain product in two halves of the gain, joined and rounded a cycle later
   logic signed [12:0] late_error;
-  logic signed [29:0] product;
-  logic signed [20:0] product_q;
+  logic signed [21:0] low_product_q;
+  logic signed [21:0] high_product_q;
+  logic               negative_q;
 
   assign late_error = error_delay_q[5];
-  assign product = late_error * $signed({1'b0, gain_q}) - $signed(30'(late_error[12]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      product_q <= '0;
+      low_product_q <= '0;
+      high_product_q <= '0;
+      negative_q <= 1'b0;
     end else begin
-      product_q <= product[28:8];
+      low_product_q <= late_error * $signed({1'b0, gain_q[7:0]});
+      high_product_q <= late_error * $signed({1'b0, gain_q[15:8]});
+      negative_q <= late_error[12];
     end
   end
 
-  logic signed [20:0] go_rounded;
+  logic signed [29:0] own_product;
   logic [19:0]        go_q;
 
-  assign go_rounded = (product_q + 21'sd1) >>> 1;
+  assign own_product = 30'(low_product_q) + (30'(high_product_q) <<< 8) + 30'sd256 - $signed(30'(negative_q));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       go_q <= '0;
     end else begin
-      go_q <= go_rounded[19:0];
+      go_q <= own_product[28:9];
     end
   end
 
