@@ -348,12 +348,12 @@ cycle count ``n`` (reset to 0 with cycle 0) gives every address.
   cycle. The odd subcarrier does the same on odd cycles. The write port is
   busy in every cycle and ``wmask_in`` is tied high.
 * Each subcarrier reads on the parity opposite to its writes, row
-  ``n[6:1] - floor(D/2)``. At ``D`` = 0 it reads the row written in the cycle
+  ``(n - 1)[6:1] - floor(D/2)``. At ``D`` = 0 it reads the row written in the cycle
   before, and no row is read in the cycle in which it is written.
 * ``rdata_out`` is registered inside the macro and feeds a three-word window
   directly. The window delivers the earlier word one cycle after the read data
   for even ``D`` and two cycles after for odd ``D``.
-* The largest delay is 127, because row ``n[6:1] - 63`` is read one cycle
+* The largest delay is 127, because the row 63 rows back is read one cycle
   before it is written again.
 
 The fixed part of the line is 4 cycles for every ``D``: hold, write, read and
