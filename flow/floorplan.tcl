@@ -44,9 +44,14 @@ set rows [expr {round($width / $aspect / $row_height)}]
 set height [expr {$rows * $row_height}]
 set sites [expr {round($core_area / $height / $site_width)}]
 set width [expr {$sites * $site_width}]
-puts [format "floorplan: cells %.1f um2, taps %.1f um2, outline %.3f x %.3f um" $cell_area $tap_total $width $height]
+set die_width [expr {$width + 2 * $core_margin}]
+set die_height [expr {$height + 2 * $core_margin}]
+puts [format "floorplan: cells %.1f um2, taps %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $tap_total $width $height $die_width $die_height]
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+# the margin keeps the rails at the row edges inside the die
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 # SRAM couples back to back, pins facing the channels
@@ -60,13 +65,12 @@ foreach inst [$block getInsts] {
 }
 set sram [$db findMaster $sram_master]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
-set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set couple_west {}
 set couple_east {}
 for {set q 0} {$q < 4} {incr q} {
-  set centre [expr {(2 * $q + 1) * $width / 8.0}]
-  set west_x [expr {floor(($centre - $sram_width) / $site_width) * $site_width}]
-  set east_x [expr {ceil(($west_x + $sram_width) / $site_width) * $site_width}]
+  set centre [expr {$core_margin + (2 * $q + 1) * $width / 8.0}]
+  set west_x [expr {$core_margin + floor(($centre - $sram_width - $core_margin) / $site_width) * $site_width}]
+  set east_x [expr {$core_margin + ceil(($west_x + $sram_width - $core_margin) / $site_width) * $site_width}]
   place_macro -macro_name [[dict get $srams [expr {2 * $q}]] getName] -location [list $west_x $sram_y] -orientation R0 -exact
   place_macro -macro_name [[dict get $srams [expr {2 * $q + 1}]] getName] -location [list $east_x $sram_y] -orientation MY -exact
   lappend couple_west $west_x
@@ -132,7 +136,7 @@ for {set pair 0} {$pair < 8} {incr pair} {
     set x0 [expr {$q == 0 ? 0.0 : ([lindex $couple_east [expr {$q - 1}]] + [lindex $couple_west $q]) / 2.0}]
   } else {
     set x0 [expr {[lindex $couple_east $q] + $sram_halo}]
-    set x1 [expr {$q == 3 ? $width : ([lindex $couple_east $q] + [lindex $couple_west [expr {$q + 1}]]) / 2.0}]
+    set x1 [expr {$q == 3 ? $die_width : ([lindex $couple_east $q] + [lindex $couple_west [expr {$q + 1}]]) / 2.0}]
   }
   set names {}
   foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
@@ -149,7 +153,7 @@ for {set sub 0} {$sub < 16} {incr sub} {
   for {set bit 0} {$bit < 16} {incr bit} {
     lappend names "phase_data\[[expr {16 * $sub + $bit}]\]"
   }
-  place_row_of_pins $names $phase_pin_layer [expr {$sub * $width / 16.0}] [expr {($sub + 1) * $width / 16.0}] $height
+  place_row_of_pins $names $phase_pin_layer [expr {$sub * $die_width / 16.0}] [expr {($sub + 1) * $die_width / 16.0}] $die_height
 }
 
 # east edge from the south: clock, configuration, reset, scan
@@ -162,7 +166,7 @@ for {set bit 0} {$bit < 8} {incr bit} { lappend names "scan_in\[$bit\]" }
 for {set bit 0} {$bit < 8} {incr bit} { lappend names "scan_out\[$bit\]" }
 set i 0
 foreach name $names {
-  place_pin -pin_name $name -layer $east_pin_layer -location [list $width [track_y [expr {$east_pin_start + $i * $east_pin_pitch}]]] -force_to_die_boundary
+  place_pin -pin_name $name -layer $east_pin_layer -location [list $die_width [track_y [expr {$east_pin_start + $i * $east_pin_pitch}]]] -force_to_die_boundary
   incr i
 }
 

@@ -13,8 +13,8 @@ proc read_libraries {corners} {
   foreach corner $corners {
     set kit_corner [dict get $process $corner]
     foreach vt {LVT RVT SLVT} {
-      foreach group {AO_ INVBUF_ OA_ SIMPLE_} {
-        read_liberty -corner $corner [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}${vt}_${kit_corner}_nldm_2*.lib.gz]
+      foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty -corner $corner $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$date.lib.gz
       }
       read_liberty -corner $corner $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
     }
@@ -28,25 +28,12 @@ proc set_parasitic_model {} {
   set_wire_rc -clock -layer M5
 }
 
-# the SRAM has a typical view only, so it takes a wider derate than the cells
-proc set_derates {} {
-  set late [expr {1.0 + $::ocv_derate}]
-  set early [expr {1.0 - $::ocv_derate}]
-  set_timing_derate -late $late -cell_delay
-  set_timing_derate -late $late -net_delay
-  set_timing_derate -early $early -cell_delay
-  set_timing_derate -early $early -net_delay
-  set sram_cells [get_lib_cells */$::sram_master]
-  set_timing_derate -late [expr {1.0 + $::sram_derate}] -cell_delay $sram_cells
-  set_timing_derate -early [expr {1.0 - $::sram_derate}] -cell_delay $sram_cells
-}
-
 proc load_stage {name corners} {
   read_libraries $corners
   read_db $::build_dir/$name.odb
+  # the constraints carry the clock, port budgets and OCV derates
   read_sdc $::env(SDC)
   set_parasitic_model
-  set_derates
 }
 
 proc save_stage {name} {

@@ -12,6 +12,7 @@ set vt_tags {L R SL}
 
 # floorplan
 set utilization 0.48
+set core_margin 0.54
 set aspect 1.5
 set sram_area 280.9
 set sram_y 8.64
