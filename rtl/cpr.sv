@@ -38,7 +38,11 @@ module cpr #(
   logic north_reset;
   logic config_reset;
 
-  cpr_reset u_reset (
+  logic active_next;
+
+  cpr_reset #(
+    .SUBCARRIERS (SUBCARRIERS)
+  ) u_reset (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
@@ -46,11 +50,11 @@ module cpr #(
     .column_reset (column_reset),
     .centre_reset (centre_reset),
     .north_reset  (north_reset),
-    .config_reset (config_reset)
+    .config_reset (config_reset),
+    .active_next  (active_next),
+    .lane_ready   (lane_ready),
+    .phase_valid  (phase_valid)
   );
-
-  assign lane_ready = {SUBCARRIERS{~lane_reset}};
-  assign phase_valid = {SUBCARRIERS{~north_reset}};
 
   // scan chains are stitched after placement
   assign scan_out = '0;
@@ -67,6 +71,7 @@ module cpr #(
   ) u_cfg (
     .clk           (clk),
     .rst           (config_reset),
+    .active_next   (active_next),
     .cfg_in_valid  (cfg_in_valid),
     .cfg_in_ready  (cfg_in_ready),
     .cfg_in_data   (cfg_in_data),

@@ -3,6 +3,7 @@ module cpr_config #(
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      active_next,
   input  logic                      cfg_in_valid,
   output logic                      cfg_in_ready,
   input  logic [15:0]               cfg_in_data,
@@ -23,8 +24,10 @@ module cpr_config #(
   logic accept;
   logic pop;
 
-  assign cfg_in_ready = ready_q && !rst;
-  assign cfg_out_valid = out_valid_q && !rst;
+  // both port registers see the reset a cycle ahead, so that they are low
+  // in every cycle in reset and drive their pins directly
+  assign cfg_in_ready = ready_q;
+  assign cfg_out_valid = out_valid_q;
   assign accept = cfg_in_valid && cfg_in_ready;
   assign pop = cfg_out_valid && cfg_out_ready;
 
@@ -188,11 +191,11 @@ module cpr_config #(
     end else if (pop) begin
       entry_q <= entry_shift;
       fill_q <= fill_shift;
-      out_valid_q <= fill_shift != 4'd0;
+      out_valid_q <= active_next && fill_shift != 4'd0;
     end else begin
       entry_q <= entry_stay;
       fill_q <= fill_stay;
-      out_valid_q <= fill_stay != 4'd0;
+      out_valid_q <= active_next && fill_stay != 4'd0;
     end
   end
 
@@ -211,13 +214,13 @@ module cpr_config #(
   always_ff @(posedge clk) begin
     if (rst) begin
       total_q <= '0;
-      ready_q <= 1'b1;
+      ready_q <= active_next;
     end else if (pop) begin
       total_q <= total_shift;
-      ready_q <= total_shift <= 4'd4;
+      ready_q <= active_next && total_shift <= 4'd4;
     end else begin
       total_q <= total_stay;
-      ready_q <= total_stay <= 4'd4;
+      ready_q <= active_next && total_stay <= 4'd4;
     end
   end
 

@@ -1,12 +1,17 @@
-module cpr_reset (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic scan_mode,
-  output logic lane_reset,
-  output logic column_reset,
-  output logic centre_reset,
-  output logic north_reset,
-  output logic config_reset
+module cpr_reset #(
+  parameter int SUBCARRIERS = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_mode,
+  output logic                   lane_reset,
+  output logic                   column_reset,
+  output logic                   centre_reset,
+  output logic                   north_reset,
+  output logic                   config_reset,
+  output logic                   active_next,
+  output logic [SUBCARRIERS-1:0] lane_ready,
+  output logic [SUBCARRIERS-1:0] phase_valid
 );
 
   logic synced_n;
@@ -42,5 +47,19 @@ module cpr_reset (
   assign centre_reset = centre_reset_q;
   assign north_reset = north_reset_q;
   assign config_reset = config_reset_q;
+  assign active_next = released;
+
+  // port copies of the lane and north resets, one beside each pin group,
+  // because the region registers drive thousands of loads
+  logic [SUBCARRIERS-1:0] lane_ready_q;
+  logic [SUBCARRIERS-1:0] phase_valid_q;
+
+  always_ff @(posedge clk) begin
+    lane_ready_q <= {SUBCARRIERS{released}};
+    phase_valid_q <= {SUBCARRIERS{released}};
+  end
+
+  assign lane_ready = lane_ready_q;
+  assign phase_valid = phase_valid_q;
 
 endmodule
