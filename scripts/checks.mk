@@ -1,0 +1,38 @@
+# own checks on the layout, each in a fresh OpenROAD session from the project root
+OPENROAD ?= openroad
+CHECK_DIR ?= build/checks
+PLACED_DEF ?= build/flow/4_global_place.def
+CTS_DEF ?= build/flow/6_cts.def
+FINAL_DEF ?= build/flow/final.def
+FLOW_SETTINGS ?= flow/settings.tcl
+
+.PHONY: check-floorplan clock-tree vt-mix loop-timing check-faults power-sources
+
+# $(call run-check,NAME,VARIABLES) keeps the full log and prints the verdicts
+define run-check
+@mkdir -p $(CHECK_DIR)
+@$(2) $(OPENROAD) -no_init -no_splash -exit scripts/$(1).tcl > $(CHECK_DIR)/$(1).log 2>&1; \
+  status=$$?; \
+  grep -E '^(PASS|FAIL|OPEN|FIGURE) |^$(1)|^Error' $(CHECK_DIR)/$(1).log; \
+  exit $$status
+endef
+
+check-floorplan:
+	$(call run-check,check_floorplan,DEF=$(PLACED_DEF) SETTINGS=$(FLOW_SETTINGS))
+
+clock-tree:
+	$(call run-check,clock_tree,DEF=$(CTS_DEF) SPEF=$(SPEF))
+
+vt-mix:
+	$(call run-check,vt_mix,DEF=$(FINAL_DEF))
+
+loop-timing:
+	$(call run-check,loop_timing,DEF=$(FINAL_DEF) SPEF=$(SPEF) SDC=$(LOOP_SDC))
+
+# every own check must fail on its bad input in tests/faults
+check-faults:
+	@scripts/check_faults.sh
+
+# bump sites over the block, as [power] sources for sign-off
+power-sources:
+	$(call run-check,power_sources,DEF=$(FINAL_DEF))
