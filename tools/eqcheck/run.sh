@@ -1,0 +1,99 @@
+#!/bin/bash
+set -euo pipefail
+
+: "${EQ_NETLIST:?}" "${EQ_DIR:?}" "${TOP:?}" "${RTL_FILES:?}" "${SUBCARRIERS:?}" "${PLATFORM_DIR:?}"
+threads=${THREADS:-8}
+budget=${EQ_BUDGET_S:-1800}
+here=$(dirname "$(readlink -f "$0")")
+
+if [ ! -s "$EQ_NETLIST" ]; then
+  echo "eqcheck: no netlist at $EQ_NETLIST" >&2
+  exit 1
+fi
+
+# eqcheck refuses paths through a link and inputs in its own folder
+mkdir -p "$EQ_DIR"
+work=$(readlink -f "$EQ_DIR")
+netlist=$(readlink -f "$EQ_NETLIST")
+rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+
+libraries=()
+for vt in LVT RVT SLVT; do
+  for group in INVBUF SIMPLE AO OA SEQ; do
+    found=("$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*)
+    if [ ${#found[@]} -ne 1 ] || [ ! -f "${found[0]}" ]; then
+      echo "eqcheck: expected one $group $vt SS library" >&2
+      exit 1
+    fi
+    libraries+=("${found[0]}")
+  done
+done
+libraries+=("$PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib")
+
+# scan chains in the netlist
+# The chains drive scan_out, which the RTL ties low, so it leaves both sides and scan_en is held at 0.
+if grep -q '^ *SDFH' "$netlist"; then
+  scan=1
+  python3 "$here/drop_outputs.py" "$netlist" "$work/in/net.v" "$TOP" scan_out
+  remove=(--remove-port scan_out)
+else
+  scan=0
+  cp "$netlist" "$work/in/net.v"
+  remove=()
+fi
+
+lib_args=()
+for library in "${libraries[@]}"; do
+  lib_args+=(--lib "$library")
+done
+read -r -a sources <<< "$RTL_FILES"
+gatesyn ref --top "$TOP" "${lib_args[@]}" -G "SUBCARRIERS=$SUBCARRIERS" "${remove[@]}" \
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
+
+# an x in the reference lets the netlist take either value there
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+  golden_x=dont_care
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" >&2
+fi
+
+hints=
+if [ -n "${EQ_STAGES:-}" ] && [ -d "$EQ_STAGES" ]; then
+  cp -r "$EQ_STAGES" "$work/in/stages"
+  hints="hints: ['in/stages']"
+fi
+
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$TOP'"
+  echo "verilog_design2_top: '$TOP'"
+  printf "liberty_files: ["
+  separator=
+  for library in "${libraries[@]}"; do
+    printf "%s'%s'" "$separator" "$library"
+    separator=", "
+  done
+  echo "]"
+  echo "mode: replace"
+  echo "golden_x: $golden_x"
+  echo "coarse_cells: true"
+  echo "clock: ['clk']"
+  [ $scan -eq 1 ] && echo "constants: {scan_en: 0}"
+  [ -n "$hints" ] && echo "$hints"
+  echo "budget_wall_s: $budget"
+  echo "threads: $threads"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+} > "$work/job.yaml"
+
+cd "$work"
+status=0
+eqcheck --config job.yaml || status=$?
+if [ $status -ne 0 ]; then
+  echo "eqcheck: $netlist is not proved equal to the RTL (exit $status)" >&2
+  exit 1
+fi
+echo "eqcheck: $netlist equals the RTL"

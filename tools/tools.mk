@@ -1,0 +1,38 @@
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+THREADS ?= 8
+
+# synthesis
+# $(SYNTH_DIR) gets the netlist, its reports, the register record and the stages that guide equivalence.
+define synthesize
+mkdir -p $(SYNTH_DIR)
+TOP=$(TOP) SUBCARRIERS=$(SUBCARRIERS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) \
+SDC_READ_DIR=$(SIGNOFF_HOME) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(SYNTH_DIR)) THREADS=$(THREADS) \
+  $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+@cat $(SYNTH_DIR)/cell_summary.txt
+endef
+
+# layout stages
+# build/flow/NAME.log runs flow/NAME.tcl; the flow's own rules give the order of the stages.
+LAYOUT_FLAGS := -exit -no_init -no_splash -threads $(THREADS)
+
+$(FLOW_BUILD)/%.log: flow/%.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) $(LAYOUT_FLAGS) -log $@.part $< > /dev/null || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+# simulation
+# $(call simulate,FILES,TOP,WORDS) compiles and runs in four states; an $error or a failed assertion exits 1.
+SEED ?= 1
+simulate = $(SIMULATOR) sim --threads $(THREADS) $(1) --top $(2) --seed $(SEED) $(3)
+
+# equivalence
+# $(call check-equivalence,NETLIST,FOLDER) proves NETLIST equal to the RTL; only a proof passes.
+check-equivalence = EQ_NETLIST=$(1) EQ_DIR=$(2) EQ_STAGES=$(SYNTH_DIR)/stages EQ_BUDGET_S=$(EQ_BUDGET_S) \
+  TOP=$(TOP) SUBCARRIERS=$(SUBCARRIERS) RTL_FILES="$(RTL_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  tools/eqcheck/run.sh
+EQ_BUDGET_S ?= 1800
