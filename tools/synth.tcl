@@ -33,7 +33,7 @@ set_keep_registers
 
 read_sdc -read_dir $env(SDC_READ_DIR) $env(SDC_FILE)
 
-synthesize -stages $out/stages
+synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist $out/$top.v
 write_register_record $out/registers.tsv

@@ -4,13 +4,14 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
 THREADS ?= 8
+SYNTH_EFFORT ?= medium
 
 # synthesis
 # $(SYNTH_DIR) gets the netlist, its reports, the register record and the stages that guide equivalence.
 define synthesize
 mkdir -p $(SYNTH_DIR)
 TOP=$(TOP) SUBCARRIERS=$(SUBCARRIERS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) \
-SDC_READ_DIR=$(SIGNOFF_HOME) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(SYNTH_DIR)) THREADS=$(THREADS) \
+SDC_READ_DIR=$(SIGNOFF_HOME) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(SYNTH_DIR)) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
   $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 @grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 @cat $(SYNTH_DIR)/cell_summary.txt
