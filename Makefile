@@ -23,12 +23,14 @@ include tools/tools.mk
 all: synth
 
 # synthesis
-# The parameter file changes only with SUBCARRIERS, so a new value rebuilds the netlist.
+# The parameter file changes only with SUBCARRIERS or the effort, so a new value rebuilds the netlist.
+SYNTH_PARAMETERS = SUBCARRIERS=$(SUBCARRIERS) SYNTH_EFFORT=$(SYNTH_EFFORT)
+
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/parameters: FORCE
-	mkdir -p $(@D)
-	echo "SUBCARRIERS=$(SUBCARRIERS)" | cmp -s - $@ || echo "SUBCARRIERS=$(SUBCARRIERS)" > $@
+	@mkdir -p $(@D)
+	@echo "$(SYNTH_PARAMETERS)" | cmp -s - $@ || echo "$(SYNTH_PARAMETERS)" > $@
 
 $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_DIR)/parameters
 	$(synthesize)
