@@ -42,6 +42,9 @@ NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 eqcheck: $(SYNTH_DIR)/$(TOP).v
 	$(call check-equivalence,$(NETLIST),$(EQ_DIR))
 
+# own checks of the layout
+include scripts/checks.mk
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(EQ_DIR)
 

@@ -1,9 +1,10 @@
 # own checks on the layout, each in a fresh OpenROAD session from the project root
 OPENROAD ?= openroad
 CHECK_DIR ?= build/checks
-PLACED_DEF ?= build/flow/4_global_place.def
-CTS_DEF ?= build/flow/6_cts.def
-FINAL_DEF ?= build/flow/final.def
+FLOW_BUILD ?= build/flow
+PLACED_DEF ?= $(FLOW_BUILD)/4_global_place.def
+CTS_DEF ?= $(FLOW_BUILD)/6_cts.def
+FINAL_DEF ?= $(FLOW_BUILD)/final.def
 FLOW_SETTINGS ?= flow/settings.tcl
 
 .PHONY: check-floorplan clock-tree vt-mix loop-timing check-faults power-sources
@@ -31,7 +32,7 @@ loop-timing:
 
 # every own check must fail on its bad input in tests/faults
 check-faults:
-	@scripts/check_faults.sh
+	@PLACED_DEF=$(PLACED_DEF) CHECK_DIR=$(CHECK_DIR) scripts/check_faults.sh
 
 # bump sites over the block, as [power] sources for sign-off
 power-sources:
