@@ -149,57 +149,80 @@ module cpr_config #(
     end
   end
 
-  // answer queue, oldest word in entry 0 and empty entries zero
-  logic             insert;
-  logic [2:0]       insert_words;
-  logic [DEPTH-1:0][15:0] entry_q;
-  logic [DEPTH-1:0][15:0] entry_stay;
-  logic [DEPTH-1:0][15:0] entry_shift;
-  logic [3:0]       fill_q;
-  logic [3:0]       fill_stay;
-  logic [3:0]       fill_shift;
+  // answer queue: a ring written at its tail whatever cfg_out does, and an
+  // output register that holds the word at the head
+  logic                   insert;
+  logic [2:0]             insert_words;
+  logic [DEPTH-1:0][15:0] ring_q;
+  logic [2:0]             head_q;
+  logic [3:0]             fill_q;
+  logic [15:0]            out_q;
+  logic [2:0]             tail;
+  logic [3:0]             fill_stay;
+  logic [3:0]             fill_shift;
 
   assign insert = tag_q[3];
   assign insert_words = insert ? 3'(tag_count_q[3]) + 3'd1 : 3'd0;
+  assign tail = head_q + fill_q[2:0];
   assign fill_stay = fill_q + 4'(insert_words);
   assign fill_shift = fill_stay - 4'd1;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      entry_stay[i] = entry_q[i];
-      entry_shift[i] = i < DEPTH - 1 ? entry_q[i+1] : '0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_q <= '0;
+    end else begin
       for (int j = 0; j < 4; j++) begin
         if (j < int'(insert_words)) begin
-          if (int'(fill_q) + j == i) begin
-            entry_stay[i] = gathered_q[16*j +: 16];
-          end
-          if (int'(fill_q) + j == i + 1) begin
-            entry_shift[i] = gathered_q[16*j +: 16];
-          end
+          ring_q[tail + 3'(j)] <= gathered_q[16*j +: 16];
         end
       end
     end
   end
 
-  // a transfer on cfg_out selects between two prepared states, so the
-  // port path is one multiplexer
+  // the next output word with and without a transfer, so that cfg_out_ready
+  // only selects between two prepared words
+  logic [15:0] out_stay;
+  logic [15:0] out_shift;
+  logic [2:0]  next_head;
+
+  assign next_head = head_q + 3'd1;
+
+  always_comb begin
+    if (fill_q != 4'd0) begin
+      out_stay = out_q;
+    end else if (insert) begin
+      out_stay = gathered_q[15:0];
+    end else begin
+      out_stay = '0;
+    end
+    if (fill_q >= 4'd2) begin
+      out_shift = ring_q[next_head];
+    end else if (insert) begin
+      out_shift = gathered_q[15:0];
+    end else begin
+      out_shift = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_q <= '0;
+      head_q <= '0;
       fill_q <= '0;
+      out_q <= '0;
       out_valid_q <= 1'b0;
     end else if (pop) begin
-      entry_q <= entry_shift;
+      head_q <= next_head;
       fill_q <= fill_shift;
+      out_q <= out_shift;
       out_valid_q <= active_next && fill_shift != 4'd0;
     end else begin
-      entry_q <= entry_stay;
       fill_q <= fill_stay;
+      out_q <= out_stay;
       out_valid_q <= active_next && fill_stay != 4'd0;
     end
   end
 
-  assign cfg_out_data = entry_q[0];
+  assign cfg_out_data = out_q;
 
   // queued and pending answer words, counted for the next cycle
   logic [3:0] total_q;
