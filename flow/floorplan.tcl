@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/libs.tcl
 # the floorplan needs no timing views
 suppress_message ORD 2011
 read_technology
-read_verilog $::env(NETLIST)
+read_verilog $::env(SYNTH_NETLIST)
 link_design cpr
 
 set block [ord::get_db_block]

@@ -102,3 +102,4 @@ foreach inst [$block getInsts] {
 global_connect
 
 save_stage 4_global_place
+write_verilog -remove_cells [list $tap_master] $build_dir/4_global_place.v

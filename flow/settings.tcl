@@ -39,7 +39,7 @@ set m9_resistance 8.9e-3
 
 # placement and repair
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 set place_density 0.62
 set ocv_derate 0.05
 set sram_derate 0.10
@@ -47,16 +47,11 @@ set scan_chains 8
 set scan_band_height 4.32
 
 # clock tree
-set trunk_layers {M6 M7}
-set trunk_buffer BUFx24_ASAP7_75t_SL
-set trunk_step 45.0
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_max_skew 50
-set insertion_target 350
-set skew_target 80
 
 # static drop
 set supply_volts 0.70
+set activity 0.2
 set sram_power 0.003
 set bump_pitch 50.0
 set bump_size 16.0

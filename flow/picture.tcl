@@ -1,0 +1,9 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/libs.tcl
+
+read_technology
+read_def $build_dir/$::env(PICTURE_STAGE).def
+
+# cells, macros and pins, with the supply grid left out
+save_image -width 720 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} -display_option {Misc/Instances/Names false} $::env(PICTURE)
