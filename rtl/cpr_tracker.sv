@@ -130,30 +130,30 @@ module cpr_tracker #(
     end
   end
 
-  logic [63:0] slots;
-
-  always_comb begin
-    slots = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (read_address_q + 8'(i) == RESIDUAL_LOW) begin
-        slots[16*i +: 16] = acc_q[15:0];
-      end
-      if (read_address_q + 8'(i) == RESIDUAL_HIGH) begin
-        slots[16*i +: 16] = {8'h00, acc_q[23:16]};
-      end
-    end
-  end
-
-  logic [63:0] read_data_q;
+  // keep the value and the slots it answers, and spread it over the slots
+  // on the way out, which halves the read-back registers
+  logic [23:0] snapshot_q;
+  logic [3:0]  low_slot_q;
+  logic [3:0]  high_slot_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_data_q <= '0;
+      snapshot_q <= '0;
+      low_slot_q <= '0;
+      high_slot_q <= '0;
     end else if (read_q) begin
-      read_data_q <= slots;
+      snapshot_q <= acc_q;
+      for (int i = 0; i < 4; i++) begin
+        low_slot_q[i] <= read_address_q + 8'(i) == RESIDUAL_LOW;
+        high_slot_q[i] <= read_address_q + 8'(i) == RESIDUAL_HIGH;
+      end
     end
   end
 
-  assign read_data = read_data_q;
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      read_data[16*i +: 16] = ({16{low_slot_q[i]}} & snapshot_q[15:0]) | ({16{high_slot_q[i]}} & {8'h00, snapshot_q[23:16]});
+    end
+  end
 
 endmodule
