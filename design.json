@@ -1,0 +1,73 @@
+{
+  "top": "cpr",
+  "files": [
+    "rtl/cpr.sv",
+    "rtl/cpr_broadcast.sv",
+    "rtl/cpr_clock_gate.sv",
+    "rtl/cpr_column.sv",
+    "rtl/cpr_combine.sv",
+    "rtl/cpr_config.sv",
+    "rtl/cpr_delay_line.sv",
+    "rtl/cpr_estimator.sv",
+    "rtl/cpr_gain.sv",
+    "rtl/cpr_lane_capture.sv",
+    "rtl/cpr_loop_filter.sv",
+    "rtl/cpr_multiplier.sv",
+    "rtl/cpr_normalise.sv",
+    "rtl/cpr_reciprocal.sv",
+    "rtl/cpr_registers.sv",
+    "rtl/cpr_reset.sv",
+    "rtl/cpr_reset_sync.sv",
+    "rtl/cpr_sram.sv",
+    "rtl/cpr_tracker.sv",
+    "rtl/cpr_weight_sum.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "cpr_tb",
+    "files": [
+      "model/fakeregfile_128x64.sv",
+      "model/ICGx1_ASAP7_75t_R.sv",
+      "model/cpr_model.sv",
+      "tb/cpr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/cpr_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/cpr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
