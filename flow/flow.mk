@@ -7,8 +7,6 @@ FLOW_SDC ?= constraints/cpr_flow.sdc
 FLOW_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-LAYOUT ?= laypnr
-LAYOUT_FLAGS ?= -exit -no_init -no_splash -threads 8
 OPENROAD ?= openroad
 CTS_OPTIONS ?=
 
@@ -30,7 +28,7 @@ ci-flow: $(FLOW_BUILD)/ci_checks.passed
 # $(call flow-inputs,FILES,WORDS) writes the layout tool's version, WORDS and the checksums of FILES
 define flow-inputs
 @mkdir -p $(@D)
-@{ $(LAYOUT) --version; echo "$(2)"; sha256sum $(1); } > $@.new
+@{ $(LAYOUT) -version; echo "$(2)"; sha256sum $(1); } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -77,7 +75,7 @@ $(FLOW_BUILD)/6_cts.inputs: $(FLOW_BUILD)/5_place.odb FORCE
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_cts.inputs
 	$(call flow-stage,cts_trial)
 	$(call flow-stage,cts_hold)
-	cat $(FLOW_BUILD)/reports/6_cts.figures
+	cat $(FLOW_BUILD)/reports/6_cts.figures $(FLOW_BUILD)/reports/6_cts_hold.figures
 
 $(FLOW_BUILD)/ir.inputs: $(FLOW_BUILD)/5_place.odb FORCE
 	$(call flow-inputs,$(FLOW_BUILD)/5_place.def $(FLOW_TIMED) $(SRAM_LIB) flow/report.tcl flow/ir_trial.tcl)

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/libs.tcl
 read_technology
 read_def $build_dir/$::env(PICTURE_STAGE).def
 
-# cells, macros and pins, with the supply grid left out
-save_image -width 720 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# Cells, macros and pins, with the supply grid left out. Rows thinner than
+# about a pixel are not drawn, hence the fixed scale.
+save_image -resolution 0.22 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} -display_option {Misc/Instances/Names false} $::env(PICTURE)

@@ -39,14 +39,14 @@ proc report_loop_registers {stage side} {
 proc report_setup {stage} {
   figure $stage wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]]
   figure $stage tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-  report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} > $::report_dir/${stage}_setup.rpt
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} > $::report_dir/${stage}_setup.rpt
   report_loop_registers $stage max
 }
 
 proc report_hold {stage} {
   figure $stage hold_wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]
   figure $stage hold_tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
-  report_checks -path_delay min -group_path_count 20 > $::report_dir/${stage}_hold.rpt
+  report_checks -path_delay min -group_path_count 20 -sort_by_slack > $::report_dir/${stage}_hold.rpt
   report_loop_registers $stage min
 }
 
