@@ -4,6 +4,7 @@
 # non-zero and prints that line.
 cd "$(dirname "$0")/.."
 PLACED_DEF=${PLACED_DEF:-build/flow/4_global_place.def}
+CTS_DEF=${CTS_DEF:-build/flow/6_cts.def}
 work=${CHECK_DIR:-build/checks}/faults
 mkdir -p "$work"
 
@@ -12,13 +13,9 @@ missed=0
 for fault in ${FAULTS:-tests/faults/*.sh}; do
   name=$(basename "$fault" .sh)
   log="$work/$name.log"
-  if [ ! -f "$PLACED_DEF" ]; then
-    echo "MISSED $name: $PLACED_DEF is missing"
-    missed=$((missed + 1))
-    continue
-  fi
+  rm -f "$log" "$work/$name.check" "$work/$name.expect"
   (
-    export PLACED_DEF work
+    export PLACED_DEF CTS_DEF work
     source "$fault" || exit 2
     echo "$check" > "$work/$name.check"
     echo "$expect" > "$work/$name.expect"

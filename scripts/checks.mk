@@ -32,7 +32,7 @@ loop-timing:
 
 # every own check must fail on its bad input in tests/faults
 check-faults:
-	@PLACED_DEF=$(PLACED_DEF) CHECK_DIR=$(CHECK_DIR) scripts/check_faults.sh
+	@PLACED_DEF=$(PLACED_DEF) CTS_DEF=$(CTS_DEF) CHECK_DIR=$(CHECK_DIR) scripts/check_faults.sh
 
 # bump sites over the block, as [power] sources for sign-off
 power-sources:

@@ -7,7 +7,7 @@ set block [read_layout [setting DEF build/flow/6_cts.def]]
 
 # a tree is there once the clock port drives a few buffers instead of the registers
 set loads [llength [[[$block findBTerm clk] getNet] getITerms]]
-verdict tree [expr {$loads <= 4}] "the clock port drives $loads pins"
+verdict tree [expr {$loads <= 4}] "the clock port's net has $loads loads"
 if {$loads > 4} {
   finish
 }
@@ -17,6 +17,7 @@ set parasitics [read_parasitics [setting SPEF ""]]
 set ::clock_tree_built 1
 read_sdc [need_file constraints/cpr_func.sdc]
 set_propagated_clock [all_clocks]
+with_output_to_variable worst { report_worst_slack -max }
 puts "clock_tree: SS, late arrivals with the sign-off derates, parasitics $parasitics"
 
 proc late_arrival {pin} {
@@ -33,14 +34,24 @@ set entry [late_arrival [sta::get_port_pin [get_ports clk]]]
 set flops {}
 set macros {}
 set unclocked {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+set sinks [all_registers -edge_triggered -clock_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[string match *clk [[$iterm getMTerm] getName]]} {
+        lappend sinks [sta::find_pin "[get_full_name [sta::find_instance [$inst getName]]]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+}
+foreach pin [lsort -unique $sinks] {
   set arrival [late_arrival $pin]
   if {$arrival eq ""} {
     lappend unclocked [get_full_name $pin]
     continue
   }
   set latency [expr {$arrival - $entry}]
-  if {[get_property [$pin instance] is_macro]} {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
     dict set macros [get_full_name $pin] $latency
   } else {
     dict set flops [get_full_name $pin] $latency

@@ -53,6 +53,7 @@ proc finish {} {
   dict with ::tally {
     puts "$::check: $passed items passed, $failed failed, $open open"
   }
+  flush stdout
   exit [expr {[dict get $::tally failed] > 0}]
 }
 
