@@ -4,7 +4,7 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
 THREADS ?= 8
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 
 # synthesis
 # $(SYNTH_DIR) gets the netlist, its reports, the register record and the stages that guide equivalence.
