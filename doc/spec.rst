@@ -286,9 +286,8 @@ reset in the same cycle.
 
 * If ``rst_n`` is low at any time in cycle ``c``, the block is in reset in
   cycle ``c + 1``.
-* If ``rst_n`` is high through cycles ``c``, ``c + 1`` and ``c + 2``, and the
-  block was in reset in cycle ``c + 2``, then cycle ``c + 3`` is cycle 0, the
-  first cycle out of reset.
+* If ``rst_n`` rises in cycle ``c``, before the edge that ends it, and stays
+  high, then cycle ``c + 3`` is cycle 0, the first cycle out of reset.
 
 In reset, ``lane_ready``, ``phase_valid``, ``cfg_in_ready`` and
 ``cfg_out_valid`` are low, so no port accepts or delivers a transfer. Every
@@ -364,8 +363,10 @@ Weight epoch
 ------------
 
 A 5-bit epoch count marks the boundaries. At boundary ``n`` the estimator
-weights are latched into shadow registers, a 16-input adder sums them, and a
-sequential divider forms ``r`` and ``z`` from ``W(n)`` in about 20 cycles. At
+weights are latched into shadow registers, an adder tree sums them, and a
+sequential divider forms ``r`` and ``z`` from ``W(n)`` in 16 steps, starting 5
+cycles after the boundary. A zero sum is carried as ``r`` = 0 and ``z`` = 0,
+which gives ``e`` = 0 through the normal rounding. At
 boundary ``n + 1`` the shadow weights move into the multiplier weight
 registers, which are clock-gated and load once per epoch, and the normaliser
 switches to the new reciprocal 5 cycles later, when the first products made
