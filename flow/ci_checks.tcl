@@ -67,8 +67,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# cells reach the rails only once legal, so a copy is legalized here and not kept
-detailed_placement
+check_placement
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     lappend faults "grid: $net $message"

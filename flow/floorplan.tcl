@@ -80,8 +80,14 @@ foreach inst [dict values $srams] {
   $inst setPlacementStatus FIRM
 }
 
-# rows around the macros
+# Keep-outs: no rows within the halo, and a placement blockage over it so
+# that global placement, which ignores rows, keeps cells out as well.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+set halo [expr {round($sram_halo * $dbu)}]
+foreach inst [dict values $srams] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
 
 # The stock tap command leaves short rows beside the macros without taps,
 # so every row piece gets a tap at each end and then one every tap_pitch.

@@ -101,5 +101,9 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# legal before it is saved, so that the keep-out and tap checks read real rows
+detailed_placement
+check_placement
+
 save_stage 4_global_place
 write_verilog -remove_cells [list $tap_master] $build_dir/4_global_place.v
