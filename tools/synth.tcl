@@ -62,9 +62,13 @@ foreach {class patterns} $classes {
   dict set count $class 0
 }
 set file [open $out/cell_counts.txt]
+set listed 0
 foreach line [split [read $file] \n] {
-  if {![regexp {^\s*(\d+)\s+[\d.]+\s+(\S+)$} $line -> number cell] || $cell eq "cells"} {
+  if {[regexp {^\s*(\d+)\s+[\d.]+\s+cells$} $line -> listed] || [regexp {^\s*$|^=== |^\s*Chip area } $line]} {
     continue
+  }
+  if {![regexp {^\s*(\d+)\s+[\d.]+\s+(\S+)$} $line -> number cell]} {
+    error "unread line in $out/cell_counts.txt: $line"
   }
   set class logic
   foreach {name patterns} $classes {
@@ -78,8 +82,8 @@ foreach line [split [read $file] \n] {
   dict incr count total $number
 }
 close $file
-if {[dict get $count total] == 0} {
-  error "no cells read from $out/cell_counts.txt"
+if {[dict get $count total] == 0 || [dict get $count total] != $listed} {
+  error "read [dict get $count total] cells from $out/cell_counts.txt, which lists $listed"
 }
 set file [open $out/cell_summary.txt w]
 puts $file "subcarriers $env(SUBCARRIERS)"

@@ -18,13 +18,8 @@ SDC_READ_DIR=$(SIGNOFF_HOME) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(
 endef
 
 # layout stages
-# build/flow/NAME.log runs flow/NAME.tcl; the flow's own rules give the order of the stages.
+# $(LAYOUT) $(LAYOUT_FLAGS) -log FILE SCRIPT runs one OpenROAD script and exits 1 on its first error.
 LAYOUT_FLAGS := -exit -no_init -no_splash -threads $(THREADS)
-
-$(FLOW_BUILD)/%.log: flow/%.tcl
-	mkdir -p $(@D)
-	$(LAYOUT) $(LAYOUT_FLAGS) -log $@.part $< > /dev/null || { tail -20 $@.part; exit 1; }
-	mv $@.part $@
 
 # simulation
 # $(call simulate,FILES,TOP,WORDS) compiles and runs in four states; an $error or a failed assertion exits 1.
