@@ -35,6 +35,9 @@ $(SYNTH_DIR)/parameters: FORCE
 $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_DIR)/parameters
 	$(synthesize)
 
+# layout
+include flow/flow.mk
+
 # equivalence
 # CI proves the last netlist of the flow through global placement, passed as NETLIST.
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
