@@ -67,7 +67,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check_placement
+if {[catch {check_placement} message]} {
+  lappend faults "placement: $message"
+}
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     lappend faults "grid: $net $message"
