@@ -19,6 +19,9 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 # DFFHQx4, the falling-edge flops and the latches have no SDFH twin, so the swap could not reach them.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*}
 
+# Each constant output gets a tie cell of its own, so the scan stitch can drop the tie on scan_out.
+set_tie_cells -per_port
+
 set_thread_count $env(THREADS)
 
 set_reset_inputs rst_n
