@@ -19,7 +19,11 @@ check_placement
 estimate_parasitics -placement
 report_setup 5_place
 report_cells 5_place
-report_port_tree 5_place scan_en
+# the scan enable reaches every scan flop, so it must not stay one net
+set widest [report_port_tree 5_place scan_en]
+if {$widest > 64} {
+  error "scan_en drives $widest loads from one net"
+}
 save_stage 5_place
 
 # Congestion comes from a trial global route that the stage does not keep.

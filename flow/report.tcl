@@ -118,4 +118,5 @@ proc report_port_tree {stage port} {
   figure $stage ${port}_tree_levels $levels
   figure $stage ${port}_tree_fanout $widest
   figure $stage ${port}_tree_sinks $sinks
+  return $widest
 }

@@ -15,6 +15,7 @@ set utilization 0.48
 set core_margin 0.54
 set aspect 1.5
 set sram_area 280.9
+# a multiple of both the row height and the M4 track pitch, so the SRAM pins sit on tracks
 set sram_y 8.64
 set sram_halo 1.08
 set tap_pitch 25.0
@@ -31,6 +32,7 @@ set sram_m5_pitch 1.08
 set core_m6_pitch 5.4
 set mesh_width 1.6
 set mesh_pitch 10.8
+# M8 straps sit midway between the M6 pairs, clear of the stacked vias' M6 pads
 set mesh_m8_offset 2.749
 set stack_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
@@ -41,8 +43,6 @@ set m9_resistance 8.9e-3
 set signal_layers M2-M7
 set clock_layers M6-M7
 set place_density 0.62
-set ocv_derate 0.05
-set sram_derate 0.10
 set scan_chains 8
 set scan_band_height 4.32
 
@@ -55,4 +55,3 @@ set activity 0.2
 set sram_power 0.003
 set bump_pitch 50.0
 set bump_size 16.0
-set drop_target_pct 3.0
