@@ -46,9 +46,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last [expr {($chain + 1) * $total / $scan_chains - 1}]
   set members [lrange $order $first $last]
 
-  # a chain must not end on the reset synchroniser
-  while {[string match *u_sync* [[lindex $members end] getName]]} {
-    set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+  # a chain must not end on the reset synchroniser, so its flops move to the head
+  set moves 0
+  while {[string match *u_sync* [[lindex $members end] getName]] && [incr moves] < [llength $members]} {
+    set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
   }
 
   set port [$block findBTerm "scan_in\[$chain\]"]

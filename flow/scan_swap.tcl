@@ -6,9 +6,9 @@ read_db $build_dir/2_grid.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable [$block findNet scan_en]
+set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
-  error "no net scan_en"
+  error "scan_en drives nothing"
 }
 
 # Every flop with a scan twin takes it in place. The twin keeps D, CLK and QN,
