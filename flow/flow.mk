@@ -1,4 +1,3 @@
-# layout through placement, the trial clock tree, the trial static drop and the picture
 # Each stage reruns only when the content of its inputs changes: its .inputs
 # file holds their checksums and is rewritten only when they differ.
 
