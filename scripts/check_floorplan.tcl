@@ -2,7 +2,7 @@ set check check_floorplan
 source scripts/common.tcl
 
 set settings_file [need_file [setting SETTINGS flow/settings.tcl]]
-set block [read_layout [setting DEF build/flow/3_place.def]]
+set block [read_layout [setting DEF build/flow/4_global_place.def]]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # flow settings, read as plain assignments
