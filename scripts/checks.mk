@@ -7,7 +7,11 @@ CTS_DEF ?= $(FLOW_BUILD)/6_cts.def
 FINAL_DEF ?= $(FLOW_BUILD)/final.def
 FLOW_SETTINGS ?= flow/settings.tcl
 
-.PHONY: check-floorplan clock-tree vt-mix loop-timing check-faults power-sources
+.PHONY: ci check-floorplan clock-tree vt-mix loop-timing check-faults power-sources
+
+# the checks of every landing, closing on a count of passed and failed steps
+ci:
+	@scripts/ci.sh
 
 # $(call run-check,NAME,VARIABLES) keeps the full log and prints the verdicts
 define run-check
