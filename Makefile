@@ -5,9 +5,9 @@ BUILD := build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_HOME ?= /opt/signoff
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+$(error no RTL files read from design.json)
 endif
 SDC_FUNC := constraints/cpr_func.sdc
 
