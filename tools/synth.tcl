@@ -16,7 +16,7 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 
 # cells kept out of the netlist
 # The platform bars the *xp* and *x1p* sizes, and scan flops come only from the scan swap.
-# DFFHQx4, the falling-edge flops and the latches have no SDFH twin, so the swap could not reach them.
+# DFFHQx4, DFFLQx4 and the latches have no scan twin, and a falling-edge flop would need a lockup in the chains.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*}
 
 # Each constant output gets a tie cell of its own, so the scan stitch can drop the tie on scan_out.
