@@ -225,25 +225,36 @@ module cpr_config #(
   assign cfg_out_data = out_q;
 
   // queued and pending answer words, counted for the next cycle
-  logic [3:0] total_q;
-  logic [2:0] read_words;
-  logic [3:0] total_stay;
-  logic [3:0] total_shift;
+  // every sum is prepared from the registers alone, so that the port inputs
+  // only select among them
+  logic [3:0]      total_q;
+  logic [4:0][3:0] total_stay;
+  logic [4:0][3:0] total_shift;
+  logic [4:0]      room_stay;
+  logic [4:0]      room_shift;
+  logic [2:0]      read_words;
+
+  always_comb begin
+    for (int n = 0; n <= 4; n++) begin
+      total_stay[n] = total_q + 4'(n);
+      total_shift[n] = total_q + 4'(n) - 4'd1;
+      room_stay[n] = total_stay[n] <= 4'd4;
+      room_shift[n] = total_shift[n] <= 4'd4;
+    end
+  end
 
   assign read_words = read_header ? 3'(cfg_in_data[14:13]) + 3'd1 : 3'd0;
-  assign total_stay = total_q + 4'(read_words);
-  assign total_shift = total_stay - 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       total_q <= '0;
       ready_q <= active_next;
     end else if (pop) begin
-      total_q <= total_shift;
-      ready_q <= active_next && total_shift <= 4'd4;
+      total_q <= total_shift[read_words];
+      ready_q <= active_next && room_shift[read_words];
     end else begin
-      total_q <= total_stay;
-      ready_q <= active_next && total_stay <= 4'd4;
+      total_q <= total_stay[read_words];
+      ready_q <= active_next && room_stay[read_words];
     end
   end
 
