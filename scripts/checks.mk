@@ -32,7 +32,7 @@ vt-mix:
 	$(call run-check,vt_mix,DEF=$(FINAL_DEF))
 
 loop-timing:
-	$(call run-check,loop_timing,DEF=$(FINAL_DEF) SPEF=$(SPEF) SDC=$(LOOP_SDC))
+	$(call run-check,loop_timing,DEF=$(FINAL_DEF) SPEF=$(SPEF) SDC=$(LOOP_SDC) NETLIST=$(LOOP_NETLIST))
 
 # every own check must fail on its bad input in tests/faults
 check-faults:

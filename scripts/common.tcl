@@ -76,13 +76,19 @@ proc setting {name default} {
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sram_master fakeregfile_128x64
 
-proc read_layout {def} {
+# a placed design from its DEF, or a netlist where one is named
+proc read_layout {def {netlist ""}} {
   read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_lef $::platform_dir/lef/$::sram_master.lef
-  read_def [need_file $def]
+  if {$netlist ne ""} {
+    read_verilog [need_file $netlist]
+    link_design cpr
+  } else {
+    read_def [need_file $def]
+  }
   return [ord::get_db_block]
 }
 

@@ -3,9 +3,16 @@ source scripts/common.tcl
 
 set period 889.0
 set subcarriers [setting SUBCARRIERS 16]
-set block [read_layout [setting DEF build/flow/6_final.def]]
-read_slow_corner
-set parasitics [read_parasitics [setting SPEF ""]]
+set netlist [setting NETLIST ""]
+if {$netlist ne ""} {
+  set block [read_layout "" $netlist]
+  read_slow_corner
+  set parasitics "none, from the netlist"
+} else {
+  set block [read_layout [setting DEF build/flow/6_final.def]]
+  read_slow_corner
+  set parasitics [read_parasitics [setting SPEF ""]]
+}
 
 # the tree is built once the clock port drives a few buffers instead of the registers
 set clock_net [[$block findBTerm clk] getNet]
