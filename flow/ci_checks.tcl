@@ -52,8 +52,9 @@ foreach inst [$block getInsts] {
   }
   lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {[llength $boxes] != 16} {
-  lappend faults "[expr {[llength $boxes] / 2}] macros of $sram_master, not 8"
+set pairs [expr {$::env(SUBCARRIERS) / 2}]
+if {[llength $boxes] != 2 * $pairs} {
+  lappend faults "[expr {[llength $boxes] / 2}] macros of $sram_master, not $pairs"
 }
 
 # every supply pin on its net, and each net in one piece

@@ -26,19 +26,26 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-if {$sram_count != 8} {
-  error "expected 8 instances of $sram_master, found $sram_count"
+set subcarriers $::env(SUBCARRIERS)
+set pairs [expr {$subcarriers / 2}]
+if {$sram_count != $pairs} {
+  error "expected $pairs instances of $sram_master for $subcarriers subcarriers, found $sram_count"
 }
+# the macros go in back-to-back couples
+if {$pairs % 2 != 0} {
+  error "$pairs SRAMs cannot be placed in couples"
+}
+set couples [expr {$pairs / 2}]
 
 # outline, taps counted from a first guess of the rows
 set tap [$db findMaster $tap_master]
 set tap_width [expr {[$tap getWidth] / double($dbu)}]
 set tap_area [expr {$tap_width * $row_height}]
-set width [expr {sqrt(($cell_area + 8 * $sram_area) / $utilization * $aspect)}]
+set width [expr {sqrt(($cell_area + $pairs * $sram_area) / $utilization * $aspect)}]
 set rows [expr {round($width / $aspect / $row_height)}]
-set taps_per_row [expr {ceil($width / $tap_pitch) + 1 + 8}]
+set taps_per_row [expr {ceil($width / $tap_pitch) + 1 + $pairs}]
 set tap_total [expr {$rows * $taps_per_row * $tap_area}]
-set core_area [expr {($cell_area + $tap_total + 8 * $sram_area) / $utilization}]
+set core_area [expr {($cell_area + $tap_total + $pairs * $sram_area) / $utilization}]
 set width [expr {sqrt($core_area * $aspect)}]
 set rows [expr {round($width / $aspect / $row_height)}]
 set height [expr {$rows * $row_height}]
@@ -67,8 +74,8 @@ set sram [$db findMaster $sram_master]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set couple_west {}
 set couple_east {}
-for {set q 0} {$q < 4} {incr q} {
-  set centre [expr {$core_margin + (2 * $q + 1) * $width / 8.0}]
+for {set q 0} {$q < $couples} {incr q} {
+  set centre [expr {$core_margin + (2 * $q + 1) * $width / (2.0 * $couples)}]
   set west_x [expr {$core_margin + floor(($centre - $sram_width - $core_margin) / $site_width) * $site_width}]
   set east_x [expr {$core_margin + ceil(($west_x + $sram_width - $core_margin) / $site_width) * $site_width}]
   place_macro -macro_name [[dict get $srams [expr {2 * $q}]] getName] -location [list $west_x $sram_y] -orientation R0 -exact
@@ -135,14 +142,14 @@ proc place_row_of_pins {names layer x0 x1 y} {
   }
 }
 
-for {set pair 0} {$pair < 8} {incr pair} {
+for {set pair 0} {$pair < $pairs} {incr pair} {
   set q [expr {$pair / 2}]
   if {$pair % 2 == 0} {
     set x1 [expr {[lindex $couple_west $q] - $sram_halo}]
     set x0 [expr {$q == 0 ? 0.0 : ([lindex $couple_east [expr {$q - 1}]] + [lindex $couple_west $q]) / 2.0}]
   } else {
     set x0 [expr {[lindex $couple_east $q] + $sram_halo}]
-    set x1 [expr {$q == 3 ? $die_width : ([lindex $couple_east $q] + [lindex $couple_west [expr {$q + 1}]]) / 2.0}]
+    set x1 [expr {$q == $couples - 1 ? $die_width : ([lindex $couple_east $q] + [lindex $couple_west [expr {$q + 1}]]) / 2.0}]
   }
   set names {}
   foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
@@ -154,12 +161,12 @@ for {set pair 0} {$pair < 8} {incr pair} {
   place_row_of_pins $names $lane_pin_layer $x0 $x1 0.0
 }
 
-for {set sub 0} {$sub < 16} {incr sub} {
+for {set sub 0} {$sub < $subcarriers} {incr sub} {
   set names [list "phase_valid\[$sub\]"]
   for {set bit 0} {$bit < 16} {incr bit} {
     lappend names "phase_data\[[expr {16 * $sub + $bit}]\]"
   }
-  place_row_of_pins $names $phase_pin_layer [expr {$sub * $die_width / 16.0}] [expr {($sub + 1) * $die_width / 16.0}] $die_height
+  place_row_of_pins $names $phase_pin_layer [expr {$sub * $die_width / $subcarriers}] [expr {($sub + 1) * $die_width / $subcarriers}] $die_height
 }
 
 # east edge from the south: clock, configuration, reset, scan

@@ -9,7 +9,7 @@ SRAM_LIB ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 OPENROAD ?= openroad
 CTS_OPTIONS ?=
 
-FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(PLATFORM_DIR) \
+FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(PLATFORM_DIR) SUBCARRIERS=$(SUBCARRIERS) \
   SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) SYNTH_NETLIST=$(abspath $(FLOW_NETLIST)) SDC=$(abspath $(FLOW_SDC)) \
   CTS_OPTIONS="$(CTS_OPTIONS)"
 FLOW_COMMON = flow/settings.tcl flow/libs.tcl
@@ -37,7 +37,7 @@ $(FLOW_ENV) $(LAYOUT) $(LAYOUT_FLAGS) -log $(FLOW_BUILD)/$(1).log flow/$(1).tcl 
 endef
 
 $(FLOW_BUILD)/1_floorplan.inputs: $(FLOW_NETLIST) FORCE
-	$(call flow-inputs,$(FLOW_NETLIST) $(SRAM_LEF) $(FLOW_COMMON) flow/floorplan.tcl)
+	$(call flow-inputs,$(FLOW_NETLIST) $(SRAM_LEF) $(FLOW_COMMON) flow/floorplan.tcl,SUBCARRIERS=$(SUBCARRIERS))
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.inputs
 	$(call flow-stage,floorplan)
 
@@ -57,7 +57,7 @@ $(FLOW_BUILD)/4_global_place.odb: $(FLOW_BUILD)/4_global_place.inputs
 	$(call flow-stage,global_place)
 
 $(FLOW_BUILD)/ci_checks.inputs: $(FLOW_BUILD)/4_global_place.odb FORCE
-	$(call flow-inputs,$(FLOW_BUILD)/4_global_place.def $(FLOW_TIMED) $(SRAM_LIB) flow/ci_checks.tcl)
+	$(call flow-inputs,$(FLOW_BUILD)/4_global_place.def $(FLOW_TIMED) $(SRAM_LIB) flow/ci_checks.tcl,SUBCARRIERS=$(SUBCARRIERS))
 $(FLOW_BUILD)/ci_checks.passed: $(FLOW_BUILD)/ci_checks.inputs
 	$(call flow-stage,ci_checks)
 	grep '^ci check' $(FLOW_BUILD)/ci_checks.log > $@
