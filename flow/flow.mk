@@ -15,11 +15,11 @@ FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_
 FLOW_COMMON = flow/settings.tcl flow/libs.tcl
 FLOW_TIMED = $(FLOW_COMMON) $(FLOW_SDC) $(SIGNOFF_HOME)/sdc.tcl
 
-.PHONY: floorplan place cts-trial ir-trial picture ci-flow
+.PHONY: floorplan place cts ir-trial picture ci-flow
 
 floorplan: $(FLOW_BUILD)/2_grid.odb
 place: $(FLOW_BUILD)/5_place.odb
-cts-trial: $(FLOW_BUILD)/6_cts.odb
+cts: $(FLOW_BUILD)/6_cts.odb
 ir-trial: $(FLOW_BUILD)/reports/ir.figures
 picture: $(FLOW_BUILD)/reports/layout.png
 ci-flow: $(FLOW_BUILD)/ci_checks.passed
@@ -70,11 +70,10 @@ $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/5_place.inputs
 	cat $(FLOW_BUILD)/reports/5_place.figures
 
 $(FLOW_BUILD)/6_cts.inputs: $(FLOW_BUILD)/5_place.odb FORCE
-	$(call flow-inputs,$(FLOW_BUILD)/5_place.def $(FLOW_TIMED) $(SRAM_LIB) flow/report.tcl flow/cts_trial.tcl flow/cts_hold.tcl,$(CTS_OPTIONS))
+	$(call flow-inputs,$(FLOW_BUILD)/5_place.def $(FLOW_TIMED) $(SRAM_LIB) flow/report.tcl flow/cts.tcl,$(CTS_OPTIONS))
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_cts.inputs
-	$(call flow-stage,cts_trial)
-	$(call flow-stage,cts_hold)
-	cat $(FLOW_BUILD)/reports/6_cts.figures $(FLOW_BUILD)/reports/6_cts_hold.figures
+	$(call flow-stage,cts)
+	cat $(FLOW_BUILD)/reports/6_cts_tree.figures $(FLOW_BUILD)/reports/6_cts.figures
 
 $(FLOW_BUILD)/ir.inputs: $(FLOW_BUILD)/5_place.odb FORCE
 	$(call flow-inputs,$(FLOW_BUILD)/5_place.def $(FLOW_TIMED) $(SRAM_LIB) flow/report.tcl flow/ir_trial.tcl)

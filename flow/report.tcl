@@ -120,3 +120,32 @@ proc report_port_tree {stage port} {
   figure $stage ${port}_tree_sinks $sinks
   return $widest
 }
+
+# clock arrivals at the flops and SRAMs, and the slowest clock edge at a flop
+proc report_clock_tree {stage} {
+  set arrivals {}
+  set sram_arrivals {}
+  set slew 0.0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match $::sram_master [get_property [get_property $pin instance] ref_name]]} {
+      lappend sram_arrivals $arrival
+    } else {
+      lappend arrivals $arrival
+      set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set arrivals [lsort -real $arrivals]
+  set sram_arrivals [lsort -real $sram_arrivals]
+  set earliest [lindex $arrivals 0]
+  set latest [lindex $arrivals end]
+  figure $stage insertion_ps [format %.1f $latest]
+  figure $stage earliest_ps [format %.1f $earliest]
+  figure $stage spread_ps [format %.1f [expr {$latest - $earliest}]]
+  figure $stage off_mean_ps [format %.1f [expr {max($latest - $mean, $mean - $earliest)}]]
+  figure $stage clock_slew_ps [format %.1f $slew]
+  figure $stage sram_clock_ps [format %.1f-%.1f [lindex $sram_arrivals 0] [lindex $sram_arrivals end]]
+  report_clock_skew -setup > $::report_dir/${stage}_skew.rpt
+  report_clock_latency > $::report_dir/${stage}_latency.rpt
+}

@@ -2,9 +2,10 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libs.tcl
 source $::env(FLOW_DIR)/report.tcl
 
-load_stage 5_place {ss}
+# hold is repaired at the fast corner, setup at the slow one
+load_stage 5_place {ss ff}
 set_routing_layers -signal $signal_layers -clock $clock_layers
-file delete $report_dir/6_cts.figures
+file delete $report_dir/6_cts.figures $report_dir/6_cts_tree.figures
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
@@ -54,23 +55,12 @@ while {1} {
     }
   }
 }
-
-# where the trunk ends against the centre of the register mass
-set sum_x 0.0
-set sum_y 0.0
-set count 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  set sum_x [expr {$sum_x + [$box xCenter]}]
-  set sum_y [expr {$sum_y + [$box yCenter]}]
-  incr count
-}
 figure 6_cts trunk_um [format %.1f [expr {$trunk_length / double($dbu)}]]
 figure 6_cts trunk_end_um [format "%.1f,%.1f" [expr {[$from xMin] / double($dbu)}] [expr {[$from yMin] / double($dbu)}]]
-figure 6_cts register_centre_um [format "%.1f,%.1f" [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
 
-# each SRAM takes the clock from the nearest leaf buffer of the tree
+# Each SRAM gets a buffer of its own beside its clock pins, a copy of the
+# nearest leaf buffer fed from the same net, because its two clock pins load
+# a leaf as much as 80 flops and would slow that leaf's edge past the slew limit.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -84,24 +74,50 @@ foreach net [$block getNets] {
     }
   }
   if {$registers > 0 && $driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-    lappend leaves $net $driver
+    lappend leaves $driver
   }
 }
-foreach iterm $sram_clocks {
-  set box [[$iterm getInst] getBBox]
-  set x [expr {[$box xMin] + ([[$iterm getInst] getOrient] eq "R0" ? 0 : [$box dx])}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+set count 0
+foreach {read write} $sram_clocks {
+  set pin_box [$read getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
-  foreach {net driver} $leaves {
+  foreach driver $leaves {
     set driver_box [$driver getBBox]
     set distance [expr {abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y)}]
     if {$best eq "" || $distance < $best} {
       set best $distance
-      set best_net $net
+      set leaf $driver
     }
   }
-  $iterm connect $best_net
+  set source ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+      set source [$iterm getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_$count"]
+  set net [odb::dbNet_create $block "sram_clock_$count"]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $source
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $read connect $net
+  $write connect $net
+  # the buffer goes into the channel, clear of the halo, and is legalized below
+  set macro_box [[$read getInst] getBBox]
+  set gap [expr {round(2 * $sram_halo * $dbu)}]
+  set x [expr {[[$read getInst] getOrient] eq "R0" ? [$macro_box xMin] - $gap - [[$leaf getMaster] getWidth] : [$macro_box xMax] + $gap}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr count
 }
+global_connect
 detailed_placement
 check_placement
 
@@ -110,24 +126,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set arrivals {}
-set sram_arrivals {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {[string match $sram_master [get_property [get_property $pin instance] ref_name]]} {
-    lappend sram_arrivals $arrival
-  } else {
-    lappend arrivals $arrival
-  }
-}
-set arrivals [lsort -real $arrivals]
-set sram_arrivals [lsort -real $sram_arrivals]
-figure 6_cts insertion_ps [format %.1f [lindex $arrivals end]]
-figure 6_cts earliest_ps [format %.1f [lindex $arrivals 0]]
-figure 6_cts spread_ps [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
-figure 6_cts sram_clock_ps [format %.1f-%.1f [lindex $sram_arrivals 0] [lindex $sram_arrivals end]]
-report_clock_skew -setup > $report_dir/6_cts_skew.rpt
-report_clock_latency > $report_dir/6_cts_latency.rpt
+report_clock_tree 6_cts_tree
+report_setup 6_cts_tree
+
+# setup first, then hold at the fast corner, which the SRAM inputs need most
+repair_timing -setup
+set before [llength [$block getInsts]]
+repair_timing -hold
+figure 6_cts hold_buffers [expr {[llength [$block getInsts]] - $before}]
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
 report_setup 6_cts
+report_hold 6_cts
 report_cells 6_cts
 save_stage 6_cts
