@@ -20,6 +20,8 @@ endef
 # layout stages
 # $(LAYOUT) $(LAYOUT_FLAGS) -log FILE SCRIPT runs one OpenROAD script and exits 1 on its first error.
 LAYOUT_FLAGS := -exit -no_init -no_splash -threads $(THREADS)
+# The tree builder spends skew on timing unless this bounds it (ps).
+CTS_OPTIONS ?= -max_skew 40
 
 # simulation
 # $(call simulate,FILES,TOP,WORDS) compiles and runs in four states; an $error or a failed assertion exits 1.
