@@ -72,12 +72,39 @@ foreach inst [$block getInsts] {
 }
 set sram [$db findMaster $sram_master]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
+
+# A via straight over an SRAM pin widens its M4 patch onto the macro's supply
+# bars, so each macro moves outward by whole sites until the nearest M5 track
+# beyond its pins lies 12 to 30 nm outside their centres.
+set pin_box [[$sram findMTerm {rdata_out[0]}] getBBox]
+set pin_centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set site_step [expr {round($site_width * $dbu)}]
+set track_pitch [expr {round($m5_track_pitch * $dbu)}]
+set track_offset [expr {round($m5_track_offset * $dbu)}]
+proc clear_of_track {centre side} {
+  set distance [expr {($centre - $::track_offset) % $::track_pitch}]
+  if {$side eq "east"} {
+    set distance [expr {($::track_pitch - $distance) % $::track_pitch}]
+  }
+  return [expr {$distance >= 12 && $distance <= 30}]
+}
+
 set couple_west {}
 set couple_east {}
 for {set q 0} {$q < $couples} {incr q} {
   set centre [expr {$core_margin + (2 * $q + 1) * $width / (2.0 * $couples)}]
   set west_x [expr {$core_margin + floor(($centre - $sram_width - $core_margin) / $site_width) * $site_width}]
-  set east_x [expr {$core_margin + ceil(($west_x + $sram_width - $core_margin) / $site_width) * $site_width}]
+  set east_x [expr {$core_margin + ceil(($west_x + $sram_width + $sram_gap - $core_margin) / $site_width) * $site_width}]
+  set west [expr {round($west_x * $dbu)}]
+  set east [expr {round($east_x * $dbu)}]
+  while {![clear_of_track [expr {$west + $pin_centre}] west]} {
+    incr west -$site_step
+  }
+  while {![clear_of_track [expr {$east + [$sram getWidth] - $pin_centre}] east]} {
+    incr east $site_step
+  }
+  set west_x [expr {$west / double($dbu)}]
+  set east_x [expr {$east / double($dbu)}]
   place_macro -macro_name [[dict get $srams [expr {2 * $q}]] getName] -location [list $west_x $sram_y] -orientation R0 -exact
   place_macro -macro_name [[dict get $srams [expr {2 * $q + 1}]] getName] -location [list $east_x $sram_y] -orientation MY -exact
   lappend couple_west $west_x

@@ -15,11 +15,15 @@ FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_
 FLOW_COMMON = flow/settings.tcl flow/libs.tcl
 FLOW_TIMED = $(FLOW_COMMON) $(FLOW_SDC) $(SIGNOFF_HOME)/sdc.tcl
 
-.PHONY: floorplan place cts ir-trial picture ci-flow
+.PHONY: floorplan place cts global-route route final gds ir-trial picture ci-flow
 
 floorplan: $(FLOW_BUILD)/2_grid.odb
 place: $(FLOW_BUILD)/5_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
+global-route: $(FLOW_BUILD)/7_global_route.odb
+route: $(FLOW_BUILD)/8_route.odb
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/$(TOP).gds
 ir-trial: $(FLOW_BUILD)/reports/ir.figures
 picture: $(FLOW_BUILD)/reports/layout.png
 ci-flow: $(FLOW_BUILD)/ci_checks.passed
@@ -86,3 +90,31 @@ $(FLOW_BUILD)/picture.inputs: $(FLOW_BUILD)/5_place.odb FORCE
 $(FLOW_BUILD)/reports/layout.png: $(FLOW_BUILD)/picture.inputs
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=5_place PICTURE=$(abspath $@) $(FLOW_ENV) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+$(FLOW_BUILD)/7_global_route.inputs: $(FLOW_BUILD)/6_cts.odb FORCE
+	$(call flow-inputs,$(FLOW_BUILD)/6_cts.def $(FLOW_TIMED) $(SRAM_LIB) flow/report.tcl flow/global_route.tcl)
+$(FLOW_BUILD)/7_global_route.odb: $(FLOW_BUILD)/7_global_route.inputs
+	$(call flow-stage,global_route)
+	cat $(FLOW_BUILD)/reports/7_global_route_first.figures $(FLOW_BUILD)/reports/7_global_route.figures
+
+$(FLOW_BUILD)/8_route.inputs: $(FLOW_BUILD)/7_global_route.odb FORCE
+	$(call flow-inputs,$(FLOW_BUILD)/7_global_route.def $(FLOW_TIMED) $(SRAM_LIB) flow/report.tcl flow/route.tcl)
+$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/8_route.inputs
+	$(call flow-stage,route)
+	cat $(FLOW_BUILD)/reports/8_route.figures
+
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/8_route.odb FORCE
+	$(call flow-inputs,$(FLOW_BUILD)/8_route.def $(FLOW_TIMED) $(SRAM_LIB) flow/report.tcl flow/final.tcl)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs
+	$(call flow-stage,final)
+	cat $(FLOW_BUILD)/reports/final.figures
+
+# the GDS merge runs in KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.odb FORCE
+	$(call flow-inputs,$(FLOW_BUILD)/final.def $(SRAM_LEF) flow/stream_gds.py)
+$(FLOW_BUILD)/$(TOP).gds: $(FLOW_BUILD)/gds.inputs
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_LEF) TOP=$(TOP) $(KLAYOUT_PYTHON) flow/stream_gds.py $(FLOW_BUILD)/final.def $@ \
+	  > $(FLOW_BUILD)/stream.log 2>&1 || { tail -20 $(FLOW_BUILD)/stream.log; exit 1; }
+	tail -1 $(FLOW_BUILD)/stream.log

@@ -66,6 +66,8 @@ proc report_cells {stage} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      continue
     } else {
       set cell_area [expr {$cell_area + $area}]
       incr cells

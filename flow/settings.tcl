@@ -18,6 +18,10 @@ set sram_area 280.9
 # a multiple of both the row height and the M4 track pitch, so the SRAM pins sit on tracks
 set sram_y 8.64
 set sram_halo 1.08
+# back to back, the macros keep a gap wider than the M1 to M3 spacing between their obstructions
+set sram_gap 0.05
+set m5_track_pitch 0.048
+set m5_track_offset 0.012
 set tap_pitch 25.0
 set lane_pin_layer M5
 set phase_pin_layer M5
@@ -48,6 +52,16 @@ set scan_band_height 4.32
 
 # clock tree
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# routing
+set pin_layers M2-M5
+set upper_layers M6-M7
+set pin_layer_adjustment 0.25
+set upper_layer_adjustment 0.15
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 
 # static drop
 set supply_volts 0.70
