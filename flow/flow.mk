@@ -15,7 +15,7 @@ FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_
 FLOW_COMMON = flow/settings.tcl flow/libs.tcl
 FLOW_TIMED = $(FLOW_COMMON) $(FLOW_SDC) $(SIGNOFF_HOME)/sdc.tcl
 
-.PHONY: floorplan place cts global-route route final gds ir-trial picture ci-flow
+.PHONY: floorplan place cts global-route route final gds handoff ir-trial picture ci-flow
 
 floorplan: $(FLOW_BUILD)/2_grid.odb
 place: $(FLOW_BUILD)/5_place.odb
@@ -118,3 +118,30 @@ $(FLOW_BUILD)/$(TOP).gds: $(FLOW_BUILD)/gds.inputs
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_LEF) TOP=$(TOP) $(KLAYOUT_PYTHON) flow/stream_gds.py $(FLOW_BUILD)/final.def $@ \
 	  > $(FLOW_BUILD)/stream.log 2>&1 || { tail -20 $(FLOW_BUILD)/stream.log; exit 1; }
 	tail -1 $(FLOW_BUILD)/stream.log
+
+# hand-off views, each timing view and its SPEF from a session with its corner alone
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SDC ?= constraints/cpr_func.sdc
+HANDOFF_CORNERS := ss ff
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/$(TOP).lef \
+  $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_BUILD)/final.odb $(HANDOFF_SDC) flow/handoff.tcl
+	@mkdir -p $(@D)
+	CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) MODEL_SDC=$(abspath $(HANDOFF_SDC)) $(FLOW_ENV) \
+	  $(LAYOUT) $(LAYOUT_FLAGS) -log $(HANDOFF_DIR)/handoff_$*.log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/handoff_$*.log; exit 1; }
+	@test -f $(HANDOFF_DIR)/$(TOP)_$*.spef
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_ss.lib
+	@test -f $@
+$(HANDOFF_DIR)/$(TOP).v: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/final.v $@
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_BUILD)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
