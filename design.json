@@ -47,8 +47,19 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=reset +seed=2",
+      "+test=short_reset +seed=3",
+      "+test=delay +seed=4",
+      "+test=gaps +seed=5",
+      "+test=epoch +seed=6",
+      "+test=readback +seed=7",
+      "+test=extremes +seed=8",
+      "+test=equal +seed=9",
+      "+test=refill +seed=10",
+      "+test=loop +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/cpr_model.sv",
