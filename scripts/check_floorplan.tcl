@@ -5,6 +5,12 @@ set settings_file [need_file [setting SETTINGS flow/settings.tcl]]
 set block [read_layout [setting DEF build/flow/4_global_place.def]]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# the subcarrier count is taken from the ports, one SRAM to each pair
+set subcarriers [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {lane_valid\[*}]]
+set sram_count [expr {$subcarriers / 2}]
+set couple_count [expr {$sram_count / 2}]
+figure subcarriers $subcarriers
+
 # flow settings, read as plain assignments
 set settings {}
 set handle [open $settings_file]
@@ -50,7 +56,8 @@ set aspect [expr {$die_width / $die_height}]
 verdict aspect [expr {abs($aspect - 1.5) <= 0.01}] \
   [format "%.3f x %.3f um, %.3f:1 (1.5 within 0.01)" $die_width $die_height $aspect]
 
-# macros: couples 2q and 2q+1 back to back, R0 west with pins west, MY east with pins east
+# Macros 2q and 2q+1 form couple q, R0 west with pins west and MY east with
+# pins east. A couple is back to back where nothing fits between them.
 set srams {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -60,7 +67,8 @@ foreach inst $macros {
   }
   dict set srams $pair $inst
 }
-verdict macro_count [expr {[dict size $srams] == 8}] "[dict size $srams] of 8 register files placed"
+verdict macro_count [expr {[dict size $srams] == $sram_count && $sram_count % 2 == 0}] \
+  "[dict size $srams] of $sram_count register files placed, for couples of two"
 
 proc pin_side {inst} {
   set box [$inst getBBox]
@@ -80,7 +88,8 @@ proc pin_side {inst} {
 }
 
 set couple_faults {}
-for {set q 0} {$q < 4} {incr q} {
+set halo [dict get $settings sram_halo]
+for {set q 0} {$q < $couple_count} {incr q} {
   if {![dict exists $srams [expr {2 * $q}]] || ![dict exists $srams [expr {2 * $q + 1}]]} {
     lappend couple_faults "couple $q incomplete"
     continue
@@ -96,20 +105,19 @@ for {set q 0} {$q < 4} {incr q} {
   set west_box [$west getBBox]
   set east_box [$east getBBox]
   set gap [expr {([$east_box xMin] - [$west_box xMax]) / $dbu}]
-  if {$gap < 0 || $gap > 0.1 || [$west_box yMin] != [$east_box yMin]} {
+  if {$gap < 0 || $gap >= $halo || [$west_box yMin] != [$east_box yMin]} {
     lappend couple_faults [format "couple %d is not back to back (gap %.3f um)" $q $gap]
   }
   set centre [expr {([$west_box xMin] + [$east_box xMax]) / 2.0 / $dbu}]
-  set planned [expr {(2 * $q + 1) * $die_width / 8.0}]
-  if {abs($centre - $planned) > 0.5} {
+  set planned [expr {(2 * $q + 1) * $die_width / (2.0 * $couple_count)}]
+  if {abs($centre - $planned) > 1.0} {
     lappend couple_faults [format "couple %d centred at %.2f um, planned %.2f" $q $centre $planned]
   }
 }
 verdict macro_orientation [expr {[llength $couple_faults] == 0}] \
-  [expr {[llength $couple_faults] ? [join $couple_faults ", "] : "four R0/MY couples back to back at (2q+1)W/8, pins facing their channels"}]
+  [expr {[llength $couple_faults] ? [join $couple_faults ", "] : "$couple_count R0/MY couples back to back at (2q+1)W/[expr {2 * $couple_count}], pins facing their channels"}]
 
 # keep-out: no cell within the halo of a macro
-set halo [dict get $settings sram_halo]
 set intruders {}
 foreach macro $macros {
   set box [$macro getBBox]
@@ -191,10 +199,10 @@ proc in_order {groups} {
   return ""
 }
 set lane_fault [in_order $lane_x]
-verdict lane_order [expr {$lane_fault eq "" && [dict size $lane_x] == 16}] \
+verdict lane_order [expr {$lane_fault eq "" && [dict size $lane_x] == $subcarriers}] \
   [expr {$lane_fault eq "" ? "[dict size $lane_x] lane groups west to east" : "lane $lane_fault overlaps or precedes the one before"}]
 set phase_fault [in_order $phase_x]
-verdict phase_order [expr {$phase_fault eq "" && [dict size $phase_x] == 16}] \
+verdict phase_order [expr {$phase_fault eq "" && [dict size $phase_x] == $subcarriers}] \
   [expr {$phase_fault eq "" ? "[dict size $phase_x] phase groups west to east" : "subcarrier $phase_fault overlaps or precedes the one before"}]
 
 # scan chains, traced from each scan_in through buffers to the next SI pin

@@ -2,7 +2,6 @@ set check loop_timing
 source scripts/common.tcl
 
 set period 889.0
-set subcarriers [setting SUBCARRIERS 16]
 set netlist [setting NETLIST ""]
 if {$netlist ne ""} {
   set block [read_layout "" $netlist]
@@ -13,6 +12,8 @@ if {$netlist ne ""} {
   read_slow_corner
   set parasitics [read_parasitics [setting SPEF ""]]
 }
+
+set subcarriers [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {lane_valid\[*}]]
 
 # the tree is built once the clock port drives a few buffers instead of the registers
 set clock_net [[$block findBTerm clk] getNet]

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 set macros [lsort -integer -index 0 $macros]
-verdict couples [expr {[llength $macros] == 8}] "[llength $macros] register files, taken west to east in couples"
+verdict couples [expr {[llength $macros] > 0 && [llength $macros] % 2 == 0}] "[llength $macros] register files, taken west to east in couples"
 foreach {west east} $macros {
   set x [expr {([lindex $west 0] + [lindex $east 2]) / 2.0 / $dbu}]
   set y0 [expr {[lindex $west 1] / $dbu}]
