@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/cpr.v"
 def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+gds = "build/flow/cpr.gds"
 
 [[mode]]
 name = "func"
