@@ -58,6 +58,7 @@ module cpr_tb;
   longint edges;
   int errors;
   int mismatches;
+  bit started;
   bit reset_next;
   bit short_pulse;
   logic pulse_start;
@@ -202,7 +203,7 @@ module cpr_tb;
   event cycle_done;
 
   always @(negedge clk) begin
-    if (model != null) begin
+    if (started && model != null) begin
       cycle_work();
       -> cycle_done;
     end
@@ -1082,8 +1083,10 @@ module cpr_tb;
     $finish;
   end
 
+  // rst_n falls at the first falling clock edge, so the synchroniser sees a real edge in every simulator
   initial begin
-    rst_n = 1'b0;
+    started = 1'b0;
+    rst_n = 1'b1;
     reset_next = 1'b0;
     short_pulse = 1'b0;
     pulse_start = 1'b0;
@@ -1118,6 +1121,8 @@ module cpr_tb;
     prng_state = 64'h9e37_79b9_7f4a_7c15 ^ longint'(seed_value) * 64'h1000_0001;
     model = new();
     lanes_random(5, 2047);
+    #(period_ns * 0.75);
+    started = 1'b1;
 
     run(4);
     reset_next = 1'b1;
