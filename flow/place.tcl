@@ -6,6 +6,8 @@ load_stage 4_global_place {ss}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file delete $report_dir/5_place.figures
 
+# each port drives or is driven by a buffer of its own beside its pin
+buffer_ports
 detailed_placement
 estimate_parasitics -placement
 repair_design

@@ -57,7 +57,7 @@ set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUF
 set pin_layers M2-M5
 set upper_layers M6-M7
 set pin_layer_adjustment 0.25
-set upper_layer_adjustment 0.15
+set upper_layer_adjustment 0.10
 set fill_cells {}
 foreach tag $vt_tags {
   lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
