@@ -85,10 +85,10 @@ $(FLOW_BUILD)/reports/ir.figures: $(FLOW_BUILD)/ir.inputs
 	$(call flow-stage,ir_trial)
 	cat $@
 
-$(FLOW_BUILD)/picture.inputs: $(FLOW_BUILD)/5_place.odb FORCE
-	$(call flow-inputs,$(FLOW_BUILD)/5_place.def $(FLOW_COMMON) flow/picture.tcl)
+$(FLOW_BUILD)/picture.inputs: $(FLOW_BUILD)/final.odb FORCE
+	$(call flow-inputs,$(FLOW_BUILD)/final.def $(FLOW_COMMON) flow/picture.tcl)
 $(FLOW_BUILD)/reports/layout.png: $(FLOW_BUILD)/picture.inputs
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=5_place PICTURE=$(abspath $@) $(FLOW_ENV) \
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE=$(abspath $@) $(FLOW_ENV) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
 $(FLOW_BUILD)/7_global_route.inputs: $(FLOW_BUILD)/6_cts.odb FORCE
