@@ -6,7 +6,7 @@ module cpr_tb;
 
   localparam int N = cpr_model_pkg::SUBCARRIERS;
   localparam int MAX_MISMATCHES = 40;
-  localparam longint WATCHDOG_CYCLES = 400000;
+  localparam longint WATCHDOG_CYCLES = 60000;
 
   localparam int LANE_RANDOM = 0;
   localparam int LANE_SILENT = 1;
@@ -59,6 +59,7 @@ module cpr_tb;
   int errors;
   int mismatches;
   bit started;
+  bit compare_enabled;
   bit reset_next;
   bit short_pulse;
   logic pulse_start;
@@ -137,6 +138,7 @@ module cpr_tb;
   function automatic void compare_outputs();
     string where;
     where = model.in_reset ? "in reset" : $sformatf("cycle %0d", model.cycle);
+    if (!compare_enabled) return;
     if (model.control_known) begin
       if (lane_ready !== model.lane_ready) mismatch_report("lane_ready", where, model.lane_ready, lane_ready);
       if (phase_valid !== model.phase_valid) mismatch_report("phase_valid", where, model.phase_valid, phase_valid);
@@ -527,6 +529,7 @@ module cpr_tb;
   endtask
 
   task automatic test_reset();
+    int released;
     int delays[N];
     int words[4];
     int snapshot;
@@ -613,6 +616,25 @@ module cpr_tb;
     wait_out_of_reset();
     for (int k = 0; k < N; k++) lane_delay[k] = 0;
     run_with_configuration(300, 10);
+
+    // scan mode takes the reset from rst_n directly, so the model is set aside until a functional reset
+    compare_enabled = 0;
+    scan_mode = 1'b1;
+    reset_for(4);
+    if (lane_ready !== '0) fail("scan mode: lanes ready while rst_n is low");
+    released = -1;
+    for (int i = 0; i < 8 && released < 0; i++) begin
+      tick();
+      if (lane_ready === '1) released = i;
+    end
+    if (released < 0) fail("scan mode: block still in reset after rst_n rose");
+    run(50);
+    scan_mode = 1'b0;
+    run(5);
+    reset_for(3);
+    wait_out_of_reset();
+    compare_enabled = 1;
+    run_with_configuration(200, 10);
   endtask
 
   task automatic test_short_reset();
@@ -717,6 +739,21 @@ module cpr_tb;
     read_weights(weights);
     if (weights[5] == 0) fail("revived lane still has no weight");
     run_with_configuration(400, 10);
+
+    // one energy per lane gives one weight per lane
+    write_register(8'h05, 0);
+    for (int k = 0; k < N; k++) begin
+      set_control(k, 1, delays[k]);
+      lane_mode[k] = LANE_CONSTANT;
+      lane_word[k] = make_word(k - 8, 8 - k, k + 1);
+    end
+    run(200);
+    read_weights(weights);
+    for (int k = 0; k < N; k++)
+      expect_equal($sformatf("weight %0d at energy %0d", k, k + 1), weights[k], weight_of((k + 1) * 256));
+    write_register(8'h05, 2);
+    lanes_random(10, 2047);
+    run_with_configuration(300, 10);
   endtask
 
   task automatic test_epoch();
@@ -1086,6 +1123,7 @@ module cpr_tb;
   // rst_n falls at the first falling clock edge, so the synchroniser sees a real edge in every simulator
   initial begin
     started = 1'b0;
+    compare_enabled = 1'b1;
     rst_n = 1'b1;
     reset_next = 1'b0;
     short_pulse = 1'b0;
