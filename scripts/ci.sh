@@ -54,8 +54,8 @@ faults() {
   needs "$placed_def" && FAULTS="$(ls tests/faults/*.sh | grep -v skewed_leaf)" make check-faults PLACED_DEF="$placed_def"
 }
 
-# sources: lock, design and bench
-step signoff-sources signoff run signoff/cpr.toml --only lock,design,bench --out build/signoff-ci
+# sources: lock, design, bench and mutants
+step signoff-sources signoff run signoff/cpr.toml --only lock,design,bench,mutants -j "${THREADS:-8}" --out build/signoff-ci
 
 # flow through global placement, and its netlist proved equal to the RTL
 step flow make ci-flow
