@@ -711,6 +711,8 @@ module cpr_tb;
   endtask
 
   task automatic test_gaps();
+    int words[4];
+    int snapshot;
     int delays[N];
     int weights[N];
     int first[N];
@@ -751,6 +753,12 @@ module cpr_tb;
     read_weights(weights);
     for (int k = 0; k < N; k++)
       expect_equal($sformatf("weight %0d at energy %0d", k, k + 1), weights[k], weight_of((k + 1) * 256));
+    for (int k = N - 2; k < N; k++) begin
+      read_registers(8'h40 + 4 * k, 4, words, snapshot);
+      expect_equal($sformatf("weight %0d in a read from control", k), words[1], weights[k]);
+      read_registers(8'h3e + 4 * k, 4, words, snapshot);
+      expect_equal($sformatf("weight %0d in a read from the residual before", k), words[3], weights[k]);
+    end
     write_register(8'h05, 2);
     lanes_random(10, 2047);
     run_with_configuration(300, 10);
