@@ -22,8 +22,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M8 runs parallel to M6, so the mesh lands on the M5 straps through via
-# stacks that leave M7 to the signals; the cut pitches keep the deck's via spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+# stacks that leave M7 to the signals. The cut pitches keep the deck's via
+# spacing, and the row limit keeps each stack's M6 pad within M6's widest
+# shape (0.64 um), which the full 1.6 um strap crossing exceeds.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # denser M5 straps over the SRAMs, landing on their M4 supply bars; the
@@ -32,7 +34,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -hal
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_m5_pitch -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
 
 pdngen
 

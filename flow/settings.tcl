@@ -39,6 +39,7 @@ set mesh_pitch 10.8
 # M8 straps sit midway between the M6 pairs, clear of the stacked vias' M6 pads
 set mesh_m8_offset 2.749
 set stack_cut_pitch 0.078
+set stack_cut_rows 7
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
