@@ -1,5 +1,5 @@
 TOP := cpr
-SUBCARRIERS ?= 16
+SUBCARRIERS ?= 12
 
 BUILD := build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

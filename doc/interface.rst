@@ -4,7 +4,7 @@ Carrier phase recovery: interface
 
 This is what is seen at the ports and registers of ``cpr``. The arithmetic
 and the cycle-level timing behind it are given in the specification
-(doc/spec.rst). Figures are for ``SUBCARRIERS`` = 16.
+(doc/spec.rst). Figures are for ``SUBCARRIERS`` = 12.
 
 Ports
 =====
@@ -33,27 +33,27 @@ of ``phase_data``.
      - asynchronous reset, active low
    * - ``lane_valid``
      - in
-     - 16
+     - 12
      - south
      - word present
    * - ``lane_ready``
      - out
-     - 16
+     - 12
      - south
      - low only while the block is in reset
    * - ``lane_data``
      - in
-     - 512
+     - 384
      - south
      - X error [31:20], Y error [19:8], energy [7:0]
    * - ``phase_valid``
      - out
-     - 16
+     - 12
      - north
      - high in every cycle out of reset
    * - ``phase_data``
      - out
-     - 256
+     - 192
      - north
      - phase, a 16-bit binary angle
    * - ``cfg_in_valid``, ``cfg_in_data``
@@ -144,7 +144,7 @@ Registers
    * - 0x01
      - ``subcarriers``
      - read
-     - 16
+     - 12
      - ``SUBCARRIERS``
    * - 0x02
      - ``kp``

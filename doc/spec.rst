@@ -10,8 +10,10 @@ macro with a single clock, ``core_clk`` on port ``clk``, at 889 ps
 equalizer lanes on its south edge and their derotators on its north edge.
 
 The number of subcarriers is the parameter ``SUBCARRIERS`` (even, 12 to 20).
-The value used is 16, and every figure below is for 16 unless a formula is
-given. One SRAM serves each pair of subcarriers. Ports, registers and the
+The value used is 12, chosen after trial synthesis because it comes nearest
+the requirement of about 50,000 placed cells (the counts are in the run
+records). Every figure below is for 12 unless a formula is given. One SRAM
+serves each pair of subcarriers, so the block holds six. Ports, registers and the
 configuration packet format are specified in the interface specification
 (doc/interface.rst).
 
@@ -39,7 +41,7 @@ decision-directed phase-error sums and an error energy.
 
 The words of each subcarrier pass through a programmable delay line that
 realigns the streams, then through a noise estimator that weights each
-subcarrier by its inverse noise variance. Thirty-two weighting multipliers and
+subcarrier by its inverse noise variance. Two weighting multipliers per subcarrier and
 a combining tree form the common phase error ``e``, the weighted mean of all
 live errors. A second-order loop filter integrates ``e`` into a phase and a
 frequency, and a residual tracker per subcarrier adds that subcarrier's own
@@ -152,7 +154,7 @@ The root sum for cycle ``t`` adds two products for each subcarrier:
    Sum(t)  = sum over k of P(k, t)
 
 Each polarisation product is an exact 12 by 8 bit product, and the sum is
-exact (25 bits signed for 16 subcarriers). The common phase error is the
+exact (25 bits signed for up to 16 subcarriers). The common phase error is the
 weighted mean over both polarisations, so the normaliser divides by twice the
 weight sum:
 
@@ -390,15 +392,15 @@ trial placement, and the figures of that run are given in the README.
 
    * - Edge
      - Ports
-     - Pins (16 subcarriers)
+     - Pins (12 subcarriers)
      - Pins (20 subcarriers)
    * - South
      - ``lane_valid``, ``lane_ready``, ``lane_data``, 34 a lane
-     - 544
+     - 408
      - 680
    * - North
      - ``phase_valid``, ``phase_data``, 17 a subcarrier
-     - 272
+     - 204
      - 340
    * - East
      - ``clk``, ``rst_n``, configuration, scan
@@ -423,7 +425,7 @@ Regions
      - lane capture registers under their pin groups
    * - SRAM row
      - y 8 to 42 um
-     - SRAMs ``2q`` and ``2q+1`` back to back at x = (2q + 1) W/8, ``2q`` in R0 with pins facing west, ``2q+1`` in MY with pins facing east
+     - SRAMs ``2q`` and ``2q+1`` back to back at x = (2q + 1) W/6, ``2q`` in R0 with pins facing west, ``2q+1`` in MY with pins facing east
    * - Columns
      - y 8 to 85 um
      - per pair, beside its SRAM's pins: hold and window registers, estimators, four multipliers, column sum

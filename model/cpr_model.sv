@@ -1,5 +1,5 @@
 `ifndef CPR_SUBCARRIERS
-`define CPR_SUBCARRIERS 16
+`define CPR_SUBCARRIERS 12
 `endif
 
 package cpr_model_pkg;

@@ -1,6 +1,6 @@
 module cpr_column #(
   parameter int PAIR = 0,
-  parameter int SUBCARRIERS = 16
+  parameter int SUBCARRIERS = 12
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,5 +1,5 @@
 module cpr_registers #(
-  parameter int SUBCARRIERS = 16
+  parameter int SUBCARRIERS = 12
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,5 +1,5 @@
 module cpr_weight_sum #(
-  parameter int SUBCARRIERS = 16,
+  parameter int SUBCARRIERS = 12,
   parameter int WIDTH = 12
 ) (
   input  logic                         clk,
