@@ -47,7 +47,10 @@ module cpr_reset #(
   assign centre_reset = centre_reset_q;
   assign north_reset = north_reset_q;
   assign config_reset = config_reset_q;
-  assign active_next = released;
+
+  // the port registers follow the synchroniser in every mode, so that rst_n
+  // reaches no register but the region resets through the scan bypass
+  assign active_next = synced_n;
 
   // port copies of the lane and north resets, one beside each pin group,
   // because the region registers drive thousands of loads
@@ -55,8 +58,8 @@ module cpr_reset #(
   logic [SUBCARRIERS-1:0] phase_valid_q;
 
   always_ff @(posedge clk) begin
-    lane_ready_q <= {SUBCARRIERS{released}};
-    phase_valid_q <= {SUBCARRIERS{released}};
+    lane_ready_q <= {SUBCARRIERS{synced_n}};
+    phase_valid_q <= {SUBCARRIERS{synced_n}};
   end
 
   assign lane_ready = lane_ready_q;
