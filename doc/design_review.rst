@@ -1,0 +1,90 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by reading concrete cases through it. A second reading of the plan
+added cases 10 to 14. Each row gives the failing case, its severity, the fix
+and the test or run that covers it. The runs are those of the testbench
+(tb/cpr_tb.sv), which compares every output with the reference model in every
+cycle, unless another check is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A sequential divider on the summed weights finishes about 14 cycles after the new weights reach the normaliser, so either 14 root sums per epoch use the old reciprocal or the path waits 30 cycles against a bound of 18.
+     - high
+     - Weights and reciprocal run one epoch ahead. Shadow weights are latched at a boundary and summed, the reciprocal is formed within the epoch, and both switch at the next boundary, the reciprocal 5 cycles after the weights.
+     - run ``epoch`` (half the lanes fall silent across a boundary, checked bit-exact, latency 16)
+   * - 2
+     - Unmasking a refilled line after D words lets cleared registers (a perfect word) and rows from before reset out for 4 cycles, and an unwritten SRAM row is unknown at power-up and spoils theta for good.
+     - high
+     - The line is masked for D + 4 cycles after reset or a change of D, and the hold and window registers reset to the gap word.
+     - runs ``reset`` (D = 127 over stale rows, D = 0) and ``refill``, four-state runs of ``reset`` and ``short_reset`` with the SRAM uninitialised
+   * - 3
+     - One SRAM every W/8 leaves 10 to 14 um channels in which the stock tap command places no taps, so about 3,200 cells fail the 30 um tap distance.
+     - high
+     - SRAMs back to back in four couples with 28 um shared channels, and taps placed in every row segment by the floorplan script.
+     - tap rule of the early sign-off on the placed design, and the placement check of the full sign-off
+   * - 4
+     - A path from cfg_out_ready to cfg_in_ready has -118 ps, a registered copy can accept a read with no room for its answer, and a two-word theta read across a stall can mix cycles.
+     - high
+     - cfg_in_ready is a register of reset and queue room, every answer word is sampled in one cycle, and the queue is sized for two answers.
+     - run ``readback`` (cfg_out_ready held low for 400 cycles and toggled, a host that raises ready after valid, a theta read across a 150-cycle stall)
+   * - 5
+     - Reads on the write parity address the row being written at D = 0, and the fixed part grows to 5 or 6 cycles.
+     - medium
+     - Each subcarrier reads on the parity opposite to its writes, and the registered SRAM output feeds the window directly. The fixed part is 4 cycles for every D, and D reaches 127.
+     - run ``delay`` (D = 0, 1, 126 and 127, changes during traffic), and the SRAM model's assertion that no row is read at the edge that writes it
+   * - 6
+     - The own error of a gap word is -2048, so a refill of 100 cycles moves r(k) by 100 g 2048 and the lane resumes at a false phase.
+     - medium
+     - A gap flag travels with each word, and r(k) holds on a flagged word.
+     - run ``refill`` (r(k) unchanged through a refill at D = 100 after reset, a refill at D = 120 in traffic and a silent lane)
+   * - 7
+     - Weight registers are clocked once in 32 cycles, so a reset shorter than an epoch leaves old or unknown weights.
+     - medium
+     - The clock-gate wrapper enables its clock while its region is in reset.
+     - run ``short_reset`` (resets of a quarter cycle to 20 cycles at several points of the epoch), also in four states
+   * - 8
+     - The common error crosses about 113 um and then meets a subtract, a gain product and rounding in one cycle, and theta and r(k) were summed one update apart.
+     - medium
+     - g e is formed at the centre with kp e and ki e and broadcast with theta through quarter-point registers. r(k) is an adder-only stage, and theta and r(k) answer the same error in the same output cycle.
+     - placed and routed slack of ``theta_q``, ``freq_q`` and ``acc_q`` reported apart, and the latency figure of run ``workload``
+   * - 9
+     - The SRAM band draws 3 to 4 W/mm2, so the static drop there reaches 2.6 to 3.3% against 3%.
+     - medium
+     - A VDD and a VSS bump over each SRAM couple, and denser M5 and M6 straps over the macros.
+     - static drop on the trial placement, then sign-off's ir check
+   * - 10
+     - A silent lane at energy 255 keeps weight 1, so with eight silent lanes and eight live ones at weight 3 to 4 the common error is about 0.8 of its value.
+     - high
+     - A shadow weight is 0 when every word of the epoch was flagged, so a silent or disabled lane leaves the sum.
+     - runs ``gaps`` (a silent and a disabled lane read weight 0, a revived lane a non-zero weight) and ``epoch``
+   * - 11
+     - The tree adds 32 products but the reciprocal is that of 16 weights, so e is twice the mean that the trackers compare with, and r(k) drifts by -g c with equal errors on all lanes.
+     - high
+     - The normaliser divides by twice the weight sum.
+     - run ``equal`` (X = c + d and Y = c - d on every lane: theta moves by rnd(kp c, 8) a cycle and every r(k) stays still)
+   * - 12
+     - cfg_in_ready falls when the answer queue is full, so a master that finishes a write before draining cfg_out waits for ever.
+     - medium
+     - The interface states that a full queue stops every packet and that the master drains cfg_out without waiting for cfg_in_ready.
+     - run ``readback`` (a write waits 300 cycles behind a full queue, then takes effect)
+   * - 13
+     - phase_valid was not defined for gaps and refills, and either reading misaligns a derotator that counts phases.
+     - medium
+     - phase_valid is high in every cycle out of reset, and the phase of a word accepted in cycle a appears in cycle a + D + 16.
+     - every run (phase_valid and phase_data compared with the model in every cycle), and the latency probes of runs ``workload``, ``delay`` and ``reset``
+   * - 14
+     - A reset in the middle of a configuration packet lets the rest of the packet be decoded as headers.
+     - medium
+     - The interface requires the master to drop its packet and any partial answer after reset, and the first word after reset is a header.
+     - run ``reset`` (a reset in the middle of a write packet and of an answer, and a word and a header accepted in cycle 0)
