@@ -70,7 +70,7 @@ of ``phase_data``.
      - out
      - 1, 16
      - east
-     - read-back answers; data is 0 while valid is low
+     - read-back answers; data is 0 while valid is low, but for the first cycle of a reset
    * - ``cfg_out_ready``
      - in
      - 1
