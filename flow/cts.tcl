@@ -132,7 +132,7 @@ report_setup 6_cts_tree
 # setup first, then hold at the fast corner, which the SRAM inputs need most
 repair_timing -setup
 set before [llength [$block getInsts]]
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 figure 6_cts hold_buffers [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement

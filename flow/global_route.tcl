@@ -37,7 +37,7 @@ report_hold 7_global_route_first
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 with_output_to_variable route_log {

@@ -50,6 +50,8 @@ set clock_layers M6-M7
 set place_density 0.62
 set scan_chains 8
 set scan_band_height 4.32
+# ps of hold slack kept in hand at FF, for timing of the block in its parent
+set hold_margin 5
 
 # clock tree
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
