@@ -27,6 +27,8 @@ CTS_OPTIONS ?= -max_skew 40
 # $(call simulate,FILES,TOP,WORDS) compiles and runs in four states; an $error or a failed assertion exits 1.
 SEED ?= 1
 simulate = $(SIMULATOR) sim --threads $(THREADS) $(1) --top $(2) --seed $(SEED) $(3)
+# $(call simulate-netlist,FILES,TOP,WORDS) runs a gate-level netlist from X with the cell models' specify blocks off
+simulate-netlist = $(SIMULATOR) sim --threads $(THREADS) -nospecify $(1) --top $(2) --seed $(SEED) $(3)
 
 # equivalence
 # $(call check-equivalence,NETLIST,FOLDER) proves NETLIST equal to the RTL; only a proof passes.
