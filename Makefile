@@ -48,6 +48,81 @@ eqcheck: $(SYNTH_DIR)/$(TOP).v
 # own checks of the layout
 include scripts/checks.mk
 
+# scan shift through every chain of a stitched netlist
+# Each chain is traced in the netlist first, and the testbench then measures it
+# against that trace. A fault target passes only when the check catches its bad input.
+.PHONY: scan-shift scan-shift-fault four-state four-state-fault
+
+SCAN_NETLIST ?= $(FLOW_BUILD)/4_global_place.v
+SCAN_DIR ?= $(BUILD)/scan
+
+define scan-shift
+@mkdir -p $(2)
+@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py $(1) $(2) > $(2)/trace.log 2>&1; trace=$$?; \
+  grep -E '^trace' $(2)/trace.log; \
+  start=$$(date +%s); \
+  $(call simulate-netlist,-f $(2)/cells.f model/fakeregfile_128x64.sv $(1) tb/cpr_scan_tb.sv,cpr_scan_tb,-G SUBCARRIERS=$(SUBCARRIERS) -f $(2)/chains.args) \
+    > $(2)/shift.log 2>&1; shift=$$?; \
+  grep -E '^(chain|SCAN)' $(2)/shift.log; \
+  echo "shift simulation: exit $$shift, $$(( $$(date +%s) - start )) s, log $(2)/shift.log"; \
+  [ $$trace -eq 0 ] && [ $$shift -eq 0 ] && [ "$$(tail -n 1 $(2)/shift.log)" = "SCAN PASS" ]
+endef
+
+scan-shift:
+	$(call scan-shift,$(SCAN_NETLIST),$(SCAN_DIR))
+
+# every fault must fail the check with its own line
+SCAN_FAULTS := cut_scan_link gate_off_in_shift
+cut_scan_link_EXPECT := ^chain 3: .*FAIL, scan_out is x after the flush
+gate_off_in_shift_EXPECT := ^chain [0-9]: .*FAIL, (pattern bits lost|length differs)
+
+scan-shift-fault: $(addprefix scan-fault-,$(SCAN_FAULTS))
+
+scan-fault-%:
+	@mkdir -p $(SCAN_DIR)/$*
+	@python3 tests/faults/$*.py $(SCAN_NETLIST) $(SCAN_DIR)/$*/cpr.v
+	@if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/$*/cpr.v SCAN_DIR=$(SCAN_DIR)/$*; then \
+	  echo "MISSED $*: scan-shift passed"; exit 1; \
+	elif grep -qE '$($*_EXPECT)' $(SCAN_DIR)/$*/shift.log && [ "$$(tail -n 1 $(SCAN_DIR)/$*/shift.log)" = "SCAN FAIL" ]; then \
+	  echo "CAUGHT $*: $$(grep -m1 -E '$($*_EXPECT)' $(SCAN_DIR)/$*/shift.log)"; \
+	else \
+	  echo "MISSED $*: scan-shift failed without '$($*_EXPECT)' (see $(SCAN_DIR)/$*)"; exit 1; \
+	fi
+
+# short four-state runs of the top testbench, passing only on BENCH PASS
+FOUR_STATE_TESTS := reset short_reset
+FOUR_STATE_DIR ?= $(SCAN_DIR)/four-state
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+define four-state
+@mkdir -p $(2)
+@failed=0; \
+for test in $(FOUR_STATE_TESTS); do \
+  start=$$(date +%s); \
+  $(call simulate,$(1) $(BENCH_FILES),cpr_tb,--timescale 1ns/1ps +test=$$test +seed=1 +period_ns=0.889) > $(2)/$$test.log 2>&1; \
+  status=$$?; \
+  last=$$(tail -n 1 $(2)/$$test.log); \
+  grep -m 3 -E '^(MISMATCH|CHECK FAIL)' $(2)/$$test.log; \
+  echo "$$test: exit $$status, $$(( $$(date +%s) - start )) s, last line '$$last'"; \
+  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+done; \
+if [ $$failed -eq 0 ]; then echo "FOUR-STATE PASS"; else echo "FOUR-STATE FAIL"; exit 1; fi
+endef
+
+four-state:
+	$(call four-state,$(RTL_FILES),$(FOUR_STATE_DIR))
+
+four-state-fault:
+	@python3 tests/faults/unreset_answer_fill.py $(SCAN_DIR)/unreset_answer_fill $(RTL_FILES)
+	@if $(MAKE) --no-print-directory four-state RTL_FILES="$(addprefix $(SCAN_DIR)/unreset_answer_fill/,$(RTL_FILES))" \
+	    FOUR_STATE_DIR=$(SCAN_DIR)/unreset_answer_fill/logs; then \
+	  echo "MISSED unreset_answer_fill: four-state passed"; exit 1; \
+	elif grep -qE 'cfg_out_valid expected 0 seen [xX]' $(SCAN_DIR)/unreset_answer_fill/logs/reset.log; then \
+	  echo "CAUGHT unreset_answer_fill: $$(grep -m1 'cfg_out_valid' $(SCAN_DIR)/unreset_answer_fill/logs/reset.log)"; \
+	else \
+	  echo "MISSED unreset_answer_fill: four-state failed without an unknown cfg_out_valid (see $(SCAN_DIR)/unreset_answer_fill/logs)"; exit 1; \
+	fi
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(EQ_DIR)
 
