@@ -54,4 +54,11 @@ report_setup 7_global_route
 report_hold 7_global_route
 report_cells 7_global_route
 report_clock_tree 7_global_route
+
+# detailed routing starts only on a route that nearly meets setup
+set worst [expr {1e12 * [sta::worst_slack_cmd max]}]
+if {$worst < $route_start_slack} {
+  save_stage 7_global_route_late
+  error [format "worst setup slack %.1f ps on the global route is under %.1f ps, saved as 7_global_route_late" $worst $route_start_slack]
+}
 save_stage 7_global_route

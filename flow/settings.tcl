@@ -60,6 +60,8 @@ set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUF
 set pin_layers M2-M5
 set upper_layers M6-M7
 set pin_layer_adjustment 0.25
+# ps of setup slack on the global route below which detailed routing does not start
+set route_start_slack -10
 set upper_layer_adjustment 0.10
 set fill_cells {}
 foreach tag $vt_tags {
