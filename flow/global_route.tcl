@@ -9,8 +9,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 file delete $report_dir/7_global_route.figures $report_dir/7_global_route_first.figures
 
 # A share of each layer stays free for the detailed router. M6 and M7 reach
-# no pins, so they keep less, which also clears the one M6 edge that timing-driven
-# routing overfilled at 0.25.
+# no pins, so they keep less, which also clears the one M6 edge that the
+# timing-driven route overfilled with 0.25 and 0.15 kept there.
 set_global_routing_layer_adjustment $pin_layers $pin_layer_adjustment
 set_global_routing_layer_adjustment $upper_layers $upper_layer_adjustment
 
