@@ -1,10 +1,15 @@
 include = "signoff/cpr.limits.toml"
 design = "design.json"
 
+# -D synth_dir=... -D layout_dir=... judge a netlist and layout kept elsewhere
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/flow"
+
 [files]
-synth = "build/synth/cpr.v"
-def = "build/flow/final.def"
-gds = "build/flow/cpr.gds"
+synth = "$synth_dir/cpr.v"
+def = "$layout_dir/final.def"
+gds = "$layout_dir/cpr.gds"
 
 [[mode]]
 name = "func"
