@@ -51,10 +51,18 @@ set rows [expr {round($width / $aspect / $row_height)}]
 set height [expr {$rows * $row_height}]
 set sites [expr {round($core_area / $height / $site_width)}]
 set width [expr {$sites * $site_width}]
+puts [format "floorplan: cells %.1f um2, taps %.1f um2, core %.3f x %.3f um from %.0f%% utilization" \
+  $cell_area $tap_total $width $height [expr {100 * $utilization}]]
+
+# the outline is fixed at RTL freeze, so later netlists keep it
+if {[info exists frozen_core]} {
+  lassign $frozen_core width height
+  puts [format "floorplan: core %.3f x %.3f um as frozen, utilization %.1f%%" \
+    $width $height [expr {100 * ($cell_area + $tap_total + $pairs * $sram_area) / ($width * $height)}]]
+}
 set die_width [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, taps %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $tap_total $width $height $die_width $die_height]
+puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
 # the margin keeps the rails at the row edges inside the die
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

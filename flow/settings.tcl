@@ -12,6 +12,8 @@ set vt_tags {L R SL}
 
 # floorplan
 set utilization 0.48
+# core outline fixed at RTL freeze (RTL e580b66, 12 subcarriers)
+set frozen_core {167.670 112.050}
 set core_margin 0.54
 set aspect 1.5
 set sram_area 280.9
