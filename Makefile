@@ -123,7 +123,27 @@ four-state-fault:
 	  echo "MISSED unreset_answer_fill: four-state failed without an unknown cfg_out_valid (see $(SCAN_DIR)/unreset_answer_fill/logs)"; exit 1; \
 	fi
 
+# the whole level from the committed files: layout to GDS, hand-off views, the
+# sign-off command and the own checks, each run whatever failed before it
+.PHONY: signoff
+SIGNOFF_STEPS := "signoff run signoff/cpr.toml" \
+  "$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_DIR=$(BUILD)/scan/final" \
+  "$(MAKE) --no-print-directory four-state" \
+  "$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FLOW_BUILD)/final.def" \
+  "$(MAKE) --no-print-directory clock-tree CTS_DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final.spef" \
+  "$(MAKE) --no-print-directory vt-mix" \
+  "$(MAKE) --no-print-directory loop-timing"
+
+signoff: gds handoff
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  sh -c "$$step" || { failed=$$((failed + 1)); echo "FAILED: $$step"; }; \
+	done; \
+	echo "sign-off steps failed: $$failed"; \
+	[ $$failed -eq 0 ]
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(EQ_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(EQ_DIR) $(BUILD)/handoff
 
 FORCE:

@@ -48,14 +48,22 @@ floorplan() {
   needs "$placed_def" && make check-floorplan PLACED_DEF="$placed_def"
 }
 
+scan_shift() {
+  needs "$placed_netlist" && make scan-shift SCAN_NETLIST="$placed_netlist"
+}
+
+scan_shift_fault() {
+  needs "$placed_netlist" && make scan-shift-fault SCAN_NETLIST="$placed_netlist"
+}
+
 # the clock tree's skew fault needs a tree, which CI doesn't build
 faults() {
   echo "not run here: tests/faults/skewed_leaf.sh, which needs a clock tree"
   needs "$placed_def" && FAULTS="$(ls tests/faults/*.sh | grep -v skewed_leaf)" make check-faults PLACED_DEF="$placed_def"
 }
 
-# sources: lock, design, bench and mutants
-step signoff-sources signoff run signoff/cpr.toml --only lock,design,bench,mutants -j "${THREADS:-8}" --out build/signoff-ci
+# sources: lock, design, bench, coverage and mutants
+step signoff-sources signoff run signoff/cpr.toml --only lock,design,bench,coverage,mutants -j "${THREADS:-8}" --out build/signoff-ci
 
 # flow through global placement, and its netlist proved equal to the RTL
 step flow make ci-flow
@@ -67,6 +75,13 @@ step signoff-early early_signoff
 # own checks
 step check-floorplan floorplan
 step check-faults faults
+
+# four-state runs of the bench and scan shift through every chain, each also
+# seen to fail on its bad input
+step four-state make four-state
+step four-state-fault make four-state-fault
+step scan-shift scan_shift
+step scan-shift-fault scan_shift_fault
 
 printf '%s\n' "${results[@]}"
 echo "$passed passed, $failed failed" | tee "$log_dir/summary"
