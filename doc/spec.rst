@@ -101,7 +101,7 @@ Each subcarrier smooths its error energy with a first-order filter. The state
 energy of the word that leaves the line in cycle ``t`` (255 for a flagged
 word) and ``alpha`` the smoothing shift in effect in cycle ``t``,
 
-.. code-block:: none
+.. code-block:: text
 
    S(t+1) = S(t) + floor(((u << 8) - S(t)) / 2**alpha)
 
@@ -110,7 +110,7 @@ The division is an arithmetic right shift, so it rounds toward minus infinity.
 
 The weight is read from a table over the normalised mantissa of ``S``:
 
-.. code-block:: none
+.. code-block:: text
 
    v = S + 256                      # 256 to 65536
    q = floor(log2(v))               # 8 to 16
@@ -147,7 +147,7 @@ Combining
 
 The root sum for cycle ``t`` adds two products for each subcarrier:
 
-.. code-block:: none
+.. code-block:: text
 
    P(k, t) = 0                                  if flagged
            = w(k, t) * (X(k, t) + Y(k, t))      otherwise
@@ -158,7 +158,7 @@ exact (25 bits signed for up to 16 subcarriers). The common phase error is the
 weighted mean over both polarisations, so the normaliser divides by twice the
 weight sum:
 
-.. code-block:: none
+.. code-block:: text
 
    if W = 0:  e(t) = 0
    else:      z = floor(log2(W))
@@ -176,7 +176,7 @@ Gain products
 The loop gain ``kp``, the integral gain ``ki`` and the tracker gain ``g`` are
 16-bit unsigned registers. With the values in effect in cycle ``t + 7``:
 
-.. code-block:: none
+.. code-block:: text
 
    Kp(t) = rnd(kp * e(t), 8)
    Ki(t) = rnd(ki * e(t), 12)
@@ -190,7 +190,7 @@ The phase ``theta`` and the frequency ``f`` are 24-bit registers. ``theta``
 is a binary angle and wraps. ``f`` is signed and saturates at -8388608 and
 8388607. For the word that left the lines in cycle ``t``:
 
-.. code-block:: none
+.. code-block:: text
 
    theta(t+9) = (theta(t+8) + f(t+8) + Kp(t)) mod 2**24
    f(t+9)     = sat(f(t+8) + Ki(t))
@@ -204,7 +204,7 @@ Residual trackers
 Each subcarrier has a 24-bit accumulator ``r(k)`` that wraps. It answers the
 same common error as ``theta``, one cycle later:
 
-.. code-block:: none
+.. code-block:: text
 
    r(k, t+10) = (r(k, t+9) + Go(k, t) - Ge(t)) mod 2**24   if word (k, t) is not flagged
    r(k, t+10) = r(k, t+9)                                   otherwise
@@ -218,7 +218,7 @@ Phase output
 The copy of ``theta`` delayed by one cycle is ``thetab``, and
 ``thetab(c) = theta(c - 1)``. The phase of subcarrier ``k`` is
 
-.. code-block:: none
+.. code-block:: text
 
    phase(k, c+1) = bits 23:8 of (thetab(c) + r(k, c))
 
@@ -336,8 +336,8 @@ Implementation
 
 This part is informative. It gives the structure that meets the rules above.
 
-Delay line
-----------
+Delay line schedule
+-------------------
 
 SRAM ``p`` is a ``fakeregfile_128x64`` with both ports on ``core_clk``.
 Address bit 6 selects the subcarrier of the pair and bits 5:0 the row. A row
@@ -361,8 +361,8 @@ The fixed part of the line is 4 cycles for every ``D``: hold, write, read and
 window. A refill counter per subcarrier forces the gap flag for ``D + 4``
 cycles after reset or a change of ``D``.
 
-Weight epoch
-------------
+Weight epoch schedule
+---------------------
 
 A 5-bit epoch count marks the boundaries. At boundary ``n`` the estimator
 weights are latched into shadow registers, an adder tree sums them, and a
@@ -383,9 +383,15 @@ Sizes
 
 The outline is a 1.5:1 rectangle, wide in x, sized for 48% starting
 utilization. The core area is the placed cell area, taps included, plus the
-eight SRAMs (8 x 280.9 um2), divided by 0.48. An estimate of 8,300 um2 of
-cells gives about 181 by 121 um. The outline is fixed at RTL freeze from the
-trial placement, and the figures of that run are given in the README.
+six SRAMs (6 x 280.9 um2), divided by 0.48. The netlist of the RTL freeze has
+7,166 um2 of cells after the scan swap and 168 um2 of taps, which gives a core
+of 18,788 um2. With 0.27 um rows and 0.054 um sites that is 415 rows of 3,105
+sites, a core of 167.670 by 112.050 um (1.496:1), and with a 0.54 um margin a
+die of 168.750 by 113.130 um (19,091 um2).
+
+The RTL is frozen at commit e580b66, and the outline is fixed at the core
+above from that commit on. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -439,8 +445,9 @@ Regions
      - x above 0.9 W, south half
      - reset synchroniser and configuration front end beside ``clk``
 
-The couples leave channels of about 28 um, each shared by two facing pin
-edges, and about 14 um at the west and east ends. Each of the 80 live SRAM
+The three couples stand at x = W/6, W/2 and 5W/6, about 56 um apart, so the
+channel between two couples is about 39 um wide and is shared by two facing
+pin edges. Each of the 80 live SRAM
 inputs of a macro needs about five hold buffers, because the macro's Liberty
 asks 50 ps of hold at every corner. Rows beside a macro can be too short for
 the stock tap command, so taps are placed in every row segment and the 30 um
@@ -450,7 +457,7 @@ Clock
 -----
 
 The clock enters at the south-east corner. A trunk on M6 and M7, with a
-double-width and double-spacing rule, runs about 150 um from the pin to the
+double-width and double-spacing rule, runs about 120 um from the pin to the
 tree root at the centre of the register mass, and a balanced tree of low-Vt
 buffers fans out from there. Both SRAM clock pins hang on the register tree.
 
@@ -508,8 +515,9 @@ Power
 
 Rails are on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9. M7
 carries only via stacks. The SRAMs are strapped on M5 over their M4 supply
-pins. The block draws roughly 40 to 60 mW, of which 24 mW is the SRAMs at
-3 mW each, or about 2 to 3 W/mm2. Static drop is held to 3% per rail, 21 mV
+pins. The plan took the block at roughly 40 to 60 mW with 3 mW in each SRAM,
+or about 2 to 3 W/mm2. The sign-off power run on the workload gives the
+figure used for the drop (README). Static drop is held to 3% per rail, 21 mV
 at the typical 0.7 V. The feed points are the chip's bump sites over the
 block, VDD and VSS each on a 50 um pitch and offset by half a pitch. The SRAM
 band draws 3 to 4 W/mm2, so a VDD and a VSS bump sit over each SRAM couple and
