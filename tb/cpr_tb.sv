@@ -629,6 +629,8 @@ module cpr_tb;
     end
     if (released < 0) fail("scan mode: block still in reset after rst_n rose");
     run(50);
+    read_registers(8'h00, 1, words, snapshot);
+    expect_equal("scan mode: identifier read after reset", words[0], 16'h4350);
     scan_mode = 1'b0;
     run(5);
     reset_for(3);
