@@ -302,8 +302,11 @@ header and the answer queue is empty. ``phase_data`` and ``cfg_out_data`` are
 0 from the second cycle in reset.
 
 In cycle 0 every port is ready. A word accepted in cycle 0 is delivered, and a
-configuration header accepted in cycle 0 is decoded. In scan mode the internal
-reset is taken from ``rst_n`` directly.
+configuration header accepted in cycle 0 is decoded. In scan mode the region
+resets are taken from ``rst_n`` directly, while the port-side copies behind
+``lane_ready``, ``phase_valid``, ``cfg_in_ready`` and ``cfg_out_valid`` still
+follow the synchroniser, so the ports open two cycles after the logic behind
+them.
 
 Configuration
 =============
