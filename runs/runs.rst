@@ -1,0 +1,84 @@
+====
+Runs
+====
+
+Every run of the layout flow that decided something is listed here, oldest
+first. Setup is the worst slack at SS with 5% derates and 27 ps of
+uncertainty, and hold the worst slack at FF. Figures marked sign-off come from
+the sign-off command on the same database, all others from the flow's own
+reports. Paths through the SRAMs rest on its typical-only timing view, so
+those figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Subcarriers
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - `sizing <sizing.rst>`_
+     - 12 to 20
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,180 (at 12)
+     - 45,449 (at 12)
+   * - `trial-16 <trial-16.rst>`_
+     - 16
+     - trial tree and hold repair
+     - +9.5
+     - 0
+     - +4.1
+     - 0
+     - not run
+     - 9,456
+     - 64,809
+   * - `place-12 <place-12.rst>`_
+     - 12
+     - placement
+     - +29.5
+     - 0
+     - -7.1 (ideal clock)
+     - 0
+     - not run
+     - 7,095
+     - 47,877
+   * - `route-12 <route-12.rst>`_
+     - 12
+     - detailed route
+     - +10.8 (global route)
+     - 0
+     - +5.5
+     - 0
+     - 322 router markers
+     -
+     - 49,680
+   * - `signoff-checks <signoff-checks.rst>`_
+     - 12
+     - routed GDS
+     - +26.3, sign-off +27.4
+     - 0
+     - +4.5, sign-off +4.5
+     - 0
+     - 170 M6.W.2, 34 V7.M7.EN.1
+     - 7,314
+     - 50,203
+   * - `final-12 <final-12.rst>`_
+     - 12
+     - routed GDS and hand-off views
+     - +17.9, sign-off +25.3
+     - 0
+     - +5.6, sign-off +5.4
+     - 0
+     - 0 (sign-off drc, 41 of 204 windows)
+     - 7,287
+     - 50,080
