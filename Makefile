@@ -13,12 +13,12 @@ SDC_FUNC := constraints/cpr_func.sdc
 
 SYNTH_DIR ?= $(BUILD)/synth
 FLOW_BUILD ?= $(BUILD)/flow
-EQ_DIR ?= $(BUILD)/eqcheck
+EQ_DIR ?= $(BUILD)/equivalence
 
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck clean FORCE
+.PHONY: all synth equivalence clean FORCE
 
 all: synth
 
@@ -42,7 +42,7 @@ include flow/flow.mk
 # CI proves the last netlist of the flow through global placement, passed as NETLIST.
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
-eqcheck: $(SYNTH_DIR)/$(TOP).v
+equivalence: $(SYNTH_DIR)/$(TOP).v
 	$(call check-equivalence,$(NETLIST),$(EQ_DIR))
 
 # own checks of the layout

@@ -37,7 +37,7 @@ needs() {
 }
 
 equivalence() {
-  needs "$placed_netlist" && make eqcheck NETLIST="$placed_netlist"
+  needs "$placed_netlist" && make equivalence NETLIST="$placed_netlist"
 }
 
 early_signoff() {
@@ -67,7 +67,7 @@ step signoff-sources signoff run signoff/cpr.toml --only lock,design,bench,cover
 
 # flow through global placement, and its netlist proved equal to the RTL
 step flow make ci-flow
-step eqcheck equivalence
+step equivalence equivalence
 
 # constraints and taps on the placed design
 step signoff-early early_signoff
