@@ -39,7 +39,7 @@ on the SRAM's typical-only views and are estimates.
 | Throughput | one word in and one phase out per subcarrier per cycle | 100% | testbench, `FIGURE throughput_pct` |
 | Loop registers | close at 889 ps, no retiming across them | `theta_q` +100.0 ps, `freq_q` +80.8 ps, `acc_q` +36.9 ps, every bit kept by name, single cycle, no exception | `make loop-timing` |
 | Cells | about 50,000 placed | 50,080 placed, 45,995 synthesized, with `SUBCARRIERS` = 12 | run final-12, run sizing |
-| Trial at placement | placed WNS within 44 ps of 889 ps; trial tree insertion 350 ps, skew 80 ps; trial drop 3% | +26.2 ps at placement; first tree 248.8 ps and 13.4 ps; trial drop 0.84% VDD, 0.77% VSS (flat activity) | runs place-12 and route-12, `make ir-trial` |
+| Trial at placement | placed WNS within 44 ps of 889 ps; trial tree insertion 350 ps, skew 80 ps; trial drop 3% | +26.2 ps at placement; first tree 248.8 ps and 13.4 ps; trial drop 0.84% VDD, 0.77% VSS (flat activity) | run place-12, `make ir-trial` |
 
 ## Status
 
@@ -93,6 +93,17 @@ may be a link to a cache folder.
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC under build/handoff |
 | `make signoff` | the whole flow from a clean checkout to GDS, the sign-off command and the own checks |
 | `make scan-shift`, `four-state`, `clock-tree`, `vt-mix`, `loop-timing`, `check-floorplan` | the own checks that the sign-off command does not make |
+
+## Hand-off
+
+`make handoff` writes the views a chip integrator needs under build/handoff:
+the GDS, the LEF abstract, Liberty timing views at SS and FF (each written
+with its corner alone), the final netlist, SPEF and the SDC of each mode. The
+block's clock latency from the `clk` pin is 195.4 ps (sign-off mean) and
+201.4 to 229.9 ps over every register and SRAM clock pin at SS, and the lane
+logic's clock tree must be balanced to that latency. The Vt mix of the final layout
+is 19.4% LVT, 67.1% RVT and 13.5% SLVT of 50,080 cells. The integration notes
+in doc/interface.rst state the bumps that the power grid needs.
 
 ## Documents
 
