@@ -41,8 +41,11 @@ kept at FF in both hold repairs (commit 3816dd4).
      -
 
 Sign-off on this database passed placement, grid, lvs, macros, electrical,
-parasitics, slack, corners, routing, drc and clocks. The DRC deck ran on 41
-of the die's 204 windows, and on a second sample (seed 3). The clock trunk
+parasitics, slack, corners, routing, drc and clocks. The DRC deck runs on 41
+of the die's 204 windows a run. Ten runs of the drc check alone (seed 0 and
+seeds 11 to 19) found no marker and covered 154 distinct windows, counted by
+the content of the window files each run cut, and the other 50 windows are
+unchecked. The clock trunk
 could not keep its double-width, double-spacing rule on 278 um near pins, and
 those nets were held to normal spacing. The layout repairs use the smallest
 cell sizes that synthesis bars.

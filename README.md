@@ -60,8 +60,11 @@ The RTL is frozen at commit e580b66 and the outline at a core of 167.670 by
 
 Open or weak, each written down here rather than waived:
 
-- The sign-off DRC deck runs on 41 of the die's 204 windows a run. Two
-  samples of the final layout passed, and the rest of the die is unchecked.
+- The sign-off DRC deck runs on 41 of the die's 204 windows a run, drawn at
+  random with a bias to dense wiring. Ten draws on the final layout (seed 0
+  and seeds 11 to 19, `signoff run ... --only drc --seed N`) covered 154
+  distinct windows, all clean. The other 50, mostly sparse windows at the
+  die's edges, are unchecked.
 - 278 um of the clock trunk could not keep its double-width, double-spacing
   rule near pins, so those nets were held to the LEF's spacing.
 - Hold at FF has +5.4 ps, and every path through an SRAM is an estimate.
