@@ -11,7 +11,7 @@ equalizer lanes on its south edge and their derotators on its north edge.
 
 The number of subcarriers is the parameter ``SUBCARRIERS`` (even, 12 to 20).
 The value used is 12, chosen after trial synthesis because it comes nearest
-the requirement of about 50,000 placed cells (the counts are in the run
+the specified size of about 50,000 placed cells (the counts are in the run
 records). Every figure below is for 12 unless a formula is given. One SRAM
 serves each pair of subcarriers, so the block holds six. Ports, registers and the
 configuration packet format are specified in the interface specification
@@ -55,7 +55,7 @@ accepted in cycle ``a`` when ``lane_valid`` and ``lane_ready`` are both high at
 the rising edge that ends cycle ``a``. Its phase is on ``phase_data`` in cycle
 ``a + D + 16``, where ``D`` is the subcarrier's programmed delay. The phase
 output is therefore 16 cycles later than the programmed delay, against a bound
-of 18 in the requirements.
+of 18.
 
 For the arithmetic below, the word accepted in cycle ``a`` leaves the delay
 line in cycle ``t = a + D + 5``. All later stages are timed from ``t``.

@@ -2,7 +2,7 @@
 Sizing by the subcarrier count
 ==============================
 
-The requirement is about 50,000 placed cells, with 12 to 20 subcarriers
+The specified size is about 50,000 placed cells, with 12 to 20 subcarriers
 acceptable. The RTL at commit b57634c was synthesized at high effort for every
 even count (make synth SUBCARRIERS=N).
 

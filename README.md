@@ -23,7 +23,7 @@ and the whole sign-off run on it, recorded in runs/signoff.csv, unless
 another source is named. Paths through the SRAMs, the power and the drop rest
 on the SRAM's typical-only views and are estimates.
 
-| Target | Requirement | Result | Source |
+| Target | Specified | Result | Source |
 |---|---|---|---|
 | Core clock | 889 ps, setup 27 ps and hold 10 ps uncertainty, 5% OCV, SS and FF | setup +25.3 ps, hold +5.4 ps, at SS, TT and FF in both modes | sign-off slack, modes func and shift |
 | Scan shift | 100 MHz, eight chains, clock gating | shift mode met; 8 chains of 1,038 and 1,039 flops, every bit shifted through; 24 clock gates | sign-off slack, `make scan-shift` |
@@ -71,14 +71,15 @@ Open or weak, each written down here rather than waived:
 - Sign-off's RTL comparison rests on 20,000 random cycles for 1,127 of 26,040
   compare points (the estimators' shadow weights); the equivalence check of
   the layout's netlist against synthesis is a full proof.
-- The equivalence job of CI runs with unknowns of the reference taken as
-  free, because the reference has one in the configuration front end.
+- The equivalence job of CI lets an unknown of the reference match any value,
+  because the reference written from the RTL holds unknowns (from indexed
+  selects and one constant).
 - One mutant survives in the draw: the reset value of the answer queue's head
   pointer, which only rotates the ring and shows at no port.
 - Scan capture cycles are not simulated; the shift run proves connection and
   order with timing checks off.
-- The locked limit `cells` (100,000) is twice the requirement's 50,000, as
-  signoff/pending records.
+- The locked limit `cells` (100,000) is twice the specified size of about
+  50,000 placed cells, as signoff/pending records.
 
 ## Building
 
