@@ -12,7 +12,10 @@ equalizer lanes on its south edge and their derotators on its north edge.
 The number of subcarriers is the parameter ``SUBCARRIERS`` (even, 12 to 20).
 The value used is 12, chosen after trial synthesis because it comes nearest
 the specified size of about 50,000 placed cells (the counts are in the run
-records). Every figure below is for 12 unless a formula is given. One SRAM
+records). The size is measured on the final layout. The synthesized netlist
+has a separate ceiling of 100,000 cells, twice the planned size, because
+synthesis settings alone move the count by about half, and sign-off allows
+1.5 times that ceiling. Every figure below is for 12 unless a formula is given. One SRAM
 serves each pair of subcarriers, so the block holds six. Ports, registers and the
 configuration packet format are specified in the interface specification
 (doc/interface.rst).

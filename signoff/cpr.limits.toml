@@ -74,3 +74,8 @@ min = 100.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+# outline fixed at RTL freeze: 48% starting utilization on a 1.5:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 19091.0
