@@ -31,7 +31,7 @@ cycle, unless another check is named.
    * - 3
      - One SRAM every W/8 leaves 10 to 14 um channels in which the stock tap command places no taps, so about 3,200 cells fail the 30 um tap distance.
      - high
-     - SRAMs back to back in four couples with 28 um shared channels, and taps placed in every row segment by the floorplan script.
+     - SRAMs back to back in couples with shared channels, and taps placed in every row segment by the floorplan script. At 12 subcarriers the block holds three couples at x = W/6, W/2 and 5W/6 with channels of about 39 um between them (four couples and 28 um channels at 16).
      - tap rule of the early sign-off on the placed design, and the placement check of the full sign-off
    * - 4
      - A path from cfg_out_ready to cfg_in_ready has -118 ps, a registered copy can accept a read with no room for its answer, and a two-word theta read across a stall can mix cycles.

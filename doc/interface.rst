@@ -3,8 +3,7 @@ Carrier phase recovery: interface
 =================================
 
 This is what is seen at the ports and registers of ``cpr``. The arithmetic
-and the cycle-level timing behind it are given in the specification
-(doc/spec.rst). Figures are for ``SUBCARRIERS`` = 12.
+and the cycle-level timing behind it are given in the specification. Figures are for ``SUBCARRIERS`` = 12.
 
 Ports
 =====

@@ -17,8 +17,7 @@ has a separate ceiling of 100,000 cells, twice the planned size, because
 synthesis settings alone move the count by about half, and sign-off allows
 1.5 times that ceiling. Every figure below is for 12 unless a formula is given. One SRAM
 serves each pair of subcarriers, so the block holds six. Ports, registers and the
-configuration packet format are specified in the interface specification
-(doc/interface.rst).
+configuration packet format are specified in the interface specification.
 
 Data path
 =========

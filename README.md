@@ -78,8 +78,6 @@ Open or weak, each written down here rather than waived:
   pointer, which only rotates the ring and shows at no port.
 - Scan capture cycles are not simulated; the shift run proves connection and
   order with timing checks off.
-- The locked limit `cells` (100,000) is twice the specified size of about
-  50,000 placed cells, as signoff/pending records.
 
 ## Building
 
