@@ -539,3 +539,66 @@ inverted output, so the chains invert. Clock gates are ICG cells behind a
 wrapper with ``scan_en`` on the test enable. SRAM writes are blocked while
 ``scan_en`` is high. The scan ports stand in the RTL with ``scan_out`` tied
 low until scan insertion.
+
+Answer queue head
+-----------------
+
+The answer queue in ``u_cfg`` is a ring of eight 16-bit entries (``ring_q``)
+with a 3-bit head pointer (``head_q``), a fill count (``fill_q``) and an
+output register (``out_q``) that holds the word at the head. The reset value
+of ``head_q`` cannot be seen at any port in mode ``func``, so no test of the
+RTL can check it. A mutant that changes that value survives the mutant check
+for this reason. The proof follows.
+
+Take a copy of ``cpr_config`` whose ``head_q`` resets to ``h`` instead of 0,
+and drive it with the same inputs as the original. Index arithmetic on the
+ring is modulo 8. From the end of the first reset cycle on, the two are
+related as follows.
+
+.. list-table:: Relation between the original and the copy
+   :header-rows: 1
+
+   * - Register
+     - Copy
+   * - ``head_q``
+     - original ``head_q`` + ``h``
+   * - ``ring_q``
+     - entry ``i`` + ``h`` equals original entry ``i``, for every ``i``
+   * - every other register of ``cpr_config``
+     - equal to the original
+
+A reset cycle sets up the relation whatever the state before it. Reset loads
+0 and ``h`` into ``head_q``, clears every entry of ``ring_q`` in both, and
+loads the same value into every other register. A ring of zeros is unchanged
+by any rotation.
+
+A cycle out of reset keeps the relation, because ``head_q`` and ``ring_q``
+are used only in these places:
+
+* The ring is written at ``tail`` + ``j`` for each word ``j`` of an inserted
+  answer, where ``tail`` is ``head_q`` + ``fill_q[2:0]``. The copy writes the
+  same word of ``gathered_q`` at an index ``h`` higher, and leaves the same
+  entries untouched.
+* The ring is read only at ``next_head`` (``head_q`` + 1), into
+  ``out_shift``. The copy reads entry ``next_head`` + ``h``, which holds the
+  same word.
+* ``head_q`` takes ``next_head`` on a transfer (``pop``) and holds otherwise.
+  ``pop`` comes from ``out_valid_q`` and ``cfg_out_ready``, which are equal in
+  both, so the offset ``h`` stays.
+
+No other logic reads ``head_q`` or ``ring_q``. The parser, the bus registers,
+the read tags, ``gathered_q``, ``fill_q``, ``total_q``, ``out_q``,
+``out_valid_q`` and ``ready_q`` are computed from equal registers and equal
+inputs, so they stay equal. ``cfg_in_ready``, ``cfg_out_valid`` and
+``cfg_out_data`` are driven by ``ready_q``, ``out_valid_q`` and ``out_q``, and
+the configuration bus by the bus registers. Every port therefore carries the
+same sequence from the first reset cycle on, for every input sequence and
+every ``h``. The argument makes no assumption on the inputs or on the fill
+level, so it covers a full queue, a wrap of the ring, back-pressure on
+``cfg_out`` and a reset in the middle of an answer.
+
+The proof covers the RTL in mode ``func``. After scan insertion the flops of
+``head_q`` sit on the scan chains, and a shift after reset shows their value
+on ``scan_out``. The RTL ties ``scan_out`` low, and the scan shift run
+flushes the chains before it checks them, so that value is not tested there
+either.
