@@ -6,6 +6,7 @@ PLACED_DEF ?= $(FLOW_BUILD)/4_global_place.def
 CTS_DEF ?= $(FLOW_BUILD)/6_cts.def
 FINAL_DEF ?= $(FLOW_BUILD)/final.def
 FLOW_SETTINGS ?= flow/settings.tcl
+SIGNOFF_DIR ?= build/signoff/cpr
 
 .PHONY: ci check-floorplan clock-tree vt-mix loop-timing check-faults power-sources
 
@@ -41,3 +42,11 @@ check-faults:
 # bump sites over the block, as [power] sources for sign-off
 power-sources:
 	$(call run-check,power_sources,DEF=$(FINAL_DEF))
+
+# sign-off's worst endpoints, each path summed up by what binds it
+.PHONY: worst-paths
+worst-paths:
+	$(call run-check,worst_paths,DEF=$(FINAL_DEF) CORNER=SS KIND=setup COUNT=10 SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef TIMING_TABLE=$(SIGNOFF_DIR)/timing/func/SS/sta.tsv)
+	@mv $(CHECK_DIR)/worst_paths.log $(CHECK_DIR)/worst_paths_setup.log
+	$(call run-check,worst_paths,DEF=$(FINAL_DEF) CORNER=FF KIND=hold COUNT=5 SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef TIMING_TABLE=$(SIGNOFF_DIR)/timing/func/FF/sta.tsv)
+	@mv $(CHECK_DIR)/worst_paths.log $(CHECK_DIR)/worst_paths_hold.log
