@@ -45,22 +45,39 @@ module cpr_config #(
   assign write_header = header && cfg_in_data[15];
   assign data_word = accept && !expect_header_q;
 
+  logic       expect_header_next;
+  logic [1:0] remaining_next;
+  logic [7:0] pointer_next;
+
+  // the hold value is assigned first, so that the next state is defined for
+  // every input and the equivalence reference holds no x here
+  always_comb begin
+    expect_header_next = expect_header_q;
+    remaining_next = remaining_q;
+    pointer_next = pointer_q;
+    if (write_header) begin
+      expect_header_next = 1'b0;
+      remaining_next = cfg_in_data[14:13];
+      pointer_next = cfg_in_data[7:0];
+    end else if (data_word) begin
+      pointer_next = pointer_q + 8'd1;
+      if (remaining_q == 2'd0) begin
+        expect_header_next = 1'b1;
+      end else begin
+        remaining_next = remaining_q - 2'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       expect_header_q <= 1'b1;
       remaining_q <= '0;
       pointer_q <= '0;
-    end else if (write_header) begin
-      expect_header_q <= 1'b0;
-      remaining_q <= cfg_in_data[14:13];
-      pointer_q <= cfg_in_data[7:0];
-    end else if (data_word) begin
-      pointer_q <= pointer_q + 8'd1;
-      if (remaining_q == 2'd0) begin
-        expect_header_q <= 1'b1;
-      end else begin
-        remaining_q <= remaining_q - 2'd1;
-      end
+    end else begin
+      expect_header_q <= expect_header_next;
+      remaining_q <= remaining_next;
+      pointer_q <= pointer_next;
     end
   end
 
@@ -243,18 +260,20 @@ module cpr_config #(
     end
   end
 
-  assign read_words = read_header ? 3'(cfg_in_data[14:13]) + 3'd1 : 3'd0;
+  // read_words (1 to 4) selects only under a read header, and entry 0 is taken
+  // otherwise, so that no index can leave the five entries
+  assign read_words = 3'(cfg_in_data[14:13]) + 3'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       total_q <= '0;
       ready_q <= active_next;
     end else if (pop) begin
-      total_q <= total_shift[read_words];
-      ready_q <= active_next && room_shift[read_words];
+      total_q <= read_header ? total_shift[read_words] : total_shift[0];
+      ready_q <= active_next && (read_header ? room_shift[read_words] : room_shift[0]);
     end else begin
-      total_q <= total_stay[read_words];
-      ready_q <= active_next && room_stay[read_words];
+      total_q <= read_header ? total_stay[read_words] : total_stay[0];
+      ready_q <= active_next && (read_header ? room_stay[read_words] : room_stay[0]);
     end
   end
 
