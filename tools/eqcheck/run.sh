@@ -51,12 +51,42 @@ read -r -a sources <<< "$RTL_FILES"
 gatesyn ref --top "$TOP" "${lib_args[@]}" -G "SUBCARRIERS=$SUBCARRIERS" "${remove[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
 
-# an x in the reference lets the netlist take either value there
-golden_x=free
-if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
-  golden_x=dont_care
-  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" >&2
+# unknowns in the reference
+# dont_care would let an x of the reference match any value, so the proof runs
+# free and an unknown fails the job unless allowed_findings.tsv gives its reason.
+findings=$work/in/ref.findings
+if [ ! -s "$findings" ]; then
+  echo "eqcheck: no findings at $findings" >&2
+  exit 1
 fi
+kinds='wire|memory|module|file|box|x|z|undriven|init|latch|async|full_case|parallel_case|case_equality|timing|checks|library|warning'
+if grep -Evq "^($kinds) " "$findings"; then
+  echo "eqcheck: unread lines in $findings:" >&2
+  grep -Ev "^($kinds) " "$findings" >&2
+  exit 1
+fi
+
+allowed=$here/allowed_findings.tsv
+golden_x=free
+unlisted=0
+while IFS= read -r finding; do
+  reason=
+  if [ -f "$allowed" ]; then
+    reason=$(awk -F '\t' -v finding="$finding" '$1 == finding && $2 != "" { print $2; exit }' "$allowed")
+  fi
+  if [ -z "$reason" ]; then
+    echo "eqcheck: unknown in the reference, not listed: $finding" >&2
+    unlisted=1
+  else
+    echo "eqcheck: listed unknown: $finding ($reason)"
+    golden_x=dont_care
+  fi
+done < <(grep -E '^(x|z|undriven|full_case|parallel_case) ' "$findings" || true)
+if [ $unlisted -ne 0 ]; then
+  echo "eqcheck: the reference holds unknowns that no line of $allowed allows" >&2
+  exit 1
+fi
+echo "eqcheck: golden_x: $golden_x"
 
 hints=
 if [ -n "${EQ_STAGES:-}" ] && [ -d "$EQ_STAGES" ]; then
