@@ -7,7 +7,7 @@ CTS_DEF ?= $(FLOW_BUILD)/6_cts.def
 FINAL_DEF ?= $(FLOW_BUILD)/final.def
 FLOW_SETTINGS ?= flow/settings.tcl
 
-.PHONY: ci check-floorplan clock-tree vt-mix loop-timing check-faults power-sources
+.PHONY: ci check-floorplan clock-tree vt-mix loop-timing check-faults power-sources clock-latency
 
 # the checks of every landing, closing on a count of passed and failed steps
 ci:
@@ -33,6 +33,20 @@ vt-mix:
 
 loop-timing:
 	$(call run-check,loop_timing,DEF=$(FINAL_DEF) SPEF=$(SPEF) SDC=$(LOOP_SDC) NETLIST=$(LOOP_NETLIST))
+
+# clock latency from the clk pin on the final layout, each corner in its own session
+LATENCY_CORNERS ?= ss ff
+LATENCY_SPEF ?= $(FLOW_BUILD)/final.spef
+
+clock-latency:
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for corner in $(LATENCY_CORNERS); do \
+	  log=$(CHECK_DIR)/clock_latency_$$corner.log; \
+	  CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(LATENCY_SPEF) $(OPENROAD) -no_init -no_splash -exit scripts/clock_latency.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|OPEN|FIGURE) |^clock_latency|^Error' $$log; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # every own check must fail on its bad input in tests/faults
 check-faults:
