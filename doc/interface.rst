@@ -271,9 +271,8 @@ Requests that meet
 Integration notes
 =================
 
-* The configuration master drains ``cfg_out`` independently of
-  ``cfg_in_ready``, and restarts its packet after ``rst_n`` is asserted.
-* The chip provides a VDD and a VSS bump over each SRAM couple, and the bump
-  pitch over the block is at most 50 um for each rail.
-* The clock latency of the block from its ``clk`` pin is given in the README
-  with the run that measured it, and the lane logic's clock must match it.
+What the chip needs to place, power, clock and time the block is given in the
+integration notes: the hand-off views, the clock latency that the lane logic
+must match, the port budgets, the outline and layers, the power and the bump
+sites, reset and scan. The configuration master keeps the rules of `Timing`_
+and of the reset cases in `Requests that meet`_.

@@ -1,0 +1,625 @@
+=========================================
+Carrier phase recovery: integration notes
+=========================================
+
+The carrier phase recovery block ``cpr`` is one flat ASAP7 hard macro with a
+single clock, ``core_clk`` on port ``clk``, at 889 ps. The chip holds one
+instance, between the subcarrier equalizer lanes on its south edge and their
+derotators on its north edge. These notes give what the chip needs to place,
+power, clock and time the block. Ports, registers and the packet format are
+specified in the interface specification, and the block's behaviour in the
+specification.
+
+Every figure below comes from the layout of run final-12 (RTL e580b66,
+12 subcarriers) and the whole sign-off run on it at commit 2a89aa8, unless
+another source is named. Figures that rest on the register file's
+typical-only views are marked as estimates.
+
+Views
+=====
+
+``make handoff`` writes the views under build/handoff from the final
+database. Each timing view and its SPEF are written in a session that has
+only its own corner loaded, because a second corner in the same session
+gives the fast view the slow clock-to-output delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+     - What checked it
+   * - GDS
+     - ``cpr.gds``
+     - the final DEF streamed with the kit's cell layouts
+     - sign-off lvs, which traces metal to the cells' pins as the kit has no
+       LVS deck, and sign-off drc, whose ten draws covered 154 of the die's
+       204 windows (the other 50 are unchecked)
+   * - LEF abstract
+     - ``cpr.lef``
+     - written from the final database in the SS session, with every
+       routing layer blocked over the whole outline
+     - pins compared with the final DEF (see `Outline, pins and layers`_)
+   * - Liberty
+     - ``cpr_ss.lib``, ``cpr_ff.lib``
+     - timing models written from the final database, one corner a session,
+       with that session's extraction and the functional constraints less
+       the outside driver
+     - the view check
+   * - Netlist
+     - ``cpr.v``
+     - the netlist of the final database, without taps and fill
+     - sign-off equiv (a full proof against the synthesized netlist with
+       ``scan_en`` at 0) and gatesim, and the scan shift run
+   * - SPEF
+     - ``cpr_ss.spef``, ``cpr_ff.spef``
+     - extracted from the final database in each corner's session, with the
+       kit's one set of extraction rules
+     - the view check
+   * - SDC
+     - ``cpr_func.sdc``, ``cpr_shift.sdc``
+     - copies of the constraints of modes ``func`` and ``shift``
+     - sign-off sdc and slack, in both modes at SS, TT and FF
+
+The timing models are written from a copy of the functional constraints
+without ``set_driving_cell``, because the model writer would count the outside
+driver into every arc. The chip adds its own drivers and loads at the ports.
+
+Both SDC files source the sign-off installation's ``sdc.tcl`` for
+``at_mean_arrival``, which sets the port budgets from the register nearest
+the mean clock arrival. That file must be found where the SDC is read.
+
+The six register files appear in the GDS as empty cells named
+``fakeregfile_128x64``, because the kit ships no layout for them. The chip's
+GDS merge must supply their layout. Sign-off drc and lvs took them as black
+boxes with their LEF pins.
+
+View check
+----------
+
+The view check (``make handoff-check``) loads the hand-off netlist, SPEF and
+SDC in a fresh timing session at SS and at FF. It times each port group
+through the Liberty model alone against the budgets of `Port timing`_ and
+compares the result with the flat block, which must agree within 5 ps. It also
+compares the pins, edges and layers of the LEF abstract with the final DEF.
+Its figures are recorded from the release run.
+
+Estimates
+---------
+
+The register file has only a typical timing view, which the constraints
+derate by 10% instead of 5%. These figures rest on it and are estimates:
+
+* setup and hold of every path that starts or ends at a register file,
+* the clock arrival at the register files' clock pins and at the leaves that
+  they share with registers, since the pin loads come from that view,
+* the block's power and the static drop.
+
+No port path passes through a register file, because every port is
+registered next to its pin.
+
+Clock
+=====
+
+``clk`` is the southmost pin of the east edge. One buffer beside the pin
+drives a trunk on M6 and M7 to the tree root at the centre of the register
+mass, and a balanced tree fans out from there. Both clock pins of every
+register file hang on the register tree.
+
+Latency
+-------
+
+Latency is measured from the ``clk`` pin to every register and register file
+clock pin, midway between the early and the late arrival. That is the
+definition of the sign-off mean clock arrival, and the 5% derates cancel in
+it. The outside driver is not counted, but its transition at the pin is. The
+figures hold for the functional constraints' driver on ``clk``
+(``BUFx4_ASAP7_75t_R`` with 10 fF on the pin). Another edge at the pin should
+move every sink by about the same amount, because the whole tree hangs from
+the buffer beside the pin, but this has not been measured.
+
+.. list-table:: Clock from the ``clk`` pin, run final-12 (``make clock-latency``)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Transition at the ``clk`` pin
+     - 49.6 ps
+     - 22.2 ps
+   * - Latency, minimum over all sinks
+     - 187.5 ps
+     - 115.6 ps
+   * - Latency, mean over all sinks
+     - 195.0 ps
+     - 123.1 ps
+   * - Latency, maximum over all sinks
+     - 214.7 ps
+     - 136.8 ps
+   * - Registers (8,310)
+     - 187.5 to 203.2 ps
+     - 115.6 to 135.0 ps
+   * - Register file clock pins (12, estimates)
+     - 204.8 to 214.7 ps
+     - 128.5 to 136.8 ps
+   * - Earliest early arrival and latest late arrival, with 5% OCV
+     - 173.5 and 229.9 ps
+     - 107.0 and 146.6 ps
+   * - Clock transition at the sinks, mean and maximum
+     - 33.8 and 50.0 ps
+     - 21.3 and 28.9 ps
+
+The script scripts/clock_latency.tcl reads the final DEF and the SPEF of
+the final layout with the functional constraints, one corner a session. The
+final database itself is written in a format that this timing session cannot
+read, so the DEF that is written beside it is used. The mean over the
+registers is within 0.5 ps of the sign-off mean clock arrival (195.4 ps at SS,
+148.0 ps at TT and 123.6 ps at FF), which comes from sign-off's own
+extraction. The largest transition is at a register file's write clock. At TT
+sign-off reads 29.6 ps at the registers, against the specification's limit of
+60 ps.
+
+The script fails when its DEF or SPEF is missing, when the clock port still
+drives the registers directly, when a net of the tree has no parasitics, and
+when a sink is not clocked. It was seen to fail on a missing SPEF (``FAIL
+input``), on the placed database before the tree (``FAIL tree``, 8,154 loads
+on the clock port), on a SPEF cut after 1,999 nets (``FAIL parasitics``, 233
+drivers of the clock without parasitics) and on corner ``tt`` (``FAIL
+corner``).
+
+Balancing
+---------
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip's registers that trade data with the block must be clocked at the
+arrival at the ``clk`` pin plus the mean latency. The lane logic's tree, and
+that of the derotators and of the configuration master, must therefore be
+balanced to 195.0 ps at SS and 123.1 ps at FF beyond the ``clk`` pin. The port
+registers lie within 12.5 ps of the mean at every corner in sign-off, against
+a limit of 44 ps. The arcs of the Liberty views are timed from the ``clk``
+pin, so they hold the block's own latency, and a chip timed with them sees
+the same balance.
+
+Hold margin
+-----------
+
+The block keeps at least 5 ps of hold slack at FF for its parent, and sign-off
+reads +5.4 ps (``u_cfg.head_q[0]`` to ``u_cfg.head_q[1]``, scan input). Flat
+timing of blocks in their parent has read hold inside a block 4 to 6 ps worse
+than the block alone, and the margin is kept for that. This block has not
+been timed flat in a parent. The chip must time hold at FF with
+the hand-off netlist and SPEF, or with the FF Liberty view, and with its own
+clock tree in front of ``clk``.
+
+Port timing
+===========
+
+Every port is registered next to its pin, so each port path is one register
+and its wire. The outside delays are the specification's budgets (the
+specification, Timing budget). They count from the block's mean clock
+arrival, and the time left inside the block is the period less the outside
+delay and the 27 ps setup uncertainty.
+
+.. list-table:: Port budgets in mode ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Outside delay (max, min)
+     - Left inside the block
+   * - ``lane_valid``, ``lane_data`` (in), ``lane_ready`` (out)
+     - 400 ps, 0
+     - 462 ps
+   * - ``phase_valid``, ``phase_data`` (out)
+     - 445 ps, 0
+     - 417 ps
+   * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready`` (in), ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data`` (out)
+     - 490 ps, 0
+     - 372 ps
+   * - ``scan_mode``, ``scan_en``, ``scan_in`` (in), ``scan_out`` (out)
+     - 400 ps, 0
+     - 462 ps
+   * - ``rst_n``
+     - maximum delay 889 ps to the synchroniser, no hold check
+     -
+
+Every input is driven by ``BUFx4_ASAP7_75t_R``, and every port carries 10 fF.
+The clock has 27 ps of setup and 10 ps of hold uncertainty and 5% OCV.
+``scan_mode`` and ``scan_en`` are held at 0 in mode ``func``. In mode
+``shift`` (10 ns) they are held at 1, and every synchronous port has 4 ns
+outside in each direction.
+
+.. list-table:: Worst port paths in sign-off, run final-12
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Path
+   * - Input setup, SS
+     - +25.3 ps
+     - ``lane_data[60]`` to ``g_lane[1].u_capture.word_q[20]``
+   * - Output setup, SS
+     - +98.1 ps
+     - ``u_cfg.out_q[15]`` to ``cfg_out_data[15]``
+   * - Output hold, FF
+     - +60.3 ps
+     - ``g_sub[7].u_tracker.phase_q[13]`` to ``phase_data[125]``
+
+The worst setup path of the whole block is a lane input, so the lane logic
+must keep within its 400 ps. The figures that each Liberty view presents at
+its ports are recorded by the view check from the release run.
+
+Outline, pins and layers
+========================
+
+The outline is fixed (the specification, Floorplan and clocking). The origin
+of the abstract is the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 168.750 x 113.130 um (19,091 um2)
+   * - Core
+     - 167.670 x 112.050 um, 0.54 um inside the die on every side
+   * - Rows
+     - 415 rows of 0.27 um, 3,105 sites of 0.054 um
+   * - Register files
+     - six ``fakeregfile_128x64``, back to back in couples from y = 8.64 to
+       42.24 um (x 20.09 to 36.87, 75.87 to 92.92 and 131.87 to 148.65 um)
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - South
+     - M5
+     - 408
+     - ``lane_valid``, ``lane_ready``, ``lane_data``, 34 a lane, lane 0 at the west end
+   * - North
+     - M5
+     - 204
+     - ``phase_valid``, ``phase_data``, 17 a subcarrier, subcarrier 0 at the west end
+   * - East
+     - M4
+     - 56
+     - from south to north: ``clk`` (y = 1.008 um), ``cfg_in_valid``,
+       ``cfg_in_ready``, ``cfg_in_data``, ``cfg_out_valid``,
+       ``cfg_out_ready``, ``cfg_out_data``, ``rst_n``, ``scan_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``, on a 0.96 um pitch to
+       y = 53.808 um
+
+Each pin is a 0.024 um wide shape that reaches 0.084 um into the die. The
+lane groups leave room for the register file couples, so they are not evenly
+spaced. The table gives the x position (um) of the westmost and eastmost pin
+of each group, read from the LEF abstract.
+
+.. list-table:: Pin groups by subcarrier
+   :header-rows: 1
+
+   * - Subcarrier
+     - South (lane)
+     - North (phase)
+   * - 0
+     - 1.440 to 9.360
+     - 0.480 to 13.536
+   * - 1
+     - 9.600 to 17.520
+     - 14.544 to 27.600
+   * - 2
+     - 39.120 to 47.040
+     - 28.608 to 41.664
+   * - 3
+     - 47.280 to 55.200
+     - 42.672 to 55.728
+   * - 4
+     - 57.552 to 65.472
+     - 56.736 to 69.792
+   * - 5
+     - 65.712 to 73.632
+     - 70.800 to 83.856
+   * - 6
+     - 95.136 to 103.056
+     - 84.864 to 97.920
+   * - 7
+     - 103.296 to 111.216
+     - 98.928 to 111.984
+   * - 8
+     - 113.520 to 121.440
+     - 112.992 to 126.048
+   * - 9
+     - 121.680 to 129.600
+     - 127.056 to 140.112
+   * - 10
+     - 151.200 to 159.120
+     - 141.120 to 154.176
+   * - 11
+     - 159.360 to 167.280
+     - 155.184 to 168.240
+
+All 668 signal pins of the abstract match the final DEF in layer and shape.
+
+Layers
+------
+
+The block owns every layer from M1 to M9 over its whole outline. Signals are
+routed on M2 to M7. The supply has rails on M1 and M2, straps on M5 and M6, via
+stacks on M7 and a mesh on M8 and M9. The LEF abstract blocks M1 to M9 over
+the whole die, so the parent routes nothing across the block and takes its
+signals to the edge pins on their own layers.
+
+The supply pins are the block's M9 straps, which run north to south from
+y = 0.531 to 112.599 um. Each strap is 1.6 um wide.
+
+.. list-table:: Supply pins on M9
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - West edge of the straps (um)
+   * - VDD
+     - 15
+     - 7.14 + 10.8 k, k = 0 to 14
+   * - VSS
+     - 16
+     - 1.74 + 10.8 k, k = 0 to 15
+
+The chip joins its supply to these straps from above, at the bump sites of
+`Bumps`_.
+
+Power
+=====
+
+The block has one supply, VDD at 0.7 V typical, with VSS. The sign-off power
+run uses the workload testbench run (9,811 ns with ``clk`` at 0.89 ns) at TT
+with extracted parasitics. The activity comes from a run without cell
+delays, so glitch power is left out.
+
+.. list-table:: Power at the workload, TT, run final-12
+   :header-rows: 1
+
+   * - Group
+     - Power
+   * - Clock network
+     - 5.06 mW
+   * - Registers
+     - 15.58 mW
+   * - Combinational logic
+     - 9.46 mW
+   * - Register files (estimate)
+     - 55.23 mW
+   * - Total
+     - 85.33 mW
+
+Leakage is 0.85 mW of the total. The register files' figure is the sum of
+37.23 mW that their typical view gives at the workload (6.2 mW each) and the
+specification's 3 mW for each of the six. The total draws about 122 mA
+through each rail.
+
+Static drop
+-----------
+
+The block's share of the chip's IR-drop budget is 3% of the supply on each
+rail, static (21 mV at 0.7 V). It is measured from the bump sites down to the
+cells, with ideal supplies at the bumps. The drop in the package, the bumps
+and the chip's own wiring above the block adds to it and belongs to the
+chip's share.
+
+.. list-table:: Static drop at the workload, run final-12
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Place of the worst drop
+     - Mean drop
+   * - VDD
+     - 16.2 mV (2.31%)
+     - ``clkbuf_leaf_162_clk`` at (91.8, 3.51) um
+     - 10.0 mV
+   * - VSS
+     - 16.6 mV (2.37%)
+     - ``rebuffer572`` at (94.23, 8.64) um
+     - 7.4 mV
+
+Both figures are estimates, because they rest on the register files' power.
+
+Bumps
+-----
+
+The grid needs the chip's bumps over the block at the sites below. Each rail
+has bumps on a 50 um pitch, with VSS offset from VDD by half a pitch in x and
+in y, and a VDD and a VSS bump stand over each register file couple. The
+bump pitch over the block must be at most 50 um on each rail. Sign-off feeds
+each rail at the points where a 16 um bump covers an M9 strap of its net (14
+points for VDD and 16 for VSS). The sites are written by
+scripts/power_sources.tcl (``make power-sources``) into the sign-off
+configuration.
+
+.. list-table:: Bump sites (centre, um from the block's origin)
+   :header-rows: 1
+
+   * - Net
+     - Purpose
+     - Sites
+   * - VDD
+     - 50 um grid
+     - (25, 25), (75, 25), (125, 25), (25, 75), (75, 75), (125, 75)
+   * - VSS
+     - 50 um grid
+     - (50, 50), (100, 50), (150, 50), (50, 100), (100, 100), (150, 100)
+   * - VDD
+     - register file couples
+     - (28.48, 17.04), (84.40, 17.04), (140.26, 17.04)
+   * - VSS
+     - register file couples
+     - (28.48, 33.84), (84.40, 33.84), (140.26, 33.84)
+
+Note that each VDD site over a couple lies within a bump's width of a VDD
+grid site (for example (25, 25) and (28.48, 17.04)), so one map of 16 um
+bumps cannot hold both. The drop above was computed with all of them. The chip must run
+the static drop again on its own bump map, with the block's limit of 3%.
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low. It clears two flip-flops
+(``u_reset.u_sync``, ``DFFASRHQNx1_ASAP7_75t_R``) asynchronously, and the
+synchronised reset reaches every region through one register. Every other
+register resets synchronously, so ``clk`` must run while the block is in
+reset.
+
+.. list-table:: Reset timing (the specification, Reset)
+   :header-rows: 1
+
+   * - On ``rst_n``
+     - In the block
+   * - low at any time in cycle ``c``
+     - in reset from cycle ``c + 1``
+   * - rises in cycle ``c`` before the edge that ends it, and stays high
+     - cycle ``c + 3`` is cycle 0, the first cycle out of reset
+
+A release close to a rising edge can be taken one edge later by the
+synchroniser, so the chip should not count cycles from the release. It should
+wait for the ready ports instead. Whatever the length of the pulse, the block
+stays in reset for at least two cycles, because the synchroniser needs two
+edges after ``rst_n`` rises.
+
+A pulse must be long enough to clear the synchroniser. The kit's SS Liberty
+gives a minimum pulse width of 35 to 50 ps on their clear pin for transitions of
+5 to 40 ps, and 161 ps at a transition of 160 ps. The testbench applies pulses
+of a quarter cycle (222 ps) to the RTL and to the synthesized and final
+netlists, and shorter pulses have not been simulated. The chip must keep
+every reset pulse at least 222 ps long.
+
+.. list-table:: Ports in reset and in cycle 0
+   :header-rows: 1
+
+   * - Port
+     - In reset
+     - Cycle 0
+   * - ``lane_ready``
+     - low
+     - high
+   * - ``phase_valid``
+     - low
+     - high
+   * - ``phase_data``
+     - 0 from the second cycle in reset
+     - 0
+   * - ``cfg_in_ready``
+     - low
+     - high
+   * - ``cfg_out_valid``
+     - low
+     - low, since the answer queue is empty
+   * - ``cfg_out_data``
+     - 0 from the second cycle in reset
+     - 0
+
+No port accepts a transfer in reset. A lane word accepted in cycle 0 is
+delivered, and a configuration header accepted in cycle 0 is decoded. Reset
+clears all state but the register file contents. In scan mode the region
+resets come from ``rst_n`` directly, while the port readies still follow the
+synchroniser, so the ports open two cycles after the logic behind them.
+
+Configuration master
+====================
+
+The configuration master must keep these rules (the interface
+specification, Timing):
+
+* It drains ``cfg_out`` without waiting for ``cfg_in_ready``, because a full
+  answer queue stops writes as well as reads.
+* When ``rst_n`` is asserted, it drops its current packet and any partial
+  answer, and the first word that it sends after reset is a header.
+* It meets the 490 ps outside budget on both streams. ``cfg_in_ready`` never
+  depends on ``cfg_out_ready`` in the same cycle, and the master must not
+  join them either, since 889 - 490 - 490 - 27 leaves -118 ps for such a
+  path.
+
+A write data word accepted in cycle ``a`` takes effect in cycle ``a + 3``. A
+read returns the registers as they stand in cycle ``a + 3`` of its header, and
+``cfg_in_ready`` is high while 4 answer words or fewer are queued or pending.
+
+Scan
+====
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clock
+     - Constraints
+   * - ``func``
+     - 0
+     - 0
+     - 889 ps
+     - ``cpr_func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns (100 MHz)
+     - ``cpr_shift.sdc``, 4 ns outside on every port
+
+Full scan uses eight chains from ``scan_in[k]`` to ``scan_out[k]``, stitched
+by placement. Clock gates take ``scan_en`` on their test enable, so every
+gated register shifts, and register file writes are blocked while
+``scan_en`` is high. The two synchroniser flip-flops are on no chain, and the
+tester must hold ``rst_n`` steady while shifting.
+
+ASAP7 scan flip-flops have only an inverted output, so each flip-flop inverts
+the bit that it passes on. A chain inverts when its flip-flops and the
+inverters between them number an odd count. The table is the trace of the
+final netlist by scripts/scan_shift.py.
+
+.. list-table:: Scan chains, run final-12
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Inverters between them
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 1,038
+     - 28
+     - not inverted
+   * - 1
+     - 1,039
+     - 40
+     - inverted
+   * - 2
+     - 1,038
+     - 22
+     - not inverted
+   * - 3
+     - 1,039
+     - 10
+     - inverted
+   * - 4
+     - 1,038
+     - 12
+     - not inverted
+   * - 5
+     - 1,039
+     - 6
+     - inverted
+   * - 6
+     - 1,038
+     - 6
+     - not inverted
+   * - 7
+     - 1,039
+     - 2
+     - inverted
+
+The scan shift run of run final-12 shifted a pattern through every chain of
+the final netlist and read back each length and polarity of the table, with
+timing checks off. Capture (``scan_mode`` = 1, ``scan_en`` = 0) has no mode
+of its own in the constraints, and no capture cycle has been simulated.
