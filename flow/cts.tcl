@@ -30,8 +30,11 @@ set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : 
 clock_tree_synthesis -buf_list $tree_buffers {*}$cts_options
 
 # The trunk is the run of single buffers from the pin to the first branch.
-# It takes double width and spacing, and the clock layers keep it on M6 and M7.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# It keeps double spacing on M6 and M7 at the layers' own width. Their width
+# table (0.032, 0.160 um and up) has no double width, and a wider wire needs
+# cuts as wide as itself, which none of the kit's vias has. The router draws
+# any other width at the least one and drops the rule's spacing with it.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 set net $clock_net
 set from [[$block findBTerm clk] getBBox]
 set trunk_length 0
