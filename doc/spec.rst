@@ -462,10 +462,44 @@ tap distance is checked on the placed design.
 Clock
 -----
 
-The clock enters at the south-east corner. A trunk on M6 and M7, with a
-double-width and double-spacing rule, runs about 120 um from the pin to the
-tree root at the centre of the register mass, and a balanced tree of low-Vt
-buffers fans out from there. Both SRAM clock pins hang on the register tree.
+The clock enters at the south-east corner. A trunk of single buffers, wired
+on M6 and M7, runs about 120 um from the pin to the tree root at the centre
+of the register mass, and a balanced tree of low-Vt buffers fans out from there.
+Both SRAM clock pins hang on the register tree.
+
+The trunk nets are routed under the rule ``clock_trunk``, which keeps twice
+the minimum spacing (0.064 um) on M6 and M7 at the minimum width of those
+layers (0.032 um). The rule covers every net from the ``clk`` pin up to and
+including the output of the first buffer that drives more than one load. A
+double-width trunk cannot be drawn in this PDK. The technology LEF allows M6
+and M7 only the widths 0.032, 0.160, 0.288, 0.416 and 0.544 um, and a wire
+wider than 0.032 um needs V5 and V6 cuts as long as the wire is wide, while
+the kit's signal vias (``VIA56``, ``VIA67``) have a single small cut.
+
+Below M6 the trunk reaches the buffer pins at each layer's own width and
+spacing, and the routed DEF marks that wire as a taper. Every trunk wire
+routed without the rule must lie within 2.0 um of a pin of its own net. The
+route stage fails when a trunk wire lies farther away or when no M6 or M7
+wire keeps the rule.
+
+.. list-table:: Trunk as routed (route stage, flow of commit 9697a9b)
+   :header-rows: 1
+
+   * - Net
+     - M6 and M7 under the rule
+     - Taper on M2 to M4
+   * - ``clk``
+     - none (1.4 um of wire, all below M6)
+     - 0.245 um
+   * - ``clknet_0_clk``
+     - 121.7 um
+     - 0.030 um
+   * - ``clknet_1_0_0_clk``
+     - 135.4 um
+     - 0.139 um
+
+No M6 or M7 trunk wire is a taper, and the farthest taper point is 0.31 um
+from a pin.
 
 .. list-table:: Clock budget at SS
    :header-rows: 1
