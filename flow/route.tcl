@@ -36,8 +36,9 @@ if {$violations > 0 || $antennas > 0} {
 }
 
 # The trunk must keep its rule on M6 and M7. The DEF marks every wire that the
-# router drew without the rule as TAPER, and such a wire may only reach a pin.
-set trunk_taper_reach 2.0
+# router drew without the rule as TAPER, and such a wire, like any trunk wire
+# below M6, may only reach a pin.
+set trunk_pin_reach 2.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_pins [dict create]
@@ -73,6 +74,7 @@ set rule_length 0
 set taper_length 0
 set farthest 0
 set net ""
+set routed {}
 set in_nets 0
 set file [open $build_dir/8_route.def]
 while {[gets $file line] >= 0} {
@@ -93,6 +95,8 @@ while {[gets $file line] >= 0} {
     error "unread route of $net: $line"
   }
   set boxes [dict get $trunk_pins $net]
+  lappend routed $net
+  set reaches_pin [expr {$taper ne "" || $layer ni {M6 M7}}]
   set previous {}
   foreach {- x y} [regexp -all -inline {\( ([-\d*]+) ([-\d*]+)} $points] {
     if {$x eq "*"} {
@@ -102,7 +106,7 @@ while {[gets $file line] >= 0} {
       set y [lindex $previous 1]
     }
     if {$previous eq ""} {
-      if {$taper ne ""} {
+      if {$reaches_pin} {
         set farthest [expr {max($farthest, [pin_distance $boxes $x $y])}]
       }
       set previous [list $x $y]
@@ -110,7 +114,7 @@ while {[gets $file line] >= 0} {
     }
     lassign $previous x0 y0
     set length [expr {abs($x - $x0) + abs($y - $y0)}]
-    if {$taper ne ""} {
+    if {$reaches_pin} {
       for {set step 0} {$step <= $length} {incr step 10} {
         set px [expr {$x0 + ($x > $x0 ? $step : ($x < $x0 ? -$step : 0))}]
         set py [expr {$y0 + ($y > $y0 ? $step : ($y < $y0 ? -$step : 0))}]
@@ -129,10 +133,14 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
+set unrouted [dict keys [dict remove $trunk_pins {*}$routed]]
+if {[llength $unrouted] > 0} {
+  error "the DEF holds no route of the trunk nets $unrouted"
+}
 figure 8_route trunk_rule_um [format %.1f [expr {$rule_length / double($dbu)}]]
 figure 8_route trunk_taper_um [format %.1f [expr {$taper_length / double($dbu)}]]
-figure 8_route trunk_taper_reach_um [format %.2f [expr {$farthest / double($dbu)}]]
-if {$rule_length == 0 || $farthest > $trunk_taper_reach * $dbu} {
-  error [format "the clock trunk keeps its rule on %.1f um of M6 and M7, and a taper reaches %.2f um from a pin (at most %.1f)" \
-    [expr {$rule_length / double($dbu)}] [expr {$farthest / double($dbu)}] $trunk_taper_reach]
+figure 8_route trunk_pin_reach_um [format %.2f [expr {$farthest / double($dbu)}]]
+if {$rule_length == 0 || $farthest > $trunk_pin_reach * $dbu} {
+  error [format "the clock trunk keeps its rule on %.1f um of M6 and M7, and its wire below M6 or without the rule reaches %.2f um from a pin (at most %.1f)" \
+    [expr {$rule_length / double($dbu)}] [expr {$farthest / double($dbu)}] $trunk_pin_reach]
 }
