@@ -477,12 +477,12 @@ wider than 0.032 um needs V5 and V6 cuts as long as the wire is wide, while
 the kit's signal vias (``VIA56``, ``VIA67``) have a single small cut.
 
 Below M6 the trunk reaches the buffer pins at each layer's own width and
-spacing, and the routed DEF marks that wire as a taper. Every trunk wire
-routed without the rule must lie within 2.0 um of a pin of its own net. The
-route stage fails when a trunk wire lies farther away or when no M6 or M7
-wire keeps the rule.
+spacing, and the routed DEF marks most of that wire as a taper. Every trunk
+wire below M6 or without the rule must lie within 2.0 um of a pin of its own
+net. The route stage fails when a trunk wire lies farther away, when a trunk
+net has no route, or when no M6 or M7 wire keeps the rule.
 
-.. list-table:: Trunk as routed (route stage, flow of commit 9697a9b)
+.. list-table:: Trunk as routed (route stage, flow of commit bb71914)
    :header-rows: 1
 
    * - Net
@@ -498,8 +498,8 @@ wire keeps the rule.
      - 135.4 um
      - 0.139 um
 
-No M6 or M7 trunk wire is a taper, and the farthest taper point is 0.31 um
-from a pin.
+No M6 or M7 trunk wire is a taper, and no trunk wire below M6 lies farther
+than 0.64 um from a pin.
 
 .. list-table:: Clock budget at SS
    :header-rows: 1
