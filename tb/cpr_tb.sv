@@ -304,6 +304,19 @@ module cpr_tb;
     flush_tx();
   endtask
 
+  // a write fed one word at a time, with pauses[i] idle cycles ahead of data word i
+  task automatic write_with_pauses(int address, int values[$], int pauses[$]);
+    tx_word.push_back(16'h8000 | ((values.size() - 1) << 13) | (address & 8'hff));
+    tx_header_read.push_back(0);
+    flush_tx();
+    foreach (values[i]) begin
+      run(pauses[i]);
+      tx_word.push_back(values[i] & 16'hffff);
+      tx_header_read.push_back(0);
+      flush_tx();
+    end
+  endtask
+
   task automatic set_control(int k, bit enable, int delay_value);
     write_register(8'h40 + 4 * k, (enable << 15) | delay_value);
     lane_delay[k] = delay_value;
@@ -806,6 +819,8 @@ module cpr_tb;
     int words[4];
     int snapshot;
     int values[$];
+    int pauses[$];
+    int values_written[4];
     int blocked;
     lanes_random(5, 2047);
     write_register(8'h03, 16'h0040);
@@ -862,6 +877,31 @@ module cpr_tb;
     out_ready_after_valid = 0;
     out_ready_percent = 100;
     flush_tx();
+    run(40);
+
+    // write packets that pause between data words, at every count left
+    for (int i = 0; i < 4; i++) values_written[i] = random_below(65536);
+    values.delete();
+    foreach (values_written[i]) values.push_back(values_written[i]);
+    queue_write(8'h02, values);
+    flush_tx();
+    for (int count = 2; count <= 4; count++) begin
+      for (int paused = 0; paused <= count; paused++) begin
+        values.delete();
+        pauses.delete();
+        for (int i = 0; i < count; i++) begin
+          values.push_back(random_below(65536));
+          values_written[4 - count + i] = values[i];
+          if (paused == count) pauses.push_back(i + 1);
+          else pauses.push_back(i == paused ? 1 + paused % 3 : 0);
+        end
+        write_with_pauses(8'h06 - count, values, pauses);
+        read_registers(8'h02, 4, words, snapshot);
+        for (int i = 0; i < 4; i++)
+          expect_equal($sformatf("register %0h after a paused write of %0d words", 8'h02 + i, count), words[i],
+                       values_written[i] & (i == 3 ? 16'h000f : 16'hffff));
+      end
+    end
     run(40);
   endtask
 
