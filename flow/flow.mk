@@ -119,29 +119,43 @@ $(FLOW_BUILD)/$(TOP).gds: $(FLOW_BUILD)/gds.inputs
 	  > $(FLOW_BUILD)/stream.log 2>&1 || { tail -20 $(FLOW_BUILD)/stream.log; exit 1; }
 	tail -1 $(FLOW_BUILD)/stream.log
 
-# hand-off views, each timing view and its SPEF from a session with its corner alone
+# hand-off views, each timing view from a session with its corner alone
 HANDOFF_DIR ?= build/handoff
-HANDOFF_SDC ?= constraints/cpr_func.sdc
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/$(TOP).lef \
-  $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+  $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).gds \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_BUILD)/final.odb $(HANDOFF_SDC) flow/handoff.tcl
-	@mkdir -p $(@D)
-	CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) MODEL_SDC=$(abspath $(HANDOFF_SDC)) $(FLOW_ENV) \
-	  $(LAYOUT) $(LAYOUT_FLAGS) -log $(HANDOFF_DIR)/handoff_$*.log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/handoff_$*.log; exit 1; }
-	@test -f $(HANDOFF_DIR)/$(TOP)_$*.spef
+# $(call handoff-session,STEP,CORNER,MODE,LOG) runs flow/handoff.tcl once
+define handoff-session
+@mkdir -p $(HANDOFF_DIR)
+HANDOFF_STEP=$(1) CORNER=$(2) MODE=$(3) MODE_SDC=constraints/$(TOP)_$(3).sdc HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(FLOW_ENV) \
+  $(LAYOUT) $(LAYOUT_FLAGS) -log $(HANDOFF_DIR)/$(4).log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/$(4).log; exit 1; }
+endef
+
+# the extraction and the functional constraints at SS, then the shift constraints on that SPEF
+$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FLOW_BUILD)/final.odb constraints/$(TOP)_func.sdc $(SIGNOFF_HOME)/sdc.tcl flow/handoff.tcl
+	$(call handoff-session,extract,ss,func,handoff_func)
+	@grep -h '^reference register' $(HANDOFF_DIR)/handoff_func.log
+	@test -f $(HANDOFF_DIR)/$(TOP).spef && test -f $(HANDOFF_DIR)/$(TOP)_func_model.sdc
+$(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_DIR)/$(TOP)_func.sdc
+	@test -f $@
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+	$(call handoff-session,constraints,ss,shift,handoff_shift)
+	@grep -h '^reference register' $(HANDOFF_DIR)/handoff_shift.log
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_func.sdc
+	$(call handoff-session,model,$*,func,handoff_$*)
+	@test -f $@
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_ss.lib
 	@test -f $@
+
 $(HANDOFF_DIR)/$(TOP).v: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_BUILD)/final.v $@
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_BUILD)/$(TOP).gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
