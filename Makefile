@@ -123,6 +123,35 @@ four-state-fault:
 	  echo "MISSED unreset_answer_fill: four-state failed without an unknown cfg_out_valid (see $(SCAN_DIR)/unreset_answer_fill/logs)"; exit 1; \
 	fi
 
+# hand-off views read alone, as an integrator reads them
+# The flat block and the timing model are timed against the specified budgets
+# at SS and FF, and the abstract is compared with the layout.
+.PHONY: handoff-check
+
+STA ?= sta
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
+HANDOFF_CHECK_JOBS ?= 2
+
+define handoff-check
+@mkdir -p $(2)
+@start=$$(date +%s); \
+  PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/handoff_check.py --handoff $(1) --def $(FLOW_BUILD)/final.def \
+    --limits signoff/cpr.limits.toml --work $(2) --sta $(STA) --jobs $(HANDOFF_CHECK_JOBS) > $(2)/check.log 2>&1; \
+  status=$$?; \
+  grep -E '^(PASS|FAIL|OPEN|FIGURE|HANDOFF) ' $(2)/check.log; \
+  echo "hand-off check: exit $$status, $$(( $$(date +%s) - start )) s, log $(2)/check.log"; \
+  [ $$status -eq 0 ] && tail -n 1 $(2)/check.log | grep -qE '^HANDOFF (PASS|OPEN):'
+endef
+
+handoff-check: handoff
+	$(call handoff-check,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
+
+# the check alone, on views that are already written
+.PHONY: handoff-check-views
+HANDOFF_CHECKED ?= $(HANDOFF_DIR)
+handoff-check-views:
+	$(call handoff-check,$(HANDOFF_CHECKED),$(HANDOFF_CHECK_DIR))
+
 # the whole level from the committed files: layout to GDS, hand-off views, the
 # sign-off command and the own checks, each run whatever failed before it
 .PHONY: signoff
