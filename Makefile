@@ -125,8 +125,9 @@ four-state-fault:
 
 # hand-off views read alone, as an integrator reads them
 # The flat block and the timing model are timed against the specified budgets
-# at SS and FF, and the abstract is compared with the layout.
-.PHONY: handoff-check
+# at SS and FF, and the abstract is compared with the layout. A fault target
+# passes only when the check catches its bad copy of the views.
+.PHONY: handoff-check handoff-check-fault
 
 STA ?= sta
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
@@ -145,6 +146,24 @@ endef
 
 handoff-check: handoff
 	$(call handoff-check,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
+
+HANDOFF_FAULTS := wrong_corner moved_pin sourced_sdc
+wrong_corner_EXPECT := ^FAIL  lane_setup_ff: model
+moved_pin_EXPECT := ^FAIL  lef_pin: lane_data\[100\] shapes differ
+sourced_sdc_EXPECT := ^FAIL  sdc_func: .*starts with .source
+
+handoff-check-fault: $(addprefix handoff-fault-,$(HANDOFF_FAULTS))
+
+handoff-fault-%: handoff
+	@python3 tests/faults/handoff_$*.py $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)/$*/views
+	@if $(MAKE) --no-print-directory HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)/$* handoff-check-views \
+	    HANDOFF_CHECKED=$(HANDOFF_CHECK_DIR)/$*/views > /dev/null 2>&1; then \
+	  echo "MISSED $*: handoff-check passed"; exit 1; \
+	elif grep -qE '$($*_EXPECT)' $(HANDOFF_CHECK_DIR)/$*/check.log && tail -n 1 $(HANDOFF_CHECK_DIR)/$*/check.log | grep -q '^HANDOFF FAIL'; then \
+	  echo "CAUGHT $*: $$(grep -m1 -E '$($*_EXPECT)' $(HANDOFF_CHECK_DIR)/$*/check.log)"; \
+	else \
+	  echo "MISSED $*: handoff-check failed without '$($*_EXPECT)' (see $(HANDOFF_CHECK_DIR)/$*)"; exit 1; \
+	fi
 
 # the check alone, on views that are already written
 .PHONY: handoff-check-views
