@@ -22,7 +22,7 @@ pending_used = set()
 # A row of signoff/pending whose key (handoff_check.ITEM, * allowed) matches
 # a failing item makes it open, and a row under which nothing fails is itself
 # a failure, as for the other own checks.
-def read_pending(path="signoff/pending"):
+def read_pending(path):
     if not os.path.isfile(path):
         return
     with open(path) as handle:
@@ -430,7 +430,7 @@ def parse_session(log, status):
     return found
 
 
-def check_endpoints(item, session, model=False):
+def check_endpoints(item, session):
     problems = []
     unconstrained = session["unconstrained"]
     gated = [endpoint for endpoint, (cause, _) in unconstrained.items() if cause != "unexplained"]
@@ -439,10 +439,12 @@ def check_endpoints(item, session, model=False):
     # model's reset pin, so the reset bound's own endpoint is taken as bounded.
     bounded = [endpoint for endpoint in other if endpoint == session.get("reset_end")]
     other = [endpoint for endpoint in other if endpoint not in bounded]
+    # kept apart, so that a pending row can name this tool limit alone
     if gated:
-        problems.append(f"{len(gated)} unconstrained endpoints on registers behind {session['gates']} clock gates "
-                        f"whose SE is held at {'/'.join(sorted(session.get('gate_enables', {'?'})))}, "
-                        "through which OpenSTA passes no rising edge")
+        verdict(item.replace("endpoints", "gated"), False,
+                f"{len(gated)} unconstrained endpoints on registers behind {session['gates']} clock gates, or "
+                f"launched from them, whose SE is held at {'/'.join(sorted(session.get('gate_enables', {'?'})))} "
+                "and through which OpenSTA passes no rising edge")
     if other:
         problems.append(f"{len(other)} unconstrained endpoints ({', '.join(other[:3])})")
     # rst_n has a bound instead of an input delay
@@ -453,7 +455,8 @@ def check_endpoints(item, session, model=False):
         problems.append("rst_n has neither an input delay nor a bound")
     if session["setup_other"]:
         problems.append("; ".join(session["setup_other"][:3]))
-    text = "every endpoint constrained, every port with its delay (rst_n by its bound"
+    text = "every endpoint" + (" but those behind the gates" if gated else "") + \
+        " constrained, every port with its delay (rst_n by its bound"
     text += f", which alone reaches {bounded[0]})" if bounded else ")"
     verdict(item, not problems, text if not problems else "; ".join(problems))
 
@@ -466,10 +469,11 @@ def main():
     parser.add_argument("--work", default="build/handoff_check")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
     handoff = arguments.handoff
     os.makedirs(arguments.work, exist_ok=True)
-    read_pending()
+    read_pending(arguments.pending)
     if not os.path.isdir(os.path.join(os.environ.get("PLATFORM_DIR", ""), "lib", "NLDM")):
         verdict("setup", False, "PLATFORM_DIR names no ASAP7 platform, so the kit's libraries can't be found")
         finish()
