@@ -125,7 +125,7 @@ HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/$(TOP).lef \
   $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).gds \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) $(HANDOFF_DIR)/README.rst
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -157,5 +157,8 @@ $(HANDOFF_DIR)/$(TOP).v: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_BUILD)/final.v $@
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_BUILD)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/README.rst: flow/handoff_readme.rst
 	@mkdir -p $(@D)
 	cp $< $@
