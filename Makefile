@@ -180,7 +180,8 @@ SIGNOFF_STEPS := "signoff run signoff/cpr.toml" \
   "$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FLOW_BUILD)/final.def" \
   "$(MAKE) --no-print-directory clock-tree CTS_DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final.spef" \
   "$(MAKE) --no-print-directory vt-mix" \
-  "$(MAKE) --no-print-directory loop-timing"
+  "$(MAKE) --no-print-directory loop-timing" \
+  "$(MAKE) --no-print-directory handoff-check"
 
 signoff: gds handoff
 	@failed=0; \
