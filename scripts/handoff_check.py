@@ -127,8 +127,6 @@ def parse_lef(path):
                 macro["name"] = words[1]
             elif words[0] == "SIZE" and pin is None:
                 macro["size"] = (float(words[1]), float(words[3]))
-            elif words[0] == "FOREIGN" and len(words) >= 4:
-                macro["origin"] = (float(words[2]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
                 macro["pins"][pin] = set()
