@@ -123,6 +123,54 @@ four-state-fault:
 	  echo "MISSED unreset_answer_fill: four-state failed without an unknown cfg_out_valid (see $(SCAN_DIR)/unreset_answer_fill/logs)"; exit 1; \
 	fi
 
+# hand-off views read alone, as an integrator reads them
+# The flat block and the timing model are timed against the specified budgets
+# at SS and FF, and the abstract is compared with the layout. A fault target
+# passes only when the check catches its bad copy of the views.
+.PHONY: handoff-check handoff-check-fault
+
+STA ?= sta
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
+HANDOFF_CHECK_JOBS ?= 2
+
+define handoff-check
+@mkdir -p $(2)
+@start=$$(date +%s); \
+  PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/handoff_check.py --handoff $(1) --def $(FLOW_BUILD)/final.def \
+    --limits signoff/cpr.limits.toml --work $(2) --sta $(STA) --jobs $(HANDOFF_CHECK_JOBS) > $(2)/check.log 2>&1; \
+  status=$$?; \
+  grep -E '^(PASS|FAIL|OPEN|FIGURE|HANDOFF) ' $(2)/check.log; \
+  echo "hand-off check: exit $$status, $$(( $$(date +%s) - start )) s, log $(2)/check.log"; \
+  [ $$status -eq 0 ] && tail -n 1 $(2)/check.log | grep -qE '^HANDOFF (PASS|OPEN):'
+endef
+
+handoff-check: handoff
+	$(call handoff-check,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
+
+HANDOFF_FAULTS := wrong_corner moved_pin sourced_sdc
+wrong_corner_EXPECT := ^FAIL  lane_setup_ff: model
+moved_pin_EXPECT := ^FAIL  lef_pin: lane_data\[100\] shapes differ
+sourced_sdc_EXPECT := ^FAIL  sdc_func: .*starts with .source
+
+handoff-check-fault: $(addprefix handoff-fault-,$(HANDOFF_FAULTS))
+
+handoff-fault-%: handoff
+	@python3 tests/faults/handoff_$*.py $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)/$*/views
+	@if $(MAKE) --no-print-directory HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)/$* handoff-check-views \
+	    HANDOFF_CHECKED=$(HANDOFF_CHECK_DIR)/$*/views > /dev/null 2>&1; then \
+	  echo "MISSED $*: handoff-check passed"; exit 1; \
+	elif grep -qE '$($*_EXPECT)' $(HANDOFF_CHECK_DIR)/$*/check.log && tail -n 1 $(HANDOFF_CHECK_DIR)/$*/check.log | grep -q '^HANDOFF FAIL'; then \
+	  echo "CAUGHT $*: $$(grep -m1 -E '$($*_EXPECT)' $(HANDOFF_CHECK_DIR)/$*/check.log)"; \
+	else \
+	  echo "MISSED $*: handoff-check failed without '$($*_EXPECT)' (see $(HANDOFF_CHECK_DIR)/$*)"; exit 1; \
+	fi
+
+# the check alone, on views that are already written
+.PHONY: handoff-check-views
+HANDOFF_CHECKED ?= $(HANDOFF_DIR)
+handoff-check-views:
+	$(call handoff-check,$(HANDOFF_CHECKED),$(HANDOFF_CHECK_DIR))
+
 # the whole level from the committed files: layout to GDS, hand-off views, the
 # sign-off command and the own checks, each run whatever failed before it
 .PHONY: signoff
@@ -132,7 +180,8 @@ SIGNOFF_STEPS := "signoff run signoff/cpr.toml" \
   "$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FLOW_BUILD)/final.def" \
   "$(MAKE) --no-print-directory clock-tree CTS_DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final.spef" \
   "$(MAKE) --no-print-directory vt-mix" \
-  "$(MAKE) --no-print-directory loop-timing"
+  "$(MAKE) --no-print-directory loop-timing" \
+  "$(MAKE) --no-print-directory handoff-check"
 
 signoff: gds handoff
 	@failed=0; \
