@@ -32,14 +32,6 @@ foreach inst [$block getInsts] {
 }
 set macros [lsort -integer -index 0 $macros]
 verdict couples [expr {[llength $macros] > 0 && [llength $macros] % 2 == 0}] "[llength $macros] register files, taken west to east in couples"
-foreach {west east} $macros {
-  set x [expr {([lindex $west 0] + [lindex $east 2]) / 2.0 / $dbu}]
-  set y0 [expr {[lindex $west 1] / $dbu}]
-  set y1 [expr {[lindex $west 3] / $dbu}]
-  dict lappend sites VDD [list $x [expr {$y0 + ($y1 - $y0) / 4}]]
-  dict lappend sites VSS [list $x [expr {$y0 + 3 * ($y1 - $y0) / 4}]]
-}
-
 # straps of each net on the top layer
 proc straps {block net layer} {
   set boxes {}
@@ -51,6 +43,81 @@ proc straps {block net layer} {
   }
   return $boxes
 }
+
+# A couple's bump stands over the couple where its pad covers the most
+# straps of its net, because a pad over one strap alone starves the macros.
+proc couple_x {block net layer x0 x1 pad} {
+  set centres {}
+  foreach box [straps $block $net $layer] {
+    lappend centres [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
+  }
+  set centres [lsort -real -unique $centres]
+  set middle [expr {($x0 + $x1) / 2.0}]
+  set candidates [list $middle]
+  foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
+    lappend candidates [expr {($left + $right) / 2.0}]
+  }
+  set best ""
+  foreach x $candidates {
+    if {$x < $x0 || $x > $x1} continue
+    set covered [llength [lmap centre $centres { expr {abs($centre - $x) <= $pad / 2 ? 1 : [continue]} }]]
+    set key [list $covered [expr {-abs($x - $middle)}]]
+    if {$best eq "" || [lindex $key 0] > [lindex $best 0] || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] > [lindex $best 1])} {
+      set best [list {*}$key $x]
+    }
+  }
+  return [lindex $best 2]
+}
+
+set couple_sites {}
+foreach {west east} $macros {
+  set x0 [lindex $west 0]
+  set x1 [lindex $east 2]
+  set y0 [expr {[lindex $west 1] / $dbu}]
+  set y1 [expr {[lindex $west 3] / $dbu}]
+  set pad [expr {$bump_size * $dbu}]
+  lappend couple_sites VDD [list [expr {[couple_x $block VDD $layer $x0 $x1 $pad] / $dbu}] [expr {$y0 + ($y1 - $y0) / 4}]]
+  lappend couple_sites VSS [list [expr {[couple_x $block VSS $layer $x0 $x1 $pad] / $dbu}] [expr {$y0 + 3 * ($y1 - $y0) / 4}]]
+}
+
+# A grid bump of either net within half a pitch of a couple's bump gives way
+# to it, because the two pads could not both be placed.
+set clearance [expr {$pitch / 2}]
+set dropped 0
+dict for {net points} $sites {
+  set kept {}
+  foreach site $points {
+    set clear 1
+    foreach {couple_net couple_site} $couple_sites {
+      if {hypot([lindex $site 0] - [lindex $couple_site 0], [lindex $site 1] - [lindex $couple_site 1]) < $clearance} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend kept $site
+    } else {
+      incr dropped
+    }
+  }
+  dict set sites $net $kept
+}
+foreach {net site} $couple_sites {
+  dict lappend sites $net $site
+}
+figure grid_bumps_dropped $dropped
+
+# nearest pair of bumps, either net
+set nearest ""
+set every [concat [dict get $sites VDD] [dict get $sites VSS]]
+for {set i 0} {$i < [llength $every]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $every]} {incr j} {
+    set distance [expr {hypot([lindex $every $i 0] - [lindex $every $j 0], [lindex $every $i 1] - [lindex $every $j 1])}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+}
+figure nearest_bumps_um [format %.1f $nearest]
 
 set lines {}
 dict for {net points} $sites {

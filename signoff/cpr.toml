@@ -49,5 +49,5 @@ reason = "scan mode takes the internal resets from rst_n directly, and the teste
 # from the layout's outline and straps; make power-sources fails once they are stale.
 [power]
 corner = "$power_corner"
-sources.VDD = [["M9", 28.740, 25.000], ["M9", 19.540, 25.000], ["M9", 28.740, 75.000], ["M9", 19.540, 75.000], ["M9", 82.740, 25.000], ["M9", 73.540, 25.000], ["M9", 82.740, 75.000], ["M9", 73.540, 75.000], ["M9", 125.940, 25.000], ["M9", 125.940, 75.000], ["M9", 28.740, 17.040], ["M9", 84.340, 17.040], ["M9", 147.540, 17.040], ["M9", 138.340, 17.040]]
-sources.VSS = [["M9", 55.740, 50.000], ["M9", 46.540, 50.000], ["M9", 55.740, 100.000], ["M9", 46.540, 100.000], ["M9", 100.000, 50.000], ["M9", 100.000, 100.000], ["M9", 152.940, 50.000], ["M9", 143.740, 50.000], ["M9", 152.940, 100.000], ["M9", 143.740, 100.000], ["M9", 34.140, 33.840], ["M9", 24.940, 33.840], ["M9", 88.140, 33.840], ["M9", 78.940, 33.840], ["M9", 142.140, 33.840], ["M9", 132.940, 33.840]]
+sources.VDD = [["M9", 28.740, 75.000], ["M9", 19.540, 75.000], ["M9", 82.740, 75.000], ["M9", 73.540, 75.000], ["M9", 125.940, 75.000], ["M9", 28.740, 17.040], ["M9", 19.540, 17.040], ["M9", 93.540, 17.040], ["M9", 84.340, 17.040], ["M9", 147.540, 17.040], ["M9", 138.340, 17.040]]
+sources.VSS = [["M9", 55.740, 50.000], ["M9", 46.540, 50.000], ["M9", 55.740, 100.000], ["M9", 46.540, 100.000], ["M9", 100.000, 100.000], ["M9", 152.940, 100.000], ["M9", 143.740, 100.000], ["M9", 34.140, 33.840], ["M9", 24.940, 33.840], ["M9", 88.140, 33.840], ["M9", 78.940, 33.840], ["M9", 142.140, 33.840], ["M9", 132.940, 33.840]]
