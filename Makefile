@@ -181,7 +181,11 @@ SIGNOFF_STEPS := "signoff run signoff/cpr.toml" \
   "$(MAKE) --no-print-directory clock-tree CTS_DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final.spef" \
   "$(MAKE) --no-print-directory vt-mix" \
   "$(MAKE) --no-print-directory loop-timing" \
-  "$(MAKE) --no-print-directory handoff-check"
+  "$(MAKE) --no-print-directory handoff-check" \
+  "$(MAKE) --no-print-directory clock-latency" \
+  "$(MAKE) --no-print-directory worst-paths" \
+  "signoff run signoff/cpr.toml --only power,ir -D power_corner=SS --out $(BUILD)/signoff-power-SS" \
+  "signoff run signoff/cpr.toml --only power,ir -D power_corner=FF --out $(BUILD)/signoff-power-FF"
 
 signoff: gds handoff
 	@failed=0; \
