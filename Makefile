@@ -125,8 +125,9 @@ four-state-fault:
 
 # hand-off views read alone, as an integrator reads them
 # The flat block and the timing model are timed against the specified budgets
-# at SS and FF, and the abstract is compared with the layout. A fault target
-# passes only when the check catches its bad copy of the views.
+# at SS and FF, and the abstract is compared with the layout. In shift mode the
+# registers behind the clock gates are timed in a stand-in session with scan_en
+# free. A fault target passes only when the check catches its bad copy of the views.
 .PHONY: handoff-check handoff-check-fault
 
 STA ?= sta

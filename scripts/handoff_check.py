@@ -361,7 +361,7 @@ def run_session(sta, work, name, environment):
 
 def parse_session(log, status):
     found = {"slack": {}, "reference": {}, "missing_delay": [], "unconstrained": {}, "setup_other": [],
-             "gates": 0, "log": log}
+             "gates": 0, "standin": {}, "log": log}
     ended = False
     section = None
     errors = []
@@ -373,7 +373,8 @@ def parse_session(log, status):
         "internal latency": r"internal latency (-?[\d.]+) (-?[\d.]+)",
         "unconstrained": r"unconstrained (\S+) (capture|launch|unexplained)(?: (\S+))?",
         "gate": r"gate (\S+) SE=(\S+) passes no rising edge to (\d+) registers",
-        "session": r"session (end|flat|model) ?.*",
+        "standin": r"standin (\S+) (missing|setup (none|-?[\d.]+) hold (none|-?[\d.]+))",
+        "session": r"session (end|flat|model|standin) ?.*",
     }
     with open(log) as handle:
         for line in handle:
@@ -420,6 +421,9 @@ def parse_session(log, status):
             elif key == "gate":
                 found["gates"] += 1
                 found.setdefault("gate_enables", set()).add(match.group(2))
+            elif key == "standin":
+                found["standin"][match.group(1)] = None if match.group(2) == "missing" else tuple(
+                    None if value == "none" else float(value) for value in match.group(3, 4))
             elif key == "session" and match.group(1) == "end":
                 ended = True
     if status != 0 or not ended or errors:
@@ -428,8 +432,7 @@ def parse_session(log, status):
     return found
 
 
-def check_endpoints(item, session):
-    problems = []
+def split_endpoints(session):
     unconstrained = session["unconstrained"]
     gated = [endpoint for endpoint, (cause, _) in unconstrained.items() if cause != "unexplained"]
     other = [endpoint for endpoint, (cause, _) in unconstrained.items() if cause == "unexplained"]
@@ -437,14 +440,11 @@ def check_endpoints(item, session):
     # model's reset pin, so the reset bound's own endpoint is taken as bounded.
     bounded = [endpoint for endpoint in other if endpoint == session.get("reset_end")]
     other = [endpoint for endpoint in other if endpoint not in bounded]
-    # kept apart, so that a pending row can name this tool limit alone
-    if gated:
-        verdict(item.replace("endpoints", "gated"), False,
-                f"{len(gated)} unconstrained endpoints on registers behind {session['gates']} clock gates, or "
-                f"launched from them, whose SE is held at {'/'.join(sorted(session.get('gate_enables', {'?'})))} "
-                "and through which OpenSTA passes no rising edge")
-    if other:
-        problems.append(f"{len(other)} unconstrained endpoints ({', '.join(other[:3])})")
+    return gated, other, bounded
+
+
+def port_problems(session):
+    problems = []
     # rst_n has a bound instead of an input delay
     others = [port for port in session["missing_delay"] if port != "rst_n"]
     if others:
@@ -453,10 +453,90 @@ def check_endpoints(item, session):
         problems.append("rst_n has neither an input delay nor a bound")
     if session["setup_other"]:
         problems.append("; ".join(session["setup_other"][:3]))
+    return problems
+
+
+def check_endpoints(item, session):
+    gated, other, bounded = split_endpoints(session)
+    problems = port_problems(session)
+    if other:
+        problems.insert(0, f"{len(other)} unconstrained endpoints ({', '.join(other[:3])})")
     text = "every endpoint" + (" but those behind the gates" if gated else "") + \
         " constrained, every port with its delay (rst_n by its bound"
     text += f", which alone reaches {bounded[0]})" if bounded else ")"
     verdict(item, not problems, text if not problems else "; ".join(problems))
+    return gated
+
+
+def gated_text(gated, session):
+    return (f"{len(gated)} unconstrained endpoints on registers behind {session['gates']} clock gates, or "
+            f"launched from them, whose SE is held at {'/'.join(sorted(session.get('gate_enables', {'?'})))} "
+            "and through which OpenSTA passes no rising edge")
+
+
+# The shift SDC holds scan_en at 1 and with it the SE pin of every clock gate,
+# and OpenSTA then times nothing behind the gates. The stand-in SDC drops that
+# one case analysis, so scan_en keeps only its port budget and the clock passes
+# the gates, while scan_mode stays at 1.
+def write_standin_sdc(handoff, path):
+    with open(os.path.join(handoff, "cpr_shift.sdc")) as handle:
+        lines = handle.read().splitlines()
+    held = [line for line in lines if re.fullmatch(r"set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\s*\]", line.strip())]
+    if len(held) != 1:
+        raise ValueError(f"cpr_shift.sdc holds scan_en at 1 on {len(held)} lines, not on one")
+    kept = [line for line in lines if line not in held]
+    if not any(re.fullmatch(r"set_case_analysis\s+1\s+\[get_ports\s+\{?scan_mode\}?\s*\]", line.strip())
+               for line in kept):
+        raise ValueError("cpr_shift.sdc does not hold scan_mode at 1")
+    with open(path, "w") as handle:
+        handle.write("# written by scripts/handoff_check.py from cpr_shift.sdc without the case analysis on scan_en\n")
+        handle.write("\n".join(kept) + "\n")
+
+
+# Every gated endpoint of the shift session must be constrained in the stand-in
+# session with no negative setup or hold slack, and no other endpoint may be
+# left unconstrained there.
+def check_standin(item, gated, session, standin):
+    text = f"stand-in session with scan_en free and scan_mode at 1 for the {len(gated)} endpoints that OpenSTA " \
+        f"left unconstrained behind {session['gates']} clock gates with SE held at 1"
+    if "error" in standin:
+        verdict(item, False, f"{text}: stand-in session failed: {standin['error']}")
+        return
+    slacks = standin["standin"]
+    problems = []
+    unreported = [endpoint for endpoint in gated if endpoint not in slacks]
+    if unreported:
+        problems.append(f"{len(unreported)} not reported ({', '.join(unreported[:3])})")
+    absent = [endpoint for endpoint in gated if endpoint in slacks and slacks[endpoint] is None]
+    if absent:
+        problems.append(f"{len(absent)} not in the netlist ({', '.join(absent[:3])})")
+    timed = {endpoint: slacks[endpoint] for endpoint in gated if slacks.get(endpoint)}
+    worst = {}
+    for index, check in enumerate(("setup", "hold")):
+        untimed = [endpoint for endpoint, values in timed.items() if values[index] is None]
+        if untimed:
+            problems.append(f"{len(untimed)} not constrained for {check} ({', '.join(untimed[:3])})")
+        values = sorted((values[index], endpoint) for endpoint, values in timed.items() if values[index] is not None)
+        if values:
+            worst[check] = values[0]
+        negative = [endpoint for value, endpoint in values if value < 0]
+        if negative:
+            problems.append(f"{len(negative)} with negative {check} slack, worst {values[0][0]:.2f} ps at {values[0][1]}")
+    if not timed:
+        problems.append("no endpoint timed")
+    _, other, _ = split_endpoints(standin)
+    other += [endpoint for endpoint, (cause, _) in standin["unconstrained"].items() if cause != "unexplained"]
+    other = [endpoint for endpoint in other if endpoint not in gated]
+    if other:
+        problems.append(f"{len(other)} other endpoints unconstrained ({', '.join(other[:3])})")
+    if standin["gates"]:
+        problems.append(f"{standin['gates']} clock gates still pass no rising edge")
+    problems += port_problems(standin)
+    if problems:
+        verdict(item, False, f"{text}: " + ", ".join(problems))
+        return
+    verdict(item, True, f"{text}: all {len(timed)} constrained, worst setup slack {worst['setup'][0]:.2f} ps, "
+            f"worst hold slack {worst['hold'][0]:.2f} ps ({worst['hold'][1]}), no other endpoint unconstrained")
 
 
 def main():
@@ -498,21 +578,44 @@ def main():
         flat = {key: future.result() for key, future in futures.items()}
 
     model = {}
-    for corner in CORNERS:
-        session = flat[(corner, "func")]
-        references = session.get("reference", {})
-        if "error" in session or session.get("reference_count") != 1 or len(references) != 1:
-            model[corner] = {"error": f"no single reference register from the flat session ({session.get('log')})"}
-            continue
-        path = os.path.join(arguments.work, f"model_{corner}.sdc")
-        try:
-            write_model_sdc(limits, ports, handoff, next(iter(references.values())), path)
-        except (OSError, ValueError, KeyError, StopIteration) as error:
-            model[corner] = {"error": f"budgets: {error}"}
-            continue
-        model[corner] = run_session(arguments.sta, arguments.work, f"model_{corner}",
-                                    dict(common, SESSION="model", CORNER=corner, SDC=os.path.abspath(path),
-                                         WRAPPER=os.path.abspath(os.path.join(arguments.work, "wrapper.v"))))
+    standin = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        for corner in CORNERS:
+            session = flat[(corner, "func")]
+            references = session.get("reference", {})
+            if "error" in session or session.get("reference_count") != 1 or len(references) != 1:
+                model[corner] = {"error": f"no single reference register from the flat session ({session.get('log')})"}
+                continue
+            path = os.path.join(arguments.work, f"model_{corner}.sdc")
+            try:
+                write_model_sdc(limits, ports, handoff, next(iter(references.values())), path)
+            except (OSError, ValueError, KeyError, StopIteration) as error:
+                model[corner] = {"error": f"budgets: {error}"}
+                continue
+            model[corner] = pool.submit(run_session, arguments.sta, arguments.work, f"model_{corner}",
+                                        dict(common, SESSION="model", CORNER=corner, SDC=os.path.abspath(path),
+                                             WRAPPER=os.path.abspath(os.path.join(arguments.work, "wrapper.v"))))
+
+        for corner in CORNERS:
+            session = flat[(corner, "shift")]
+            gated, _, _ = split_endpoints(session)
+            if "error" in session or not gated:
+                continue
+            sdc = os.path.join(arguments.work, "standin_shift.sdc")
+            endpoints = os.path.join(arguments.work, f"standin_shift_{corner}.endpoints")
+            try:
+                write_standin_sdc(handoff, sdc)
+                with open(endpoints, "w") as handle:
+                    handle.write("\n".join(gated) + "\n")
+            except (OSError, ValueError) as error:
+                standin[corner] = {"error": str(error)}
+                continue
+            standin[corner] = pool.submit(run_session, arguments.sta, arguments.work, f"standin_shift_{corner}",
+                                          dict(common, SESSION="standin", CORNER=corner, SDC=os.path.abspath(sdc),
+                                               ENDPOINTS=os.path.abspath(endpoints)))
+
+        model = {key: value if isinstance(value, dict) else value.result() for key, value in model.items()}
+        standin = {key: value if isinstance(value, dict) else value.result() for key, value in standin.items()}
 
     for corner in CORNERS:
         for mode in MODES:
@@ -521,7 +624,12 @@ def main():
                 verdict(f"load_{mode}_{corner}", False, f"flat session failed: {session['error']}")
                 continue
             verdict(f"load_{mode}_{corner}", True, f"netlist, SPEF and cpr_{mode}.sdc read alone in a fresh session")
-            check_endpoints(f"endpoints_{mode}_{corner}", session)
+            gated = check_endpoints(f"endpoints_{mode}_{corner}", session)
+            # kept apart, so that a pending row can name this tool limit alone
+            if gated and mode == "shift":
+                check_standin(f"gated_{mode}_{corner}", gated, session, standin[corner])
+            elif gated:
+                verdict(f"gated_{mode}_{corner}", False, gated_text(gated, session))
             for group in GROUPS:
                 for check in ("setup", "hold"):
                     value = session["slack"].get((group, check))
@@ -532,7 +640,9 @@ def main():
             verdict(f"model_{corner}", False, session["error"])
             continue
         verdict(f"model_{corner}", True, f"cpr_{corner}.lib read alone under one instance")
-        check_endpoints(f"endpoints_model_{corner}", session)
+        gated = check_endpoints(f"endpoints_model_{corner}", session)
+        if gated:
+            verdict(f"gated_model_{corner}", False, gated_text(gated, session))
         reference_name, (early, late) = next(iter(flat[(corner, "func")]["reference"].items()))
         figure(f"reference_arrival_{corner}_ps", f"{early:.2f} {late:.2f} ({reference_name}, early and late)")
         if "latency" in session:

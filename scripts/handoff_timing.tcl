@@ -5,7 +5,7 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set kit_corner [dict get {ss SS ff FF} $corner]
 
 # flat block from the hand-off netlist and SPEF, or one instance of the timing model
-if {$session eq "flat"} {
+if {$session in {flat standin}} {
   foreach vt {LVT RVT SLVT} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$date.lib.gz
@@ -106,6 +106,33 @@ foreach endpoint $unconstrained {
     puts "unconstrained $endpoint launch [dict get $gated $launcher]"
   } else {
     puts "unconstrained $endpoint unexplained"
+  }
+}
+
+# endpoints of the shift session, timed again with scan_en free
+if {$session eq "standin"} {
+  set handle [open $::env(ENDPOINTS)]
+  set endpoints [split [string trim [read $handle]] \n]
+  close $handle
+  foreach endpoint $endpoints {
+    set object [get_pins -quiet $endpoint]
+    if {![llength $object]} {
+      set object [get_ports -quiet $endpoint]
+    }
+    if {![llength $object]} {
+      puts "standin $endpoint missing"
+      continue
+    }
+    set slacks {}
+    foreach side {max min} {
+      set path [find_timing_paths -to $object -path_delay $side -group_path_count 1]
+      if {[llength $path]} {
+        lappend slacks [format %.2f [get_property $path slack]]
+      } else {
+        lappend slacks none
+      }
+    }
+    puts "standin $endpoint setup [lindex $slacks 0] hold [lindex $slacks 1]"
   }
 }
 
