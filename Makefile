@@ -177,8 +177,11 @@ handoff-check-views:
 
 # the whole level from the committed files: layout to GDS, hand-off views, the
 # sign-off command and the own checks, each run whatever failed before it
+# SIGNOFF_RUN_FLAGS passes options to the sign-off command's whole run, for
+# example --release --record for a release run whose figures are recorded.
 .PHONY: signoff
-SIGNOFF_STEPS := "signoff run signoff/cpr.toml" \
+SIGNOFF_RUN_FLAGS ?=
+SIGNOFF_STEPS := "signoff run signoff/cpr.toml $(SIGNOFF_RUN_FLAGS)" \
   "$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_DIR=$(BUILD)/scan/final" \
   "$(MAKE) --no-print-directory four-state" \
   "$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FLOW_BUILD)/final.def" \
