@@ -178,7 +178,9 @@ handoff-check-views:
 # the whole level from the committed files: layout to GDS, hand-off views, the
 # sign-off command and the own checks, each run whatever failed before it
 # SIGNOFF_RUN_FLAGS passes options to the sign-off command's whole run, for
-# example --release --record for a release run whose figures are recorded.
+# example --record to write its figures into runs/signoff.csv. A release run
+# compares its figures with that record, so it is a run of its own, after it
+# (make release).
 .PHONY: signoff
 SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_STEPS := "signoff run signoff/cpr.toml $(SIGNOFF_RUN_FLAGS)" \
@@ -202,6 +204,11 @@ signoff: gds handoff
 	done; \
 	echo "sign-off steps failed: $$failed"; \
 	[ $$failed -eq 0 ]
+
+# the release run of the sign-off command on the layout that make signoff left
+.PHONY: release
+release:
+	signoff run signoff/cpr.toml --release -j $(THREADS) --out $(BUILD)/signoff-release
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(EQ_DIR) $(BUILD)/handoff
