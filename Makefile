@@ -188,6 +188,7 @@ SIGNOFF_STEPS := "signoff run signoff/cpr.toml $(SIGNOFF_RUN_FLAGS)" \
   "$(MAKE) --no-print-directory four-state" \
   "$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FLOW_BUILD)/final.def" \
   "$(MAKE) --no-print-directory clock-tree CTS_DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final.spef" \
+  "$(MAKE) --no-print-directory trunk-spacing" \
   "$(MAKE) --no-print-directory vt-mix" \
   "$(MAKE) --no-print-directory loop-timing" \
   "$(MAKE) --no-print-directory handoff-check" \

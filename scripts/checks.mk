@@ -8,7 +8,7 @@ FINAL_DEF ?= $(FLOW_BUILD)/final.def
 FLOW_SETTINGS ?= flow/settings.tcl
 SIGNOFF_DIR ?= build/signoff/cpr
 
-.PHONY: ci check-floorplan clock-tree vt-mix loop-timing check-faults power-sources clock-latency
+.PHONY: ci check-floorplan clock-tree vt-mix loop-timing check-faults power-sources clock-latency trunk-spacing
 
 # the checks of every landing, closing on a count of passed and failed steps
 ci:
@@ -64,3 +64,16 @@ worst-paths:
 	@mv $(CHECK_DIR)/worst_paths.log $(CHECK_DIR)/worst_paths_setup.log
 	$(call run-check,worst_paths,DEF=$(FINAL_DEF) CORNER=FF KIND=hold COUNT=5 SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef TIMING_TABLE=$(SIGNOFF_DIR)/timing/func/FF/sta.tsv)
 	@mv $(CHECK_DIR)/worst_paths.log $(CHECK_DIR)/worst_paths_hold.log
+
+# spacing of the clock trunk on M6 and M7, measured on the routed layout,
+# since the sign-off routing check holds rule nets to the LEF spacing only
+TRUNK_GDS ?= $(FLOW_BUILD)/cpr.gds
+TRUNK_LOG ?= $(CHECK_DIR)/trunk_spacing.log
+
+trunk-spacing:
+	@mkdir -p $(dir $(TRUNK_LOG))
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) scripts/trunk_spacing.py $(FINAL_DEF) $(TRUNK_GDS) > $(TRUNK_LOG) 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|FIGURE) |^trunk_spacing:' $(TRUNK_LOG); \
+	  tail -n 1 $(TRUNK_LOG) | grep -q '^trunk_spacing:' || { tail -n 5 $(TRUNK_LOG); status=1; }; \
+	  exit $$status
