@@ -8,7 +8,7 @@ FINAL_DEF ?= $(FLOW_BUILD)/final.def
 FLOW_SETTINGS ?= flow/settings.tcl
 SIGNOFF_DIR ?= build/signoff/cpr
 
-.PHONY: ci check-floorplan clock-tree vt-mix loop-timing check-faults power-sources clock-latency trunk-spacing
+.PHONY: ci check-floorplan clock-tree vt-mix loop-timing check-faults power-sources clock-latency trunk-spacing trunk-spacing-fault
 
 # the checks of every landing, closing on a count of passed and failed steps
 ci:
@@ -77,3 +77,18 @@ trunk-spacing:
 	  grep -E '^(PASS|FAIL|OPEN|FIGURE) |^trunk_spacing:' $(TRUNK_LOG); \
 	  tail -n 1 $(TRUNK_LOG) | grep -q '^trunk_spacing:' || { tail -n 5 $(TRUNK_LOG); status=1; }; \
 	  exit $$status
+
+# the check must fail on a layout with other metal drawn too close to the trunk
+TRUNK_FAULT_DIR := $(CHECK_DIR)/faults/trunk_crowded
+trunk_crowded_EXPECT := ^FAIL  spacing_M6: .*nearest other metal 0\.040 um
+
+trunk-spacing-fault:
+	@mkdir -p $(TRUNK_FAULT_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) tests/faults/trunk_crowded.py $(FINAL_DEF) $(TRUNK_GDS) $(TRUNK_FAULT_DIR)/cpr.gds
+	@if $(MAKE) --no-print-directory trunk-spacing TRUNK_GDS=$(TRUNK_FAULT_DIR)/cpr.gds TRUNK_LOG=$(TRUNK_FAULT_DIR)/check.log > /dev/null 2>&1; then \
+	  echo "MISSED trunk_crowded: trunk-spacing passed"; exit 1; \
+	elif grep -qE '$(trunk_crowded_EXPECT)' $(TRUNK_FAULT_DIR)/check.log && tail -n 1 $(TRUNK_FAULT_DIR)/check.log | grep -qE '^trunk_spacing: .*, [1-9][0-9]* failed'; then \
+	  echo "CAUGHT trunk_crowded: $$(grep -m1 -E '$(trunk_crowded_EXPECT)' $(TRUNK_FAULT_DIR)/check.log)"; \
+	else \
+	  echo "MISSED trunk_crowded: trunk-spacing failed without '$(trunk_crowded_EXPECT)' (see $(TRUNK_FAULT_DIR))"; exit 1; \
+	fi
