@@ -500,6 +500,33 @@ net has no route, or when no M6 or M7 wire keeps the rule.
 No M6 or M7 trunk wire is a taper, and no trunk wire below M6 lies farther
 than 0.64 um from a pin.
 
+The spacing that the router drew is measured on the routed layout by the own
+check ``make trunk-spacing``, because the sign-off routing check holds a net
+with a rule to the LEF spacing only. The check takes the M6 and M7 trunk
+wires from the final DEF and every M6 and M7 shape from the GDS, fill
+included. It fails where a trunk wire comes closer than 0.064 um to metal of
+another net, except near a pin where the wire may leave the rule, as above.
+The wire measured is the trunk wire outside those pin areas.
+
+.. list-table:: Trunk spacing (run closure-12, layout of commit ce93a7c)
+   :header-rows: 1
+
+   * - Layer
+     - Trunk wire measured
+     - Nearest other metal, at (x, y) in um
+     - Places below 0.064 um
+   * - M6
+     - 138.2 of 151.3 um
+     - 0.096 um, ``clknet_0_clk`` at (131.628, 33.232)
+     - none
+   * - M7
+     - 95.3 of 102.8 um
+     - 0.096 um, ``clknet_1_0_0_clk`` at (71.504, 39.248)
+     - none
+
+On both layers the nearest metal is two tracks away, with one free track
+between. Near the pins other metal comes to 0.083 um on M6 and 0.121 um on M7.
+
 .. list-table:: Clock budget at SS
    :header-rows: 1
 
