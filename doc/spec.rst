@@ -481,24 +481,20 @@ wire below M6 or without the rule must lie within 2.0 um of a pin of its own
 net. The route stage fails when a trunk wire lies farther away, when a trunk
 net has no route, or when no M6 or M7 wire keeps the rule.
 
-.. list-table:: Trunk as routed (route stage, flow of commit bb71914)
+.. list-table:: Trunk as routed (route stage, run closure-12)
    :header-rows: 1
 
    * - Net
      - M6 and M7 under the rule
-     - Taper on M2 to M4
    * - ``clk``
-     - none (1.4 um of wire, all below M6)
-     - 0.245 um
+     - 10.0 um
    * - ``clknet_0_clk``
-     - 121.7 um
-     - 0.030 um
+     - 101.1 um
    * - ``clknet_1_0_0_clk``
-     - 135.4 um
-     - 0.139 um
+     - 143.1 um
 
 No M6 or M7 trunk wire is a taper, and no trunk wire below M6 lies farther
-than 0.64 um from a pin.
+than 0.36 um from a pin.
 
 The spacing that the router drew is measured on the routed layout by the own
 check ``make trunk-spacing``, because the sign-off routing check holds a net
@@ -508,7 +504,7 @@ included. It fails where a trunk wire comes closer than 0.064 um to metal of
 another net, except near a pin where the wire may leave the rule, as above.
 The wire measured is the trunk wire outside those pin areas.
 
-.. list-table:: Trunk spacing (run closure-12, layout of commit ce93a7c)
+.. list-table:: Trunk spacing (run closure-12)
    :header-rows: 1
 
    * - Layer
