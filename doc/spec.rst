@@ -578,12 +578,51 @@ Power
 Rails are on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9. M7
 carries only via stacks. The SRAMs are strapped on M5 over their M4 supply
 pins. The plan took the block at roughly 40 to 60 mW with 3 mW in each SRAM,
-or about 2 to 3 W/mm2. The sign-off power run on the workload gives the
-figure used for the drop (README). Static drop is held to 3% per rail, 21 mV
-at the typical 0.7 V. The feed points are the chip's bump sites over the
-block, VDD and VSS each on a 50 um pitch and offset by half a pitch. The SRAM
-band draws 3 to 4 W/mm2, so a VDD and a VSS bump sit over each SRAM couple and
-the M5 and M6 straps are denser over the macros.
+or about 2 to 3 W/mm2. The SRAM band draws 3 to 4 W/mm2, so the M5 and M6
+straps are denser over the macros.
+
+Static drop is held to 3% of the supply per rail at SS, which is 18.9 mV at
+0.63 V. It is computed from the chip's bump sites over the block down to the
+cells, with ideal supplies at the bumps, and the power of the workload at the
+same corner. The drop is also computed at TT (0.7 V) and at FF (0.77 V), where
+the largest current flows, and each figure is given as a share of its own
+corner's supply.
+
+The feed points are the bump sites. VDD and VSS each have bumps on a 50 um
+pitch, VSS offset from VDD by half a pitch in x and in y. A VDD and a VSS bump
+stand over each SRAM couple, placed where the 16 um pad covers two M9 straps
+of its net. A grid bump within 25 um of a couple's bump is left out, because
+two 16 um pads would not fit beside each other there, so five grid bumps are
+dropped and the nearest two bumps of the map are 17.4 um apart. The map is
+written by scripts/power_sources.tcl from the outline and the straps.
+
+.. list-table:: Power and static drop at the workload (run closure-12)
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Power
+     - Drop on VDD
+     - Drop on VSS
+   * - SS
+     - 0.63 V
+     - 79.7 mW
+     - 17.0 mV (2.70%)
+     - 16.0 mV (2.54%)
+   * - TT
+     - 0.70 V
+     - 85.1 mW
+     - 16.8 mV (2.39%)
+     - 15.9 mV (2.27%)
+   * - FF
+     - 0.77 V
+     - 94.3 mW
+     - 17.5 mV (2.28%)
+     - 16.6 mV (2.16%)
+
+The SRAM's power comes from its typical view and the 3 mW that the
+specification adds for each macro at every corner, so the figures are
+estimates.
 
 Test
 ====

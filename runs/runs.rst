@@ -82,3 +82,13 @@ those figures are estimates.
      - 0 (sign-off drc, 41 of 204 windows)
      - 7,287
      - 50,080
+   * - `closure-12 <closure-12.rst>`_
+     - 12
+     - routed GDS, hand-off views, release 1.0
+     - +16.6, sign-off +23.9
+     - 0
+     - +5.8, sign-off +5.8
+     - 0
+     - 0 (sign-off drc, @DRCWINDOWS@ of 204 windows over @DRCDRAWS@ draws)
+     - 7,276
+     - 49,663

@@ -40,8 +40,8 @@ typical-only views and are estimates.
 | Starting utilization, outline | 48% on a 1.5:1 rectangle, die at most 19,091 um2 | 47.4% at placement (48.3% routed), die 168.750 x 113.130 um (19,091 um2, 1.49:1) | `make check-floorplan`, sign-off goals |
 | Pin sides | lanes south in order, phases north, configuration east beside `clk` | met | `make check-floorplan`, `make handoff-check` |
 | Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 | sign-off routing |
-| Static IR drop | 3% per rail at SS, 3 mW per SRAM | SS @SSDROP@; TT 2.39% VDD, 2.27% VSS; FF @FFDROP@ | sign-off ir at each corner |
-| Power at the workload | | 85.11 mW at TT (SS @SSPOWER@, FF @FFPOWER@) | sign-off power |
+| Static IR drop | 3% per rail at SS, 3 mW per SRAM | SS 2.70% VDD (17.0 mV of 0.63 V), 2.54% VSS; TT 2.39% VDD, 2.27% VSS; FF 2.28% VDD, 2.16% VSS | sign-off ir at each corner |
+| Power at the workload | | 85.11 mW at TT (SS 79.7 mW, FF 94.3 mW) | sign-off power |
 | Error-to-phase latency | at most 18 cycles beyond the delay | 16 cycles | testbench, sign-off bench |
 | Throughput | one word in and one phase out per subcarrier per cycle | 100% | testbench, sign-off bench |
 | Loop registers | close at 889 ps, no retiming across them | `theta_q` +34.1 ps, `freq_q` +106.6 ps, `acc_q` +13.0 ps (placement estimate of wires), every bit kept by name, single cycle, no exception | `make loop-timing` |
@@ -131,7 +131,7 @@ to a cache folder.
 abstract, Liberty timing models at SS and FF (each written with its corner
 alone), the final netlist, one SPEF and a plain SDC for each mode, with a
 README that says what each file holds. The clock latency from the `clk` pin
-is 183.9 ps mean at SS and @FFLATENCY@ ps at FF over every register and SRAM
+is 183.9 ps mean at SS and 116.0 ps at FF over every register and SRAM
 clock pin, and the lane logic's clock tree must be balanced to it. The
 integration notes (doc/integration.rst) give the views and their checks, the
 clock, port timing, outline and layers, power and bump sites, reset,
