@@ -8,20 +8,20 @@ instance, between the subcarrier equalizer lanes on its south edge and their
 derotators on its north edge. These notes give what the chip needs to place,
 power, clock and time the block. Ports, registers and the packet format are
 specified in the interface specification, and the block's behaviour in the
-specification.
-
-Every figure below comes from the layout of run final-12 (RTL e580b66,
-12 subcarriers) and the whole sign-off run on it at commit 2a89aa8, unless
-another source is named. Figures that rest on the register file's
-typical-only views are marked as estimates.
+specification. Every figure below comes from the layout of run closure-12
+(RTL eb3ddc0, 12 subcarriers) and its whole sign-off run, unless another
+source is named. Figures that rest on the register file's typical-only views
+are marked as estimates.
 
 Views
 =====
 
 ``make handoff`` writes the views under build/handoff from the final
-database. Each timing view and its SPEF are written in a session that has
-only its own corner loaded, because a second corner in the same session
-gives the fast view the slow clock-to-output delays.
+database. Each timing model is written in a session that has only its own
+corner loaded, because a second corner in the same session gives the fast
+view the slow clock-to-output delays. The SPEF is one extraction, made in the
+SS session and read at SS and FF alike, because the kit's extraction rules
+have a single corner.
 
 .. list-table::
    :header-rows: 1
@@ -32,43 +32,59 @@ gives the fast view the slow clock-to-output delays.
      - What checked it
    * - GDS
      - ``cpr.gds``
-     - the final DEF streamed with the kit's cell layouts
+     - the final DEF streamed with the kit's cell layouts, the file that
+       sign-off read
      - sign-off lvs, which traces metal to the cells' pins as the kit has no
-       LVS deck, and sign-off drc, whose ten draws covered 154 of the die's
-       204 windows (the other 50 are unchecked)
+       LVS deck, and found every wire, via, pin and cell of the database in
+       the GDS
+
+       @DRC@ sign-off drc, on every one of the die's 204 windows over the draws listed in the run record
    * - LEF abstract
      - ``cpr.lef``
-     - written from the final database in the SS session, with every
-       routing layer blocked over the whole outline
-     - pins compared with the final DEF (see `Outline, pins and layers`_)
+     - written from the final database in the SS session, with M1 to M9
+       blocked over the whole outline
+     - ``make handoff-check`` items ``lef_die`` and ``lef_pins`` (see
+       `Outline, pins and layers`_)
    * - Liberty
      - ``cpr_ss.lib``, ``cpr_ff.lib``
-     - timing models written from the final database, one corner a session,
-       with that session's extraction and the functional constraints less
-       the outside driver
-     - the view check
+     - timing models of mode ``func``, one corner a session, with the
+       hand-off SPEF and the functional constraints less the outside driver
+     - ``make handoff-check`` items ``model``, ``endpoints_model`` and the
+       port groups, at SS and FF
    * - Netlist
      - ``cpr.v``
      - the netlist of the final database, without taps and fill
      - sign-off equiv (a full proof against the synthesized netlist with
-       ``scan_en`` at 0) and gatesim, and the scan shift run
+       ``scan_en`` at 0) and gatesim (the eleven testbench runs), on the
+       netlist that sign-off writes from the same final DEF, the scan shift
+       run on this file, and the ``load`` items of ``make handoff-check``
    * - SPEF
-     - ``cpr_ss.spef``, ``cpr_ff.spef``
-     - extracted from the final database in each corner's session, with the
-       kit's one set of extraction rules
-     - the view check
+     - ``cpr.spef``
+     - one extraction of the final database with the kit's extraction rules
+       and the via resistances that the database carries
+     - ``make handoff-check`` items ``load`` and ``endpoints``, in both
+       modes at SS and FF
    * - SDC
      - ``cpr_func.sdc``, ``cpr_shift.sdc``
-     - copies of the constraints of modes ``func`` and ``shift``
-     - sign-off sdc and slack, in both modes at SS, TT and FF
+     - plain SDC of modes ``func`` and ``shift``, written from the project's
+       constraints on the final layout with the clock reference resolved
+     - ``make handoff-check`` items ``sdc_func``, ``sdc_shift``, ``load``,
+       ``endpoints`` and ``gated_shift``, and sign-off sdc and slack on the
+       project's constraints that they are written from, in both modes at
+       SS, TT and FF
 
 The timing models are written from a copy of the functional constraints
-without ``set_driving_cell``, because the model writer would count the outside
-driver into every arc. The chip adds its own drivers and loads at the ports.
+without ``set_driving_cell`` (``cpr_func_model.sdc``, beside the views),
+because the model writer would count the outside driver into every arc. The
+chip adds its own drivers and loads at the ports.
 
-Both SDC files source the sign-off installation's ``sdc.tcl`` for
-``at_mean_arrival``, which sets the port budgets from the register nearest
-the mean clock arrival. That file must be found where the SDC is read.
+The port budgets count from the mean clock arrival at the block's registers.
+The project's constraints find that arrival with a helper of the sign-off
+installation, so the hand-off session resolves it on the final layout at SS
+and writes plain SDC. Every port delay carries ``-reference_pin`` on the
+clock pin of the register nearest the mean arrival at SS
+(``u_cfg.bus_address_q[5]$_DFFE_PP_/CLK``), and the same pin serves at FF.
+The SDC files source no file and hold no Tcl variable or procedure.
 
 The six register files appear in the GDS as empty cells named
 ``fakeregfile_128x64``, because the kit ships no layout for them. The chip's
@@ -78,12 +94,127 @@ boxes with their LEF pins.
 View check
 ----------
 
-The view check (``make handoff-check``) loads the hand-off netlist, SPEF and
-SDC in a fresh timing session at SS and at FF. It times each port group
-through the Liberty model alone against the budgets of `Port timing`_ and
-compares the result with the flat block, which must agree within 5 ps. It also
-compares the pins, edges and layers of the LEF abstract with the final DEF.
-Its figures are recorded from the release run.
+``make handoff-check`` reads the hand-off views alone, as an integrator reads
+them, in fresh OpenSTA sessions at SS and FF. It has 35 items, and all passed
+in run closure-12 (``HANDOFF PASS: 35 items passed``).
+
+.. list-table:: Items of the view check
+   :header-rows: 1
+
+   * - Items
+     - Check
+     - Run closure-12
+   * - ``files``
+     - the eight views are present and not empty
+     - 8 of 8
+   * - ``sdc_func``, ``sdc_shift``
+     - every line is an SDC command or a comment, with no Tcl variable and no
+       command but an object query
+     - 29 and 19 commands
+   * - ``lef_die``, ``lef_pins``
+     - the LEF outline equals the DEF die, and every pin has the same layer,
+       shapes and edge in both
+     - 168.750 x 113.130 um, 670 of 670 pins
+   * - ``load``, ``endpoints`` (each mode at SS and FF)
+     - the netlist, the SPEF and the mode's SDC are read alone, every
+       endpoint is constrained and every port has its delay (``rst_n`` its
+       bound)
+     - passed, in mode ``shift`` but for the 192 endpoints below
+   * - ``gated_shift`` (SS and FF)
+     - the stand-in session below
+     - 192 of 192 constrained, worst hold slack +27.66 ps at SS and
+       +6.58 ps at FF
+   * - ``model``, ``endpoints_model`` (SS and FF)
+     - the Liberty model is read alone under one instance, and every
+       endpoint is constrained
+     - passed
+   * - port groups, setup and hold (SS and FF, 16 items)
+     - the worst slack of each port group through the model agrees with the
+       flat block within 5 ps
+     - largest difference 0.43 ps
+
+The model is timed from its own ``clk`` pin, so each budget is moved by the
+arrival of the flat session's reference register, late for the maximum delays
+and early for the minimum ones. That register arrives at 169.41 ps early and
+198.48 ps late at SS, and at 108.30 and 125.94 ps at FF. The models present
+the block's clock latency as clock tree paths from the ``clk`` pin of 149.34
+to 180.06 ps at SS and 95.97 to 117.49 ps at FF, written without the outside
+driver.
+
+.. list-table:: Port groups in mode ``func``, worst slack of the model (flat block in parentheses), run closure-12
+   :header-rows: 1
+
+   * - Group
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - Lanes
+     - 65.39 (65.15) ps
+     - 52.81 (53.07) ps
+     - 272.59 (272.53) ps
+     - 16.19 (16.34) ps
+   * - Phases
+     - 123.19 (123.21) ps
+     - 136.80 (136.99) ps
+     - 280.27 (280.58) ps
+     - 59.91 (60.00) ps
+   * - Configuration
+     - 30.82 (31.01) ps
+     - 44.36 (44.04) ps
+     - 176.54 (176.61) ps
+     - 20.71 (20.28) ps
+   * - Test
+     - 129.74 (129.65) ps
+     - 41.18 (41.22) ps
+     - 302.97 (303.31) ps
+     - 11.57 (11.60) ps
+
+In mode ``shift``, ``cpr_shift.sdc`` holds ``scan_en`` at 1 by case
+analysis, and with it the test enable (SE) of each of the 24 clock gates.
+OpenSTA passes no rising clock edge through a gate whose SE is held at 1, so it
+leaves the registers behind the gates untimed, and reports their scan inputs
+and the scan inputs that they launch into as 192 unconstrained endpoints.
+Sign-off takes the clock through such gates and finds no unconstrained
+endpoint in mode ``shift``. The check therefore times these endpoints again
+in a stand-in session at SS and FF, with ``cpr_shift.sdc`` less its case
+analysis on ``scan_en`` and with ``scan_mode`` still at 1. It passes only
+when every one of them is constrained there with no negative setup or hold
+slack, and no other endpoint is unconstrained. The worst hold slack is at
+``g_pair[0].u_column.u_est1.weight_q[3]`` at SS and at
+``g_pair[4].u_column.boundary_q`` at FF, both scan inputs. Note that the
+stand-in also times the functional data inputs of those registers at the
+shift clock, because the scan multiplexers are no longer held, so it checks
+more paths than the mode has.
+
+``make handoff-check-fault`` writes six bad copies of the views, and passes
+only when the check ends on ``HANDOFF FAIL`` with the line below for each.
+
+.. list-table:: Bad views for the view check
+   :header-rows: 1
+
+   * - Fault
+     - Bad view
+     - Line that must appear
+   * - ``wrong_corner``
+     - the SS model offered as ``cpr_ff.lib``
+     - ``FAIL  lane_setup_ff: model``
+   * - ``moved_pin``
+     - ``lane_data[100]`` moved 0.072 um along its edge in the LEF
+     - ``FAIL  lef_pin: lane_data[100] shapes differ``
+   * - ``sourced_sdc``
+     - the project's own ``cpr_func.sdc`` handed over
+     - ``FAIL  sdc_func:`` naming a line that starts with ``source``
+   * - ``short_shift_clock``
+     - a shift clock of 100 ps in ``cpr_shift.sdc``
+     - ``FAIL  gated_shift_ss:`` with negative setup slack
+   * - ``wide_shift_hold``
+     - a hold uncertainty of 100 ps in ``cpr_shift.sdc``
+     - ``FAIL  gated_shift_ss:`` with negative hold slack
+   * - ``floating_gated_clock``
+     - the clock pin of ``g_pair[0].u_column.u_est0.shadow_q[1]``, a register
+       behind a clock gate, left open in ``cpr.v``
+     - ``FAIL  gated_shift_ss:`` with endpoints not constrained for setup
 
 Estimates
 ---------
