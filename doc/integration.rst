@@ -250,54 +250,73 @@ figures hold for the functional constraints' driver on ``clk``
 move every sink by about the same amount, because the whole tree hangs from
 the buffer beside the pin, but this has not been measured.
 
-.. list-table:: Clock from the ``clk`` pin, run final-12 (``make clock-latency``)
+.. list-table:: Clock from the ``clk`` pin, run closure-12 (``make clock-latency``)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - Transition at the ``clk`` pin
-     - 49.6 ps
-     - 22.2 ps
+     - 58.8 ps
+     - 26.7 ps
    * - Latency, minimum over all sinks
-     - 187.5 ps
-     - 115.6 ps
+     - 179.8 ps
+     - 110.0 ps
    * - Latency, mean over all sinks
-     - 195.0 ps
-     - 123.1 ps
+     - 183.9 ps
+     - 116.0 ps
    * - Latency, maximum over all sinks
-     - 214.7 ps
-     - 136.8 ps
+     - 201.5 ps
+     - 126.3 ps
    * - Registers (8,310)
-     - 187.5 to 203.2 ps
-     - 115.6 to 135.0 ps
+     - 179.8 to 190.0 ps
+     - 110.0 to 121.4 ps
    * - Register file clock pins (12, estimates)
-     - 204.8 to 214.7 ps
-     - 128.5 to 136.8 ps
+     - 191.9 to 201.5 ps
+     - 119.3 to 126.3 ps
    * - Earliest early arrival and latest late arrival, with 5% OCV
-     - 173.5 and 229.9 ps
-     - 107.0 and 146.6 ps
+     - 165.4 and 216.0 ps
+     - 101.7 and 135.4 ps
    * - Clock transition at the sinks, mean and maximum
-     - 33.8 and 50.0 ps
-     - 21.3 and 28.9 ps
+     - 32.9 and 48.8 ps
+     - 21.0 and 27.8 ps
 
 The script scripts/clock_latency.tcl reads the final DEF and the SPEF of
 the final layout with the functional constraints, one corner a session. The
 final database itself is written in a format that this timing session cannot
 read, so the DEF that is written beside it is used. The mean over the
-registers is within 0.5 ps of the sign-off mean clock arrival (195.4 ps at SS,
-148.0 ps at TT and 123.6 ps at FF), which comes from sign-off's own
-extraction. The largest transition is at a register file's write clock. At TT
-sign-off reads 29.6 ps at the registers, against the specification's limit of
-60 ps.
+registers is within 0.7 ps of the sign-off mean clock arrival (184.5 ps at SS,
+139.8 ps at TT and 116.7 ps at FF), which comes from sign-off's own
+extraction. The largest transition is at a register file's write clock, at
+both corners.
+
+.. list-table:: Clock in sign-off and ``make clock-tree``, run closure-12
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - Insertion from the ``clk`` pin, SS, late arrivals with 5% OCV (``make clock-tree``)
+     - 216.0 ps
+     - 350 ps
+   * - Skew, SS, late arrivals with 5% OCV (``make clock-tree``)
+     - 11.3 ps
+     - 80 ps
+   * - Skew over the registers, sign-off (at FF, the largest of the three corners)
+     - 11.7 ps
+     - 80 ps
+   * - Port registers from the mean arrival, sign-off, SS, TT and FF
+     - 3.6, 3.8 and 5.0 ps
+     - 44 ps
+   * - Clock slew at the registers, sign-off, TT
+     - 28.8 ps
+     - 60 ps
 
 The script fails when its DEF or SPEF is missing, when the clock port still
-drives the registers directly, when a net of the tree has no parasitics, and
-when a sink is not clocked. It was seen to fail on a missing SPEF (``FAIL
-input``), on the placed database before the tree (``FAIL tree``, 8,154 loads
-on the clock port), on a SPEF cut after 1,999 nets (``FAIL parasitics``, 233
-drivers of the clock without parasitics) and on corner ``tt`` (``FAIL
-corner``).
+drives the registers directly, when a net of the tree has no parasitics, when
+a sink is not clocked and on a corner other than SS and FF. ``make
+check-faults`` runs it on the placed database before the tree and on corner
+``tt``, and passes only when these print ``FAIL  tree`` and ``FAIL  corner``.
 
 Balancing
 ---------
@@ -306,22 +325,23 @@ The port budgets count from the mean clock arrival at the block's registers,
 so the chip's registers that trade data with the block must be clocked at the
 arrival at the ``clk`` pin plus the mean latency. The lane logic's tree, and
 that of the derotators and of the configuration master, must therefore be
-balanced to 195.0 ps at SS and 123.1 ps at FF beyond the ``clk`` pin. The port
-registers lie within 12.5 ps of the mean at every corner in sign-off, against
-a limit of 44 ps. The arcs of the Liberty views are timed from the ``clk``
-pin, so they hold the block's own latency, and a chip timed with them sees
-the same balance.
+balanced to 183.9 ps at SS and 116.0 ps at FF beyond the ``clk`` pin. The
+port registers lie within 5.0 ps of the mean at every corner in sign-off. The
+arcs of the Liberty views are timed from the ``clk`` pin, so they hold the
+block's own latency, and a chip timed with them sees the same balance.
 
 Hold margin
 -----------
 
 The block keeps at least 5 ps of hold slack at FF for its parent, and sign-off
-reads +5.4 ps (``u_cfg.head_q[0]`` to ``u_cfg.head_q[1]``, scan input). Flat
-timing of blocks in their parent has read hold inside a block 4 to 6 ps worse
-than the block alone, and the margin is kept for that. This block has not
-been timed flat in a parent. The chip must time hold at FF with
-the hand-off netlist and SPEF, or with the FF Liberty view, and with its own
-clock tree in front of ``clk``.
+reads +5.8 ps (``u_recip.reciprocal_q[7]`` to ``u_recip.quotient_q[6]``, a
+scan link into the scan input). The five worst hold paths at FF are all such
+direct links from one flip-flop to the next, from +5.8 to +6.3 ps (``make
+worst-paths``). Flat timing of blocks in their parent has read hold inside a
+block 4 to 6 ps worse than the block alone, and the margin is kept for that.
+This block has not been timed flat in a parent. The chip must time hold at FF
+with the hand-off netlist and SPEF, or with the FF Liberty view, and with its
+own clock tree in front of ``clk``.
 
 Port timing
 ===========
@@ -330,7 +350,9 @@ Every port is registered next to its pin, so each port path is one register
 and its wire. The outside delays are the specification's budgets (the
 specification, Timing budget). They count from the block's mean clock
 arrival, and the time left inside the block is the period less the outside
-delay and the 27 ps setup uncertainty.
+delay and the 27 ps setup uncertainty. In the hand-off SDC the mean arrival
+is the clock pin of ``u_cfg.bus_address_q[5]`` (see `Views`_), which arrives
+midway at 183.9 ps at SS and 117.1 ps at FF.
 
 .. list-table:: Port budgets in mode ``func``
    :header-rows: 1
@@ -354,31 +376,41 @@ delay and the 27 ps setup uncertainty.
      - maximum delay 889 ps to the synchroniser, no hold check
      -
 
-Every input is driven by ``BUFx4_ASAP7_75t_R``, and every port carries 10 fF.
-The clock has 27 ps of setup and 10 ps of hold uncertainty and 5% OCV.
+Every input, ``clk`` included, is driven by ``BUFx4_ASAP7_75t_R``, and every
+port carries 10 fF. The clock has 27 ps of setup and 10 ps of hold uncertainty and 5% OCV.
 ``scan_mode`` and ``scan_en`` are held at 0 in mode ``func``. In mode
 ``shift`` (10 ns) they are held at 1, and every synchronous port has 4 ns
 outside in each direction.
 
-.. list-table:: Worst port paths in sign-off, run final-12
+.. list-table:: Worst port paths in sign-off, mode ``func``, run closure-12 (sign-off timing tables)
    :header-rows: 1
 
    * - Check
      - Slack
      - Path
    * - Input setup, SS
-     - +25.3 ps
-     - ``lane_data[60]`` to ``g_lane[1].u_capture.word_q[20]``
+     - +32.5 ps
+     - ``cfg_in_data[13]`` to ``u_cfg.total_q[2]``
+   * - Input setup of a lane, SS
+     - +67.6 ps
+     - ``lane_data[316]`` to ``g_lane[9].u_capture.word_q[20]``
    * - Output setup, SS
-     - +98.1 ps
-     - ``u_cfg.out_q[15]`` to ``cfg_out_data[15]``
+     - +111.0 ps
+     - ``u_cfg.out_q[10]`` to ``cfg_out_data[10]``
+   * - Input hold, FF
+     - +11.3 ps
+     - ``scan_in[7]`` to ``g_sub[11].u_tracker.snapshot_q[19]`` (SI)
    * - Output hold, FF
-     - +60.3 ps
-     - ``g_sub[7].u_tracker.phase_q[13]`` to ``phase_data[125]``
+     - +60.6 ps
+     - ``u_reset.phase_valid_q[7]`` to ``phase_valid[7]``
 
-The worst setup path of the whole block is a lane input, so the lane logic
-must keep within its 400 ps. The figures that each Liberty view presents at
-its ports are recorded by the view check from the release run.
+The table is read from sign-off's timing tables of each corner. Sign-off
+uses its own extraction and resolves its own reference register at each
+corner, so its figures differ by a few picoseconds from the flat block's
+port groups in `View check`_. The worst input setup path at every corner is
+a configuration input, so the configuration master must keep within its
+490 ps. At TT and FF that path is also the worst setup path of the whole
+block.
 
 Outline, pins and layers
 ========================
