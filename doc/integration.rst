@@ -505,7 +505,9 @@ of each group, read from the LEF abstract.
      - 159.360 to 167.280
      - 155.184 to 168.240
 
-All 668 signal pins of the abstract match the final DEF in layer and shape.
+All 670 pins of the abstract, the 668 signal pins and the two supply pins,
+match the final DEF in layer, shapes and edge (``lef_pins`` of ``make
+handoff-check``, 56 pins on M4, 612 on M5 and 2 on M9).
 
 Layers
 ------
