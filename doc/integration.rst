@@ -734,8 +734,8 @@ Scan
      - ``cpr_shift.sdc``, 4 ns outside on every port
 
 Full scan uses eight chains from ``scan_in[k]`` to ``scan_out[k]``, stitched
-by placement. Clock gates take ``scan_en`` on their test enable, so every
-gated register shifts, and register file writes are blocked while
+by placement, with 8,308 flip-flops in all. The 24 clock gates take
+``scan_en`` on their test enable, so every gated register shifts, and register file writes are blocked while
 ``scan_en`` is high. The two synchroniser flip-flops are on no chain, and the
 tester must hold ``rst_n`` steady while shifting.
 
@@ -744,7 +744,7 @@ the bit that it passes on. A chain inverts when its flip-flops and the
 inverters between them number an odd count. The table is the trace of the
 final netlist by scripts/scan_shift.py.
 
-.. list-table:: Scan chains, run final-12
+.. list-table:: Scan chains, run closure-12
    :header-rows: 1
 
    * - Chain
@@ -753,27 +753,27 @@ final netlist by scripts/scan_shift.py.
      - ``scan_out`` against ``scan_in``
    * - 0
      - 1,038
-     - 28
+     - 24
      - not inverted
    * - 1
      - 1,039
-     - 40
+     - 16
      - inverted
    * - 2
      - 1,038
-     - 22
+     - 26
      - not inverted
    * - 3
      - 1,039
-     - 10
+     - 22
      - inverted
    * - 4
      - 1,038
-     - 12
+     - 24
      - not inverted
    * - 5
      - 1,039
-     - 6
+     - 18
      - inverted
    * - 6
      - 1,038
@@ -781,10 +781,11 @@ final netlist by scripts/scan_shift.py.
      - not inverted
    * - 7
      - 1,039
-     - 2
+     - 8
      - inverted
 
-The scan shift run of run final-12 shifted a pattern through every chain of
-the final netlist and read back each length and polarity of the table, with
-timing checks off. Capture (``scan_mode`` = 1, ``scan_en`` = 0) has no mode
-of its own in the constraints, and no capture cycle has been simulated.
+The scan shift run of run closure-12 shifted a pattern through every chain of
+the final netlist (1,167 or 1,168 bits a chain, none wrong) and read back each
+length and polarity of the table, with timing checks off. Capture
+(``scan_mode`` = 1, ``scan_en`` = 0) has no mode of its own in the
+constraints, and no capture cycle has been simulated.
