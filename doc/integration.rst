@@ -540,70 +540,116 @@ The chip joins its supply to these straps from above, at the bump sites of
 Power
 =====
 
-The block has one supply, VDD at 0.7 V typical, with VSS. The sign-off power
-run uses the workload testbench run (9,811 ns with ``clk`` at 0.89 ns) at TT
-with extracted parasitics. The activity comes from a run without cell
-delays, so glitch power is left out.
+The block has one supply, VDD, with VSS. The kit's Liberty views, and the
+supply of each sign-off ir run, put VDD at 0.63 V at SS, 0.7 V at TT and
+0.77 V at FF. The sign-off power run uses the workload testbench run
+(9,811 ns with ``clk`` at 0.89 ns) with extracted parasitics, at TT in the
+sign-off run. Sign-off's power and ir checks were run again at SS and at FF,
+each in a run of its own on the same layout (``make signoff`` steps with
+``-D power_corner``). The activity comes from a run without cell delays, so
+glitch power is left out.
 
-.. list-table:: Power at the workload, TT, run final-12
+.. list-table:: Power at the workload, run closure-12
    :header-rows: 1
 
    * - Group
-     - Power
+     - TT
+     - SS
+     - FF
    * - Clock network
-     - 5.06 mW
+     - 5.10 mW
+     - 4.21 mW
+     - 6.85 mW
    * - Registers
-     - 15.58 mW
+     - 15.54 mW
+     - 12.52 mW
+     - 19.98 mW
    * - Combinational logic
-     - 9.46 mW
+     - 9.23 mW
+     - 7.75 mW
+     - 12.18 mW
    * - Register files (estimate)
      - 55.23 mW
+     - 55.23 mW
+     - 55.24 mW
    * - Total
-     - 85.33 mW
+     - 85.11 mW
+     - 79.71 mW
+     - 94.25 mW
+   * - Leakage, within the groups above
+     - 0.84 mW
+     - 1.24 mW
+     - 0.81 mW
 
-Leakage is 0.85 mW of the total. The register files' figure is the sum of
-37.23 mW that their typical view gives at the workload (6.2 mW each) and the
-specification's 3 mW for each of the six. The total draws about 122 mA
-through each rail.
+The register files' figure is the sum of 37.23 mW that their typical view
+gives at the workload (6.2 mW each) and the specification's 3 mW for each of
+the six. The register file has no other view, so its figure is nearly the
+same at every corner. The total draws about 122 mA through each rail at TT,
+127 mA at SS and 122 mA at FF.
 
 Static drop
 -----------
 
 The block's share of the chip's IR-drop budget is 3% of the supply on each
-rail, static (21 mV at 0.7 V). It is measured from the bump sites down to the
-cells, with ideal supplies at the bumps. The drop in the package, the bumps
-and the chip's own wiring above the block adds to it and belongs to the
-chip's share.
+rail, static, and it must hold at SS (18.9 mV at 0.63 V). It is measured from
+the bump sites down to the cells, with ideal supplies at the feed points of
+`Bumps`_. The drop in the package, the bumps and the chip's own wiring above
+the block adds to it and belongs to the chip's share.
 
-.. list-table:: Static drop at the workload, run final-12
+.. list-table:: Static drop at the workload, run closure-12 (sign-off ir at TT, its reruns at SS and FF)
    :header-rows: 1
 
-   * - Net
+   * - Corner
+     - Net
      - Worst drop
      - Place of the worst drop
      - Mean drop
-   * - VDD
-     - 16.2 mV (2.31%)
-     - ``clkbuf_leaf_162_clk`` at (91.8, 3.51) um
-     - 10.0 mV
-   * - VSS
-     - 16.6 mV (2.37%)
-     - ``rebuffer572`` at (94.23, 8.64) um
-     - 7.4 mV
+   * - SS, 0.63 V
+     - VDD
+     - 17.0 mV (2.70%)
+     - ``g_pair[2].u_column.u_line.u_sram.u_ram`` at (80.05, 25.58) um
+     - 10.7 mV
+   * - SS, 0.63 V
+     - VSS
+     - 16.0 mV (2.54%)
+     - ``clkbuf_leaf_160_clk`` at (153.85, 7.02) um
+     - 7.6 mV
+   * - TT, 0.7 V
+     - VDD
+     - 16.8 mV (2.39%)
+     - ``_063031_`` at (74.41, 9.99) um
+     - 10.7 mV
+   * - TT, 0.7 V
+     - VSS
+     - 15.9 mV (2.27%)
+     - ``g_pair[2].u_column.u_line.hold_q[1][13]`` at (74.01, 9.72) um
+     - 7.7 mV
+   * - FF, 0.77 V
+     - VDD
+     - 17.5 mV (2.28%)
+     - ``sram_clock_buffer_3`` at (95.69, 40.77) um
+     - 11.5 mV
+   * - FF, 0.77 V
+     - VSS
+     - 16.6 mV (2.16%)
+     - ``g_pair[2].u_column.u_line.hold_q[1][13]`` at (74.01, 9.72) um
+     - 8.4 mV
 
-Both figures are estimates, because they rest on the register files' power.
+Every figure is an estimate, because it rests on the register files' power.
 
 Bumps
 -----
 
-The grid needs the chip's bumps over the block at the sites below. Each rail
-has bumps on a 50 um pitch, with VSS offset from VDD by half a pitch in x and
-in y, and a VDD and a VSS bump stand over each register file couple. The
-bump pitch over the block must be at most 50 um on each rail. Sign-off feeds
-each rail at the points where a 16 um bump covers an M9 strap of its net (14
-points for VDD and 16 for VSS). The sites are written by
-scripts/power_sources.tcl (``make power-sources``) into the sign-off
-configuration.
+The grid needs the chip's bumps over the block at the sites below, which
+scripts/power_sources.tcl (``make power-sources``) takes from the final
+layout. Each rail has grid bumps on a 50 um pitch from the block's origin,
+VDD from (25, 25) um and VSS offset from it by half a pitch in x and in y. A
+VDD and a VSS bump stand over each register file couple, at a quarter and at
+three quarters of the macros' height. Each is placed across the couple where
+its 16 um pad covers two M9 straps of its net, nearest the couple's middle.
+A grid bump of either net within 25 um of any couple's bump is dropped,
+because the two pads could not both be placed. Five are dropped, VDD (25, 25),
+(75, 25) and (125, 25) and VSS (100, 50) and (150, 50).
 
 .. list-table:: Bump sites (centre, um from the block's origin)
    :header-rows: 1
@@ -613,21 +659,39 @@ configuration.
      - Sites
    * - VDD
      - 50 um grid
-     - (25, 25), (75, 25), (125, 25), (25, 75), (75, 75), (125, 75)
+     - (25, 75), (75, 75), (125, 75)
    * - VSS
      - 50 um grid
-     - (50, 50), (100, 50), (150, 50), (50, 100), (100, 100), (150, 100)
+     - (50, 50), (50, 100), (100, 100), (150, 100)
    * - VDD
      - register file couples
-     - (28.48, 17.04), (84.40, 17.04), (140.26, 17.04)
+     - (24.14, 17.04), (88.94, 17.04), (142.94, 17.04)
    * - VSS
      - register file couples
-     - (28.48, 33.84), (84.40, 33.84), (140.26, 33.84)
+     - (28.48, 33.84), (84.40, 33.84), (137.54, 33.84)
 
-Note that each VDD site over a couple lies within a bump's width of a VDD
-grid site (for example (25, 25) and (28.48, 17.04)), so one map of 16 um
-bumps cannot hold both. The drop above was computed with all of them. The chip must run
-the static drop again on its own bump map, with the block's limit of 3%.
+The nearest two bumps of the map are the VDD and the VSS bump over the west
+couple, (24.14, 17.04) and (28.48, 33.84), 17.4 um apart, a little more than
+the 16 um pad. The chip must provide these bumps, or run the static drop
+again on its own bump map with the block's limit of 3%.
+
+Sign-off feeds each rail on M9 where a bump's 16 um pad covers a strap of its
+net, on the bump's centre line, at 11 points for VDD and 13 for VSS. The
+points stand as ``power.sources`` in the sign-off configuration.
+
+.. list-table:: Feed points of sign-off (um from the block's origin, on M9)
+   :header-rows: 1
+
+   * - Net
+     - Points
+   * - VDD
+     - (19.54, 75), (28.74, 75), (73.54, 75), (82.74, 75), (125.94, 75),
+       (19.54, 17.04), (28.74, 17.04), (84.34, 17.04), (93.54, 17.04),
+       (138.34, 17.04), (147.54, 17.04)
+   * - VSS
+     - (46.54, 50), (55.74, 50), (46.54, 100), (55.74, 100), (100, 100),
+       (143.74, 100), (152.94, 100), (24.94, 33.84), (34.14, 33.84),
+       (78.94, 33.84), (88.14, 33.84), (132.94, 33.84), (142.14, 33.84)
 
 Reset
 =====
