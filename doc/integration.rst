@@ -136,10 +136,10 @@ in run closure-12 (``HANDOFF PASS: 35 items passed``).
 The model is timed from its own ``clk`` pin, so each budget is moved by the
 arrival of the flat session's reference register, late for the maximum delays
 and early for the minimum ones. That register arrives at 169.41 ps early and
-198.48 ps late at SS, and at 108.30 and 125.94 ps at FF. The models present
-the block's clock latency as clock tree paths from the ``clk`` pin of 149.34
-to 180.06 ps at SS and 95.97 to 117.49 ps at FF, written without the outside
-driver.
+198.48 ps late at SS, and at 108.30 and 125.94 ps at FF. The models, written
+without the outside driver, present the block's clock latency as clock tree
+paths from the ``clk`` pin of 149.34 to 180.06 ps at SS and 95.97 to
+117.49 ps at FF.
 
 .. list-table:: Port groups in mode ``func``, worst slack of the model (flat block in parentheses), run closure-12
    :header-rows: 1
@@ -326,7 +326,6 @@ so the chip's registers that trade data with the block must be clocked at the
 arrival at the ``clk`` pin plus the mean latency. The lane logic's tree, and
 that of the derotators and of the configuration master, must therefore be
 balanced to 183.9 ps at SS and 116.0 ps at FF beyond the ``clk`` pin. The
-port registers lie within 5.0 ps of the mean at every corner in sign-off. The
 arcs of the Liberty views are timed from the ``clk`` pin, so they hold the
 block's own latency, and a chip timed with them sees the same balance.
 
