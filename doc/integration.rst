@@ -8,20 +8,20 @@ instance, between the subcarrier equalizer lanes on its south edge and their
 derotators on its north edge. These notes give what the chip needs to place,
 power, clock and time the block. Ports, registers and the packet format are
 specified in the interface specification, and the block's behaviour in the
-specification.
-
-Every figure below comes from the layout of run final-12 (RTL e580b66,
-12 subcarriers) and the whole sign-off run on it at commit 2a89aa8, unless
-another source is named. Figures that rest on the register file's
-typical-only views are marked as estimates.
+specification. Every figure below comes from the layout of run closure-12
+(RTL eb3ddc0, 12 subcarriers) and its whole sign-off run, unless another
+source is named. Figures that rest on the register file's typical-only views
+are marked as estimates.
 
 Views
 =====
 
 ``make handoff`` writes the views under build/handoff from the final
-database. Each timing view and its SPEF are written in a session that has
-only its own corner loaded, because a second corner in the same session
-gives the fast view the slow clock-to-output delays.
+database. Each timing model is written in a session that has only its own
+corner loaded, because a second corner in the same session gives the fast
+view the slow clock-to-output delays. The SPEF is one extraction, made in the
+SS session and read at SS and FF alike, because the kit's extraction rules
+have a single corner.
 
 .. list-table::
    :header-rows: 1
@@ -32,43 +32,59 @@ gives the fast view the slow clock-to-output delays.
      - What checked it
    * - GDS
      - ``cpr.gds``
-     - the final DEF streamed with the kit's cell layouts
+     - the final DEF streamed with the kit's cell layouts, the file that
+       sign-off read
      - sign-off lvs, which traces metal to the cells' pins as the kit has no
-       LVS deck, and sign-off drc, whose ten draws covered 154 of the die's
-       204 windows (the other 50 are unchecked)
+       LVS deck, and found every wire, via, pin and cell of the database in
+       the GDS
+
+       @DRC@ sign-off drc, on every one of the die's 204 windows over the draws listed in the run record
    * - LEF abstract
      - ``cpr.lef``
-     - written from the final database in the SS session, with every
-       routing layer blocked over the whole outline
-     - pins compared with the final DEF (see `Outline, pins and layers`_)
+     - written from the final database in the SS session, with M1 to M9
+       blocked over the whole outline
+     - ``make handoff-check`` items ``lef_die`` and ``lef_pins`` (see
+       `Outline, pins and layers`_)
    * - Liberty
      - ``cpr_ss.lib``, ``cpr_ff.lib``
-     - timing models written from the final database, one corner a session,
-       with that session's extraction and the functional constraints less
-       the outside driver
-     - the view check
+     - timing models of mode ``func``, one corner a session, with the
+       hand-off SPEF and the functional constraints less the outside driver
+     - ``make handoff-check`` items ``model``, ``endpoints_model`` and the
+       port groups, at SS and FF
    * - Netlist
      - ``cpr.v``
      - the netlist of the final database, without taps and fill
      - sign-off equiv (a full proof against the synthesized netlist with
-       ``scan_en`` at 0) and gatesim, and the scan shift run
+       ``scan_en`` at 0) and gatesim (the eleven testbench runs), on the
+       netlist that sign-off writes from the same final DEF, the scan shift
+       run on this file, and the ``load`` items of ``make handoff-check``
    * - SPEF
-     - ``cpr_ss.spef``, ``cpr_ff.spef``
-     - extracted from the final database in each corner's session, with the
-       kit's one set of extraction rules
-     - the view check
+     - ``cpr.spef``
+     - one extraction of the final database with the kit's extraction rules
+       and the via resistances that the database carries
+     - ``make handoff-check`` items ``load`` and ``endpoints``, in both
+       modes at SS and FF
    * - SDC
      - ``cpr_func.sdc``, ``cpr_shift.sdc``
-     - copies of the constraints of modes ``func`` and ``shift``
-     - sign-off sdc and slack, in both modes at SS, TT and FF
+     - plain SDC of modes ``func`` and ``shift``, written from the project's
+       constraints on the final layout with the clock reference resolved
+     - ``make handoff-check`` items ``sdc_func``, ``sdc_shift``, ``load``,
+       ``endpoints`` and ``gated_shift``, and sign-off sdc and slack on the
+       project's constraints that they are written from, in both modes at
+       SS, TT and FF
 
 The timing models are written from a copy of the functional constraints
-without ``set_driving_cell``, because the model writer would count the outside
-driver into every arc. The chip adds its own drivers and loads at the ports.
+without ``set_driving_cell`` (``cpr_func_model.sdc``, beside the views),
+because the model writer would count the outside driver into every arc. The
+chip adds its own drivers and loads at the ports.
 
-Both SDC files source the sign-off installation's ``sdc.tcl`` for
-``at_mean_arrival``, which sets the port budgets from the register nearest
-the mean clock arrival. That file must be found where the SDC is read.
+The port budgets count from the mean clock arrival at the block's registers.
+The project's constraints find that arrival with a helper of the sign-off
+installation, so the hand-off session resolves it on the final layout at SS
+and writes plain SDC. Every port delay carries ``-reference_pin`` on the
+clock pin of the register nearest the mean arrival at SS
+(``u_cfg.bus_address_q[5]$_DFFE_PP_/CLK``), and the same pin serves at FF.
+The SDC files source no file and hold no Tcl variable or procedure.
 
 The six register files appear in the GDS as empty cells named
 ``fakeregfile_128x64``, because the kit ships no layout for them. The chip's
@@ -78,12 +94,127 @@ boxes with their LEF pins.
 View check
 ----------
 
-The view check (``make handoff-check``) loads the hand-off netlist, SPEF and
-SDC in a fresh timing session at SS and at FF. It times each port group
-through the Liberty model alone against the budgets of `Port timing`_ and
-compares the result with the flat block, which must agree within 5 ps. It also
-compares the pins, edges and layers of the LEF abstract with the final DEF.
-Its figures are recorded from the release run.
+``make handoff-check`` reads the hand-off views alone, as an integrator reads
+them, in fresh OpenSTA sessions at SS and FF. It has 35 items, and all passed
+in run closure-12 (``HANDOFF PASS: 35 items passed``).
+
+.. list-table:: Items of the view check
+   :header-rows: 1
+
+   * - Items
+     - Check
+     - Run closure-12
+   * - ``files``
+     - the eight views are present and not empty
+     - 8 of 8
+   * - ``sdc_func``, ``sdc_shift``
+     - every line is an SDC command or a comment, with no Tcl variable and no
+       command but an object query
+     - 29 and 19 commands
+   * - ``lef_die``, ``lef_pins``
+     - the LEF outline equals the DEF die, and every pin has the same layer,
+       shapes and edge in both
+     - 168.750 x 113.130 um, 670 of 670 pins
+   * - ``load``, ``endpoints`` (each mode at SS and FF)
+     - the netlist, the SPEF and the mode's SDC are read alone, every
+       endpoint is constrained and every port has its delay (``rst_n`` its
+       bound)
+     - passed, in mode ``shift`` but for the 192 endpoints below
+   * - ``gated_shift`` (SS and FF)
+     - the stand-in session below
+     - 192 of 192 constrained, worst hold slack +27.66 ps at SS and
+       +6.58 ps at FF
+   * - ``model``, ``endpoints_model`` (SS and FF)
+     - the Liberty model is read alone under one instance, and every
+       endpoint is constrained
+     - passed
+   * - port groups, setup and hold (SS and FF, 16 items)
+     - the worst slack of each port group through the model agrees with the
+       flat block within 5 ps
+     - largest difference 0.43 ps
+
+The model is timed from its own ``clk`` pin, so each budget is moved by the
+arrival of the flat session's reference register, late for the maximum delays
+and early for the minimum ones. That register arrives at 169.41 ps early and
+198.48 ps late at SS, and at 108.30 and 125.94 ps at FF. The models, written
+without the outside driver, present the block's clock latency as clock tree
+paths from the ``clk`` pin of 149.34 to 180.06 ps at SS and 95.97 to
+117.49 ps at FF.
+
+.. list-table:: Port groups in mode ``func``, worst slack of the model (flat block in parentheses), run closure-12
+   :header-rows: 1
+
+   * - Group
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - Lanes
+     - 65.39 (65.15) ps
+     - 52.81 (53.07) ps
+     - 272.59 (272.53) ps
+     - 16.19 (16.34) ps
+   * - Phases
+     - 123.19 (123.21) ps
+     - 136.80 (136.99) ps
+     - 280.27 (280.58) ps
+     - 59.91 (60.00) ps
+   * - Configuration
+     - 30.82 (31.01) ps
+     - 44.36 (44.04) ps
+     - 176.54 (176.61) ps
+     - 20.71 (20.28) ps
+   * - Test
+     - 129.74 (129.65) ps
+     - 41.18 (41.22) ps
+     - 302.97 (303.31) ps
+     - 11.57 (11.60) ps
+
+In mode ``shift``, ``cpr_shift.sdc`` holds ``scan_en`` at 1 by case
+analysis, and with it the test enable (SE) of each of the 24 clock gates.
+OpenSTA passes no rising clock edge through a gate whose SE is held at 1, so it
+leaves the registers behind the gates untimed, and reports their scan inputs
+and the scan inputs that they launch into as 192 unconstrained endpoints.
+Sign-off takes the clock through such gates and finds no unconstrained
+endpoint in mode ``shift``. The check therefore times these endpoints again
+in a stand-in session at SS and FF, with ``cpr_shift.sdc`` less its case
+analysis on ``scan_en`` and with ``scan_mode`` still at 1. It passes only
+when every one of them is constrained there with no negative setup or hold
+slack, and no other endpoint is unconstrained. The worst hold slack is at
+``g_pair[0].u_column.u_est1.weight_q[3]`` at SS and at
+``g_pair[4].u_column.boundary_q`` at FF, both scan inputs. Note that the
+stand-in also times the functional data inputs of those registers at the
+shift clock, because the scan multiplexers are no longer held, so it checks
+more paths than the mode has.
+
+``make handoff-check-fault`` writes six bad copies of the views, and passes
+only when the check ends on ``HANDOFF FAIL`` with the line below for each.
+
+.. list-table:: Bad views for the view check
+   :header-rows: 1
+
+   * - Fault
+     - Bad view
+     - Line that must appear
+   * - ``wrong_corner``
+     - the SS model offered as ``cpr_ff.lib``
+     - ``FAIL  lane_setup_ff: model``
+   * - ``moved_pin``
+     - ``lane_data[100]`` moved 0.072 um along its edge in the LEF
+     - ``FAIL  lef_pin: lane_data[100] shapes differ``
+   * - ``sourced_sdc``
+     - the project's own ``cpr_func.sdc`` handed over
+     - ``FAIL  sdc_func:`` naming a line that starts with ``source``
+   * - ``short_shift_clock``
+     - a shift clock of 100 ps in ``cpr_shift.sdc``
+     - ``FAIL  gated_shift_ss:`` with negative setup slack
+   * - ``wide_shift_hold``
+     - a hold uncertainty of 100 ps in ``cpr_shift.sdc``
+     - ``FAIL  gated_shift_ss:`` with negative hold slack
+   * - ``floating_gated_clock``
+     - the clock pin of ``g_pair[0].u_column.u_est0.shadow_q[1]``, a register
+       behind a clock gate, left open in ``cpr.v``
+     - ``FAIL  gated_shift_ss:`` with endpoints not constrained for setup
 
 Estimates
 ---------
@@ -119,54 +250,73 @@ figures hold for the functional constraints' driver on ``clk``
 move every sink by about the same amount, because the whole tree hangs from
 the buffer beside the pin, but this has not been measured.
 
-.. list-table:: Clock from the ``clk`` pin, run final-12 (``make clock-latency``)
+.. list-table:: Clock from the ``clk`` pin, run closure-12 (``make clock-latency``)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - Transition at the ``clk`` pin
-     - 49.6 ps
-     - 22.2 ps
+     - 58.8 ps
+     - 26.7 ps
    * - Latency, minimum over all sinks
-     - 187.5 ps
-     - 115.6 ps
+     - 179.8 ps
+     - 110.0 ps
    * - Latency, mean over all sinks
-     - 195.0 ps
-     - 123.1 ps
+     - 183.9 ps
+     - 116.0 ps
    * - Latency, maximum over all sinks
-     - 214.7 ps
-     - 136.8 ps
+     - 201.5 ps
+     - 126.3 ps
    * - Registers (8,310)
-     - 187.5 to 203.2 ps
-     - 115.6 to 135.0 ps
+     - 179.8 to 190.0 ps
+     - 110.0 to 121.4 ps
    * - Register file clock pins (12, estimates)
-     - 204.8 to 214.7 ps
-     - 128.5 to 136.8 ps
+     - 191.9 to 201.5 ps
+     - 119.3 to 126.3 ps
    * - Earliest early arrival and latest late arrival, with 5% OCV
-     - 173.5 and 229.9 ps
-     - 107.0 and 146.6 ps
+     - 165.4 and 216.0 ps
+     - 101.7 and 135.4 ps
    * - Clock transition at the sinks, mean and maximum
-     - 33.8 and 50.0 ps
-     - 21.3 and 28.9 ps
+     - 32.9 and 48.8 ps
+     - 21.0 and 27.8 ps
 
 The script scripts/clock_latency.tcl reads the final DEF and the SPEF of
 the final layout with the functional constraints, one corner a session. The
 final database itself is written in a format that this timing session cannot
 read, so the DEF that is written beside it is used. The mean over the
-registers is within 0.5 ps of the sign-off mean clock arrival (195.4 ps at SS,
-148.0 ps at TT and 123.6 ps at FF), which comes from sign-off's own
-extraction. The largest transition is at a register file's write clock. At TT
-sign-off reads 29.6 ps at the registers, against the specification's limit of
-60 ps.
+registers is within 0.7 ps of the sign-off mean clock arrival (184.5 ps at SS,
+139.8 ps at TT and 116.7 ps at FF), which comes from sign-off's own
+extraction. The largest transition is at a register file's write clock, at
+both corners.
+
+.. list-table:: Clock in sign-off and ``make clock-tree``, run closure-12
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - Insertion from the ``clk`` pin, SS, late arrivals with 5% OCV (``make clock-tree``)
+     - 216.0 ps
+     - 350 ps
+   * - Skew, SS, late arrivals with 5% OCV (``make clock-tree``)
+     - 11.3 ps
+     - 80 ps
+   * - Skew over the registers, sign-off (at FF, the largest of the three corners)
+     - 11.7 ps
+     - 80 ps
+   * - Port registers from the mean arrival, sign-off, SS, TT and FF
+     - 3.6, 3.8 and 5.0 ps
+     - 44 ps
+   * - Clock slew at the registers, sign-off, TT
+     - 28.8 ps
+     - 60 ps
 
 The script fails when its DEF or SPEF is missing, when the clock port still
-drives the registers directly, when a net of the tree has no parasitics, and
-when a sink is not clocked. It was seen to fail on a missing SPEF (``FAIL
-input``), on the placed database before the tree (``FAIL tree``, 8,154 loads
-on the clock port), on a SPEF cut after 1,999 nets (``FAIL parasitics``, 233
-drivers of the clock without parasitics) and on corner ``tt`` (``FAIL
-corner``).
+drives the registers directly, when a net of the tree has no parasitics, when
+a sink is not clocked and on a corner other than SS and FF. ``make
+check-faults`` runs it on the placed database before the tree and on corner
+``tt``, and passes only when these print ``FAIL  tree`` and ``FAIL  corner``.
 
 Balancing
 ---------
@@ -175,22 +325,22 @@ The port budgets count from the mean clock arrival at the block's registers,
 so the chip's registers that trade data with the block must be clocked at the
 arrival at the ``clk`` pin plus the mean latency. The lane logic's tree, and
 that of the derotators and of the configuration master, must therefore be
-balanced to 195.0 ps at SS and 123.1 ps at FF beyond the ``clk`` pin. The port
-registers lie within 12.5 ps of the mean at every corner in sign-off, against
-a limit of 44 ps. The arcs of the Liberty views are timed from the ``clk``
-pin, so they hold the block's own latency, and a chip timed with them sees
-the same balance.
+balanced to 183.9 ps at SS and 116.0 ps at FF beyond the ``clk`` pin. The
+arcs of the Liberty views are timed from the ``clk`` pin, so they hold the
+block's own latency, and a chip timed with them sees the same balance.
 
 Hold margin
 -----------
 
 The block keeps at least 5 ps of hold slack at FF for its parent, and sign-off
-reads +5.4 ps (``u_cfg.head_q[0]`` to ``u_cfg.head_q[1]``, scan input). Flat
-timing of blocks in their parent has read hold inside a block 4 to 6 ps worse
-than the block alone, and the margin is kept for that. This block has not
-been timed flat in a parent. The chip must time hold at FF with
-the hand-off netlist and SPEF, or with the FF Liberty view, and with its own
-clock tree in front of ``clk``.
+reads +5.8 ps (``u_recip.reciprocal_q[7]`` to ``u_recip.quotient_q[6]``, a
+scan link into the scan input). The five worst hold paths at FF are all such
+direct links from one flip-flop to the next, from +5.8 to +6.3 ps (``make
+worst-paths``). Flat timing of blocks in their parent has read hold inside a
+block 4 to 6 ps worse than the block alone, and the margin is kept for that.
+This block has not been timed flat in a parent. The chip must time hold at FF
+with the hand-off netlist and SPEF, or with the FF Liberty view, and with its
+own clock tree in front of ``clk``.
 
 Port timing
 ===========
@@ -199,7 +349,9 @@ Every port is registered next to its pin, so each port path is one register
 and its wire. The outside delays are the specification's budgets (the
 specification, Timing budget). They count from the block's mean clock
 arrival, and the time left inside the block is the period less the outside
-delay and the 27 ps setup uncertainty.
+delay and the 27 ps setup uncertainty. In the hand-off SDC the mean arrival
+is the clock pin of ``u_cfg.bus_address_q[5]`` (see `Views`_), which arrives
+midway at 183.9 ps at SS and 117.1 ps at FF.
 
 .. list-table:: Port budgets in mode ``func``
    :header-rows: 1
@@ -223,31 +375,41 @@ delay and the 27 ps setup uncertainty.
      - maximum delay 889 ps to the synchroniser, no hold check
      -
 
-Every input is driven by ``BUFx4_ASAP7_75t_R``, and every port carries 10 fF.
-The clock has 27 ps of setup and 10 ps of hold uncertainty and 5% OCV.
+Every input, ``clk`` included, is driven by ``BUFx4_ASAP7_75t_R``, and every
+port carries 10 fF. The clock has 27 ps of setup and 10 ps of hold uncertainty and 5% OCV.
 ``scan_mode`` and ``scan_en`` are held at 0 in mode ``func``. In mode
 ``shift`` (10 ns) they are held at 1, and every synchronous port has 4 ns
 outside in each direction.
 
-.. list-table:: Worst port paths in sign-off, run final-12
+.. list-table:: Worst port paths in sign-off, mode ``func``, run closure-12 (sign-off timing tables)
    :header-rows: 1
 
    * - Check
      - Slack
      - Path
    * - Input setup, SS
-     - +25.3 ps
-     - ``lane_data[60]`` to ``g_lane[1].u_capture.word_q[20]``
+     - +32.5 ps
+     - ``cfg_in_data[13]`` to ``u_cfg.total_q[2]``
+   * - Input setup of a lane, SS
+     - +67.6 ps
+     - ``lane_data[316]`` to ``g_lane[9].u_capture.word_q[20]``
    * - Output setup, SS
-     - +98.1 ps
-     - ``u_cfg.out_q[15]`` to ``cfg_out_data[15]``
+     - +111.0 ps
+     - ``u_cfg.out_q[10]`` to ``cfg_out_data[10]``
+   * - Input hold, FF
+     - +11.3 ps
+     - ``scan_in[7]`` to ``g_sub[11].u_tracker.snapshot_q[19]`` (SI)
    * - Output hold, FF
-     - +60.3 ps
-     - ``g_sub[7].u_tracker.phase_q[13]`` to ``phase_data[125]``
+     - +60.6 ps
+     - ``u_reset.phase_valid_q[7]`` to ``phase_valid[7]``
 
-The worst setup path of the whole block is a lane input, so the lane logic
-must keep within its 400 ps. The figures that each Liberty view presents at
-its ports are recorded by the view check from the release run.
+The table is read from sign-off's timing tables of each corner. Sign-off
+uses its own extraction and resolves its own reference register at each
+corner, so its figures differ by a few picoseconds from the flat block's
+port groups in `View check`_. The worst input setup path at every corner is
+a configuration input, so the configuration master must keep within its
+490 ps. At TT and FF that path is also the worst setup path of the whole
+block.
 
 Outline, pins and layers
 ========================
@@ -342,7 +504,9 @@ of each group, read from the LEF abstract.
      - 159.360 to 167.280
      - 155.184 to 168.240
 
-All 668 signal pins of the abstract match the final DEF in layer and shape.
+All 670 pins of the abstract, the 668 signal pins and the two supply pins,
+match the final DEF in layer, shapes and edge (``lef_pins`` of ``make
+handoff-check``, 56 pins on M4, 612 on M5 and 2 on M9).
 
 Layers
 ------
@@ -375,70 +539,116 @@ The chip joins its supply to these straps from above, at the bump sites of
 Power
 =====
 
-The block has one supply, VDD at 0.7 V typical, with VSS. The sign-off power
-run uses the workload testbench run (9,811 ns with ``clk`` at 0.89 ns) at TT
-with extracted parasitics. The activity comes from a run without cell
-delays, so glitch power is left out.
+The block has one supply, VDD, with VSS. The kit's Liberty views, and the
+supply of each sign-off ir run, put VDD at 0.63 V at SS, 0.7 V at TT and
+0.77 V at FF. The sign-off power run uses the workload testbench run
+(9,811 ns with ``clk`` at 0.89 ns) with extracted parasitics, at TT in the
+sign-off run. Sign-off's power and ir checks were run again at SS and at FF,
+each in a run of its own on the same layout (``make signoff`` steps with
+``-D power_corner``). The activity comes from a run without cell delays, so
+glitch power is left out.
 
-.. list-table:: Power at the workload, TT, run final-12
+.. list-table:: Power at the workload, run closure-12
    :header-rows: 1
 
    * - Group
-     - Power
+     - TT
+     - SS
+     - FF
    * - Clock network
-     - 5.06 mW
+     - 5.10 mW
+     - 4.21 mW
+     - 6.85 mW
    * - Registers
-     - 15.58 mW
+     - 15.54 mW
+     - 12.52 mW
+     - 19.98 mW
    * - Combinational logic
-     - 9.46 mW
+     - 9.23 mW
+     - 7.75 mW
+     - 12.18 mW
    * - Register files (estimate)
      - 55.23 mW
+     - 55.23 mW
+     - 55.24 mW
    * - Total
-     - 85.33 mW
+     - 85.11 mW
+     - 79.71 mW
+     - 94.25 mW
+   * - Leakage, within the groups above
+     - 0.84 mW
+     - 1.24 mW
+     - 0.81 mW
 
-Leakage is 0.85 mW of the total. The register files' figure is the sum of
-37.23 mW that their typical view gives at the workload (6.2 mW each) and the
-specification's 3 mW for each of the six. The total draws about 122 mA
-through each rail.
+The register files' figure is the sum of 37.23 mW that their typical view
+gives at the workload (6.2 mW each) and the specification's 3 mW for each of
+the six. The register file has no other view, so its figure is nearly the
+same at every corner. The total draws about 122 mA through each rail at TT,
+127 mA at SS and 122 mA at FF.
 
 Static drop
 -----------
 
 The block's share of the chip's IR-drop budget is 3% of the supply on each
-rail, static (21 mV at 0.7 V). It is measured from the bump sites down to the
-cells, with ideal supplies at the bumps. The drop in the package, the bumps
-and the chip's own wiring above the block adds to it and belongs to the
-chip's share.
+rail, static, and it must hold at SS (18.9 mV at 0.63 V). It is measured from
+the bump sites down to the cells, with ideal supplies at the feed points of
+`Bumps`_. The drop in the package, the bumps and the chip's own wiring above
+the block adds to it and belongs to the chip's share.
 
-.. list-table:: Static drop at the workload, run final-12
+.. list-table:: Static drop at the workload, run closure-12 (sign-off ir at TT, its reruns at SS and FF)
    :header-rows: 1
 
-   * - Net
+   * - Corner
+     - Net
      - Worst drop
      - Place of the worst drop
      - Mean drop
-   * - VDD
-     - 16.2 mV (2.31%)
-     - ``clkbuf_leaf_162_clk`` at (91.8, 3.51) um
-     - 10.0 mV
-   * - VSS
-     - 16.6 mV (2.37%)
-     - ``rebuffer572`` at (94.23, 8.64) um
-     - 7.4 mV
+   * - SS, 0.63 V
+     - VDD
+     - 17.0 mV (2.70%)
+     - ``g_pair[2].u_column.u_line.u_sram.u_ram`` at (80.05, 25.58) um
+     - 10.7 mV
+   * - SS, 0.63 V
+     - VSS
+     - 16.0 mV (2.54%)
+     - ``clkbuf_leaf_160_clk`` at (153.85, 7.02) um
+     - 7.6 mV
+   * - TT, 0.7 V
+     - VDD
+     - 16.8 mV (2.39%)
+     - ``_063031_`` at (74.41, 9.99) um
+     - 10.7 mV
+   * - TT, 0.7 V
+     - VSS
+     - 15.9 mV (2.27%)
+     - ``g_pair[2].u_column.u_line.hold_q[1][13]`` at (74.01, 9.72) um
+     - 7.7 mV
+   * - FF, 0.77 V
+     - VDD
+     - 17.5 mV (2.28%)
+     - ``sram_clock_buffer_3`` at (95.69, 40.77) um
+     - 11.5 mV
+   * - FF, 0.77 V
+     - VSS
+     - 16.6 mV (2.16%)
+     - ``g_pair[2].u_column.u_line.hold_q[1][13]`` at (74.01, 9.72) um
+     - 8.4 mV
 
-Both figures are estimates, because they rest on the register files' power.
+Every figure is an estimate, because it rests on the register files' power.
 
 Bumps
 -----
 
-The grid needs the chip's bumps over the block at the sites below. Each rail
-has bumps on a 50 um pitch, with VSS offset from VDD by half a pitch in x and
-in y, and a VDD and a VSS bump stand over each register file couple. The
-bump pitch over the block must be at most 50 um on each rail. Sign-off feeds
-each rail at the points where a 16 um bump covers an M9 strap of its net (14
-points for VDD and 16 for VSS). The sites are written by
-scripts/power_sources.tcl (``make power-sources``) into the sign-off
-configuration.
+The grid needs the chip's bumps over the block at the sites below, which
+scripts/power_sources.tcl (``make power-sources``) takes from the final
+layout. Each rail has grid bumps on a 50 um pitch from the block's origin,
+VDD from (25, 25) um and VSS offset from it by half a pitch in x and in y. A
+VDD and a VSS bump stand over each register file couple, at a quarter and at
+three quarters of the macros' height. Each is placed across the couple where
+its 16 um pad covers two M9 straps of its net, nearest the couple's middle.
+A grid bump of either net within 25 um of any couple's bump is dropped,
+because the two pads could not both be placed. Five are dropped, VDD (25, 25),
+(75, 25) and (125, 25) and VSS (100, 50) and (150, 50).
 
 .. list-table:: Bump sites (centre, um from the block's origin)
    :header-rows: 1
@@ -448,21 +658,39 @@ configuration.
      - Sites
    * - VDD
      - 50 um grid
-     - (25, 25), (75, 25), (125, 25), (25, 75), (75, 75), (125, 75)
+     - (25, 75), (75, 75), (125, 75)
    * - VSS
      - 50 um grid
-     - (50, 50), (100, 50), (150, 50), (50, 100), (100, 100), (150, 100)
+     - (50, 50), (50, 100), (100, 100), (150, 100)
    * - VDD
      - register file couples
-     - (28.48, 17.04), (84.40, 17.04), (140.26, 17.04)
+     - (24.14, 17.04), (88.94, 17.04), (142.94, 17.04)
    * - VSS
      - register file couples
-     - (28.48, 33.84), (84.40, 33.84), (140.26, 33.84)
+     - (28.48, 33.84), (84.40, 33.84), (137.54, 33.84)
 
-Note that each VDD site over a couple lies within a bump's width of a VDD
-grid site (for example (25, 25) and (28.48, 17.04)), so one map of 16 um
-bumps cannot hold both. The drop above was computed with all of them. The chip must run
-the static drop again on its own bump map, with the block's limit of 3%.
+The nearest two bumps of the map are the VDD and the VSS bump over the west
+couple, (24.14, 17.04) and (28.48, 33.84), 17.4 um apart, a little more than
+the 16 um pad. The chip must provide these bumps, or run the static drop
+again on its own bump map with the block's limit of 3%.
+
+Sign-off feeds each rail on M9 where a bump's 16 um pad covers a strap of its
+net, on the bump's centre line, at 11 points for VDD and 13 for VSS. The
+points stand as ``power.sources`` in the sign-off configuration.
+
+.. list-table:: Feed points of sign-off (um from the block's origin, on M9)
+   :header-rows: 1
+
+   * - Net
+     - Points
+   * - VDD
+     - (19.54, 75), (28.74, 75), (73.54, 75), (82.74, 75), (125.94, 75),
+       (19.54, 17.04), (28.74, 17.04), (84.34, 17.04), (93.54, 17.04),
+       (138.34, 17.04), (147.54, 17.04)
+   * - VSS
+     - (46.54, 50), (55.74, 50), (46.54, 100), (55.74, 100), (100, 100),
+       (143.74, 100), (152.94, 100), (24.94, 33.84), (34.14, 33.84),
+       (78.94, 33.84), (88.14, 33.84), (132.94, 33.84), (142.14, 33.84)
 
 Reset
 =====
@@ -569,8 +797,8 @@ Scan
      - ``cpr_shift.sdc``, 4 ns outside on every port
 
 Full scan uses eight chains from ``scan_in[k]`` to ``scan_out[k]``, stitched
-by placement. Clock gates take ``scan_en`` on their test enable, so every
-gated register shifts, and register file writes are blocked while
+by placement, with 8,308 flip-flops in all. The 24 clock gates take
+``scan_en`` on their test enable, so every gated register shifts, and register file writes are blocked while
 ``scan_en`` is high. The two synchroniser flip-flops are on no chain, and the
 tester must hold ``rst_n`` steady while shifting.
 
@@ -579,7 +807,7 @@ the bit that it passes on. A chain inverts when its flip-flops and the
 inverters between them number an odd count. The table is the trace of the
 final netlist by scripts/scan_shift.py.
 
-.. list-table:: Scan chains, run final-12
+.. list-table:: Scan chains, run closure-12
    :header-rows: 1
 
    * - Chain
@@ -588,27 +816,27 @@ final netlist by scripts/scan_shift.py.
      - ``scan_out`` against ``scan_in``
    * - 0
      - 1,038
-     - 28
+     - 24
      - not inverted
    * - 1
      - 1,039
-     - 40
+     - 16
      - inverted
    * - 2
      - 1,038
-     - 22
+     - 26
      - not inverted
    * - 3
      - 1,039
-     - 10
+     - 22
      - inverted
    * - 4
      - 1,038
-     - 12
+     - 24
      - not inverted
    * - 5
      - 1,039
-     - 6
+     - 18
      - inverted
    * - 6
      - 1,038
@@ -616,10 +844,11 @@ final netlist by scripts/scan_shift.py.
      - not inverted
    * - 7
      - 1,039
-     - 2
+     - 8
      - inverted
 
-The scan shift run of run final-12 shifted a pattern through every chain of
-the final netlist and read back each length and polarity of the table, with
-timing checks off. Capture (``scan_mode`` = 1, ``scan_en`` = 0) has no mode
-of its own in the constraints, and no capture cycle has been simulated.
+The scan shift run of run closure-12 shifted a pattern through every chain of
+the final netlist (1,167 or 1,168 bits a chain, none wrong) and read back each
+length and polarity of the table, with timing checks off. Capture
+(``scan_mode`` = 1, ``scan_en`` = 0) has no mode of its own in the
+constraints, and no capture cycle has been simulated.
