@@ -31,9 +31,9 @@ builds of the same flow at eight threads wrote the same DEF byte for byte
    * - Clock insertion and skew at SS from ``clk`` (``make clock-tree``)
      - 229.9 ps, 18.5 ps
      - 216.0 ps, 11.3 ps
-   * - Sign-off mean clock arrival at SS, skew, port registers from the mean
+   * - Sign-off mean clock arrival at SS, and skew and port registers from the mean at the worst corner
      - 195.4 ps, 20.0 ps, 12.5 ps
-     - 184.5 ps, 11.7 ps, 5.0 ps
+     - 184.5 ps, 11.7 ps, 5.0 ps (both at FF)
    * - Clock slew at TT, sign-off
      - 29.6 ps
      - 28.8 ps

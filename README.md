@@ -32,9 +32,9 @@ typical-only views and are estimates.
 | Core clock | 889 ps, setup 27 ps and hold 10 ps uncertainty, 5% OCV, SS and FF | setup +23.9 ps at SS, hold +5.8 ps at FF, met at SS, TT and FF in both modes | sign-off slack, modes func and shift |
 | Hold margin for the parent | 5 ps at FF | +5.8 ps (scan link `u_recip.reciprocal_q[7]` to `u_recip.quotient_q[6]`) | sign-off slack, `make worst-paths` |
 | Scan shift | 100 MHz, eight chains, clock gating | shift mode met; 8 chains of 1,038 and 1,039 flops, every bit shifted through; 24 clock gates | sign-off slack, `make scan-shift` |
-| Port budgets | lanes 400 ps, phases 445 ps, configuration 490 ps | constrained from the mean clock arrival; port registers within 5.0 ps of it (limit 44) | sign-off sdc and clocks |
+| Port budgets | lanes 400 ps, phases 445 ps, configuration 490 ps | constrained from the mean clock arrival; port registers within 5.0 ps of it at every corner (limit 44) | sign-off sdc and clocks |
 | Clock insertion from `clk` | at most 350 ps | 216.0 ps at SS | `make clock-tree` on extracted wires |
-| Clock skew | at most 80 ps | 11.3 ps at SS (sign-off 11.7 ps) | `make clock-tree`, sign-off clocks |
+| Clock skew | at most 80 ps | 11.3 ps at SS (sign-off 11.7 ps, its worst corner) | `make clock-tree`, sign-off clocks |
 | Clock slew | at most 60 ps at TT | 28.8 ps | sign-off clocks |
 | SLVT share | at most 28% of cells | 8.2% | `make vt-mix` |
 | Starting utilization, outline | 48% on a 1.5:1 rectangle, die at most 19,091 um2 | 47.4% at placement (48.3% routed), die 168.750 x 113.130 um (19,091 um2, 1.49:1) | `make check-floorplan`, sign-off goals |
