@@ -188,7 +188,8 @@ shift clock, because the scan multiplexers are no longer held, so it checks
 more paths than the mode has.
 
 ``make handoff-check-fault`` writes six bad copies of the views, and passes
-only when the check ends on ``HANDOFF FAIL`` with the line below for each.
+only when the check ends on ``HANDOFF FAIL`` with the line below for each. On
+the views of run closure-12 all six were caught.
 
 .. list-table:: Bad views for the view check
    :header-rows: 1

@@ -8,7 +8,7 @@ within its sums, both changed because the equivalence report named them as
 sources of unknowns. The layout has the clock trunk rule at a width that the
 technology LEF allows and the bump map of scripts/power_sources.tcl. It was
 built by ``make signoff SIGNOFF_RUN_FLAGS="-j 8 --record"`` from a fresh
-clone at commit @COMMIT@ with an empty build folder, at eight threads, and
+clone at commit deb393a with an empty build folder, at eight threads, and
 the sign-off command and every own check passed in that run. Two earlier
 builds of the same flow at eight threads wrote the same DEF byte for byte
 (SHA-256 9468fdf7...).
@@ -107,7 +107,35 @@ Sign-off's power and ir checks were run again at SS and at FF, each in a run
 of its own (``make signoff`` steps with ``-D power_corner``). The drop is
 given as a share of each corner's supply.
 
-@IRTABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Power
+     - Drop on VDD, place
+     - Drop on VSS, place
+   * - SS
+     - 0.63 V
+     - 79.71 mW
+     - 17.0 mV (2.70%), ``g_pair[2].u_column.u_line.u_sram.u_ram`` at (80.05, 25.58) um
+     - 16.0 mV (2.54%), ``clkbuf_leaf_160_clk`` at (153.85, 7.02) um
+   * - TT
+     - 0.70 V
+     - 85.11 mW
+     - 16.8 mV (2.39%), ``_063031_`` at (74.41, 9.99) um
+     - 15.9 mV (2.27%), ``g_pair[2].u_column.u_line.hold_q[1][13]`` at (74.01, 9.72) um
+   * - FF
+     - 0.77 V
+     - 94.25 mW
+     - 17.5 mV (2.28%), ``sram_clock_buffer_3`` at (95.69, 40.77) um
+     - 16.6 mV (2.16%), ``g_pair[2].u_column.u_line.hold_q[1][13]`` at (74.01, 9.72) um
+
+The 3% bound holds at every corner, at SS with 1.9 mV to spare on VDD. The
+drop is largest in millivolts at FF, where the current is largest, but it is
+the smallest share there, because the supply is highest. No strap change is
+needed. The SRAMs' power is the same 55.2 mW at every corner, because their
+view is typical only, so the figures are estimates.
 
 The bump map has a VDD and a VSS bump over each SRAM couple, where the pad
 covers two straps of its net, and the grid bumps on a 50 um pitch per rail.
@@ -325,7 +353,31 @@ OpenSTA leaves the 192 scan endpoints behind the 24 clock gates untimed while
 free. All 192 are constrained there, with a worst hold slack of +27.7 ps at
 SS and +6.6 ps at FF.
 
-@FAULTS@
+Bad inputs
+----------
+
+Every own check's bad inputs were run again on the views and layout of the
+same build (``make handoff-check-fault``, ``make trunk-spacing-fault`` and
+``make check-faults``), and each was caught:
+
+.. code-block:: text
+
+   CAUGHT wrong_corner: FAIL  lane_setup_ff: model 138.15 ps, flat 272.53 ps, difference -134.38 ps
+   CAUGHT moved_pin: FAIL  lef_pin: lane_data[100] shapes differ: M5 (48.792 0.000) (48.816 0.084) against M5 (48.720 0.000) (48.744 0.084) (LEF agai ...
+   CAUGHT sourced_sdc: FAIL  sdc_func: 14 commands, line 24 starts with 'source'; line 25 starts with 'set'; line 28 starts with 'set' and 17 more
+   CAUGHT short_shift_clock: FAIL  gated_shift_ss: stand-in session with scan_en free and scan_mode at 1 for the 192 endpoints that OpenSTA left unco ...
+   CAUGHT wide_shift_hold: FAIL  gated_shift_ss: stand-in session with scan_en free and scan_mode at 1 for the 192 endpoints that OpenSTA left uncons ...
+   CAUGHT floating_gated_clock: FAIL  gated_shift_ss: stand-in session with scan_en free and scan_mode at 1 for the 192 endpoints that OpenSTA left u ...
+   CAUGHT trunk_crowded: FAIL  spacing_M6: 151.3 um of trunk wire, 138.2 um of it beyond 2.0 um of its pins, nearest other metal 0.040 um at (127.920 ...
+   CAUGHT all_slvt: vt_mix printed 'FAIL  slvt_share: SLVT 100.0% of cells (at most 28%)'
+   CAUGHT flipped_sram: check_floorplan printed 'FAIL  macro_orientation: SRAM 1 is R0 with pins west'
+   CAUGHT latency_no_tree: clock_latency printed 'FAIL  tree: the clock port's net has 8154 loads'
+   CAUGHT latency_wrong_corner: clock_latency printed 'FAIL  corner: corner 'tt' (ss or ff)'
+   CAUGHT loop_multicycle: loop_timing printed 'FAIL  exceptions: 3 exceptions read, 1 reach a loop register {set_multicycle_path u_loop.theta_q[0]$_ ...
+   CAUGHT moved_outline: power_sources printed 'FAIL  straps_VDD: 10 bumps on 15 M9 straps, 4 over no strap {(175.0, 25.0)} {(175.0, 75.0)} {(225.0,  ...
+   CAUGHT no_tree: clock_tree printed 'FAIL  tree: the clock port's net has 8154 loads'
+   CAUGHT skewed_leaf: clock_tree printed 'FAIL  skew: 588.3 ps, from 212.9 at g_pair[3].u_column.u_multiplier_y0.product_q[5]$_DFF_P_/CLK to 801.2 a ...
+   faults: 8 caught, 0 missed
 
 Not run or not checked
 ======================

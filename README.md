@@ -10,7 +10,7 @@ subcarrier. A phase goes back to every derotator in every cycle. The block
 holds six `fakeregfile_128x64` SRAMs and about 50,000 placed cells.
 
 Release 1.0 is the layout of run closure-12, built by `make signoff` from a
-fresh clone at commit @COMMIT@ and signed off there (`SIGNOFF PASS`), then
+fresh clone at commit deb393a and signed off there (`SIGNOFF PASS`), then
 by the sign-off command's release run on the same layout.
 
 ![Routed layout](doc/layout.png)
@@ -22,7 +22,7 @@ three back-to-back couples near the south edge.
 
 ## Targets and results
 
-Figures are from run closure-12 (commit @COMMIT@, RTL eb3ddc0) and its whole
+Figures are from run closure-12 (commit deb393a, RTL eb3ddc0) and its whole
 sign-off run, recorded in runs/signoff.csv, unless another source is named.
 Paths through the SRAMs, the power and the drop rest on the SRAM's
 typical-only views and are estimates.
@@ -64,7 +64,7 @@ Closed:
   and bump map, scan insertion, placement, clock tree, routing, GDS and
   hand-off views, all rebuilt by `make signoff` from the committed files
 - sign-off: `make signoff SIGNOFF_RUN_FLAGS="-j 8 --record"`, from a fresh
-  clone with an empty build folder at commit @COMMIT@, ended on `SIGNOFF PASS
+  clone with an empty build folder at commit deb393a, ended on `SIGNOFF PASS
   cpr: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults
   and record), and every own check passed in the same run (`sign-off steps
   failed: 0`); `make release` then passed on the same layout
