@@ -396,7 +396,10 @@ die of 168.750 by 113.130 um (19,091 um2).
 
 The RTL is frozen at commit e580b66, and the outline is fixed at the core
 above from that commit on. A later RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. The one change since, at commit eb3ddc0, gives the
+configuration parser a held next state and keeps the answer-count select
+within its sums, because the equivalence report named both as sources of
+unknowns in the reference. The layout was rebuilt from that commit.
 
 .. list-table:: Pins by edge
    :header-rows: 1
