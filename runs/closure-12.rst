@@ -10,8 +10,9 @@ technology LEF allows and the bump map of scripts/power_sources.tcl. It was
 built by ``make signoff SIGNOFF_RUN_FLAGS="-j 8 --record"`` from a fresh
 clone at commit deb393a with an empty build folder, at eight threads, and
 the sign-off command and every own check passed in that run. Two earlier
-builds of the same flow at eight threads wrote the same DEF byte for byte
-(SHA-256 9468fdf7...).
+builds of the same flow at eight threads, at commit ce93a7c, wrote the same
+DEF byte for byte (SHA-256 9468fdf7...), and their GDS holds the same shapes
+(KLayout's layout comparison), differing only in time stamps.
 
 .. list-table::
    :header-rows: 1
@@ -56,23 +57,25 @@ builds of the same flow at eight threads wrote the same DEF byte for byte
      - unknowns of the reference taken as don't-care
      - unknowns of the reference free, none found
 
-Excerpt of the run:
+Excerpt of the run (sign-off at eight jobs beside other runs, so the times
+are long):
 
 .. code-block:: text
 
-   PASS  slack        42 of 42 items passed, 204 s
-   PASS  routing      6 of 6 items passed, 676 s
+   PASS  slack        42 of 42 items passed, 392 s
+   PASS  clocks       10 of 10 items passed, 1212 s
+   PASS  rtl          7 of 7 items passed, 1236 s
+           note: not a full proof: 1122 of 26040 compare points rest on 20000 random cycles
+   PASS  routing      6 of 6 items passed, 1365 s
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-   PASS  clocks       10 of 10 items passed, 758 s
-   PASS  drc          3 of 3 items passed, 801 s
+   PASS  drc          3 of 3 items passed, 1457 s
            note: the deck ran on 41 of the die's 204 windows; --seed draws others
            note: 17629 markers lie in 13 rules that stock blocks break too, and are not judged
-   PASS  mutants      2 of 2 items passed, 890 s
+   PASS  mutants      2 of 2 items passed, 1529 s
            note: survivor 104 (control): rtl/cpr_config.sv:225: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_cfg.head_q
-   PASS  ir           2 of 2 items passed, 970 s
-   PASS  rtl          7 of 7 items passed, 1080 s
-           note: not a full proof: 1122 of 26040 compare points rest on 20000 random cycles
+   PASS  ir           2 of 2 items passed, 1703 s
    SIGNOFF PASS cpr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   trunk_spacing: 5 items passed, 0 failed, 0 open
    HANDOFF PASS: 35 items passed
    sign-off steps failed: 0
 
