@@ -38,7 +38,9 @@ have a single corner.
        LVS deck, and found every wire, via, pin and cell of the database in
        the GDS
 
-       @DRC@ sign-off drc, on every one of the die's 204 windows over the draws listed in the run record
+       sign-off drc, which found no marker on any of the die's 204 windows
+       over 20 draws of its window sample (the run record of closure-12
+       lists the seeds)
    * - LEF abstract
      - ``cpr.lef``
      - written from the final database in the SS session, with M1 to M9

@@ -9,7 +9,9 @@ sources of unknowns. The layout has the clock trunk rule at a width that the
 technology LEF allows and the bump map of scripts/power_sources.tcl. It was
 built by ``make signoff SIGNOFF_RUN_FLAGS="-j 8 --record"`` from a fresh
 clone at commit deb393a with an empty build folder, at eight threads, and
-the sign-off command and every own check passed in that run. Two earlier
+the sign-off command and every own check passed in that run. Its
+``--record`` wrote runs/signoff.csv with the same figures as the file
+already held, so the file is unchanged. Two earlier
 builds of the same flow at eight threads, at commit ce93a7c, wrote the same
 DEF byte for byte (SHA-256 9468fdf7...), and their GDS holds the same shapes
 (KLayout's layout comparison), differing only in time stamps.
@@ -52,7 +54,7 @@ DEF byte for byte (SHA-256 9468fdf7...), and their GDS holds the same shapes
      - 2.39% and 2.27%
    * - DRC windows checked on the layout
      - 154 of 204
-     - @DRCWINDOWS@ of 204
+     - 204 of 204
    * - Equivalence in CI
      - unknowns of the reference taken as don't-care
      - unknowns of the reference free, none found
@@ -90,7 +92,82 @@ window read from the final DEF, and taking seeds greedily until the predicted
 draws covered every window. Each run was then counted from the windows it cut,
 located by the median of the via centres of each window file.
 
-@DRCTABLE@
+Seed 0 is the whole sign-off run. The others ran as ``signoff run
+signoff/cpr.toml --only drc --seed N``, each with its own ``--out``, on the
+build of commit ce93a7c, whose DEF and GDS shapes equal those of the release
+build. Every draw cut 41 windows and found no marker.
+
+.. list-table:: DRC draws on the closure-12 layout
+   :header-rows: 1
+
+   * - Seed
+     - New windows
+     - Windows checked so far
+   * - 0
+     - 41
+     - 41
+   * - 395
+     - 37
+     - 78
+   * - 14021
+     - 30
+     - 108
+   * - 1334
+     - 23
+     - 131
+   * - 5
+     - 17
+     - 148
+   * - 8391
+     - 12
+     - 160
+   * - 1212
+     - 8
+     - 168
+   * - 11991
+     - 6
+     - 174
+   * - 990
+     - 4
+     - 178
+   * - 12260
+     - 4
+     - 182
+   * - 3893
+     - 3
+     - 185
+   * - 4261
+     - 3
+     - 188
+   * - 7045
+     - 3
+     - 191
+   * - 13702
+     - 3
+     - 194
+   * - 439
+     - 2
+     - 196
+   * - 888
+     - 2
+     - 198
+   * - 3363
+     - 2
+     - 200
+   * - 15106
+     - 2
+     - 202
+   * - 168
+     - 1
+     - 203
+   * - 182
+     - 1
+     - 204
+
+All 204 windows were checked over the 20 draws, and none holds a marker.
+Seventeen of the draws cut exactly the predicted windows, and three (seeds
+990, 1334 and 15106) each cut one other window, which the later draws still
+covered.
 
 Equivalence
 ===========

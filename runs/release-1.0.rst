@@ -8,14 +8,30 @@ deb393a with an empty build folder, ran the sign-off command with
 ``--record`` and every own check, and ended on ``sign-off steps failed: 0``.
 ``make release`` then ran the sign-off command's release run on the same
 build, which compares its figures with the record. The figures and the
-closure work behind them are in the run record of closure-12.
+closure work behind them are in the run record of closure-12. Sign-off's
+drc sample was drawn 20 times on this layout, and the draws covered all 204
+windows without a marker.
 
 Release run
 ===========
 
 .. code-block:: text
 
-@RELEASE@
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  equiv        6 of 6 items passed, 246 s
+   PASS  slack        42 of 42 items passed, 309 s
+   PASS  lvs          7 of 7 items passed, 380 s
+   PASS  clocks       10 of 10 items passed, 1197 s
+   PASS  drc          3 of 3 items passed, 1233 s
+   PASS  mutants      2 of 2 items passed, 1293 s
+   PASS  power        3 of 3 items passed, 1326 s
+   PASS  rtl          7 of 7 items passed, 1377 s
+   PASS  ir           2 of 2 items passed, 1486 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cpr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Views
 =====
@@ -29,7 +45,26 @@ bytes but the same shapes.
 
    * - File
      - SHA-256
-@VIEWS@
+   * - ``README.rst``
+     - ``36f3b470861f672ad86b228c0699ff9fa37c7347f6f998cb5e8e7d0fff8c4aa4``
+   * - ``cpr.gds``
+     - ``916c65d1fedeead3569908aaf3ac6c7c594493534231cb584b7a846f015cb9db``
+   * - ``cpr.lef``
+     - ``54bd195eeed2fb84f2fe24dcd48886476fd756232b79a2b56bb3e6dd9683e943``
+   * - ``cpr.v``
+     - ``0c84f3ccc20b89ff622e6bd06874deff12e114d7c8dd557bc9c1c5cfe8ad8ea7``
+   * - ``cpr.spef``
+     - ``d375a7e91608c4464a8a279ffec9bf2bc639cc25b9306bbc769ce48b2a7af103``
+   * - ``cpr_ss.lib``
+     - ``039154af220a1b651ee198ad15a74876ed580e070192ba92abd568c4ba94e62c``
+   * - ``cpr_ff.lib``
+     - ``bdef02c9fab21ad9484a3f7ff5f1e902c58b885d04b21660d87b62c1e781b9fe``
+   * - ``cpr_func.sdc``
+     - ``2a5fca2cd92b8feaa58c1326a16d5a6f1d6a487967b5fb2d5580877db0255ab2``
+   * - ``cpr_shift.sdc``
+     - ``dae141808430d29a2f9d73d56f38f569d82f55d8b62a88f5812d0f32fb3ca73e``
+   * - ``cpr_func_model.sdc``
+     - ``d3b72c947741e674bf0e38488ff0d339543ae107ed16854c4f008e48ab3ece85``
 
 Bad inputs
 ==========

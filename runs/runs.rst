@@ -89,6 +89,6 @@ those figures are estimates.
      - 0
      - +5.8, sign-off +5.8
      - 0
-     - 0 (sign-off drc, @DRCWINDOWS@ of 204 windows over @DRCDRAWS@ draws)
+     - 0 (sign-off drc, 204 of 204 windows over 20 draws)
      - 7,276
      - 49,663

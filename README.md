@@ -67,9 +67,10 @@ Closed:
   clone with an empty build folder at commit deb393a, ended on `SIGNOFF PASS
   cpr: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults
   and record), and every own check passed in the same run (`sign-off steps
-  failed: 0`); `make release` then passed on the same layout
-- closure (runs/closure-12.rst): DRC on @DRCWINDOWS@ of the die's 204
-  windows over @DRCDRAWS@ draws, all clean; the equivalence proof in CI with
+  failed: 0`); `make release` then ended on `SIGNOFF PASS cpr: 29
+  passed` on the same layout, its record compared (runs/release-1.0.rst)
+- closure (runs/closure-12.rst): DRC on 204 of the die's 204
+  windows over 20 draws, all clean; the equivalence proof in CI with
   unknowns of the reference free; the drop at SS and FF; the clock trunk rule
   on 254.1 um of M6 and M7 with its double spacing measured; the worst paths,
   loop registers and congestion recorded; the surviving mutant argued in the
