@@ -178,7 +178,7 @@ and the answer-count select indexed a sum past its width. RTL commit eb3ddc0
 gives the parser its held value and bounds the select, and the reference then
 holds none. The proof in CI runs with unknowns of the reference free, and it
 stops on any new unknown of the reference unless it is listed with a reason
-(tools/README.rst gives the form).
+(the tools' notes, Equivalence, give the form).
 
 Static drop per corner
 ======================

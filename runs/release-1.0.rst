@@ -94,7 +94,7 @@ were run again and caught:
 Not run or not checked
 ======================
 
-The release rests on the items that runs/closure-12.rst lists as not run or
-not checked. In short, the rtl comparison is partly random, scan capture is
-not simulated, the SRAM figures are estimates, and the block has not been
-timed in a parent.
+The release rests on the items that the run record of closure-12 lists as
+not run or not checked. In short, the rtl comparison is partly random, scan
+capture is not simulated, the SRAM figures are estimates, and the block has
+not been timed in a parent.

@@ -68,15 +68,15 @@ Closed:
   cpr: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults
   and record), and every own check passed in the same run (`sign-off steps
   failed: 0`); `make release` then ended on `SIGNOFF PASS cpr: 29
-  passed` on the same layout, its record compared (runs/release-1.0.rst)
-- closure (runs/closure-12.rst): DRC on 204 of the die's 204
+  passed` on the same layout, its record compared (run record, Release 1.0)
+- closure (run record, Closure layout): DRC on all of the die's 204
   windows over 20 draws, all clean; the equivalence proof in CI with
   unknowns of the reference free; the drop at SS and FF; the clock trunk rule
   on 254.1 um of M6 and M7 with its double spacing measured; the worst paths,
   loop registers and congestion recorded; the surviving mutant argued in the
   specification's Test section
 - hand-off views checked against the layout (`make handoff-check`, 35 items)
-  and the integration notes (doc/integration.rst)
+  and the integration notes for the chip
 
 Open or weak, each written down here rather than waived:
 
@@ -134,15 +134,16 @@ alone), the final netlist, one SPEF and a plain SDC for each mode, with a
 README that says what each file holds. The clock latency from the `clk` pin
 is 183.9 ps mean at SS and 116.0 ps at FF over every register and SRAM
 clock pin, and the lane logic's clock tree must be balanced to it. The
-integration notes (doc/integration.rst) give the views and their checks, the
+integration notes give the views and their checks, the
 clock, port timing, outline and layers, power and bump sites, reset,
 configuration and scan.
 
 ## Documents
 
-- doc/spec.rst: the specification, with its floorplan, clocking and budgets
-- doc/interface.rst: ports, registers and packet format
-- doc/integration.rst: the integration notes for the chip
-- doc/design_review.rst: the review of the plan and the tests that cover it
-- runs/: the table of layout runs and a record of each run that decided
-  something, with runs/closure-12.rst for the released layout
+- [Carrier phase recovery: specification](doc/spec.rst), with its floorplan, clocking and budgets
+- [Carrier phase recovery: interface](doc/interface.rst): ports, registers and packet format
+- [Carrier phase recovery: integration notes](doc/integration.rst) for the chip
+- [Design review](doc/design_review.rst): the review of the plan and the tests that cover it
+- [Runs](runs/runs.rst): the table of layout runs and a record of each run
+  that decided something, with [Closure layout](runs/closure-12.rst) for the
+  released layout and [Release 1.0](runs/release-1.0.rst)
