@@ -41,7 +41,7 @@ typical-only views and are estimates.
 | Pin sides | lanes south in order, phases north, configuration east beside `clk` | met | `make check-floorplan`, `make handoff-check` |
 | Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 | sign-off routing |
 | Static IR drop | 3% per rail at SS, 3 mW per SRAM | SS 2.70% VDD (17.0 mV of 0.63 V), 2.54% VSS; TT 2.39% VDD, 2.27% VSS; FF 2.28% VDD, 2.16% VSS | sign-off ir at each corner |
-| Power at the workload | no limit (the plan estimated 40 to 60 mW) | 85.11 mW at TT (SS 79.7 mW, FF 94.3 mW) | sign-off power |
+| Power at the workload | no limit (the plan estimated 40 to 60 mW) | 85.11 mW at TT, 55.2 mW of it in the SRAMs (estimate); SS 79.7 mW, FF 94.3 mW | sign-off power |
 | Error-to-phase latency | at most 18 cycles beyond the delay | 16 cycles | testbench, sign-off bench |
 | Throughput | one word in and one phase out per subcarrier per cycle | 100% | testbench, sign-off bench |
 | Loop registers | close at 889 ps, no retiming across them | `theta_q` +34.1 ps, `freq_q` +106.6 ps, `acc_q` +13.0 ps (placement estimate of wires), every bit kept by name, single cycle, no exception | `make loop-timing` |
