@@ -1,3 +1,7 @@
+`ifndef CPR_TOP
+`define CPR_TOP cpr
+`endif
+
 module cpr_scan_tb #(
   parameter int SUBCARRIERS = 12
 );
@@ -24,7 +28,7 @@ module cpr_scan_tb #(
   logic                       cfg_out_ready;
   logic [15:0]                cfg_out_data;
 
-  cpr u_dut (
+  `CPR_TOP u_dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .lane_valid    (lane_valid),

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the configuration under test
+`ifndef CPR_TOP
+`define CPR_TOP cpr
+`endif
+
 module cpr_tb;
 
   import cpr_model_pkg::*;
@@ -30,7 +35,7 @@ module cpr_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  cpr dut (
+  `CPR_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .lane_valid(lane_valid),
