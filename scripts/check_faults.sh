@@ -1,5 +1,5 @@
 #!/bin/bash
-# Each tests/faults/NAME.sh builds a bad input and names the check and the
+# Each tests/cases/faults/NAME.sh builds a bad input and names the check and the
 # verdict line that must catch it. A fault passes only when that check exits
 # non-zero and prints that line.
 cd "$(dirname "$0")/.."
@@ -10,7 +10,7 @@ mkdir -p "$work"
 
 caught=0
 missed=0
-for fault in ${FAULTS:-tests/faults/*.sh}; do
+for fault in ${FAULTS:-tests/cases/faults/*.sh}; do
   name=$(basename "$fault" .sh)
   log="$work/$name.log"
   rm -f "$log" "$work/$name.check" "$work/$name.expect"

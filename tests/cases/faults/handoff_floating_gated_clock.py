@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+TOP = os.environ.get("TOP", "cpr")
+
 REGISTER = r"\g_pair[0].u_column.u_est0.shadow_q[1]$_DFF_P_"
 
 if len(sys.argv) != 3:
@@ -17,17 +19,17 @@ for name in os.listdir(handoff):
     target = os.path.join(bad, name)
     if os.path.lexists(target):
         os.remove(target)
-    if name != "cpr.v":
+    if name != f"{TOP}.v":
         os.symlink(os.path.abspath(os.path.join(handoff, name)), target)
 
-with open(os.path.join(handoff, "cpr.v")) as handle:
+with open(os.path.join(handoff, f"{TOP}.v")) as handle:
     text = handle.read()
 start = text.find(f" {REGISTER} ")
 end = text.find(";", start)
 if start < 0:
-    sys.exit(f"handoff_floating_gated_clock: no register {REGISTER} in cpr.v")
+    sys.exit(f"handoff_floating_gated_clock: no register {REGISTER} in {TOP}.v")
 instance, count = re.subn(r"\.CLK\([^()]*\)", ".CLK()", text[start:end])
 if count != 1:
     sys.exit(f"handoff_floating_gated_clock: {REGISTER} has {count} CLK connections, not one")
-with open(os.path.join(bad, "cpr.v"), "w") as handle:
+with open(os.path.join(bad, f"{TOP}.v"), "w") as handle:
     handle.write(text[:start] + instance + text[end:])

@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+TOP = os.environ.get("TOP", "cpr")
+
 PIN = "lane_data[100]"
 SHIFT_UM = 0.072
 
@@ -17,15 +19,15 @@ for name in os.listdir(handoff):
     target = os.path.join(bad, name)
     if os.path.lexists(target):
         os.remove(target)
-    if name != "cpr.lef":
+    if name != f"{TOP}.lef":
         os.symlink(os.path.abspath(os.path.join(handoff, name)), target)
 
-with open(os.path.join(handoff, "cpr.lef")) as handle:
+with open(os.path.join(handoff, f"{TOP}.lef")) as handle:
     text = handle.read()
 start = text.find(f"  PIN {PIN}\n")
 end = text.find(f"  END {PIN}\n", start)
 if start < 0 or end < 0:
-    sys.exit(f"handoff_moved_pin: no pin {PIN} in cpr.lef")
+    sys.exit(f"handoff_moved_pin: no pin {PIN} in {TOP}.lef")
 
 
 def shift(match):
@@ -36,5 +38,5 @@ def shift(match):
 block, count = re.subn(r"RECT\s+([-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+)\s*;", shift, text[start:end])
 if count == 0:
     sys.exit(f"handoff_moved_pin: pin {PIN} has no RECT")
-with open(os.path.join(bad, "cpr.lef"), "w") as handle:
+with open(os.path.join(bad, f"{TOP}.lef"), "w") as handle:
     handle.write(text[:start] + block + text[end:])

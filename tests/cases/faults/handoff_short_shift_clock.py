@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+TOP = os.environ.get("TOP", "cpr")
+
 PERIOD_PS = 100
 
 if len(sys.argv) != 3:
@@ -17,13 +19,13 @@ for name in os.listdir(handoff):
     target = os.path.join(bad, name)
     if os.path.lexists(target):
         os.remove(target)
-    if name != "cpr_shift.sdc":
+    if name != f"{TOP}_shift.sdc":
         os.symlink(os.path.abspath(os.path.join(handoff, name)), target)
 
-with open(os.path.join(handoff, "cpr_shift.sdc")) as handle:
+with open(os.path.join(handoff, f"{TOP}_shift.sdc")) as handle:
     text = handle.read()
 text, count = re.subn(r"(create_clock -name core_clk -period )\S+", rf"\g<1>{PERIOD_PS}", text)
 if count != 1:
-    sys.exit(f"handoff_short_shift_clock: {count} core_clk definitions in cpr_shift.sdc, not one")
-with open(os.path.join(bad, "cpr_shift.sdc"), "w") as handle:
+    sys.exit(f"handoff_short_shift_clock: {count} core_clk definitions in {TOP}_shift.sdc, not one")
+with open(os.path.join(bad, f"{TOP}_shift.sdc"), "w") as handle:
     handle.write(text)

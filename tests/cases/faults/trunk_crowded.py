@@ -6,7 +6,7 @@ import sys
 
 import klayout.db as db
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts"))
 import trunk_spacing
 
 GAP_UM = 0.040
