@@ -1,13 +1,29 @@
+# configurations of the block: cpr (release 1.0, twelve subcarriers) and cpr16
+# (sixteen subcarriers), each with its own top, design file and build folder
+CONFIG ?= cpr
+ifeq ($(CONFIG),cpr)
 TOP := cpr
-SUBCARRIERS ?= 12
-
+SUBCARRIERS := 12
+TOP_PARAMETERS := SUBCARRIERS=12
+DESIGN := design.json
 BUILD := build
+else ifeq ($(CONFIG),cpr16)
+TOP := cpr16
+SUBCARRIERS := 16
+TOP_PARAMETERS :=
+DESIGN := designs/cpr16.json
+BUILD := build/cpr16
+else
+$(error CONFIG is cpr or cpr16, not $(CONFIG))
+endif
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_HOME ?= /opt/signoff
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
-$(error no RTL files read from design.json)
+$(error no RTL files read from $(DESIGN))
 endif
 SDC_FUNC := constraints/cpr_func.sdc
 
@@ -61,7 +77,7 @@ define scan-shift
 @PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py $(1) $(2) > $(2)/trace.log 2>&1; trace=$$?; \
   grep -E '^trace' $(2)/trace.log; \
   start=$$(date +%s); \
-  $(call simulate-netlist,-f $(2)/cells.f model/fakeregfile_128x64.sv $(1) tb/cpr_scan_tb.sv,cpr_scan_tb,-G SUBCARRIERS=$(SUBCARRIERS) -f $(2)/chains.args) \
+  $(call simulate-netlist,-f $(2)/cells.f model/fakeregfile_128x64.sv $(1) tb/cpr_scan_tb.sv,cpr_scan_tb,-D CPR_TOP=$(TOP) -G SUBCARRIERS=$(SUBCARRIERS) -f $(2)/chains.args) \
     > $(2)/shift.log 2>&1; shift=$$?; \
   grep -E '^(chain|SCAN)' $(2)/shift.log; \
   echo "shift simulation: exit $$shift, $$(( $$(date +%s) - start )) s, log $(2)/shift.log"; \
@@ -80,8 +96,8 @@ scan-shift-fault: $(addprefix scan-fault-,$(SCAN_FAULTS))
 
 scan-fault-%:
 	@mkdir -p $(SCAN_DIR)/$*
-	@python3 tests/faults/$*.py $(SCAN_NETLIST) $(SCAN_DIR)/$*/cpr.v
-	@if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/$*/cpr.v SCAN_DIR=$(SCAN_DIR)/$*; then \
+	@python3 tests/cases/faults/$*.py $(SCAN_NETLIST) $(SCAN_DIR)/$*/$(TOP).v
+	@if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/$*/$(TOP).v SCAN_DIR=$(SCAN_DIR)/$*; then \
 	  echo "MISSED $*: scan-shift passed"; exit 1; \
 	elif grep -qE '$($*_EXPECT)' $(SCAN_DIR)/$*/shift.log && [ "$$(tail -n 1 $(SCAN_DIR)/$*/shift.log)" = "SCAN FAIL" ]; then \
 	  echo "CAUGHT $*: $$(grep -m1 -E '$($*_EXPECT)' $(SCAN_DIR)/$*/shift.log)"; \
@@ -92,7 +108,7 @@ scan-fault-%:
 # short four-state runs of the top testbench, passing only on BENCH PASS
 FOUR_STATE_TESTS := reset short_reset
 FOUR_STATE_DIR ?= $(SCAN_DIR)/four-state
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
 
 define four-state
 @mkdir -p $(2)
@@ -113,7 +129,7 @@ four-state:
 	$(call four-state,$(RTL_FILES),$(FOUR_STATE_DIR))
 
 four-state-fault:
-	@python3 tests/faults/unreset_answer_fill.py $(SCAN_DIR)/unreset_answer_fill $(RTL_FILES)
+	@python3 tests/cases/faults/unreset_answer_fill.py $(SCAN_DIR)/unreset_answer_fill $(RTL_FILES)
 	@if $(MAKE) --no-print-directory four-state RTL_FILES="$(addprefix $(SCAN_DIR)/unreset_answer_fill/,$(RTL_FILES))" \
 	    FOUR_STATE_DIR=$(SCAN_DIR)/unreset_answer_fill/logs; then \
 	  echo "MISSED unreset_answer_fill: four-state passed"; exit 1; \
@@ -138,7 +154,7 @@ define handoff-check
 @mkdir -p $(2)
 @start=$$(date +%s); \
   PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/handoff_check.py --handoff $(1) --def $(FLOW_BUILD)/final.def \
-    --limits signoff/cpr.limits.toml --work $(2) --sta $(STA) --jobs $(HANDOFF_CHECK_JOBS) > $(2)/check.log 2>&1; \
+    --limits signoff/$(TOP).limits.toml --top $(TOP) --work $(2) --sta $(STA) --jobs $(HANDOFF_CHECK_JOBS) > $(2)/check.log 2>&1; \
   status=$$?; \
   grep -E '^(PASS|FAIL|OPEN|FIGURE|HANDOFF) ' $(2)/check.log; \
   echo "hand-off check: exit $$status, $$(( $$(date +%s) - start )) s, log $(2)/check.log"; \
@@ -159,7 +175,7 @@ floating_gated_clock_EXPECT := ^FAIL  gated_shift_ss: stand-in .*not constrained
 handoff-check-fault: $(addprefix handoff-fault-,$(HANDOFF_FAULTS))
 
 handoff-fault-%: handoff
-	@python3 tests/faults/handoff_$*.py $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)/$*/views
+	@TOP=$(TOP) python3 tests/cases/faults/handoff_$*.py $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)/$*/views
 	@if $(MAKE) --no-print-directory HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)/$* handoff-check-views \
 	    HANDOFF_CHECKED=$(HANDOFF_CHECK_DIR)/$*/views > /dev/null 2>&1; then \
 	  echo "MISSED $*: handoff-check passed"; exit 1; \
@@ -183,7 +199,7 @@ handoff-check-views:
 # (make release).
 .PHONY: signoff
 SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_STEPS := "signoff run signoff/cpr.toml $(SIGNOFF_RUN_FLAGS)" \
+SIGNOFF_STEPS := "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS)" \
   "$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_DIR=$(BUILD)/scan/final" \
   "$(MAKE) --no-print-directory four-state" \
   "$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FLOW_BUILD)/final.def" \
@@ -194,8 +210,8 @@ SIGNOFF_STEPS := "signoff run signoff/cpr.toml $(SIGNOFF_RUN_FLAGS)" \
   "$(MAKE) --no-print-directory handoff-check" \
   "$(MAKE) --no-print-directory clock-latency" \
   "$(MAKE) --no-print-directory worst-paths" \
-  "signoff run signoff/cpr.toml --only power,ir -D power_corner=SS --out $(BUILD)/signoff-power-SS" \
-  "signoff run signoff/cpr.toml --only power,ir -D power_corner=FF --out $(BUILD)/signoff-power-FF"
+  "signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=SS --out $(BUILD)/signoff-power-SS" \
+  "signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=FF --out $(BUILD)/signoff-power-FF"
 
 signoff: gds handoff
 	@failed=0; \
@@ -209,7 +225,7 @@ signoff: gds handoff
 # the release run of the sign-off command on the layout that make signoff left
 .PHONY: release
 release:
-	signoff run signoff/cpr.toml --release -j $(THREADS) --out $(BUILD)/signoff-release
+	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff-release
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(EQ_DIR) $(BUILD)/handoff

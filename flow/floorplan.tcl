@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/libs.tcl
 suppress_message ORD 2011
 read_technology
 read_verilog $::env(SYNTH_NETLIST)
-link_design cpr
+link_design $::env(TOP)
 
 set block [ord::get_db_block]
 set db [ord::get_db]

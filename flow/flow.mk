@@ -1,7 +1,7 @@
 # Each stage reruns only when the content of its inputs changes: its .inputs
 # file holds their checksums and is rewritten only when they differ.
 
-FLOW_BUILD ?= build/flow
+FLOW_BUILD ?= $(BUILD)/flow
 FLOW_SDC ?= constraints/cpr_flow.sdc
 FLOW_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -9,7 +9,7 @@ SRAM_LIB ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 OPENROAD ?= openroad
 CTS_OPTIONS ?=
 
-FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(PLATFORM_DIR) SUBCARRIERS=$(SUBCARRIERS) \
+FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) SUBCARRIERS=$(SUBCARRIERS) \
   SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) SYNTH_NETLIST=$(abspath $(FLOW_NETLIST)) SDC=$(abspath $(FLOW_SDC)) \
   CTS_OPTIONS="$(CTS_OPTIONS)"
 FLOW_COMMON = flow/settings.tcl flow/libs.tcl
@@ -41,7 +41,7 @@ $(FLOW_ENV) $(LAYOUT) $(LAYOUT_FLAGS) -log $(FLOW_BUILD)/$(1).log flow/$(1).tcl 
 endef
 
 $(FLOW_BUILD)/1_floorplan.inputs: $(FLOW_NETLIST) FORCE
-	$(call flow-inputs,$(FLOW_NETLIST) $(SRAM_LEF) $(FLOW_COMMON) flow/floorplan.tcl,SUBCARRIERS=$(SUBCARRIERS))
+	$(call flow-inputs,$(FLOW_NETLIST) $(SRAM_LEF) $(FLOW_COMMON) flow/floorplan.tcl,TOP=$(TOP) SUBCARRIERS=$(SUBCARRIERS))
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.inputs
 	$(call flow-stage,floorplan)
 
@@ -120,7 +120,7 @@ $(FLOW_BUILD)/$(TOP).gds: $(FLOW_BUILD)/gds.inputs
 	tail -1 $(FLOW_BUILD)/stream.log
 
 # hand-off views, each timing view from a session with its corner alone
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/$(TOP).lef \
@@ -132,18 +132,18 @@ handoff: $(HANDOFF_VIEWS)
 # $(call handoff-session,STEP,CORNER,MODE,LOG) runs flow/handoff.tcl once
 define handoff-session
 @mkdir -p $(HANDOFF_DIR)
-HANDOFF_STEP=$(1) CORNER=$(2) MODE=$(3) MODE_SDC=constraints/$(TOP)_$(3).sdc HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(FLOW_ENV) \
+HANDOFF_STEP=$(1) CORNER=$(2) MODE=$(3) MODE_SDC=constraints/cpr_$(3).sdc HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(FLOW_ENV) \
   $(LAYOUT) $(LAYOUT_FLAGS) -log $(HANDOFF_DIR)/$(4).log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/$(4).log; exit 1; }
 endef
 
 # the extraction and the functional constraints at SS, then the shift constraints on that SPEF
-$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FLOW_BUILD)/final.odb constraints/$(TOP)_func.sdc $(SIGNOFF_HOME)/sdc.tcl flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FLOW_BUILD)/final.odb constraints/cpr_func.sdc $(SIGNOFF_HOME)/sdc.tcl flow/handoff.tcl
 	$(call handoff-session,extract,ss,func,handoff_func)
 	@grep -h '^reference register' $(HANDOFF_DIR)/handoff_func.log
 	@test -f $(HANDOFF_DIR)/$(TOP).spef && test -f $(HANDOFF_DIR)/$(TOP)_func_model.sdc
 $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_DIR)/$(TOP)_func.sdc
 	@test -f $@
-$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_func.sdc constraints/cpr_shift.sdc
 	$(call handoff-session,constraints,ss,shift,handoff_shift)
 	@grep -h '^reference register' $(HANDOFF_DIR)/handoff_shift.log
 

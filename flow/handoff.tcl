@@ -5,7 +5,8 @@ source $::env(FLOW_DIR)/libs.tcl
 set corner $::env(CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
 set step $::env(HANDOFF_STEP)
-set spef $handoff_dir/cpr.spef
+set top $::env(TOP)
+set spef $handoff_dir/$top.spef
 file mkdir $handoff_dir
 read_libraries [list $corner]
 read_db $build_dir/final.odb
@@ -68,7 +69,7 @@ if {$step in {extract constraints}} {
   }
   close $source
 
-  set target [open $handoff_dir/cpr_$mode.sdc w]
+  set target [open $handoff_dir/${top}_$mode.sdc w]
   puts $target [string trimright [join $lines \n]]
   close $target
 
@@ -81,7 +82,7 @@ if {$step in {extract constraints}} {
         lappend model_lines $line
       }
     }
-    set target [open $handoff_dir/cpr_func_model.sdc w]
+    set target [open $handoff_dir/${top}_func_model.sdc w]
     puts $target [string trimright [join $model_lines \n]]
     close $target
   }
@@ -89,9 +90,9 @@ if {$step in {extract constraints}} {
 
 # timing model and abstract
 if {$step eq "model"} {
-  read_sdc $handoff_dir/cpr_func_model.sdc
-  write_timing_model -corner $corner -library_name cpr_$corner $handoff_dir/cpr_$corner.lib
+  read_sdc $handoff_dir/${top}_func_model.sdc
+  write_timing_model -corner $corner -library_name ${top}_$corner $handoff_dir/${top}_$corner.lib
   if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/cpr.lef
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
   }
 }

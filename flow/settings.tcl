@@ -12,8 +12,14 @@ set vt_tags {L R SL}
 
 # floorplan
 set utilization 0.48
-# core outline fixed at RTL freeze (RTL e580b66, 12 subcarriers)
-set frozen_core {167.670 112.050}
+# Core outlines fixed at RTL freeze, by top. A configuration without one
+# takes its core from its netlist at the starting utilization.
+set frozen_cores {
+  cpr {167.670 112.050}
+}
+if {[dict exists $frozen_cores $::env(TOP)]} {
+  set frozen_core [dict get $frozen_cores $::env(TOP)]
+}
 set core_margin 0.54
 set aspect 1.5
 set sram_area 280.9

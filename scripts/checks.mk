@@ -1,12 +1,12 @@
 # own checks on the layout, each in a fresh OpenROAD session from the project root
 OPENROAD ?= openroad
-CHECK_DIR ?= build/checks
-FLOW_BUILD ?= build/flow
+CHECK_DIR ?= $(BUILD)/checks
+FLOW_BUILD ?= $(BUILD)/flow
 PLACED_DEF ?= $(FLOW_BUILD)/4_global_place.def
 CTS_DEF ?= $(FLOW_BUILD)/6_cts.def
 FINAL_DEF ?= $(FLOW_BUILD)/final.def
 FLOW_SETTINGS ?= flow/settings.tcl
-SIGNOFF_DIR ?= build/signoff/cpr
+SIGNOFF_DIR ?= build/signoff/$(TOP)
 
 .PHONY: ci check-floorplan clock-tree vt-mix loop-timing check-faults power-sources clock-latency trunk-spacing trunk-spacing-fault
 
@@ -24,7 +24,7 @@ define run-check
 endef
 
 check-floorplan:
-	$(call run-check,check_floorplan,DEF=$(PLACED_DEF) SETTINGS=$(FLOW_SETTINGS))
+	$(call run-check,check_floorplan,DEF=$(PLACED_DEF) SETTINGS=$(FLOW_SETTINGS) TOP=$(TOP))
 
 clock-tree:
 	$(call run-check,clock_tree,DEF=$(CTS_DEF) SPEF=$(SPEF))
@@ -33,7 +33,7 @@ vt-mix:
 	$(call run-check,vt_mix,DEF=$(FINAL_DEF))
 
 loop-timing:
-	$(call run-check,loop_timing,DEF=$(FINAL_DEF) SPEF=$(SPEF) SDC=$(LOOP_SDC) NETLIST=$(LOOP_NETLIST))
+	$(call run-check,loop_timing,DEF=$(FINAL_DEF) SPEF=$(SPEF) SDC=$(LOOP_SDC) NETLIST=$(LOOP_NETLIST) TOP=$(TOP))
 
 # clock latency from the clk pin on the final layout, each corner in its own session
 LATENCY_CORNERS ?= ss ff
@@ -49,13 +49,13 @@ clock-latency:
 	done; \
 	[ $$failed -eq 0 ]
 
-# every own check must fail on its bad input in tests/faults
+# every own check must fail on its bad input in tests/cases/faults
 check-faults:
 	@PLACED_DEF=$(PLACED_DEF) CTS_DEF=$(CTS_DEF) CHECK_DIR=$(CHECK_DIR) scripts/check_faults.sh
 
 # bump sites over the block, as [power] sources for sign-off
 power-sources:
-	$(call run-check,power_sources,DEF=$(FINAL_DEF))
+	$(call run-check,power_sources,DEF=$(FINAL_DEF) SIGNOFF_TOML=$(SIGNOFF_CONFIG))
 
 # sign-off's worst endpoints, each path summed up by what binds it
 .PHONY: worst-paths
@@ -67,7 +67,7 @@ worst-paths:
 
 # spacing of the clock trunk on M6 and M7, measured on the routed layout,
 # since the sign-off routing check holds rule nets to the LEF spacing only
-TRUNK_GDS ?= $(FLOW_BUILD)/cpr.gds
+TRUNK_GDS ?= $(FLOW_BUILD)/$(TOP).gds
 TRUNK_LOG ?= $(CHECK_DIR)/trunk_spacing.log
 
 trunk-spacing:
@@ -84,8 +84,8 @@ trunk_crowded_EXPECT := ^FAIL  spacing_M6: .*nearest other metal 0\.040 um
 
 trunk-spacing-fault:
 	@mkdir -p $(TRUNK_FAULT_DIR)
-	@PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) tests/faults/trunk_crowded.py $(FINAL_DEF) $(TRUNK_GDS) $(TRUNK_FAULT_DIR)/cpr.gds
-	@if $(MAKE) --no-print-directory trunk-spacing TRUNK_GDS=$(TRUNK_FAULT_DIR)/cpr.gds TRUNK_LOG=$(TRUNK_FAULT_DIR)/check.log > /dev/null 2>&1; then \
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) tests/cases/faults/trunk_crowded.py $(FINAL_DEF) $(TRUNK_GDS) $(TRUNK_FAULT_DIR)/$(TOP).gds
+	@if $(MAKE) --no-print-directory trunk-spacing TRUNK_GDS=$(TRUNK_FAULT_DIR)/$(TOP).gds TRUNK_LOG=$(TRUNK_FAULT_DIR)/check.log > /dev/null 2>&1; then \
 	  echo "MISSED trunk_crowded: trunk-spacing passed"; exit 1; \
 	elif grep -qE '$(trunk_crowded_EXPECT)' $(TRUNK_FAULT_DIR)/check.log && tail -n 1 $(TRUNK_FAULT_DIR)/check.log | grep -qE '^trunk_spacing: .*, [1-9][0-9]* failed'; then \
 	  echo "CAUGHT trunk_crowded: $$(grep -m1 -E '$(trunk_crowded_EXPECT)' $(TRUNK_FAULT_DIR)/check.log)"; \

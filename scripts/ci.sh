@@ -58,8 +58,8 @@ scan_shift_fault() {
 
 # the clock tree's skew fault needs a tree, which CI doesn't build
 faults() {
-  echo "not run here: tests/faults/skewed_leaf.sh, which needs a clock tree"
-  needs "$placed_def" && FAULTS="$(ls tests/faults/*.sh | grep -v skewed_leaf)" make check-faults PLACED_DEF="$placed_def"
+  echo "not run here: tests/cases/faults/skewed_leaf.sh, which needs a clock tree"
+  needs "$placed_def" && FAULTS="$(ls tests/cases/faults/*.sh | grep -v skewed_leaf)" make check-faults PLACED_DEF="$placed_def"
 }
 
 # sources: lock, design, bench, coverage and mutants

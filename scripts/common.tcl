@@ -85,7 +85,7 @@ proc read_layout {def {netlist ""}} {
   read_lef $::platform_dir/lef/$::sram_master.lef
   if {$netlist ne ""} {
     read_verilog [need_file $netlist]
-    link_design cpr
+    link_design [setting TOP cpr]
   } else {
     read_def [need_file $def]
   }

@@ -64,11 +64,15 @@ def finish():
     sys.exit(1)
 
 
+# the block's name, which names its views
+TOP = "cpr"
+
+
 # views present
 
 def check_files(handoff):
-    names = ["cpr.gds", "cpr.lef", "cpr.v", "cpr.spef", "cpr_func.sdc", "cpr_shift.sdc"]
-    names += [f"cpr_{corner}.lib" for corner in CORNERS]
+    names = [f"{TOP}.{kind}" for kind in ("gds", "lef", "v", "spef")] + [f"{TOP}_{mode}.sdc" for mode in MODES]
+    names += [f"{TOP}_{corner}.lib" for corner in CORNERS]
     missing = [name for name in names
                if not os.path.isfile(os.path.join(handoff, name)) or os.path.getsize(os.path.join(handoff, name)) == 0]
     verdict("files", not missing,
@@ -88,7 +92,7 @@ SDC_COMMANDS = {
 
 
 def check_sdc(handoff, mode):
-    path = os.path.join(handoff, f"cpr_{mode}.sdc")
+    path = os.path.join(handoff, f"{TOP}_{mode}.sdc")
     problems = []
     commands = 0
     with open(path) as handle:
@@ -222,7 +226,7 @@ def check_lef(lef_path, def_path):
     width, height = x1 - x0, y1 - y0
     size = lef.get("size")
     lef_size = (round(size[0] * 1000), round(size[1] * 1000)) if size else None
-    verdict("lef_die", lef.get("name") == "cpr" and lef_size == (width, height),
+    verdict("lef_die", lef.get("name") == TOP and lef_size == (width, height),
             f"LEF {lef.get('name')} {size[0] if size else '?'} x {size[1] if size else '?'} um, "
             f"DEF die {width / 1000:.3f} x {height / 1000:.3f} um")
     figure("lef_die_um", f"{width / 1000:.3f}x{height / 1000:.3f}")
@@ -282,7 +286,7 @@ def write_wrapper(netlist, path):
         raise ValueError(f"no port declarations in {netlist}")
     lines = [f"module cpr_wrapper ({', '.join(name for _, _, name in ports)});"]
     lines += [f"  {direction} {width + ' ' if width else ''}{name};" for direction, width, name in ports]
-    lines.append(f"  cpr block ({', '.join(f'.{name}({name})' for _, _, name in ports)});")
+    lines.append(f"  {TOP} block ({', '.join(f'.{name}({name})' for _, _, name in ports)});")
     lines.append("endmodule")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -315,7 +319,7 @@ def write_model_sdc(limits, ports, handoff, reference, path):
         "set_propagated_clock [all_clocks]",
     ]
     kept = 0
-    with open(os.path.join(handoff, "cpr_func.sdc")) as handle:
+    with open(os.path.join(handoff, f"{TOP}_func.sdc")) as handle:
         for line in handle:
             text = line.strip()
             if (text.startswith("set_case_analysis") or "[get_ports rst_n]" in text
@@ -323,7 +327,7 @@ def write_model_sdc(limits, ports, handoff, reference, path):
                 lines.append(text)
                 kept += 1
     if kept == 0:
-        raise ValueError("no case analysis, derate or reset bound in cpr_func.sdc")
+        raise ValueError(f"no case analysis, derate or reset bound in {TOP}_func.sdc")
     for direction, name in ports:
         entry, delays = budget(limits, name, "func", direction)
         if entry is None:
@@ -479,17 +483,17 @@ def gated_text(gated, session):
 # one case analysis, so scan_en keeps only its port budget and the clock passes
 # the gates, while scan_mode stays at 1.
 def write_standin_sdc(handoff, path):
-    with open(os.path.join(handoff, "cpr_shift.sdc")) as handle:
+    with open(os.path.join(handoff, f"{TOP}_shift.sdc")) as handle:
         lines = handle.read().splitlines()
     held = [line for line in lines if re.fullmatch(r"set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\s*\]", line.strip())]
     if len(held) != 1:
-        raise ValueError(f"cpr_shift.sdc holds scan_en at 1 on {len(held)} lines, not on one")
+        raise ValueError(f"{TOP}_shift.sdc holds scan_en at 1 on {len(held)} lines, not on one")
     kept = [line for line in lines if line not in held]
     if not any(re.fullmatch(r"set_case_analysis\s+1\s+\[get_ports\s+\{?scan_mode\}?\s*\]", line.strip())
                for line in kept):
-        raise ValueError("cpr_shift.sdc does not hold scan_mode at 1")
+        raise ValueError(f"{TOP}_shift.sdc does not hold scan_mode at 1")
     with open(path, "w") as handle:
-        handle.write("# written by scripts/handoff_check.py from cpr_shift.sdc without the case analysis on scan_en\n")
+        handle.write(f"# written by scripts/handoff_check.py from {TOP}_shift.sdc without the case analysis on scan_en\n")
         handle.write("\n".join(kept) + "\n")
 
 
@@ -544,11 +548,14 @@ def main():
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--def", dest="def_path", default="build/flow/final.def")
     parser.add_argument("--limits", default="signoff/cpr.limits.toml")
+    parser.add_argument("--top", default="cpr")
     parser.add_argument("--work", default="build/handoff_check")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
+    global TOP
+    TOP = arguments.top
     handoff = arguments.handoff
     os.makedirs(arguments.work, exist_ok=True)
     read_pending(arguments.pending)
@@ -560,20 +567,20 @@ def main():
         finish()
     for mode in MODES:
         check_sdc(handoff, mode)
-    check_lef(os.path.join(handoff, "cpr.lef"), arguments.def_path)
+    check_lef(os.path.join(handoff, f"{TOP}.lef"), arguments.def_path)
     try:
         with open(arguments.limits, "rb") as handle:
             limits = tomllib.load(handle)
-        ports = write_wrapper(os.path.join(handoff, "cpr.v"), os.path.join(arguments.work, "wrapper.v"))
+        ports = write_wrapper(os.path.join(handoff, f"{TOP}.v"), os.path.join(arguments.work, "wrapper.v"))
     except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
         verdict("inputs", False, str(error))
         finish()
 
-    common = {"HANDOFF_DIR": os.path.abspath(handoff)}
+    common = {"HANDOFF_DIR": os.path.abspath(handoff), "TOP": TOP}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {(corner, mode): pool.submit(run_session, arguments.sta, arguments.work, f"flat_{mode}_{corner}",
                                                dict(common, SESSION="flat", CORNER=corner,
-                                                    SDC=os.path.abspath(os.path.join(handoff, f"cpr_{mode}.sdc"))))
+                                                    SDC=os.path.abspath(os.path.join(handoff, f"{TOP}_{mode}.sdc"))))
                    for corner in CORNERS for mode in MODES}
         flat = {key: future.result() for key, future in futures.items()}
 
@@ -623,7 +630,7 @@ def main():
             if "error" in session:
                 verdict(f"load_{mode}_{corner}", False, f"flat session failed: {session['error']}")
                 continue
-            verdict(f"load_{mode}_{corner}", True, f"netlist, SPEF and cpr_{mode}.sdc read alone in a fresh session")
+            verdict(f"load_{mode}_{corner}", True, f"netlist, SPEF and {TOP}_{mode}.sdc read alone in a fresh session")
             gated = check_endpoints(f"endpoints_{mode}_{corner}", session)
             # kept apart, so that a pending row can name this tool limit alone
             if gated and mode == "shift":
@@ -639,7 +646,7 @@ def main():
         if "error" in session:
             verdict(f"model_{corner}", False, session["error"])
             continue
-        verdict(f"model_{corner}", True, f"cpr_{corner}.lib read alone under one instance")
+        verdict(f"model_{corner}", True, f"{TOP}_{corner}.lib read alone under one instance")
         gated = check_endpoints(f"endpoints_model_{corner}", session)
         if gated:
             verdict(f"gated_model_{corner}", False, gated_text(gated, session))

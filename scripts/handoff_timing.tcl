@@ -13,13 +13,13 @@ if {$session in {flat standin}} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
   }
   read_liberty $lib_dir/fakeregfile_128x64.lib
-  read_verilog $handoff_dir/cpr.v
-  link_design cpr
-  read_spef $handoff_dir/cpr.spef
+  read_verilog $handoff_dir/$::env(TOP).v
+  link_design $::env(TOP)
+  read_spef $handoff_dir/$::env(TOP).spef
 } else {
   # the outside driver is a kit cell, so its library is read beside the model
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_220122.lib.gz
-  read_liberty $handoff_dir/cpr_$corner.lib
+  read_liberty $handoff_dir/$::env(TOP)_$corner.lib
   read_verilog $::env(WRAPPER)
   link_design cpr_wrapper
 }

@@ -150,7 +150,7 @@ dict for {net points} $sites {
 }
 
 # the configuration holds these lines, rewritten on request
-set config signoff/cpr.toml
+set config [setting SIGNOFF_TOML signoff/cpr.toml]
 set handle [open [need_file $config]]
 set text [read $handle]
 close $handle

@@ -123,7 +123,7 @@ def trace(cells, loads):
             print(f"trace chain {chain}: {len(flops)} flops, {inverters} inverters, {buffers} buffers, {state}")
 
     plain = sorted(name for name, (master, _) in cells.items() if PLAIN_FLOP.match(master))
-    outside = [name for name in plain if not name.startswith("u_reset.u_sync.")]
+    outside = [name for name in plain if ".u_reset.u_sync." not in "." + name]
     print(f"trace: {len(plain)} plain flops, {len(plain) - len(outside)} of them in u_reset.u_sync")
     if outside:
         faults.append(f"{len(outside)} plain flops outside the reset synchroniser, first {outside[0]}")
