@@ -25,7 +25,12 @@ set_tie_cells -per_port
 set_thread_count $env(THREADS)
 
 set_reset_inputs rst_n
-read_rtl -top $top -parameter SUBCARRIERS=$env(SUBCARRIERS) {*}$env(RTL_FILES)
+# the twelve-subcarrier top takes its count as a parameter, the sixteen-subcarrier top sets its own
+set parameters {}
+foreach parameter $env(TOP_PARAMETERS) {
+  lappend parameters -parameter $parameter
+}
+read_rtl -top $top {*}$parameters {*}$env(RTL_FILES)
 
 # registers as written
 # Sign-off's rtl check pairs registers by name, so none are merged, inverted or moved.

@@ -10,7 +10,7 @@ SYNTH_EFFORT ?= high
 # $(SYNTH_DIR) gets the netlist, its reports, the register record and the stages that guide equivalence.
 define synthesize
 mkdir -p $(SYNTH_DIR)
-TOP=$(TOP) SUBCARRIERS=$(SUBCARRIERS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) \
+TOP=$(TOP) TOP_PARAMETERS="$(TOP_PARAMETERS)" SUBCARRIERS=$(SUBCARRIERS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) \
 SDC_READ_DIR=$(SIGNOFF_HOME) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(SYNTH_DIR)) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
   $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 @grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
@@ -33,6 +33,6 @@ simulate-netlist = $(SIMULATOR) sim --threads $(THREADS) -nospecify $(1) --top $
 # equivalence
 # $(call check-equivalence,NETLIST,FOLDER) proves NETLIST equal to the RTL; only a proof passes.
 check-equivalence = EQ_NETLIST=$(1) EQ_DIR=$(2) EQ_STAGES=$(SYNTH_DIR)/stages EQ_BUDGET_S=$(EQ_BUDGET_S) \
-  TOP=$(TOP) SUBCARRIERS=$(SUBCARRIERS) RTL_FILES="$(RTL_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  TOP=$(TOP) TOP_PARAMETERS="$(TOP_PARAMETERS)" SUBCARRIERS=$(SUBCARRIERS) RTL_FILES="$(RTL_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   tools/eqcheck/run.sh
 EQ_BUDGET_S ?= 1800

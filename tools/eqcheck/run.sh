@@ -48,7 +48,11 @@ for library in "${libraries[@]}"; do
   lib_args+=(--lib "$library")
 done
 read -r -a sources <<< "$RTL_FILES"
-gatesyn ref --top "$TOP" "${lib_args[@]}" -G "SUBCARRIERS=$SUBCARRIERS" "${remove[@]}" \
+parameters=()
+for parameter in ${TOP_PARAMETERS:-}; do
+  parameters+=(-G "$parameter")
+done
+gatesyn ref --top "$TOP" "${lib_args[@]}" "${parameters[@]}" "${remove[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
 
 # unknowns in the reference
