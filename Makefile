@@ -109,13 +109,14 @@ scan-fault-%:
 FOUR_STATE_TESTS := reset short_reset
 FOUR_STATE_DIR ?= $(SCAN_DIR)/four-state
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"-D {name}={value}" for name, value in json.load(open("$(DESIGN)"))["bench"].get("defines", {}).items()))')
 
 define four-state
 @mkdir -p $(2)
 @failed=0; \
 for test in $(FOUR_STATE_TESTS); do \
   start=$$(date +%s); \
-  $(call simulate,$(1) $(BENCH_FILES),cpr_tb,--timescale 1ns/1ps +test=$$test +seed=1 +period_ns=0.889) > $(2)/$$test.log 2>&1; \
+  $(call simulate,$(BENCH_DEFINES) $(1) $(BENCH_FILES),cpr_tb,--timescale 1ns/1ps +test=$$test +seed=1 +period_ns=0.889) > $(2)/$$test.log 2>&1; \
   status=$$?; \
   last=$$(tail -n 1 $(2)/$$test.log); \
   grep -m 3 -E '^(MISMATCH|CHECK FAIL)' $(2)/$$test.log; \

@@ -5,8 +5,21 @@ cd "$(dirname "$0")/.."
 log_dir=build/ci
 mkdir -p "$log_dir"
 
-placed_def=build/flow/4_global_place.def
-placed_netlist=build/flow/4_global_place.v
+# each configuration's placed design, from its own build folder
+placed_def() {
+  echo "$(build_of "$1")/flow/4_global_place.def"
+}
+
+placed_netlist() {
+  echo "$(build_of "$1")/flow/4_global_place.v"
+}
+
+build_of() {
+  case $1 in
+    cpr) echo build ;;
+    *) echo "build/$1" ;;
+  esac
+}
 
 passed=0
 failed=0
@@ -37,43 +50,47 @@ needs() {
 }
 
 equivalence() {
-  needs "$placed_netlist" && make equivalence NETLIST="$placed_netlist"
+  needs "$(placed_netlist "$1")" && make equivalence CONFIG="$1" NETLIST="$(placed_netlist "$1")"
 }
 
 early_signoff() {
-  needs "$placed_def" && signoff run signoff/cpr.toml --early "$placed_def" --out build/signoff-early
+  needs "$(placed_def "$1")" && signoff run "signoff/$1.toml" --early "$(placed_def "$1")" --out "$(build_of "$1")/signoff-early"
 }
 
 floorplan() {
-  needs "$placed_def" && make check-floorplan PLACED_DEF="$placed_def"
+  needs "$(placed_def "$1")" && make check-floorplan CONFIG="$1" PLACED_DEF="$(placed_def "$1")"
 }
 
 scan_shift() {
-  needs "$placed_netlist" && make scan-shift SCAN_NETLIST="$placed_netlist"
+  needs "$(placed_netlist cpr)" && make scan-shift SCAN_NETLIST="$(placed_netlist cpr)"
 }
 
 scan_shift_fault() {
-  needs "$placed_netlist" && make scan-shift-fault SCAN_NETLIST="$placed_netlist"
+  needs "$(placed_netlist cpr)" && make scan-shift-fault SCAN_NETLIST="$(placed_netlist cpr)"
 }
 
 # the clock tree's skew fault needs a tree, which CI doesn't build
 faults() {
   echo "not run here: tests/cases/faults/skewed_leaf.sh, which needs a clock tree"
-  needs "$placed_def" && FAULTS="$(ls tests/cases/faults/*.sh | grep -v skewed_leaf)" make check-faults PLACED_DEF="$placed_def"
+  needs "$(placed_def cpr)" && FAULTS="$(ls tests/cases/faults/*.sh | grep -v skewed_leaf)" make check-faults PLACED_DEF="$(placed_def cpr)"
 }
 
 # sources: lock, design, bench, coverage and mutants
 step signoff-sources signoff run signoff/cpr.toml --only lock,design,bench,coverage,mutants -j "${THREADS:-8}" --out build/signoff-ci
 
-# flow through global placement, and its netlist proved equal to the RTL
-step flow make ci-flow
-step equivalence equivalence
+# the sixteen-subcarrier configuration's sources: design and bench
+step cpr16-sources signoff run signoff/cpr16.toml --only design,bench -j "${THREADS:-8}" --out build/cpr16/signoff-ci
 
-# constraints and taps on the placed design
-step signoff-early early_signoff
+# each configuration's flow through global placement, its netlist proved
+# equal to the RTL, its constraints and taps, and its floorplan targets
+for config in cpr cpr16; do
+  step "$config-flow" make ci-flow CONFIG="$config"
+  step "$config-equivalence" equivalence "$config"
+  step "$config-signoff-early" early_signoff "$config"
+  step "$config-check-floorplan" floorplan "$config"
+done
 
-# own checks
-step check-floorplan floorplan
+# own checks' bad inputs
 step check-faults faults
 
 # four-state runs of the bench and scan shift through every chain, each also
