@@ -12,10 +12,12 @@ set vt_tags {L R SL}
 
 # floorplan
 set utilization 0.48
-# Core outlines fixed at RTL freeze, by top. A configuration without one
-# takes its core from its netlist at the starting utilization.
+# Core outlines by top: cpr's fixed at RTL freeze, cpr16's after its trial
+# placement, tree and drop. A top without one takes its core from its
+# netlist at the starting utilization.
 set frozen_cores {
   cpr {167.670 112.050}
+  cpr16 {192.672 128.250}
 }
 if {[dict exists $frozen_cores $::env(TOP)]} {
   set frozen_core [dict get $frozen_cores $::env(TOP)]

@@ -5,12 +5,14 @@ design = "designs/cpr16.json"
 [vars]
 synth_dir = "build/cpr16/synth"
 layout_dir = "build/cpr16/flow"
+# -D layout_def=5_place.def judges the power and drop of the placed design before the outline is fixed
+layout_def = "final.def"
 # -D power_corner=SS or FF takes the power and drop at that corner
 power_corner = "TT"
 
 [files]
 synth = "$synth_dir/cpr16.v"
-def = "$layout_dir/final.def"
+def = "$layout_dir/$layout_def"
 gds = "$layout_dir/cpr16.gds"
 
 [[mode]]
@@ -45,5 +47,14 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "scan mode takes the internal resets from rst_n directly, and the tester holds it steady while shifting"
 
+# Feed points at the bump sites over the block, written by scripts/power_sources.tcl
+# from the layout's outline and straps; make power-sources fails once they are stale.
 [power]
 corner = "$power_corner"
+sources.VDD = [["M9", 28.740, 75.000], ["M9", 19.540, 75.000], ["M9", 28.740, 125.000], ["M9", 19.540, 125.000], ["M9", 82.740, 75.000], ["M9", 73.540, 75.000], ["M9", 82.740, 125.000], ["M9", 73.540, 125.000], ["M9", 125.940, 75.000], ["M9", 125.940, 125.000], ["M9", 179.940, 75.000], ["M9", 170.740, 75.000], ["M9", 179.940, 125.000], ["M9", 170.740, 125.000], ["M9", 28.740, 17.040], ["M9", 19.540, 17.040], ["M9", 71.940, 17.040], ["M9", 62.740, 17.040], ["M9", 125.940, 17.040], ["M9", 116.740, 17.040], ["M9", 169.140, 17.040], ["M9", 159.940, 17.040]]
+sources.VSS = [["M9", 55.740, 50.000], ["M9", 46.540, 50.000], ["M9", 55.740, 100.000], ["M9", 46.540, 100.000], ["M9", 100.000, 100.000], ["M9", 152.940, 100.000], ["M9", 143.740, 100.000], ["M9", 34.140, 33.840], ["M9", 24.940, 33.840], ["M9", 77.340, 33.840], ["M9", 68.140, 33.840], ["M9", 120.540, 33.840], ["M9", 111.340, 33.840], ["M9", 174.540, 33.840], ["M9", 165.340, 33.840]]
+
+# the outline fixed after the trial at sixteen subcarriers: die 193.752 x 129.330 um
+[[goal]]
+figure = "die_area_um2"
+max = 25058.0
