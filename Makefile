@@ -198,10 +198,9 @@ handoff-check-views:
 # example --record to write its figures into runs/signoff.csv. A release run
 # compares its figures with that record, so it is a run of its own, after it
 # (make release).
-.PHONY: signoff
+.PHONY: signoff own-checks
 SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_STEPS := "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS)" \
-  "$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_DIR=$(BUILD)/scan/final" \
+OWN_CHECK_STEPS := "$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_DIR=$(BUILD)/scan/final" \
   "$(MAKE) --no-print-directory four-state" \
   "$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FLOW_BUILD)/final.def" \
   "$(MAKE) --no-print-directory clock-tree CTS_DEF=$(FLOW_BUILD)/final.def SPEF=$(FLOW_BUILD)/final.spef" \
@@ -210,18 +209,28 @@ SIGNOFF_STEPS := "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS)" \
   "$(MAKE) --no-print-directory loop-timing" \
   "$(MAKE) --no-print-directory handoff-check" \
   "$(MAKE) --no-print-directory clock-latency" \
-  "$(MAKE) --no-print-directory worst-paths" \
+  "$(MAKE) --no-print-directory worst-paths"
+SIGNOFF_STEPS := "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS)" $(OWN_CHECK_STEPS) \
   "signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=SS --out $(BUILD)/signoff-power-SS" \
   "signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=FF --out $(BUILD)/signoff-power-FF"
 
+# $(call run-steps,STEPS) runs each step and counts the failed ones
+define run-steps
+@failed=0; \
+for step in $(1); do \
+  echo "=== $$step"; \
+  sh -c "$$step" || { failed=$$((failed + 1)); echo "FAILED: $$step"; }; \
+done; \
+echo "sign-off steps failed: $$failed"; \
+[ $$failed -eq 0 ]
+endef
+
 signoff: gds handoff
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  sh -c "$$step" || { failed=$$((failed + 1)); echo "FAILED: $$step"; }; \
-	done; \
-	echo "sign-off steps failed: $$failed"; \
-	[ $$failed -eq 0 ]
+	$(call run-steps,$(SIGNOFF_STEPS))
+
+# the own checks alone, after a sign-off run on the same layout (worst-paths reads its reports)
+own-checks: gds handoff
+	$(call run-steps,$(OWN_CHECK_STEPS))
 
 # the release run of the sign-off command on the layout that make signoff left
 .PHONY: release

@@ -159,6 +159,7 @@ $(HANDOFF_DIR)/$(TOP).v: $(FLOW_BUILD)/final.odb
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_BUILD)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
+# the views' README names the configuration's top
 $(HANDOFF_DIR)/README.rst: flow/handoff_readme.rst
 	@mkdir -p $(@D)
-	cp $< $@
+	sed 's/@TOP@/$(TOP)/g' $< > $@
