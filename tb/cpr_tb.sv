@@ -378,6 +378,17 @@ module cpr_tb;
     end
   endtask
 
+  // with constant lanes at smoothing shift 0, each weight comes from the one
+  // word before its boundary
+  task automatic weights_at_delays(int parity, output int values[N]);
+    for (int k = 0; k < N; k++) set_control(k, 1, distinct_delay(k) ^ parity);
+    run(200);
+    read_weights(values);
+    for (int k = 0; k < N; k++)
+      expect_equal($sformatf("weight %0d at energy %0d, D %0d", k, odd_energy(k), lane_delay[k]), values[k],
+                   weight_of(odd_energy(k) * 256));
+  endtask
+
   // reset helpers: rst_n moves at the falling edge, away from the rising edge
   function automatic void drop_configuration();
     tx_word.delete();
@@ -424,6 +435,23 @@ module cpr_tb;
       lane_mode[k] = LANE_CONSTANT;
       lane_word[k] = make_word(x, y, energy);
     end
+  endfunction
+
+  // the low bit of an energy up to 25 changes its weight
+  function automatic int odd_energy(int k);
+    return 2 * (k % 13) + 1;
+  endfunction
+
+  // the k-th 7-bit value with three bits set, so that no delay's bits cover another's
+  function automatic int distinct_delay(int k);
+    int found;
+    found = 0;
+    for (int value = 0; value < 128; value++) begin
+      if ($countones(value[6:0]) != 3) continue;
+      if (found == k) return value;
+      found++;
+    end
+    return 0;
   endfunction
 
   task automatic program_delays(int values[N]);
@@ -765,20 +793,22 @@ module cpr_tb;
     // one energy per lane gives one weight per lane
     write_register(8'h05, 0);
     for (int k = 0; k < N; k++) begin
-      set_control(k, 1, delays[k]);
       lane_mode[k] = LANE_CONSTANT;
-      lane_word[k] = make_word(k - 8, 8 - k, k + 1);
+      lane_word[k] = make_word(k - 8, 8 - k, odd_energy(k));
     end
-    run(200);
-    read_weights(weights);
-    for (int k = 0; k < N; k++)
-      expect_equal($sformatf("weight %0d at energy %0d", k, k + 1), weights[k], weight_of((k + 1) * 256));
+    weights_at_delays(0, weights);
     for (int k = N - 2; k < N; k++) begin
       read_registers(8'h40 + 4 * k, 4, words, snapshot);
       expect_equal($sformatf("weight %0d in a read from control", k), words[1], weights[k]);
       read_registers(8'h3e + 4 * k, 4, words, snapshot);
       expect_equal($sformatf("weight %0d in a read from the residual before", k), words[3], weights[k]);
     end
+
+    // every address in every slot of a four-word read
+    for (int address = 0; address < 256; address++) read_registers(address, 4, words, snapshot);
+
+    // the other parity of D brings the other word of each SRAM row to the boundary
+    weights_at_delays(1, weights);
     write_register(8'h05, 2);
     lanes_random(10, 2047);
     run_with_configuration(300, 10);
@@ -916,6 +946,10 @@ module cpr_tb;
     int weights[N];
     int freq_first;
     int freq_second;
+    int theta_first;
+    int theta_second;
+    int snapshot_first;
+    int snapshot_second;
     lanes_constant(2047, 2047, 0);
     write_register(8'h02, 16'hffff);
     write_register(8'h03, 16'hffff);
@@ -956,6 +990,23 @@ module cpr_tb;
     run(100);
     read_pair(8'h0a, freq_second, snapshot);
     expect_equal("f still with no weight", freq_second, freq_first);
+
+    // three lanes at weight 1, the smallest weight sum whose reciprocal is not all ones
+    lanes_constant(600, 600, 255);
+    for (int k = 0; k < 3; k++) set_control(k, 1, 0);
+    write_register(8'h02, 16'h0040);
+    write_register(8'h03, 0);
+    run(150);
+    read_weights(weights);
+    for (int k = 0; k < N; k++) expect_equal("weight with three lanes enabled", weights[k], k < 3);
+    write_register(8'h06, 2);
+    run(40);
+    read_pair(8'h08, theta_first, snapshot_first);
+    run(30);
+    read_pair(8'h08, theta_second, snapshot_second);
+    expect_equal("theta slope at a weight sum of 3", (theta_second - theta_first) & 24'hffffff,
+                 (int'(rnd(64'sd64 * 600, 8)) * (snapshot_second - snapshot_first)) & 24'hffffff);
+    write_register(8'h02, 16'hffff);
     for (int k = 0; k < N; k++) set_control(k, 1, k);
     lanes_random(0, 2047);
     write_register(8'h03, 16'h0100);
