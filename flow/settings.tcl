@@ -44,7 +44,14 @@ set rail_width 0.018
 set core_m5_pitch 5.4
 set sram_m5_pitch 1.08
 set core_m6_pitch 5.4
-set mesh_width 1.6
+# The mesh spreads each couple's bump current over the SRAM band, where the
+# grid bumps give way to the couple bumps. At 16 subcarriers the couples stand
+# 48 um apart, and the straps take M8's widest shape to hold the drop at SS.
+set mesh_widths {
+  cpr 1.6
+  cpr16 2.0
+}
+set mesh_width [dict get $mesh_widths $::env(TOP)]
 set mesh_pitch 10.8
 # M8 straps sit midway between the M6 pairs, clear of the stacked vias' M6 pads
 set mesh_m8_offset 2.749
