@@ -4,10 +4,13 @@ Design review
 
 The plan was reviewed before design work from the requirements and the plan
 alone, by reading concrete cases through it. A second reading of the plan
-added cases 10 to 14. Each row gives the failing case, its severity, the fix
-and the test or run that covers it. The runs are those of the testbench
-(tb/cpr_tb.sv), which compares every output with the reference model in every
-cycle, unless another check is named.
+added cases 10 to 14. A review of the sixteen-subcarrier configuration
+``cpr16``, from the requirements, the plan with its section on that
+configuration and the records of the released layout, added cases 15 to 19.
+Each row gives the failing case, its severity, the fix and the test or run
+that covers it. The runs are those of the testbench (tb/cpr_tb.sv), which
+compares every output with the reference model in every cycle, unless
+another check is named.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +91,28 @@ cycle, unless another check is named.
      - medium
      - The interface requires the master to drop its packet and any partial answer after reset, and the first word after reset is a header.
      - run ``reset`` (a reset in the middle of a write packet and of an answer, and a word and a header accepted in cycle 0)
+   * - 15
+     - ``cpr`` serves only 12 of the chip's 16 equalizer lanes, and a block for all 16 in the same repository reads as a second design against the rule of one design. The locked limits of ``cpr16`` also fail the lock check of the released tree until a ``cpr16`` configuration includes them.
+     - medium
+     - No split. ``cpr16`` is the same RTL, specification, model and testbench at ``SUBCARRIERS`` = 16 under a top module of its own, and ``cpr`` stays buildable at the head. The documents present both as configurations of one block, and the limits and sign-off configuration of ``cpr16`` came first.
+     - CI's lock check, which passes with both limits files, and ``make signoff`` of ``cpr``, which rebuilds release 1.0's DEF byte for byte (SHA-256 9468fdf7...)
+   * - 16
+     - The flow fixed the core at 167.670 x 112.050 um for every netlist and linked ``cpr``. At 16 subcarriers that is 63% utilization, above the global placement density of 0.62, with 23 um channels.
+     - medium
+     - The flow takes the top name, the subcarrier count, the frozen core and the build folder per configuration (``make CONFIG=cpr16``), so neither configuration's settings reach the other.
+     - the ``cpr16`` floorplan, which prints its core of 192.672 x 128.250 um at 48% (run outline-16), ``make check-floorplan``, which passes for both (all 13 items for ``cpr16`` in run pass-16), and the ``cpr`` DEF of case 15
+   * - 17
+     - The outline of ``cpr16`` would rest on the trial at 16 (run trial-16), made on a netlist from before the RTL freeze without port buffers, the trunk rule, the hold margin or routing. Its hold ended at +4.1 ps against the 5 ps kept for the parent, and at 12 the margin cost about 5 ps of setup.
+     - low
+     - The outline is fixed only after placement, the clock tree, hold repair and the drop at 16 with the released flow.
+     - run record outline-16, whose figures were taken before the outline was fixed: setup +12.8 ps at SS and hold +5.2 ps at FF after hold repair, insertion 227.8 ps and skew 11.8 ps at SS, drop 0.65% on VDD and 0.92% on VSS in the flow's own analysis at TT. Sign-off's drop at SS came later, on the routed layout (run pass-16), at 3.03% and 3.05%.
+   * - 18
+     - The plan named a double-width trunk, which the kit's width table for M6 and M7 does not allow.
+     - low
+     - The released rule, minimum width with double spacing, in both configurations.
+     - ``make trunk-spacing`` on the ``cpr16`` GDS (run pass-16): 170.0 um on M6 and 124.1 um on M7 under the rule, nearest other metal 0.096 um on both, against 0.064 um
+   * - 19
+     - The power of ``cpr16`` scales from the released figures to about 106, 113 and 125 mW at SS, TT and FF, against about 100 mW in the plan, and the SRAM band to about 11 W/mm2.
+     - low
+     - Figures corrected in the plan, a VDD and a VSS bump over each of the four couples, and the drop taken at SS and FF as well as TT.
+     - sign-off power and ir for ``cpr16`` at SS, TT and FF. Run pass-16 ran them at TT (112.94 mW, 2.70% on VDD and 2.78% on VSS) and at SS (105.76 mW, 3.03% and 3.05%, over the limit), and not at FF.

@@ -2,26 +2,40 @@
 Carrier phase recovery: integration notes
 =========================================
 
-The carrier phase recovery block ``cpr`` is one flat ASAP7 hard macro with a
-single clock, ``core_clk`` on port ``clk``, at 889 ps. The chip holds one
-instance, between the subcarrier equalizer lanes on its south edge and their
-derotators on its north edge. These notes give what the chip needs to place,
-power, clock and time the block. Ports, registers and the packet format are
-specified in the interface specification, and the block's behaviour in the
-specification. Every figure below comes from the layout of run closure-12
-(RTL eb3ddc0, 12 subcarriers) and its whole sign-off run, unless another
-source is named. Figures that rest on the register file's typical-only views
-are marked as estimates.
+The carrier phase recovery block is one flat ASAP7 hard macro with a single
+clock, ``core_clk`` on port ``clk``, at 889 ps. The chip holds one instance,
+between the subcarrier equalizer lanes on its south edge and their derotators
+on its north edge. These notes give what the chip needs to place, power, clock
+and time the block. Ports, registers and the packet format are specified in
+the interface specification, and the block's behaviour in the specification.
+
+The block comes in two configurations of the same RTL. ``cpr`` has 12
+subcarriers and six register files and is release 1.0. ``cpr16`` has 16
+subcarriers and eight register files and serves all sixteen lanes. Its top
+module ``cpr16`` holds ``cpr`` as ``u_core``, so every instance name inside
+it starts with ``u_core.``, and its views carry ``cpr16`` in their file names.
+
+Figures for ``cpr`` come from the layout of run closure-12 (RTL eb3ddc0) and
+its whole sign-off run, and figures for ``cpr16`` from the layout of run
+pass-16 (the same RTL with the ``cpr16`` top) and its whole sign-off run,
+unless another source is named. Figures that rest on the register file's
+typical-only views are marked as estimates.
+
+``cpr16`` is not signed off. The whole sign-off run of pass-16 passed every
+check but the record, which had no row for ``cpr16`` yet, and the rerun of
+power and drop at SS exceeded the 3% limit on both rails. The final bump map
+and drop of ``cpr16`` follow from its closure run.
 
 Views
 =====
 
-``make handoff`` writes the views under build/handoff from the final
-database. Each timing model is written in a session that has only its own
-corner loaded, because a second corner in the same session gives the fast
-view the slow clock-to-output delays. The SPEF is one extraction, made in the
-SS session and read at SS and FF alike, because the kit's extraction rules
-have a single corner.
+``make handoff`` writes the views of ``cpr`` under build/handoff, and
+``make handoff CONFIG=cpr16`` those of ``cpr16`` under build/cpr16/handoff,
+from the final database. Each timing model is written in a session that has
+only its own corner loaded, because a second corner in the same session gives
+the fast view the slow clock-to-output delays. The SPEF is one extraction,
+made in the SS session and read at SS and FF alike, because the kit's
+extraction rules have a single corner.
 
 .. list-table::
    :header-rows: 1
@@ -31,43 +45,45 @@ have a single corner.
      - How it is made
      - What checked it
    * - GDS
-     - ``cpr.gds``
+     - ``cpr.gds``, ``cpr16.gds``
      - the final DEF streamed with the kit's cell layouts, the file that
        sign-off read
      - sign-off lvs, which traces metal to the cells' pins as the kit has no
        LVS deck, and found every wire, via, pin and cell of the database in
-       the GDS
+       the GDS, in both configurations
 
        sign-off drc, which found no marker on any of the die's 204 windows
-       over 20 draws of its window sample (the run record of closure-12
-       lists the seeds)
+       of ``cpr`` over 20 draws of its window sample (the run record of
+       closure-12 lists the seeds), and none on 52 of the 260 windows of
+       ``cpr16`` in the one draw of run pass-16
    * - LEF abstract
-     - ``cpr.lef``
+     - ``cpr.lef``, ``cpr16.lef``
      - written from the final database in the SS session, with M1 to M9
        blocked over the whole outline
      - ``make handoff-check`` items ``lef_die`` and ``lef_pins`` (see
        `Outline, pins and layers`_)
    * - Liberty
-     - ``cpr_ss.lib``, ``cpr_ff.lib``
+     - ``cpr_ss.lib``, ``cpr_ff.lib``, ``cpr16_ss.lib``, ``cpr16_ff.lib``
      - timing models of mode ``func``, one corner a session, with the
        hand-off SPEF and the functional constraints less the outside driver
      - ``make handoff-check`` items ``model``, ``endpoints_model`` and the
        port groups, at SS and FF
    * - Netlist
-     - ``cpr.v``
+     - ``cpr.v``, ``cpr16.v``
      - the netlist of the final database, without taps and fill
      - sign-off equiv (a full proof against the synthesized netlist with
        ``scan_en`` at 0) and gatesim (the eleven testbench runs), on the
        netlist that sign-off writes from the same final DEF, the scan shift
        run on this file, and the ``load`` items of ``make handoff-check``
    * - SPEF
-     - ``cpr.spef``
+     - ``cpr.spef``, ``cpr16.spef``
      - one extraction of the final database with the kit's extraction rules
        and the via resistances that the database carries
      - ``make handoff-check`` items ``load`` and ``endpoints``, in both
        modes at SS and FF
    * - SDC
-     - ``cpr_func.sdc``, ``cpr_shift.sdc``
+     - ``cpr_func.sdc``, ``cpr_shift.sdc``, ``cpr16_func.sdc``,
+       ``cpr16_shift.sdc``
      - plain SDC of modes ``func`` and ``shift``, written from the project's
        constraints on the final layout with the clock reference resolved
      - ``make handoff-check`` items ``sdc_func``, ``sdc_shift``, ``load``,
@@ -76,7 +92,8 @@ have a single corner.
        SS, TT and FF
 
 The timing models are written from a copy of the functional constraints
-without ``set_driving_cell`` (``cpr_func_model.sdc``, beside the views),
+without ``set_driving_cell`` (``cpr_func_model.sdc`` or
+``cpr16_func_model.sdc``, beside the views),
 because the model writer would count the outside driver into every arc. The
 chip adds its own drivers and loads at the ports.
 
@@ -85,55 +102,66 @@ The project's constraints find that arrival with a helper of the sign-off
 installation, so the hand-off session resolves it on the final layout at SS
 and writes plain SDC. Every port delay carries ``-reference_pin`` on the
 clock pin of the register nearest the mean arrival at SS
-(``u_cfg.bus_address_q[5]$_DFFE_PP_/CLK``), and the same pin serves at FF.
+(``u_cfg.bus_address_q[5]$_DFFE_PP_/CLK`` in ``cpr``,
+``u_core.g_sub[2].u_tracker.high_product_q[18]$_DFF_P_/CLK`` in ``cpr16``),
+and the same pin serves at FF.
 The SDC files source no file and hold no Tcl variable or procedure.
 
-The six register files appear in the GDS as empty cells named
-``fakeregfile_128x64``, because the kit ships no layout for them. The chip's
-GDS merge must supply their layout. Sign-off drc and lvs took them as black
-boxes with their LEF pins.
+The register files, six in ``cpr`` and eight in ``cpr16``, appear in the GDS
+as empty cells named ``fakeregfile_128x64``, because the kit ships no layout
+for them. The chip's GDS merge must supply their layout. Sign-off drc and lvs
+took them as black boxes with their LEF pins.
 
 View check
 ----------
 
 ``make handoff-check`` reads the hand-off views alone, as an integrator reads
 them, in fresh OpenSTA sessions at SS and FF. It has 35 items, and all passed
-in run closure-12 (``HANDOFF PASS: 35 items passed``).
+in run closure-12 and in run pass-16 (``HANDOFF PASS: 35 items passed``).
 
 .. list-table:: Items of the view check
    :header-rows: 1
 
    * - Items
      - Check
-     - Run closure-12
+     - ``cpr``, run closure-12
+     - ``cpr16``, run pass-16
    * - ``files``
      - the eight views are present and not empty
+     - 8 of 8
      - 8 of 8
    * - ``sdc_func``, ``sdc_shift``
      - every line is an SDC command or a comment, with no Tcl variable and no
        command but an object query
      - 29 and 19 commands
+     - 29 and 19 commands
    * - ``lef_die``, ``lef_pins``
      - the LEF outline equals the DEF die, and every pin has the same layer,
        shapes and edge in both
      - 168.750 x 113.130 um, 670 of 670 pins
+     - 193.752 x 129.330 um, 874 of 874 pins
    * - ``load``, ``endpoints`` (each mode at SS and FF)
      - the netlist, the SPEF and the mode's SDC are read alone, every
        endpoint is constrained and every port has its delay (``rst_n`` its
        bound)
      - passed, in mode ``shift`` but for the 192 endpoints below
+     - passed, in mode ``shift`` but for the 256 endpoints below
    * - ``gated_shift`` (SS and FF)
      - the stand-in session below
      - 192 of 192 constrained, worst hold slack +27.66 ps at SS and
        +6.58 ps at FF
+     - 256 of 256 constrained, worst hold slack +24.16 ps at SS and
+       +7.21 ps at FF
    * - ``model``, ``endpoints_model`` (SS and FF)
      - the Liberty model is read alone under one instance, and every
        endpoint is constrained
+     - passed
      - passed
    * - port groups, setup and hold (SS and FF, 16 items)
      - the worst slack of each port group through the model agrees with the
        flat block within 5 ps
      - largest difference 0.43 ps
+     - largest difference 4.14 ps (configuration setup at SS)
 
 The model is timed from its own ``clk`` pin, so each budget is moved by the
 arrival of the flat session's reference register, late for the maximum delays
@@ -141,7 +169,10 @@ and early for the minimum ones. That register arrives at 169.41 ps early and
 198.48 ps late at SS, and at 108.30 and 125.94 ps at FF. The models, written
 without the outside driver, present the block's clock latency as clock tree
 paths from the ``clk`` pin of 149.34 to 180.06 ps at SS and 95.97 to
-117.49 ps at FF.
+117.49 ps at FF. In ``cpr16`` (run pass-16) the reference register arrives at
+179.33 ps early and 210.86 ps late at SS and at 115.06 and 133.85 ps at FF,
+and the models present a clock latency of 159.0 to 194.6 ps at SS and 103.4 to
+126.8 ps at FF.
 
 .. list-table:: Port groups in mode ``func``, worst slack of the model (flat block in parentheses), run closure-12
    :header-rows: 1
@@ -172,26 +203,62 @@ paths from the ``clk`` pin of 149.34 to 180.06 ps at SS and 95.97 to
      - 302.97 (303.31) ps
      - 11.57 (11.60) ps
 
-In mode ``shift``, ``cpr_shift.sdc`` holds ``scan_en`` at 1 by case
-analysis, and with it the test enable (SE) of each of the 24 clock gates.
-OpenSTA passes no rising clock edge through a gate whose SE is held at 1, so it
-leaves the registers behind the gates untimed, and reports their scan inputs
-and the scan inputs that they launch into as 192 unconstrained endpoints.
-Sign-off takes the clock through such gates and finds no unconstrained
-endpoint in mode ``shift``. The check therefore times these endpoints again
-in a stand-in session at SS and FF, with ``cpr_shift.sdc`` less its case
-analysis on ``scan_en`` and with ``scan_mode`` still at 1. It passes only
-when every one of them is constrained there with no negative setup or hold
-slack, and no other endpoint is unconstrained. The worst hold slack is at
+.. list-table:: Port groups of ``cpr16`` in mode ``func``, worst slack of the model (flat block in parentheses), run pass-16
+   :header-rows: 1
+
+   * - Group
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - Lanes
+     - 49.50 (49.45) ps
+     - 50.81 (50.87) ps
+     - 266.07 (266.10) ps
+     - 12.37 (12.45) ps
+   * - Phases
+     - 97.37 (97.75) ps
+     - 133.20 (133.36) ps
+     - 266.22 (266.34) ps
+     - 67.80 (67.86) ps
+   * - Configuration
+     - 35.72 (39.86) ps
+     - 52.91 (53.46) ps
+     - 178.92 (181.13) ps
+     - 19.01 (18.85) ps
+   * - Test
+     - 157.99 (158.25) ps
+     - 64.52 (64.69) ps
+     - 299.60 (299.98) ps
+     - 16.53 (16.70) ps
+
+The configuration setup at SS is 4.14 ps worse through the ``cpr16`` model
+than in the flat block, close to the check's 5 ps. The model shows less slack
+than the flat block there, so it errs on the safe side.
+
+In mode ``shift``, the shift SDC holds ``scan_en`` at 1 by case analysis,
+and with it the test enable (SE) of each clock gate, 24 in ``cpr`` and 32 in
+``cpr16``. OpenSTA passes no rising clock edge through a gate whose SE is held
+at 1, so it leaves the registers behind the gates untimed, and reports their
+scan inputs and the scan inputs that they launch into as unconstrained
+endpoints, 192 in ``cpr`` and 256 in ``cpr16``. Sign-off takes the clock
+through such gates and finds no unconstrained endpoint in mode ``shift``. The
+check therefore times these endpoints again in a stand-in session at SS and
+FF, with the shift SDC less its case analysis on ``scan_en`` and with
+``scan_mode`` still at 1. It passes only when every one of them is
+constrained there with no negative setup or hold slack, and no other endpoint
+is unconstrained. The worst hold slack is at
 ``g_pair[0].u_column.u_est1.weight_q[3]`` at SS and at
-``g_pair[4].u_column.boundary_q`` at FF, both scan inputs. Note that the
-stand-in also times the functional data inputs of those registers at the
-shift clock, because the scan multiplexers are no longer held, so it checks
-more paths than the mode has.
+``g_pair[4].u_column.boundary_q`` at FF in ``cpr``, and at
+``u_core.g_pair[1].u_column.u_est0.weight_q[2]`` at both corners in
+``cpr16``, all scan inputs. Note that the stand-in also times the functional
+data inputs of those registers at the shift clock, because the scan
+multiplexers are no longer held, so it checks more paths than the mode has.
 
 ``make handoff-check-fault`` writes six bad copies of the views, and passes
 only when the check ends on ``HANDOFF FAIL`` with the line below for each. On
-the views of run closure-12 all six were caught.
+the views of run closure-12 all six were caught. Run pass-16 did not run the
+bad views on the ``cpr16`` views.
 
 .. list-table:: Bad views for the view check
    :header-rows: 1
@@ -253,66 +320,91 @@ figures hold for the functional constraints' driver on ``clk``
 move every sink by about the same amount, because the whole tree hangs from
 the buffer beside the pin, but this has not been measured.
 
-.. list-table:: Clock from the ``clk`` pin, run closure-12 (``make clock-latency``)
+.. list-table:: Clock from the ``clk`` pin (``make clock-latency``), runs closure-12 and pass-16
    :header-rows: 1
 
    * - Figure
-     - SS
-     - FF
+     - ``cpr``, SS
+     - ``cpr``, FF
+     - ``cpr16``, SS
+     - ``cpr16``, FF
    * - Transition at the ``clk`` pin
      - 58.8 ps
      - 26.7 ps
+     - 58.5 ps
+     - 26.6 ps
    * - Latency, minimum over all sinks
      - 179.8 ps
      - 110.0 ps
+     - 189.5 ps
+     - 117.4 ps
    * - Latency, mean over all sinks
      - 183.9 ps
      - 116.0 ps
+     - 195.1 ps
+     - 124.7 ps
    * - Latency, maximum over all sinks
      - 201.5 ps
      - 126.3 ps
-   * - Registers (8,310)
+     - 215.6 ps
+     - 135.7 ps
+   * - Registers (8,310 in ``cpr``, 10,798 in ``cpr16``)
      - 179.8 to 190.0 ps
      - 110.0 to 121.4 ps
-   * - Register file clock pins (12, estimates)
+     - 189.5 to 201.2 ps
+     - 117.4 to 131.5 ps
+   * - Register file clock pins (12 in ``cpr``, 16 in ``cpr16``, estimates)
      - 191.9 to 201.5 ps
      - 119.3 to 126.3 ps
+     - 202.1 to 215.6 ps
+     - 127.5 to 135.7 ps
    * - Earliest early arrival and latest late arrival, with 5% OCV
      - 165.4 and 216.0 ps
      - 101.7 and 135.4 ps
+     - 174.5 and 231.2 ps
+     - 108.8 and 145.2 ps
    * - Clock transition at the sinks, mean and maximum
      - 32.9 and 48.8 ps
      - 21.0 and 27.8 ps
+     - 33.0 and 48.7 ps
+     - 21.0 and 27.7 ps
 
 The script scripts/clock_latency.tcl reads the final DEF and the SPEF of
 the final layout with the functional constraints, one corner a session. The
 final database itself is written in a format that this timing session cannot
 read, so the DEF that is written beside it is used. The mean over the
-registers is within 0.7 ps of the sign-off mean clock arrival (184.5 ps at SS,
-139.8 ps at TT and 116.7 ps at FF), which comes from sign-off's own
-extraction. The largest transition is at a register file's write clock, at
-both corners.
+registers is within 0.7 ps of the sign-off mean clock arrival in ``cpr``
+(184.5 ps at SS, 139.8 ps at TT and 116.7 ps at FF), and within 1.0 ps of it
+in ``cpr16`` (196.1 ps at SS, 149.6 ps at TT and 125.7 ps at FF), which comes
+from sign-off's own extraction. The largest transition is at a register
+file's write clock, at both corners, in both configurations.
 
-.. list-table:: Clock in sign-off and ``make clock-tree``, run closure-12
+.. list-table:: Clock in sign-off and ``make clock-tree``, runs closure-12 and pass-16
    :header-rows: 1
 
    * - Figure
-     - Result
+     - ``cpr``
+     - ``cpr16``
      - Limit
    * - Insertion from the ``clk`` pin, SS, late arrivals with 5% OCV (``make clock-tree``)
      - 216.0 ps
+     - 231.2 ps
      - 350 ps
    * - Skew, SS, late arrivals with 5% OCV (``make clock-tree``)
      - 11.3 ps
+     - 13.1 ps
      - 80 ps
-   * - Skew over the registers, sign-off (at FF, the largest of the three corners)
-     - 11.7 ps
+   * - Skew over the registers, sign-off, largest of the three corners
+     - 11.7 ps (FF)
+     - 14.4 ps
      - 80 ps
-   * - Port registers from the mean arrival, sign-off, SS, TT and FF
-     - 3.6, 3.8 and 5.0 ps
+   * - Port registers from the mean arrival, sign-off
+     - 3.6, 3.8 and 5.0 ps at SS, TT and FF
+     - at most 5.2 ps
      - 44 ps
    * - Clock slew at the registers, sign-off, TT
      - 28.8 ps
+     - 30.0 ps
      - 60 ps
 
 The script fails when its DEF or SPEF is missing, when the clock port still
@@ -328,22 +420,27 @@ The port budgets count from the mean clock arrival at the block's registers,
 so the chip's registers that trade data with the block must be clocked at the
 arrival at the ``clk`` pin plus the mean latency. The lane logic's tree, and
 that of the derotators and of the configuration master, must therefore be
-balanced to 183.9 ps at SS and 116.0 ps at FF beyond the ``clk`` pin. The
-arcs of the Liberty views are timed from the ``clk`` pin, so they hold the
-block's own latency, and a chip timed with them sees the same balance.
+balanced beyond the ``clk`` pin to 183.9 ps at SS and 116.0 ps at FF for
+``cpr`` (run closure-12), and to 195.1 ps at SS and 124.7 ps at FF for
+``cpr16`` (run pass-16). The arcs of the Liberty views are timed from the
+``clk`` pin, so they hold the block's own latency, and a chip timed with them
+sees the same balance.
 
 Hold margin
 -----------
 
-The block keeps at least 5 ps of hold slack at FF for its parent, and sign-off
-reads +5.8 ps (``u_recip.reciprocal_q[7]`` to ``u_recip.quotient_q[6]``, a
-scan link into the scan input). The five worst hold paths at FF are all such
-direct links from one flip-flop to the next, from +5.8 to +6.3 ps (``make
-worst-paths``). Flat timing of blocks in their parent has read hold inside a
-block 4 to 6 ps worse than the block alone, and the margin is kept for that.
-This block has not been timed flat in a parent. The chip must time hold at FF
-with the hand-off netlist and SPEF, or with the FF Liberty view, and with its
-own clock tree in front of ``clk``.
+The block keeps at least 5 ps of hold slack at FF for its parent. In ``cpr``
+sign-off reads +5.8 ps (``u_recip.reciprocal_q[7]`` to
+``u_recip.quotient_q[6]``, a scan link into the scan input), and the five
+worst hold paths at FF are all such direct links from one flip-flop to the
+next, from +5.8 to +6.3 ps (``make worst-paths``). In ``cpr16`` sign-off reads
++5.6 ps (``u_core.u_norm.error_q[7]`` to ``u_core.u_norm.error_q[9]``, also a
+scan link), and the five worst hold paths at FF are scan links from +5.6 to
++7.0 ps (``make worst-paths``, run pass-16). Flat timing of blocks in their
+parent has read hold inside a block 4 to 6 ps worse than the block alone, and
+the margin is kept for that. Neither configuration has been timed flat in a
+parent. The chip must time hold at FF with the hand-off netlist and SPEF, or
+with the FF Liberty view, and with its own clock tree in front of ``clk``.
 
 Port timing
 ===========
@@ -352,9 +449,13 @@ Every port is registered next to its pin, so each port path is one register
 and its wire. The outside delays are the specification's budgets (the
 specification, Timing budget). They count from the block's mean clock
 arrival, and the time left inside the block is the period less the outside
-delay and the 27 ps setup uncertainty. In the hand-off SDC the mean arrival
-is the clock pin of ``u_cfg.bus_address_q[5]`` (see `Views`_), which arrives
-midway at 183.9 ps at SS and 117.1 ps at FF.
+delay and the 27 ps setup uncertainty. The budgets are the same in both
+configurations. In the hand-off SDC the mean arrival is the clock pin of a
+reference register (see `Views`_). In ``cpr`` that is
+``u_cfg.bus_address_q[5]``, which arrives midway at 183.9 ps at SS and
+117.1 ps at FF. In ``cpr16`` it is
+``u_core.g_sub[2].u_tracker.high_product_q[18]``, which arrives midway at
+195.1 ps at SS and 124.5 ps at FF (run pass-16).
 
 .. list-table:: Port budgets in mode ``func``
    :header-rows: 1
@@ -384,7 +485,7 @@ port carries 10 fF. The clock has 27 ps of setup and 10 ps of hold uncertainty a
 ``shift`` (10 ns) they are held at 1, and every synchronous port has 4 ns
 outside in each direction.
 
-.. list-table:: Worst port paths in sign-off, mode ``func``, run closure-12 (sign-off timing tables)
+.. list-table:: Worst port paths of ``cpr`` in sign-off, mode ``func``, run closure-12 (sign-off timing tables)
    :header-rows: 1
 
    * - Check
@@ -417,41 +518,52 @@ block.
 Outline, pins and layers
 ========================
 
-The outline is fixed (the specification, Floorplan and clocking). The origin
-of the abstract is the south-west corner of the die.
+The outline of each configuration is fixed (the specification, Floorplan and
+clocking). The origin of the abstract is the south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - ``cpr``
+     - ``cpr16`` (run pass-16)
    * - Die
      - 168.750 x 113.130 um (19,091 um2)
+     - 193.752 x 129.330 um (25,058 um2)
    * - Core
      - 167.670 x 112.050 um, 0.54 um inside the die on every side
+     - 192.672 x 128.250 um, 0.54 um inside the die on every side
    * - Rows
      - 415 rows of 0.27 um, 3,105 sites of 0.054 um
+     - 475 rows of 0.27 um, 3,568 sites of 0.054 um
    * - Register files
      - six ``fakeregfile_128x64``, back to back in couples from y = 8.64 to
        42.24 um (x 20.09 to 36.87, 75.87 to 92.92 and 131.87 to 148.65 um)
+     - eight ``fakeregfile_128x64``, back to back in couples from y = 8.64 to
+       42.24 um (x 16.254 to 33.308, 64.206 to 81.260, 112.590 to 129.644
+       and 160.542 to 177.596 um)
 
 .. list-table:: Signal pins
    :header-rows: 1
 
    * - Edge
      - Layer
-     - Pins
+     - Pins, ``cpr``
+     - Pins, ``cpr16``
      - Ports
    * - South
      - M5
      - 408
+     - 544
      - ``lane_valid``, ``lane_ready``, ``lane_data``, 34 a lane, lane 0 at the west end
    * - North
      - M5
      - 204
+     - 272
      - ``phase_valid``, ``phase_data``, 17 a subcarrier, subcarrier 0 at the west end
    * - East
      - M4
+     - 56
      - 56
      - from south to north: ``clk`` (y = 1.008 um), ``cfg_in_valid``,
        ``cfg_in_ready``, ``cfg_in_data``, ``cfg_out_valid``,
@@ -461,10 +573,11 @@ of the abstract is the south-west corner of the die.
 
 Each pin is a 0.024 um wide shape that reaches 0.084 um into the die. The
 lane groups leave room for the register file couples, so they are not evenly
-spaced. The table gives the x position (um) of the westmost and eastmost pin
-of each group, read from the LEF abstract.
+spaced. The east pins stand at the same places in both configurations. The
+tables give the x position (um) of the westmost and eastmost pin of each
+group, read from the LEF abstract.
 
-.. list-table:: Pin groups by subcarrier
+.. list-table:: Pin groups by subcarrier, ``cpr`` (run closure-12)
    :header-rows: 1
 
    * - Subcarrier
@@ -507,34 +620,94 @@ of each group, read from the LEF abstract.
      - 159.360 to 167.280
      - 155.184 to 168.240
 
-All 670 pins of the abstract, the 668 signal pins and the two supply pins,
-match the final DEF in layer, shapes and edge (``lef_pins`` of ``make
-handoff-check``, 56 pins on M4, 612 on M5 and 2 on M9).
+.. list-table:: Pin groups by subcarrier, ``cpr16`` (LEF abstract of run pass-16)
+   :header-rows: 1
+
+   * - Subcarrier
+     - South (lane)
+     - North (phase)
+   * - 0
+     - 1.152 to 7.488
+     - 0.672 to 11.424
+   * - 1
+     - 7.680 to 14.016
+     - 12.768 to 23.520
+   * - 2
+     - 35.136 to 41.472
+     - 24.864 to 35.616
+   * - 3
+     - 41.664 to 48.000
+     - 37.008 to 47.760
+   * - 4
+     - 49.488 to 55.824
+     - 49.104 to 59.856
+   * - 5
+     - 56.016 to 62.352
+     - 61.200 to 71.952
+   * - 6
+     - 83.184 to 89.520
+     - 73.344 to 84.096
+   * - 7
+     - 89.712 to 96.048
+     - 85.440 to 96.192
+   * - 8
+     - 97.776 to 104.112
+     - 97.536 to 108.288
+   * - 9
+     - 104.304 to 110.640
+     - 109.632 to 120.384
+   * - 10
+     - 131.472 to 137.808
+     - 121.776 to 132.528
+   * - 11
+     - 138.000 to 144.336
+     - 133.872 to 144.624
+   * - 12
+     - 145.824 to 152.160
+     - 145.968 to 156.720
+   * - 13
+     - 152.352 to 158.688
+     - 158.112 to 168.864
+   * - 14
+     - 179.760 to 186.096
+     - 170.208 to 180.960
+   * - 15
+     - 186.288 to 192.624
+     - 182.304 to 193.056
+
+All 670 pins of the ``cpr`` abstract, the 668 signal pins and the two supply
+pins, match the final DEF in layer, shapes and edge (``lef_pins`` of ``make
+handoff-check``, 56 pins on M4, 612 on M5 and 2 on M9). In ``cpr16`` all 874
+pins match the DEF of run pass-16 (56 on M4, 816 on M5 and 2 on M9).
 
 Layers
 ------
 
 The block owns every layer from M1 to M9 over its whole outline. Signals are
-routed on M2 to M7. The supply has rails on M1 and M2, straps on M5 and M6, via
-stacks on M7 and a mesh on M8 and M9. The LEF abstract blocks M1 to M9 over
-the whole die, so the parent routes nothing across the block and takes its
-signals to the edge pins on their own layers.
+routed on M2 to M7 in both configurations. The supply has rails on M1 and M2,
+straps on M5 and M6, via stacks on M7 and a mesh on M8 and M9. The LEF
+abstract blocks M1 to M9 over the whole die, so the parent routes nothing
+across the block and takes its signals to the edge pins on their own layers.
 
 The supply pins are the block's M9 straps, which run north to south from
-y = 0.531 to 112.599 um. Each strap is 1.6 um wide.
+y = 0.531 um to 112.599 um in ``cpr`` and to 128.799 um in ``cpr16``. Each
+strap is 1.6 um wide.
 
-.. list-table:: Supply pins on M9
+.. list-table:: Supply pins on M9 (LEF abstracts of runs closure-12 and pass-16)
    :header-rows: 1
 
    * - Net
-     - Straps
+     - Straps, ``cpr``
+     - Straps, ``cpr16``
      - West edge of the straps (um)
    * - VDD
      - 15
-     - 7.14 + 10.8 k, k = 0 to 14
+     - 18
+     - 7.14 + 10.8 k, k = 0 to 14 in ``cpr`` and 0 to 17 in ``cpr16``
    * - VSS
      - 16
-     - 1.74 + 10.8 k, k = 0 to 15
+     - 18
+     - 1.74 + 10.8 k, k = 0 to 15 in ``cpr`` and 0 to 17 in ``cpr16``
 
 The chip joins its supply to these straps from above, at the bump sites of
 `Bumps`_.
@@ -545,13 +718,13 @@ Power
 The block has one supply, VDD, with VSS. The kit's Liberty views, and the
 supply of each sign-off ir run, put VDD at 0.63 V at SS, 0.7 V at TT and
 0.77 V at FF. The sign-off power run uses the workload testbench run
-(9,811 ns with ``clk`` at 0.89 ns) with extracted parasitics, at TT in the
-sign-off run. Sign-off's power and ir checks were run again at SS and at FF,
-each in a run of its own on the same layout (``make signoff`` steps with
-``-D power_corner``). The activity comes from a run without cell delays, so
+(9,811 ns with ``clk`` at 0.89 ns in ``cpr``) with extracted parasitics, at
+TT in the sign-off run. Sign-off's power and ir checks are run again at SS
+and at FF, each in a run of its own on the same layout (``make signoff`` steps
+with ``-D power_corner``). The activity comes from a run without cell delays, so
 glitch power is left out.
 
-.. list-table:: Power at the workload, run closure-12
+.. list-table:: Power of ``cpr`` at the workload, run closure-12
    :header-rows: 1
 
    * - Group
@@ -589,6 +762,10 @@ the six. The register file has no other view, so its figure is nearly the
 same at every corner. The total draws about 122 mA through each rail at TT,
 127 mA at SS and 122 mA at FF.
 
+``cpr16`` draws 112.94 mW at TT in run pass-16, 73.66 mW of it in the eight
+register files (9.2 mW each as sign-off counts them, an estimate), and
+105.76 mW at SS. Its power at FF was not run on pass-16.
+
 Static drop
 -----------
 
@@ -598,7 +775,7 @@ the bump sites down to the cells, with ideal supplies at the feed points of
 `Bumps`_. The drop in the package, the bumps and the chip's own wiring above
 the block adds to it and belongs to the chip's share.
 
-.. list-table:: Static drop at the workload, run closure-12 (sign-off ir at TT, its reruns at SS and FF)
+.. list-table:: Static drop of ``cpr`` at the workload, run closure-12 (sign-off ir at TT, its reruns at SS and FF)
    :header-rows: 1
 
    * - Corner
@@ -637,23 +814,53 @@ the block adds to it and belongs to the chip's share.
      - ``g_pair[2].u_column.u_line.hold_q[1][13]`` at (74.01, 9.72) um
      - 8.4 mV
 
+.. list-table:: Static drop of ``cpr16`` at the workload, run pass-16 (sign-off ir at TT, its rerun at SS)
+   :header-rows: 1
+
+   * - Corner
+     - Net
+     - Worst drop
+     - Place of the worst drop
+   * - SS, 0.63 V
+     - VDD
+     - 19.1 mV (3.03%)
+     - (83.2, 40.8) um
+   * - SS, 0.63 V
+     - VSS
+     - 19.2 mV (3.05%)
+     - (82.7, 9.2) um
+   * - TT, 0.7 V
+     - VDD
+     - 2.70%
+     -
+   * - TT, 0.7 V
+     - VSS
+     - 2.78%
+     -
+
+Run pass-16 exceeded the 3% limit at SS on both rails. Both worst points lie
+beside the east register file of the second couple, in the register file row,
+where the only bumps are one VDD and one VSS bump over each couple. The drop
+at FF was not run on pass-16. The final drop of ``cpr16`` follows from its
+closure run.
+
 Every figure is an estimate, because it rests on the register files' power.
 
 Bumps
 -----
 
-The grid needs the chip's bumps over the block at the sites below, which
-scripts/power_sources.tcl (``make power-sources``) takes from the final
-layout. Each rail has grid bumps on a 50 um pitch from the block's origin,
-VDD from (25, 25) um and VSS offset from it by half a pitch in x and in y. A
-VDD and a VSS bump stand over each register file couple, at a quarter and at
-three quarters of the macros' height. Each is placed across the couple where
-its 16 um pad covers two M9 straps of its net, nearest the couple's middle.
-A grid bump of either net within 25 um of any couple's bump is dropped,
-because the two pads could not both be placed. Five are dropped, VDD (25, 25),
-(75, 25) and (125, 25) and VSS (100, 50) and (150, 50).
+The grid of ``cpr`` needs the chip's bumps over the block at the sites below,
+which scripts/power_sources.tcl (``make power-sources``) takes from the final
+layout. Each rail has grid bumps on a 50 um pitch from the block's origin, VDD
+from (25, 25) um and VSS offset from it by half a pitch in x and in y. A VDD
+and a VSS bump stand over each register file couple, at a quarter and at three
+quarters of the macros' height. Each is placed across the couple where its
+16 um pad covers two M9 straps of its net, nearest the couple's middle. A grid
+bump of either net within 25 um of any couple's bump is dropped, because the
+two pads could not both be placed. Five are dropped, VDD (25, 25), (75, 25)
+and (125, 25) and VSS (100, 50) and (150, 50).
 
-.. list-table:: Bump sites (centre, um from the block's origin)
+.. list-table:: Bump sites of ``cpr`` (centre, um from the block's origin)
    :header-rows: 1
 
    * - Net
@@ -681,7 +888,7 @@ Sign-off feeds each rail on M9 where a bump's 16 um pad covers a strap of its
 net, on the bump's centre line, at 11 points for VDD and 13 for VSS. The
 points stand as ``power.sources`` in the sign-off configuration.
 
-.. list-table:: Feed points of sign-off (um from the block's origin, on M9)
+.. list-table:: Feed points of sign-off for ``cpr`` (um from the block's origin, on M9)
    :header-rows: 1
 
    * - Net
@@ -695,11 +902,18 @@ points stand as ``power.sources`` in the sign-off configuration.
        (143.74, 100), (152.94, 100), (24.94, 33.84), (34.14, 33.84),
        (78.94, 33.84), (88.14, 33.84), (132.94, 33.84), (142.14, 33.84)
 
+The bump map of ``cpr16`` is made by the same rules, with a VDD and a VSS
+bump over each of its four couples, which are the only bumps over the
+register file row. The map of run pass-16 did not
+hold the drop at SS within 3% (see `Static drop`_). The final bump map of
+``cpr16`` follows from its closure run, and its sites are not given here.
+
 Reset
 =====
 
 ``rst_n`` is asynchronous and active low. It clears two flip-flops
-(``u_reset.u_sync``, ``DFFASRHQNx1_ASAP7_75t_R``) asynchronously, and the
+(``u_reset.u_sync``, or ``u_core.u_reset.u_sync`` in ``cpr16``,
+``DFFASRHQNx1_ASAP7_75t_R``) asynchronously, and the
 synchronised reset reaches every region through one register. Every other
 register resets synchronously, so ``clk`` must run while the block is in
 reset.
@@ -792,25 +1006,26 @@ Scan
      - 0
      - 0
      - 889 ps
-     - ``cpr_func.sdc``
+     - ``cpr_func.sdc``, ``cpr16_func.sdc``
    * - ``shift``
      - 1
      - 1
      - 10 ns (100 MHz)
-     - ``cpr_shift.sdc``, 4 ns outside on every port
+     - ``cpr_shift.sdc``, ``cpr16_shift.sdc``, 4 ns outside on every port
 
 Full scan uses eight chains from ``scan_in[k]`` to ``scan_out[k]``, stitched
-by placement, with 8,308 flip-flops in all. The 24 clock gates take
-``scan_en`` on their test enable, so every gated register shifts, and register file writes are blocked while
-``scan_en`` is high. The two synchroniser flip-flops are on no chain, and the
-tester must hold ``rst_n`` steady while shifting.
+by placement, with 8,308 flip-flops in all in ``cpr`` and 10,796 in ``cpr16``.
+The clock gates, 24 in ``cpr`` and 32 in ``cpr16``, take ``scan_en`` on their
+test enable, so every gated register shifts, and register file writes are
+blocked while ``scan_en`` is high. The two synchroniser flip-flops are on no
+chain, and the tester must hold ``rst_n`` steady while shifting.
 
 ASAP7 scan flip-flops have only an inverted output, so each flip-flop inverts
 the bit that it passes on. A chain inverts when its flip-flops and the
-inverters between them number an odd count. The table is the trace of the
+inverters between them number an odd count. The tables are the trace of the
 final netlist by scripts/scan_shift.py.
 
-.. list-table:: Scan chains, run closure-12
+.. list-table:: Scan chains of ``cpr``, run closure-12
    :header-rows: 1
 
    * - Chain
@@ -850,8 +1065,50 @@ final netlist by scripts/scan_shift.py.
      - 8
      - inverted
 
+.. list-table:: Scan chains of ``cpr16``, run pass-16
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Inverters between them
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 1,349
+     - 26
+     - inverted
+   * - 1
+     - 1,350
+     - 50
+     - not inverted
+   * - 2
+     - 1,349
+     - 36
+     - inverted
+   * - 3
+     - 1,350
+     - 18
+     - not inverted
+   * - 4
+     - 1,349
+     - 34
+     - inverted
+   * - 5
+     - 1,350
+     - 60
+     - not inverted
+   * - 6
+     - 1,349
+     - 60
+     - inverted
+   * - 7
+     - 1,350
+     - 34
+     - not inverted
+
 The scan shift run of run closure-12 shifted a pattern through every chain of
 the final netlist (1,167 or 1,168 bits a chain, none wrong) and read back each
-length and polarity of the table, with timing checks off. Capture
+length and polarity of the table, with timing checks off. The scan shift run
+of run pass-16 did the same on the ``cpr16`` netlist (1,478 or 1,479 bits a
+chain, none wrong). Capture
 (``scan_mode`` = 1, ``scan_en`` = 0) has no mode of its own in the
 constraints, and no capture cycle has been simulated.

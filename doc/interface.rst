@@ -2,8 +2,12 @@
 Carrier phase recovery: interface
 =================================
 
-This is what is seen at the ports and registers of ``cpr``. The arithmetic
-and the cycle-level timing behind it are given in the specification. Figures are for ``SUBCARRIERS`` = 12.
+This is what is seen at the ports and registers of the block in both of its
+configurations, ``cpr`` and ``cpr16``. The arithmetic and the cycle-level
+timing behind it are given in the specification. ``N`` is the number of
+subcarriers, 12 in ``cpr`` and 16 in ``cpr16``. The two top modules have the
+same ports and behave alike, and only the widths and values that depend on
+``N`` differ.
 
 Ports
 =====
@@ -18,70 +22,98 @@ of ``phase_data``.
    * - Port
      - Dir
      - Width
+     - ``cpr``
+     - ``cpr16``
      - Edge
      - Description
    * - ``clk``
      - in
+     - 1
+     - 1
      - 1
      - east
      - core clock ``core_clk``, 889 ps
    * - ``rst_n``
      - in
      - 1
+     - 1
+     - 1
      - east
      - asynchronous reset, active low
    * - ``lane_valid``
      - in
+     - ``N``
      - 12
+     - 16
      - south
      - word present
    * - ``lane_ready``
      - out
+     - ``N``
      - 12
+     - 16
      - south
      - low only while the block is in reset
    * - ``lane_data``
      - in
+     - ``32N``
      - 384
+     - 512
      - south
      - X error [31:20], Y error [19:8], energy [7:0]
    * - ``phase_valid``
      - out
+     - ``N``
      - 12
+     - 16
      - north
      - high in every cycle out of reset
    * - ``phase_data``
      - out
+     - ``16N``
      - 192
+     - 256
      - north
      - phase, a 16-bit binary angle
    * - ``cfg_in_valid``, ``cfg_in_data``
      - in
+     - 1, 16
+     - 1, 16
      - 1, 16
      - east
      - configuration packets
    * - ``cfg_in_ready``
      - out
      - 1
+     - 1
+     - 1
      - east
      - configuration word accepted
    * - ``cfg_out_valid``, ``cfg_out_data``
      - out
+     - 1, 16
+     - 1, 16
      - 1, 16
      - east
      - read-back answers; data is 0 while valid is low, but for the first cycle of a reset
    * - ``cfg_out_ready``
      - in
      - 1
+     - 1
+     - 1
      - east
      - read-back word taken
    * - ``scan_mode``, ``scan_en``
      - in
      - 1, 1
+     - 1, 1
+     - 1, 1
      - east
      - test mode and shift enable, both 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
+     - 8, 8
+     - 8, 8
      - 8, 8
      - east
      - scan chains
@@ -143,7 +175,7 @@ Registers
    * - 0x01
      - ``subcarriers``
      - read
-     - 12
+     - ``N`` (12 in ``cpr``, 16 in ``cpr16``)
      - ``SUBCARRIERS``
    * - 0x02
      - ``kp``
@@ -196,7 +228,9 @@ Registers
      - 0
      - ``f`` 23:16 in 7:0
 
-Each subcarrier ``k`` has four registers at ``0x40 + 4k``.
+Each subcarrier ``k``, from 0 to ``N - 1``, has four registers at
+``0x40 + 4k``. They span 0x40 to 0x6F in ``cpr`` and 0x40 to 0x7F in
+``cpr16``. Addresses from ``0x40 + 4N`` up are unmapped.
 
 .. list-table:: Per-subcarrier registers
    :header-rows: 1

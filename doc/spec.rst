@@ -2,22 +2,59 @@
 Carrier phase recovery: specification
 =====================================
 
-The carrier phase recovery block (``cpr``) recovers the common carrier phase
-of the digital subcarriers of a 400G coherent receiver and returns a corrected
-phase to each subcarrier's derotator in every cycle. It is one flat ASAP7 hard
-macro with a single clock, ``core_clk`` on port ``clk``, at 889 ps
-(1.125 GHz). The chip has one instance. It sits between the subcarrier
-equalizer lanes on its south edge and their derotators on its north edge.
+The carrier phase recovery block recovers the common carrier phase of the
+digital subcarriers of a 400G coherent receiver and returns a corrected phase
+to each subcarrier's derotator in every cycle. It is one flat ASAP7 hard macro
+with a single clock, ``core_clk`` on port ``clk``, at 889 ps (1.125 GHz). The
+chip has one instance. It sits between the subcarrier equalizer lanes on its
+south edge and their derotators on its north edge.
 
-The number of subcarriers is the parameter ``SUBCARRIERS`` (even, 12 to 20).
-The value used is 12, chosen after trial synthesis because it comes nearest
-the specified size of about 50,000 placed cells (the counts are in the run
-records). The size is measured on the final layout. The synthesized netlist
-has a separate ceiling of 100,000 cells, twice the planned size, because
-synthesis settings alone move the count by about half, and sign-off allows
-1.5 times that ceiling. Every figure below is for 12 unless a formula is given. One SRAM
-serves each pair of subcarriers, so the block holds six. Ports, registers and the
-configuration packet format are specified in the interface specification.
+The number of subcarriers is the parameter ``SUBCARRIERS`` (even, 12 to 20),
+written ``N`` where a figure depends on it. One SRAM serves each pair of
+subcarriers. The block is one design, with one RTL, reference model and
+testbench, built in two configurations.
+
+.. list-table:: Configurations
+   :header-rows: 1
+
+   * - Item
+     - ``cpr``
+     - ``cpr16``
+   * - Top module
+     - ``cpr``
+     - ``cpr16``, which holds ``cpr`` at ``SUBCARRIERS`` = 16 as ``u_core``
+   * - Subcarriers
+     - 12
+     - 16
+   * - SRAMs
+     - 6
+     - 8
+   * - Equalizer lanes of the chip served
+     - 12 of 16
+     - all 16
+   * - Ceiling of the synthesized netlist
+     - 100,000 cells
+     - 120,000 cells
+   * - Cells synthesized and placed
+     - 45,669 and 49,663 (run closure-12)
+     - 60,593 and 66,722 (run pass-16)
+   * - Layout
+     - release 1.0, run closure-12
+     - run pass-16
+
+``cpr`` has 12 subcarriers, chosen after trial synthesis because that count
+comes nearest the specified size of about 50,000 placed cells (the counts are
+in the run records). The size is measured on the final layout. ``cpr16``
+serves all sixteen lanes. Its top module has a name of its own, so its GDS
+cell, LEF macro and Liberty cell never collide with those of ``cpr``, and
+every instance name in it starts with ``u_core.``. The synthesized netlist has
+a separate ceiling of twice the planned size (50,000 placed cells for ``cpr``
+and 60,000 synthesized cells for ``cpr16``), because synthesis settings alone
+move the count by about half, and sign-off allows 1.5 times that ceiling.
+
+A figure below holds for both configurations unless it is given for each or
+as a formula in ``N``. Ports, registers and the configuration packet format
+are specified in the interface specification.
 
 Data path
 =========
@@ -388,36 +425,105 @@ Sizes
 
 The outline is a 1.5:1 rectangle, wide in x, sized for 48% starting
 utilization. The core area is the placed cell area, taps included, plus the
-six SRAMs (6 x 280.9 um2), divided by 0.48. The netlist of the RTL freeze has
-7,166 um2 of cells after the scan swap and 168 um2 of taps, which gives a core
-of 18,788 um2. With 0.27 um rows and 0.054 um sites that is 415 rows of 3,105
-sites, a core of 167.670 by 112.050 um (1.496:1), and with a 0.54 um margin a
-die of 168.750 by 113.130 um (19,091 um2).
+SRAMs at 280.9 um2 each, divided by 0.48. Rows are 0.27 um high and sites
+0.054 um wide, and the die has a 0.54 um margin around the core. The floorplan
+derives the core from the netlist, and the flow settings then hold it as the
+frozen core of each configuration.
 
-The RTL is frozen at commit e580b66, and the outline is fixed at the core
-above from that commit on. A later RTL change needs a reason from a report, a
-review or a failing test. The one change since, at commit eb3ddc0, gives the
-configuration parser a held next state and keeps the answer-count select
-within its sums, because the equivalence report named both as sources of
-unknowns in the reference. The layout was rebuilt from that commit.
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Figure
+     - ``cpr``
+     - ``cpr16``
+   * - Netlist
+     - RTL freeze
+     - run outline-16
+   * - Cells after the scan swap
+     - 7,166 um2
+     - 9,380.5 um2
+   * - Taps
+     - 168 um2
+     - 233.5 um2 (4,807 taps)
+   * - SRAMs
+     - 6 x 280.9 um2
+     - 8 x 280.9 um2
+   * - Core area at 48%
+     - 18,788 um2
+     - 24,711 um2
+   * - Rows and sites
+     - 415 rows of 3,105 sites
+     - 475 rows of 3,568 sites
+   * - Core
+     - 167.670 by 112.050 um (1.496:1)
+     - 192.672 by 128.250 um (1.502:1)
+   * - Die
+     - 168.750 by 113.130 um (19,091 um2)
+     - 193.752 by 129.330 um (25,058 um2, 1.498:1)
+
+The RTL is frozen at commit e580b66, and the outline of ``cpr`` is fixed at
+the core above from that commit on. A later RTL change needs a reason from a
+report, a review or a failing test. The one change since, at commit eb3ddc0,
+gives the configuration parser a held next state and keeps the answer-count
+select within its sums, because the equivalence report named both as sources
+of unknowns in the reference. The layout was rebuilt from that commit.
+
+``cpr16`` adds only its top module to that RTL. Its floorplan derived the
+core above from the ``cpr16`` netlist in run outline-16, and the outline was
+fixed only after a trial on it with the released flow. The core stands in the
+flow settings as the frozen core of ``cpr16`` from commit d240718 on, and the
+sign-off configuration of ``cpr16`` holds the die with a die-area goal of
+25,058 um2.
+
+.. list-table:: Trial on the ``cpr16`` outline before it was fixed (run outline-16, flow reports)
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Other results
+   * - Placement
+     - +24.2 ps (placement estimate of wires)
+     - -9.2 ps, before the tree
+     - 64,721 cells, 48.1%, 24.1% LVT, 65.9% RVT and 10.1% SLVT cells, no overflow in a trial global route
+   * - Clock tree and hold repair, 5 ps kept at FF
+     - +12.8 ps
+     - +5.2 ps
+     - insertion 227.8 ps and skew 11.8 ps at SS, 1,070 hold buffers, 66,053 cells
+   * - Global route
+     - +9.9 ps
+     - +5.5 ps
+     - no overflow, tightest area at 99% of what detailed routing can fill, none of the die above 100%
+   * - Static drop on the placement
+     -
+     -
+     - 0.65% on VDD and 0.92% on VSS at TT, with a flat activity of 0.2 and 3 mW in each SRAM
+
+The trial drop comes from the flow's own analysis with a flat activity. The
+drop that sign-off computes at the workload was taken on the routed layout of
+this outline, and is given in `Power`_.
 
 .. list-table:: Pins by edge
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Pins (12 subcarriers)
-     - Pins (20 subcarriers)
+     - ``cpr`` (12)
+     - ``cpr16`` (16)
+     - 20 subcarriers
    * - South
      - ``lane_valid``, ``lane_ready``, ``lane_data``, 34 a lane
      - 408
+     - 544
      - 680
    * - North
      - ``phase_valid``, ``phase_data``, 17 a subcarrier
      - 204
+     - 272
      - 340
    * - East
      - ``clk``, ``rst_n``, configuration, scan
+     - 56
      - 56
      - 56
 
@@ -439,7 +545,7 @@ Regions
      - lane capture registers under their pin groups
    * - SRAM row
      - y 8 to 42 um
-     - SRAMs ``2q`` and ``2q+1`` back to back at x = (2q + 1) W/6, ``2q`` in R0 with pins facing west, ``2q+1`` in MY with pins facing east
+     - SRAMs ``2q`` and ``2q+1`` back to back, couple ``q`` centred at x = (2q + 1) W/6 in ``cpr`` and (2q + 1) W/8 in ``cpr16``, ``2q`` in R0 with pins facing west, ``2q+1`` in MY with pins facing east
    * - Columns
      - y 8 to 85 um
      - per pair, beside its SRAM's pins: hold and window registers, estimators, four multipliers, column sum
@@ -453,20 +559,48 @@ Regions
      - x above 0.9 W, south half
      - reset synchroniser and configuration front end beside ``clk``
 
-The three couples stand at x = W/6, W/2 and 5W/6, about 56 um apart, so the
-channel between two couples is about 39 um wide and is shared by two facing
-pin edges. Each of the 80 live SRAM
-inputs of a macro needs about five hold buffers, because the macro's Liberty
-asks 50 ps of hold at every corner. Rows beside a macro can be too short for
-the stock tap command, so taps are placed in every row segment and the 30 um
-tap distance is checked on the placed design.
+The floorplan places the SRAMs, the taps and the pins, and timing-driven
+placement puts the logic in the regions that the data flow gives. The y
+ranges above the SRAM row are those planned for ``cpr``.
+
+In ``cpr`` the three couples stand at x = W/6, W/2 and 5W/6, about 56 um
+apart, so the channel between two couples is about 39 um wide and is shared
+by two facing pin edges. In ``cpr16`` the four couples leave channels of 30.9,
+31.3 and 30.9 um between them, and 16.3 and 16.2 um from the end couples to
+the west and east die edges, measured between macro edges before the 1.08 um
+halos (run outline-16).
+
+.. list-table:: SRAM lower-left corners in ``cpr16`` (x in um, y = 8.64 um, run outline-16)
+   :header-rows: 1
+
+   * - Couple
+     - SRAM ``2q``, R0
+     - SRAM ``2q+1``, MY
+   * - 0
+     - 16.254
+     - 24.948
+   * - 1
+     - 64.206
+     - 72.900
+   * - 2
+     - 112.590
+     - 121.284
+   * - 3
+     - 160.542
+     - 169.236
+
+Each of the 80 live SRAM inputs of a macro needs about five hold buffers,
+because the macro's Liberty asks 50 ps of hold at every corner. Rows beside a
+macro can be too short for the stock tap command, so taps are placed in every
+row segment and the 30 um tap distance is checked on the placed design.
 
 Clock
 -----
 
 The clock enters at the south-east corner. A trunk of single buffers, wired
-on M6 and M7, runs about 120 um from the pin to the tree root at the centre
-of the register mass, and a balanced tree of low-Vt buffers fans out from there.
+on M6 and M7, runs from the pin to the tree root at the centre of the register
+mass, about 120 um in ``cpr`` and about 140 um in ``cpr16`` (the flow's tree
+report of run pass-16), and a balanced tree of low-Vt buffers fans out from there.
 Both SRAM clock pins hang on the register tree.
 
 The trunk nets are routed under the rule ``clock_trunk``, which keeps twice
@@ -497,7 +631,9 @@ net has no route, or when no M6 or M7 wire keeps the rule.
      - 143.1 um
 
 No M6 or M7 trunk wire is a taper, and no trunk wire below M6 lies farther
-than 0.36 um from a pin.
+than 0.36 um from a pin. In ``cpr16`` the route stage of run pass-16 drew
+294.1 um of trunk under the rule on the same three nets, with no taper on M6
+or M7 and no trunk wire below M6 farther than 0.80 um from a pin.
 
 The spacing that the router drew is measured on the routed layout by the own
 check ``make trunk-spacing``, because the sign-off routing check holds a net
@@ -507,24 +643,39 @@ included. It fails where a trunk wire comes closer than 0.064 um to metal of
 another net, except near a pin where the wire may leave the rule, as above.
 The wire measured is the trunk wire outside those pin areas.
 
-.. list-table:: Trunk spacing (run closure-12)
+.. list-table:: Trunk spacing (runs closure-12 and pass-16)
    :header-rows: 1
 
-   * - Layer
+   * - Configuration
+     - Layer
      - Trunk wire measured
      - Nearest other metal, at (x, y) in um
      - Places below 0.064 um
-   * - M6
+   * - ``cpr``
+     - M6
      - 138.2 of 151.3 um
      - 0.096 um, ``clknet_0_clk`` at (131.628, 33.232)
      - none
-   * - M7
+   * - ``cpr``
+     - M7
      - 95.3 of 102.8 um
      - 0.096 um, ``clknet_1_0_0_clk`` at (71.504, 39.248)
      - none
+   * - ``cpr16``
+     - M6
+     - 158.0 of 170.0 um
+     - 0.096 um, ``clknet_0_clk`` at (142.325, 6.096)
+     - none
+   * - ``cpr16``
+     - M7
+     - 116.2 of 124.1 um
+     - 0.096 um, ``clknet_1_0_0_clk`` at (128.144, 38.480)
+     - none
 
-On both layers the nearest metal is two tracks away, with one free track
-between. Near the pins other metal comes to 0.083 um on M6 and 0.121 um on M7.
+On both layers of both configurations the nearest metal is two tracks away,
+with one free track between. Near the pins other metal comes to 0.083 um on M6
+and 0.121 um on M7 in ``cpr``, and to 0.083 um on M6 and 0.480 um on M7 in
+``cpr16``.
 
 .. list-table:: Clock budget at SS
    :header-rows: 1
@@ -580,9 +731,11 @@ Power
 
 Rails are on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9. M7
 carries only via stacks. The SRAMs are strapped on M5 over their M4 supply
-pins. The plan took the block at roughly 40 to 60 mW with 3 mW in each SRAM,
-or about 2 to 3 W/mm2. The SRAM band draws 3 to 4 W/mm2, so the M5 and M6
-straps are denser over the macros.
+pins. The plan took ``cpr`` at roughly 40 to 60 mW with 3 mW in each SRAM,
+or about 2 to 3 W/mm2, with 3 to 4 W/mm2 over the SRAM band. For ``cpr16``
+it scaled the released figures to about 106, 113 and 125 mW at SS, TT and FF,
+with 9.2 mW in each SRAM as sign-off counts it, and about 11 W/mm2 over the
+SRAM band. The M5 and M6 straps are denser over the macros in both.
 
 Static drop is held to 3% of the supply per rail at SS, which is 18.9 mV at
 0.63 V. It is computed from the chip's bump sites over the block down to the
@@ -595,11 +748,11 @@ The feed points are the bump sites. VDD and VSS each have bumps on a 50 um
 pitch, VSS offset from VDD by half a pitch in x and in y. A VDD and a VSS bump
 stand over each SRAM couple, placed where the 16 um pad covers two M9 straps
 of its net. A grid bump within 25 um of a couple's bump is left out, because
-two 16 um pads would not fit beside each other there, so five grid bumps are
-dropped and the nearest two bumps of the map are 17.4 um apart. The map is
-written by scripts/power_sources.tcl from the outline and the straps.
+two 16 um pads would not fit beside each other there. In ``cpr`` five grid
+bumps are dropped and the nearest two bumps of the map are 17.4 um apart. The
+map is written by scripts/power_sources.tcl from the outline and the straps.
 
-.. list-table:: Power and static drop at the workload (run closure-12)
+.. list-table:: Power and static drop of ``cpr`` at the workload (run closure-12)
    :header-rows: 1
 
    * - Corner
@@ -623,9 +776,35 @@ written by scripts/power_sources.tcl from the outline and the straps.
      - 17.5 mV (2.28%)
      - 16.6 mV (2.16%)
 
+.. list-table:: Power and static drop of ``cpr16`` at the workload (run pass-16)
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Power
+     - Drop on VDD
+     - Drop on VSS
+   * - SS
+     - 0.63 V
+     - 105.76 mW
+     - 19.1 mV (3.03%)
+     - 19.2 mV (3.05%)
+   * - TT
+     - 0.70 V
+     - 112.94 mW
+     - 2.70%
+     - 2.78%
+
+Run pass-16 exceeded the 3% limit at SS on both rails. The worst points lie
+beside the east SRAM of the second couple, at (83.2, 40.8) um on VDD and
+(82.7, 9.2) um on VSS, in the SRAM row, where the only bumps are one VDD and
+one VSS bump over each couple. At TT the eight SRAMs draw 73.66 mW of the
+total, 9.2 mW each as sign-off counts them. Power and drop at FF were not run
+on pass-16.
+
 The SRAM's power comes from its typical view and the 3 mW that the
-specification adds for each macro at every corner, so the figures are
-estimates.
+specification adds for each macro at every corner, so the figures of both
+configurations are estimates.
 
 Test
 ====
@@ -638,10 +817,18 @@ wrapper with ``scan_en`` on the test enable. SRAM writes are blocked while
 ``scan_en`` is high. The scan ports stand in the RTL with ``scan_out`` tied
 low until scan insertion.
 
+Sign-off draws its mutants for each configuration from the same RTL. One
+mutant survives in the draw of ``cpr`` (number 104, the reset value of the
+answer queue's head pointer). In the draw of ``cpr16``, sign-off's mutant
+check with the testbench of commit 639854c caught 29 of 30 mutants, and 20 of
+20 in control logic. Its survivor is number 16, a bit of the reciprocal's
+divider. Neither survivor can be seen at a port in mode ``func``, as shown
+below.
+
 Answer queue head
 -----------------
 
-The answer queue in ``u_cfg`` is a ring of eight 16-bit entries (``ring_q``)
+The answer queue in ``u_cfg`` (``u_core.u_cfg`` in ``cpr16``) is a ring of eight 16-bit entries (``ring_q``)
 with a 3-bit head pointer (``head_q``), a fill count (``fill_q``) and an
 output register (``out_q``) that holds the word at the head. The reset value
 of ``head_q`` cannot be seen at any port in mode ``func``, so no test of the
@@ -700,3 +887,48 @@ The proof covers the RTL in mode ``func``. After scan insertion the flops of
 on ``scan_out``. The RTL ties ``scan_out`` low, and the scan shift run
 flushes the chains before it checks them, so that value is not tested there
 either.
+
+Reciprocal mask bit
+-------------------
+
+Survivor 16 of the ``cpr16`` draw holds the operand ``below[1]`` at 1 in the
+expression ``below[i+1] | weight_sum[i+1]`` of ``cpr_reciprocal`` (line 47,
+instance ``u_core.u_recip``). No test of the RTL can see it at a port. The
+proof follows. It rests on the RTL of ``cpr_reciprocal``, whose weight sum is
+12 bits wide in both configurations.
+
+The divider loads ``divisor_q`` with the weight sum, ``remainder_q`` with
+``below`` and ``quotient_q`` with 0 in its load cycle, and then makes 16
+restoring steps. Bit ``i`` of ``below`` is 1 when a bit of the weight sum
+above ``i`` is set. In the design, bit 0 is
+``below[1] | weight_sum[1]``, which is 1 exactly when the weight sum is 2 or
+more.
+
+The mutant changes that one expression, so it changes ``below[0]`` only. The
+load of ``remainder_q[1]`` still takes the design's ``below[1]``, and every
+other bit of ``below`` is unchanged. The mutant therefore always loads
+``remainder_q[0]`` with 1, where the design loads 1 only for weight sums of 2
+or more, so the two differ only for sums of 0 and 1.
+
+* At a sum of 0, ``live_q`` is loaded with 0, so ``fits`` is 0 on every step
+  and the quotient is 0 in both.
+* At a sum of 1, ``divisor_q`` is 1. Every trial ``{remainder_q, 1}`` has its
+  low bit set and is at least 1, so all 16 steps fit and the quotient is
+  0xFFFF in both.
+
+``remainder_q`` is read only by the trial, which gives ``fits`` and the next
+remainder. At every ``swap`` the two therefore hold the same ``quotient_q``
+and ``exponent_next_q``, so ``reciprocal_q`` and ``exponent_q``, the only
+outputs of the unit, are equal in every cycle. Reset gives both the same
+state. Every port therefore carries the same sequence for every input
+sequence.
+
+Run ``extremes`` checks a weight sum of 0, at which ``f`` must stand still,
+and the slope of ``theta`` at a weight sum of 3, the smallest sum whose
+reciprocal is not all ones. A mutant that held the signal ``below[1]`` itself
+at 1 would load ``remainder_q[1]`` with 1 as well, and at a sum of 3 it would
+give a quotient of 0xFFFF instead of 0xAAAA, which changes that slope.
+
+As for the answer queue head, the proof covers the RTL in mode ``func``.
+After scan insertion ``remainder_q[0]`` sits on a scan chain, but the RTL
+ties ``scan_out`` low.

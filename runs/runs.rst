@@ -92,3 +92,23 @@ those figures are estimates.
      - 0 (sign-off drc, 204 of 204 windows over 20 draws)
      - 7,276
      - 49,663
+   * - `outline-16 <outline-16.rst>`_
+     - 16
+     - trial tree, hold repair and global route; outline fixed
+     - +9.9 (global route)
+     - 0
+     - +5.5
+     - 0
+     - not run
+     - 9,677
+     - 66,722
+   * - `pass-16 <pass-16.rst>`_
+     - 16
+     - routed GDS and hand-off views
+     - +11.5, sign-off +19.0
+     - 0
+     - +5.7, sign-off +5.6
+     - 0
+     - 0 (sign-off drc, 52 of 260 windows)
+     - 9,677
+     - 66,722
