@@ -15,3 +15,19 @@ cpr,setup_slack_ns,0.023852
 cpr,synth_cells,45669
 cpr,timed_endpoints,34721
 cpr,wire_length_um,235932
+cpr16,bench_cycles,11620
+cpr16,bench_latency_cycles,16
+cpr16,bench_throughput_pct,100
+cpr16,cell_area_um2,9677.37
+cpr16,core_area_um2,24710.2
+cpr16,die_area_um2,25057.9
+cpr16,excepted_endpoints,30
+cpr16,exceptions,8
+cpr16,hold_slack_ns,0.005633
+cpr16,max_delays_ns,0.889
+cpr16,period_ns,0.889
+cpr16,power_mw,112.945
+cpr16,setup_slack_ns,0.019373
+cpr16,synth_cells,60593
+cpr16,timed_endpoints,45151
+cpr16,wire_length_um,321132
