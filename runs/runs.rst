@@ -112,3 +112,13 @@ those figures are estimates.
      - 0 (sign-off drc, 52 of 260 windows)
      - 9,677
      - 66,722
+   * - `closure-16 <closure-16.rst>`_
+     - 16
+     - routed GDS and hand-off views, signed off
+     - +11.4, sign-off +19.4
+     - 0
+     - +5.7, sign-off +5.6
+     - 0
+     - 0 (sign-off drc, four draws of 52 of 260 windows)
+     - 9,677
+     - 66,722
