@@ -100,7 +100,7 @@ another check is named.
      - The flow fixed the core at 167.670 x 112.050 um for every netlist and linked ``cpr``. At 16 subcarriers that is 63% utilization, above the global placement density of 0.62, with 23 um channels.
      - medium
      - The flow takes the top name, the subcarrier count, the frozen core and the build folder per configuration (``make CONFIG=cpr16``), so neither configuration's settings reach the other.
-     - the ``cpr16`` floorplan, which prints its core of 192.672 x 128.250 um at 48% (run outline-16), ``make check-floorplan``, which passes for both (all 13 items for ``cpr16`` in run pass-16), and the ``cpr`` DEF of case 15
+     - the ``cpr16`` floorplan, which prints its core of 192.672 x 128.250 um at 48% (run outline-16), ``make check-floorplan``, which passes for both (all 13 items for ``cpr16`` in run closure-16), and the ``cpr`` DEF of case 15
    * - 17
      - The outline of ``cpr16`` would rest on the trial at 16 (run trial-16), made on a netlist from before the RTL freeze without port buffers, the trunk rule, the hold margin or routing. Its hold ended at +4.1 ps against the 5 ps kept for the parent, and at 12 the margin cost about 5 ps of setup.
      - low
@@ -110,9 +110,9 @@ another check is named.
      - The plan named a double-width trunk, which the kit's width table for M6 and M7 does not allow.
      - low
      - The released rule, minimum width with double spacing, in both configurations.
-     - ``make trunk-spacing`` on the ``cpr16`` GDS (run pass-16): 170.0 um on M6 and 124.1 um on M7 under the rule, nearest other metal 0.096 um on both, against 0.064 um
+     - ``make trunk-spacing`` on the ``cpr16`` GDS (run closure-16): 170.0 um on M6 and 124.1 um on M7 under the rule, nearest other metal 0.096 um on both, against 0.064 um
    * - 19
      - The power of ``cpr16`` scales from the released figures to about 106, 113 and 125 mW at SS, TT and FF, against about 100 mW in the plan, and the SRAM band to about 11 W/mm2.
      - low
      - Figures corrected in the plan, a VDD and a VSS bump over each of the four couples, and the drop taken at SS and FF as well as TT.
-     - sign-off power and ir for ``cpr16`` at SS, TT and FF. Run pass-16 ran them at TT (112.94 mW, 2.70% on VDD and 2.78% on VSS) and at SS (105.76 mW, 3.03% and 3.05%, over the limit), and not at FF.
+     - sign-off power and ir for ``cpr16`` at SS, TT and FF. Run pass-16 ran them at TT (112.94 mW, 2.70% on VDD and 2.78% on VSS) and at SS (105.76 mW, 3.03% and 3.05%, over the limit), and not at FF. With the M8 and M9 mesh widened from 1.6 to 2.0 um, run closure-16 read 105.76 mW with 2.61% and 2.63% at SS, 112.94 mW with 2.34% and 2.42% at TT, and 124.90 mW with 2.27% and 2.38% at FF, all within 3%.

@@ -17,14 +17,17 @@ it starts with ``u_core.``, and its views carry ``cpr16`` in their file names.
 
 Figures for ``cpr`` come from the layout of run closure-12 (RTL eb3ddc0) and
 its whole sign-off run, and figures for ``cpr16`` from the layout of run
-pass-16 (the same RTL with the ``cpr16`` top) and its whole sign-off run,
-unless another source is named. Figures that rest on the register file's
-typical-only views are marked as estimates.
+closure-16 (commit 0b88cb5, the same RTL with the ``cpr16`` top) and its
+whole sign-off run, unless another source is named. Figures that rest on the
+register file's typical-only views are marked as estimates.
 
-``cpr16`` is not signed off. The whole sign-off run of pass-16 passed every
-check but the record, which had no row for ``cpr16`` yet, and the rerun of
-power and drop at SS exceeded the 3% limit on both rails. The final bump map
-and drop of ``cpr16`` follow from its closure run.
+``cpr16`` passed sign-off in run closure-16. Its whole sign-off run ended on
+``SIGNOFF PASS cpr16: 28 passed``, and the own checks of ``make signoff`` and
+the reruns of power and drop at SS and FF all passed (``sign-off steps
+failed: 0``). The record check did not apply, because that run wrote its
+figures to the record instead of comparing them. The first full pass on the
+same outline, run pass-16, had exceeded the 3% drop limit at SS on both rails
+with a narrower M8 and M9 mesh (see `Static drop`_).
 
 Views
 =====
@@ -55,7 +58,7 @@ extraction rules have a single corner.
        sign-off drc, which found no marker on any of the die's 204 windows
        of ``cpr`` over 20 draws of its window sample (the run record of
        closure-12 lists the seeds), and none on 52 of the 260 windows of
-       ``cpr16`` in the one draw of run pass-16
+       ``cpr16`` in the one draw of run closure-16
    * - LEF abstract
      - ``cpr.lef``, ``cpr16.lef``
      - written from the final database in the SS session, with M1 to M9
@@ -103,7 +106,7 @@ installation, so the hand-off session resolves it on the final layout at SS
 and writes plain SDC. Every port delay carries ``-reference_pin`` on the
 clock pin of the register nearest the mean arrival at SS
 (``u_cfg.bus_address_q[5]$_DFFE_PP_/CLK`` in ``cpr``,
-``u_core.g_sub[2].u_tracker.high_product_q[18]$_DFF_P_/CLK`` in ``cpr16``),
+``u_core.g_pair[1].u_column.own_error_q[3]$_DFF_P_/CLK`` in ``cpr16``),
 and the same pin serves at FF.
 The SDC files source no file and hold no Tcl variable or procedure.
 
@@ -117,7 +120,7 @@ View check
 
 ``make handoff-check`` reads the hand-off views alone, as an integrator reads
 them, in fresh OpenSTA sessions at SS and FF. It has 35 items, and all passed
-in run closure-12 and in run pass-16 (``HANDOFF PASS: 35 items passed``).
+in run closure-12 and in run closure-16 (``HANDOFF PASS: 35 items passed``).
 
 .. list-table:: Items of the view check
    :header-rows: 1
@@ -125,7 +128,7 @@ in run closure-12 and in run pass-16 (``HANDOFF PASS: 35 items passed``).
    * - Items
      - Check
      - ``cpr``, run closure-12
-     - ``cpr16``, run pass-16
+     - ``cpr16``, run closure-16
    * - ``files``
      - the eight views are present and not empty
      - 8 of 8
@@ -161,7 +164,7 @@ in run closure-12 and in run pass-16 (``HANDOFF PASS: 35 items passed``).
      - the worst slack of each port group through the model agrees with the
        flat block within 5 ps
      - largest difference 0.43 ps
-     - largest difference 4.14 ps (configuration setup at SS)
+     - largest difference 4.10 ps (configuration setup at SS)
 
 The model is timed from its own ``clk`` pin, so each budget is moved by the
 arrival of the flat session's reference register, late for the maximum delays
@@ -169,10 +172,10 @@ and early for the minimum ones. That register arrives at 169.41 ps early and
 198.48 ps late at SS, and at 108.30 and 125.94 ps at FF. The models, written
 without the outside driver, present the block's clock latency as clock tree
 paths from the ``clk`` pin of 149.34 to 180.06 ps at SS and 95.97 to
-117.49 ps at FF. In ``cpr16`` (run pass-16) the reference register arrives at
-179.33 ps early and 210.86 ps late at SS and at 115.06 and 133.85 ps at FF,
-and the models present a clock latency of 159.0 to 194.6 ps at SS and 103.4 to
-126.8 ps at FF.
+117.49 ps at FF. In ``cpr16`` (run closure-16) the reference register arrives
+at 179.60 ps early and 211.09 ps late at SS and at 116.78 and 136.03 ps at FF,
+and the models present a clock latency of 159.3 to 195.0 ps at SS and 103.6 to
+127.2 ps at FF.
 
 .. list-table:: Port groups in mode ``func``, worst slack of the model (flat block in parentheses), run closure-12
    :header-rows: 1
@@ -203,7 +206,7 @@ and the models present a clock latency of 159.0 to 194.6 ps at SS and 103.4 to
      - 302.97 (303.31) ps
      - 11.57 (11.60) ps
 
-.. list-table:: Port groups of ``cpr16`` in mode ``func``, worst slack of the model (flat block in parentheses), run pass-16
+.. list-table:: Port groups of ``cpr16`` in mode ``func``, worst slack of the model (flat block in parentheses), run closure-16
    :header-rows: 1
 
    * - Group
@@ -212,27 +215,27 @@ and the models present a clock latency of 159.0 to 194.6 ps at SS and 103.4 to
      - Setup, FF
      - Hold, FF
    * - Lanes
-     - 49.50 (49.45) ps
-     - 50.81 (50.87) ps
-     - 266.07 (266.10) ps
-     - 12.37 (12.45) ps
+     - 49.59 (49.54) ps
+     - 50.87 (51.00) ps
+     - 264.07 (264.10) ps
+     - 13.93 (14.01) ps
    * - Phases
-     - 97.37 (97.75) ps
-     - 133.20 (133.36) ps
-     - 266.22 (266.34) ps
-     - 67.80 (67.86) ps
+     - 96.96 (97.42) ps
+     - 133.24 (133.42) ps
+     - 269.45 (269.60) ps
+     - 66.29 (66.35) ps
    * - Configuration
-     - 35.72 (39.86) ps
-     - 52.91 (53.46) ps
-     - 178.92 (181.13) ps
-     - 19.01 (18.85) ps
+     - 38.71 (42.81) ps
+     - 53.04 (53.58) ps
+     - 177.18 (179.38) ps
+     - 20.50 (20.34) ps
    * - Test
-     - 157.99 (158.25) ps
-     - 64.52 (64.69) ps
-     - 299.60 (299.98) ps
-     - 16.53 (16.70) ps
+     - 151.01 (151.25) ps
+     - 61.80 (61.96) ps
+     - 298.59 (298.80) ps
+     - 16.77 (16.94) ps
 
-The configuration setup at SS is 4.14 ps worse through the ``cpr16`` model
+The configuration setup at SS is 4.10 ps worse through the ``cpr16`` model
 than in the flat block, close to the check's 5 ps. The model shows less slack
 than the flat block there, so it errs on the safe side.
 
@@ -257,8 +260,8 @@ multiplexers are no longer held, so it checks more paths than the mode has.
 
 ``make handoff-check-fault`` writes six bad copies of the views, and passes
 only when the check ends on ``HANDOFF FAIL`` with the line below for each. On
-the views of run closure-12 all six were caught. Run pass-16 did not run the
-bad views on the ``cpr16`` views.
+the views of run closure-12 all six were caught. Neither run pass-16 nor run
+closure-16 ran the bad views on the ``cpr16`` views.
 
 .. list-table:: Bad views for the view check
    :header-rows: 1
@@ -320,7 +323,7 @@ figures hold for the functional constraints' driver on ``clk``
 move every sink by about the same amount, because the whole tree hangs from
 the buffer beside the pin, but this has not been measured.
 
-.. list-table:: Clock from the ``clk`` pin (``make clock-latency``), runs closure-12 and pass-16
+.. list-table:: Clock from the ``clk`` pin (``make clock-latency``), runs closure-12 and closure-16
    :header-rows: 1
 
    * - Figure
@@ -336,33 +339,33 @@ the buffer beside the pin, but this has not been measured.
    * - Latency, minimum over all sinks
      - 179.8 ps
      - 110.0 ps
-     - 189.5 ps
-     - 117.4 ps
+     - 189.8 ps
+     - 117.6 ps
    * - Latency, mean over all sinks
      - 183.9 ps
      - 116.0 ps
-     - 195.1 ps
-     - 124.7 ps
+     - 195.4 ps
+     - 124.9 ps
    * - Latency, maximum over all sinks
      - 201.5 ps
      - 126.3 ps
-     - 215.6 ps
-     - 135.7 ps
+     - 216.1 ps
+     - 136.0 ps
    * - Registers (8,310 in ``cpr``, 10,798 in ``cpr16``)
      - 179.8 to 190.0 ps
      - 110.0 to 121.4 ps
-     - 189.5 to 201.2 ps
-     - 117.4 to 131.5 ps
+     - 189.8 to 201.2 ps
+     - 117.6 to 131.7 ps
    * - Register file clock pins (12 in ``cpr``, 16 in ``cpr16``, estimates)
      - 191.9 to 201.5 ps
      - 119.3 to 126.3 ps
-     - 202.1 to 215.6 ps
-     - 127.5 to 135.7 ps
+     - 202.4 to 216.1 ps
+     - 127.5 to 136.0 ps
    * - Earliest early arrival and latest late arrival, with 5% OCV
      - 165.4 and 216.0 ps
      - 101.7 and 135.4 ps
-     - 174.5 and 231.2 ps
-     - 108.8 and 145.2 ps
+     - 174.9 and 231.7 ps
+     - 109.0 and 145.5 ps
    * - Clock transition at the sinks, mean and maximum
      - 32.9 and 48.8 ps
      - 21.0 and 27.8 ps
@@ -374,12 +377,12 @@ the final layout with the functional constraints, one corner a session. The
 final database itself is written in a format that this timing session cannot
 read, so the DEF that is written beside it is used. The mean over the
 registers is within 0.7 ps of the sign-off mean clock arrival in ``cpr``
-(184.5 ps at SS, 139.8 ps at TT and 116.7 ps at FF), and within 1.0 ps of it
-in ``cpr16`` (196.1 ps at SS, 149.6 ps at TT and 125.7 ps at FF), which comes
+(184.5 ps at SS, 139.8 ps at TT and 116.7 ps at FF), and within 0.9 ps of it
+in ``cpr16`` (196.2 ps at SS, 149.7 ps at TT and 125.7 ps at FF), which comes
 from sign-off's own extraction. The largest transition is at a register
 file's write clock, at both corners, in both configurations.
 
-.. list-table:: Clock in sign-off and ``make clock-tree``, runs closure-12 and pass-16
+.. list-table:: Clock in sign-off and ``make clock-tree``, runs closure-12 and closure-16
    :header-rows: 1
 
    * - Figure
@@ -388,11 +391,11 @@ file's write clock, at both corners, in both configurations.
      - Limit
    * - Insertion from the ``clk`` pin, SS, late arrivals with 5% OCV (``make clock-tree``)
      - 216.0 ps
-     - 231.2 ps
+     - 231.7 ps
      - 350 ps
    * - Skew, SS, late arrivals with 5% OCV (``make clock-tree``)
      - 11.3 ps
-     - 13.1 ps
+     - 13.2 ps
      - 80 ps
    * - Skew over the registers, sign-off, largest of the three corners
      - 11.7 ps (FF)
@@ -400,11 +403,11 @@ file's write clock, at both corners, in both configurations.
      - 80 ps
    * - Port registers from the mean arrival, sign-off
      - 3.6, 3.8 and 5.0 ps at SS, TT and FF
-     - at most 5.2 ps
+     - 5.1, 4.4 and 5.4 ps at SS, TT and FF
      - 44 ps
    * - Clock slew at the registers, sign-off, TT
      - 28.8 ps
-     - 30.0 ps
+     - 30.1 ps
      - 60 ps
 
 The script fails when its DEF or SPEF is missing, when the clock port still
@@ -421,8 +424,8 @@ so the chip's registers that trade data with the block must be clocked at the
 arrival at the ``clk`` pin plus the mean latency. The lane logic's tree, and
 that of the derotators and of the configuration master, must therefore be
 balanced beyond the ``clk`` pin to 183.9 ps at SS and 116.0 ps at FF for
-``cpr`` (run closure-12), and to 195.1 ps at SS and 124.7 ps at FF for
-``cpr16`` (run pass-16). The arcs of the Liberty views are timed from the
+``cpr`` (run closure-12), and to 195.4 ps at SS and 124.9 ps at FF for
+``cpr16`` (run closure-16). The arcs of the Liberty views are timed from the
 ``clk`` pin, so they hold the block's own latency, and a chip timed with them
 sees the same balance.
 
@@ -436,7 +439,7 @@ worst hold paths at FF are all such direct links from one flip-flop to the
 next, from +5.8 to +6.3 ps (``make worst-paths``). In ``cpr16`` sign-off reads
 +5.6 ps (``u_core.u_norm.error_q[7]`` to ``u_core.u_norm.error_q[9]``, also a
 scan link), and the five worst hold paths at FF are scan links from +5.6 to
-+7.0 ps (``make worst-paths``, run pass-16). Flat timing of blocks in their
++7.0 ps (``make worst-paths``, run closure-16). Flat timing of blocks in their
 parent has read hold inside a block 4 to 6 ps worse than the block alone, and
 the margin is kept for that. Neither configuration has been timed flat in a
 parent. The chip must time hold at FF with the hand-off netlist and SPEF, or
@@ -454,8 +457,8 @@ configurations. In the hand-off SDC the mean arrival is the clock pin of a
 reference register (see `Views`_). In ``cpr`` that is
 ``u_cfg.bus_address_q[5]``, which arrives midway at 183.9 ps at SS and
 117.1 ps at FF. In ``cpr16`` it is
-``u_core.g_sub[2].u_tracker.high_product_q[18]``, which arrives midway at
-195.1 ps at SS and 124.5 ps at FF (run pass-16).
+``u_core.g_pair[1].u_column.own_error_q[3]``, which arrives midway at
+195.3 ps at SS and 126.4 ps at FF (run closure-16).
 
 .. list-table:: Port budgets in mode ``func``
    :header-rows: 1
@@ -526,7 +529,7 @@ clocking). The origin of the abstract is the south-west corner of the die.
 
    * - Item
      - ``cpr``
-     - ``cpr16`` (run pass-16)
+     - ``cpr16`` (run closure-16)
    * - Die
      - 168.750 x 113.130 um (19,091 um2)
      - 193.752 x 129.330 um (25,058 um2)
@@ -620,7 +623,7 @@ group, read from the LEF abstract.
      - 159.360 to 167.280
      - 155.184 to 168.240
 
-.. list-table:: Pin groups by subcarrier, ``cpr16`` (LEF abstract of run pass-16)
+.. list-table:: Pin groups by subcarrier, ``cpr16`` (LEF abstract of run closure-16)
    :header-rows: 1
 
    * - Subcarrier
@@ -678,7 +681,7 @@ group, read from the LEF abstract.
 All 670 pins of the ``cpr`` abstract, the 668 signal pins and the two supply
 pins, match the final DEF in layer, shapes and edge (``lef_pins`` of ``make
 handoff-check``, 56 pins on M4, 612 on M5 and 2 on M9). In ``cpr16`` all 874
-pins match the DEF of run pass-16 (56 on M4, 816 on M5 and 2 on M9).
+pins match the DEF of run closure-16 (56 on M4, 816 on M5 and 2 on M9).
 
 Layers
 ------
@@ -690,24 +693,28 @@ abstract blocks M1 to M9 over the whole die, so the parent routes nothing
 across the block and takes its signals to the edge pins on their own layers.
 
 The supply pins are the block's M9 straps, which run north to south from
-y = 0.531 um to 112.599 um in ``cpr`` and to 128.799 um in ``cpr16``. Each
-strap is 1.6 um wide.
+y = 0.531 um to 112.599 um in ``cpr`` and to 128.799 um in ``cpr16``. The
+straps are 1.6 um wide in ``cpr`` and 2.0 um wide in ``cpr16`` (see `Static
+drop`_).
 
-.. list-table:: Supply pins on M9 (LEF abstracts of runs closure-12 and pass-16)
+.. list-table:: Supply pins on M9 (LEF abstracts of runs closure-12 and closure-16)
    :header-rows: 1
 
    * - Net
      - Straps, ``cpr``
+     - West edges, ``cpr`` (um)
      - Straps, ``cpr16``
-     - West edge of the straps (um)
+     - West edges, ``cpr16`` (um)
    * - VDD
      - 15
+     - 7.14 + 10.8 k, k = 0 to 14
      - 18
-     - 7.14 + 10.8 k, k = 0 to 14 in ``cpr`` and 0 to 17 in ``cpr16``
+     - 6.94 + 10.8 k, k = 0 to 17
    * - VSS
      - 16
+     - 1.74 + 10.8 k, k = 0 to 15
      - 18
-     - 1.74 + 10.8 k, k = 0 to 15 in ``cpr`` and 0 to 17 in ``cpr16``
+     - 1.54 + 10.8 k, k = 0 to 17
 
 The chip joins its supply to these straps from above, at the bump sites of
 `Bumps`_.
@@ -718,11 +725,11 @@ Power
 The block has one supply, VDD, with VSS. The kit's Liberty views, and the
 supply of each sign-off ir run, put VDD at 0.63 V at SS, 0.7 V at TT and
 0.77 V at FF. The sign-off power run uses the workload testbench run
-(9,811 ns with ``clk`` at 0.89 ns in ``cpr``) with extracted parasitics, at
-TT in the sign-off run. Sign-off's power and ir checks are run again at SS
-and at FF, each in a run of its own on the same layout (``make signoff`` steps
-with ``-D power_corner``). The activity comes from a run without cell delays, so
-glitch power is left out.
+(9,811 ns in ``cpr`` and 10,342 ns in ``cpr16``, with ``clk`` at 0.89 ns)
+with extracted parasitics, at TT in the sign-off run. Sign-off's power and ir
+checks are run again at SS and at FF, each in a run of its own on the same
+layout (``make signoff`` steps with ``-D power_corner``). The activity comes
+from a run without cell delays, so glitch power is left out.
 
 .. list-table:: Power of ``cpr`` at the workload, run closure-12
    :header-rows: 1
@@ -762,9 +769,40 @@ the six. The register file has no other view, so its figure is nearly the
 same at every corner. The total draws about 122 mA through each rail at TT,
 127 mA at SS and 122 mA at FF.
 
-``cpr16`` draws 112.94 mW at TT in run pass-16, 73.66 mW of it in the eight
-register files (9.2 mW each as sign-off counts them, an estimate), and
-105.76 mW at SS. Its power at FF was not run on pass-16.
+.. list-table:: Power of ``cpr16`` at the workload, run closure-16
+   :header-rows: 1
+
+   * - Group
+     - TT
+     - SS
+     - FF
+   * - Clock network
+     - 6.65 mW
+     - 5.44 mW
+     - 8.89 mW
+   * - Registers
+     - 20.05 mW
+     - 16.10 mW
+     - 25.75 mW
+   * - Combinational logic
+     - 12.59 mW
+     - 10.56 mW
+     - 16.59 mW
+   * - Register files (estimate)
+     - 73.66 mW
+     - 73.65 mW
+     - 73.67 mW
+   * - Total
+     - 112.94 mW
+     - 105.76 mW
+     - 124.90 mW
+   * - Leakage, within the groups above
+     - 1.11 mW
+     - 1.63 mW
+     - 1.08 mW
+
+The eight register files of ``cpr16`` draw 9.2 mW each as sign-off counts
+them, the specification's 3 mW included.
 
 Static drop
 -----------
@@ -814,51 +852,68 @@ the block adds to it and belongs to the chip's share.
      - ``g_pair[2].u_column.u_line.hold_q[1][13]`` at (74.01, 9.72) um
      - 8.4 mV
 
-.. list-table:: Static drop of ``cpr16`` at the workload, run pass-16 (sign-off ir at TT, its rerun at SS)
+.. list-table:: Static drop of ``cpr16`` at the workload, run closure-16 (sign-off ir at TT, its reruns at SS and FF)
    :header-rows: 1
 
    * - Corner
      - Net
      - Worst drop
      - Place of the worst drop
+     - Mean drop
    * - SS, 0.63 V
      - VDD
-     - 19.1 mV (3.03%)
-     - (83.2, 40.8) um
+     - 16.4 mV (2.61%)
+     - ``_100130_`` at (83.21, 40.77) um
+     - 6.1 mV
    * - SS, 0.63 V
      - VSS
-     - 19.2 mV (3.05%)
-     - (82.7, 9.2) um
+     - 16.6 mV (2.63%)
+     - ``rebuffer1671`` at (82.73, 9.18) um
+     - 6.3 mV
    * - TT, 0.7 V
      - VDD
-     - 2.70%
-     -
+     - 16.4 mV (2.34%)
+     - ``_100130_`` at (83.21, 40.77) um
+     - 6.1 mV
    * - TT, 0.7 V
      - VSS
-     - 2.78%
-     -
+     - 17.0 mV (2.42%)
+     - ``rebuffer1671`` at (82.73, 9.18) um
+     - 6.5 mV
+   * - FF, 0.77 V
+     - VDD
+     - 17.5 mV (2.27%)
+     - ``_100130_`` at (83.21, 40.77) um
+     - 6.5 mV
+   * - FF, 0.77 V
+     - VSS
+     - 18.3 mV (2.38%)
+     - ``rebuffer1671`` at (82.73, 9.18) um
+     - 7.1 mV
 
-Run pass-16 exceeded the 3% limit at SS on both rails. Both worst points lie
-beside the east register file of the second couple, in the register file row,
-where the only bumps are one VDD and one VSS bump over each couple. The drop
-at FF was not run on pass-16. The final drop of ``cpr16`` follows from its
-closure run.
+Every drop of ``cpr16`` is within 3%, and the largest share is at SS. Both
+worst points lie beside the east register file of the second couple, in the
+register file row, where the couple bumps alone feed the grid (see
+`Bumps`_). The M8 and M9 straps of ``cpr16`` are 2.0 um wide for that reason,
+against 1.6 um in ``cpr``. With 1.6 um straps, run pass-16 read 19.1 mV
+(3.03%) on VDD and 19.2 mV (3.05%) on VSS at SS at the same two points, over
+the limit, and 2.70% and 2.78% at TT.
 
 Every figure is an estimate, because it rests on the register files' power.
 
 Bumps
 -----
 
-The grid of ``cpr`` needs the chip's bumps over the block at the sites below,
-which scripts/power_sources.tcl (``make power-sources``) takes from the final
+The grid needs the chip's bumps over the block at the sites below, which
+scripts/power_sources.tcl (``make power-sources``) takes from the final
 layout. Each rail has grid bumps on a 50 um pitch from the block's origin, VDD
 from (25, 25) um and VSS offset from it by half a pitch in x and in y. A VDD
 and a VSS bump stand over each register file couple, at a quarter and at three
 quarters of the macros' height. Each is placed across the couple where its
 16 um pad covers two M9 straps of its net, nearest the couple's middle. A grid
 bump of either net within 25 um of any couple's bump is dropped, because the
-two pads could not both be placed. Five are dropped, VDD (25, 25), (75, 25)
-and (125, 25) and VSS (100, 50) and (150, 50).
+two pads could not both be placed. In ``cpr`` five are dropped, VDD (25, 25),
+(75, 25) and (125, 25) and VSS (100, 50) and (150, 50).
 
 .. list-table:: Bump sites of ``cpr`` (centre, um from the block's origin)
    :header-rows: 1
@@ -881,12 +936,43 @@ and (125, 25) and VSS (100, 50) and (150, 50).
 
 The nearest two bumps of the map are the VDD and the VSS bump over the west
 couple, (24.14, 17.04) and (28.48, 33.84), 17.4 um apart, a little more than
-the 16 um pad. The chip must provide these bumps, or run the static drop
-again on its own bump map with the block's limit of 3%.
+the 16 um pad.
+
+In ``cpr16`` a VDD and a VSS bump stand over each of the four couples, and
+these eight are the only bumps over the register file row. Six grid bumps
+are dropped, VDD (25, 25), (75, 25), (125, 25) and (175, 25) and VSS
+(100, 50) and (150, 50), which leaves 12 VDD and 8 VSS bumps. The nearest two
+are the VDD and the VSS bump over the east couple, (164.54, 17.04) and
+(169.07, 33.84), also 17.4 um apart.
+
+.. list-table:: Bump sites of ``cpr16`` (centre, um from the block's origin, run closure-16)
+   :header-rows: 1
+
+   * - Net
+     - Purpose
+     - Sites
+   * - VDD
+     - 50 um grid
+     - (25, 75), (25, 125), (75, 75), (75, 125), (125, 75), (125, 125),
+       (175, 75), (175, 125)
+   * - VSS
+     - 50 um grid
+     - (50, 50), (50, 100), (100, 100), (150, 100)
+   * - VDD
+     - register file couples
+     - (24.78, 17.04), (67.34, 17.04), (121.12, 17.04), (164.54, 17.04)
+   * - VSS
+     - register file couples
+     - (29.54, 33.84), (72.73, 33.84), (115.94, 33.84), (169.07, 33.84)
+
+The chip must provide these bumps, or run the static drop again on its own
+bump map with the block's limit of 3%.
 
 Sign-off feeds each rail on M9 where a bump's 16 um pad covers a strap of its
-net, on the bump's centre line, at 11 points for VDD and 13 for VSS. The
-points stand as ``power.sources`` in the sign-off configuration.
+net, on the bump's centre line. That gives 11 points for VDD and 13 for VSS in
+``cpr``, and 22 and 15 in ``cpr16``. A grid bump feeds one strap where its pad
+covers only one, as VDD (125, 75) and VSS (100, 100) do. The points stand as
+``power.sources`` in the sign-off configuration of each.
 
 .. list-table:: Feed points of sign-off for ``cpr`` (um from the block's origin, on M9)
    :header-rows: 1
@@ -902,11 +988,22 @@ points stand as ``power.sources`` in the sign-off configuration.
        (143.74, 100), (152.94, 100), (24.94, 33.84), (34.14, 33.84),
        (78.94, 33.84), (88.14, 33.84), (132.94, 33.84), (142.14, 33.84)
 
-The bump map of ``cpr16`` is made by the same rules, with a VDD and a VSS
-bump over each of its four couples, which are the only bumps over the
-register file row. The map of run pass-16 did not
-hold the drop at SS within 3% (see `Static drop`_). The final bump map of
-``cpr16`` follows from its closure run, and its sites are not given here.
+.. list-table:: Feed points of sign-off for ``cpr16`` (um from the block's origin, on M9, run closure-16)
+   :header-rows: 1
+
+   * - Net
+     - Points
+   * - VDD
+     - (19.74, 75), (28.54, 75), (19.74, 125), (28.54, 125), (73.74, 75),
+       (82.54, 75), (73.74, 125), (82.54, 125), (125.74, 75), (125.74, 125),
+       (170.94, 75), (179.74, 75), (170.94, 125), (179.74, 125),
+       (19.74, 17.04), (28.54, 17.04), (62.94, 17.04), (71.74, 17.04),
+       (116.94, 17.04), (125.74, 17.04), (160.14, 17.04), (168.94, 17.04)
+   * - VSS
+     - (46.74, 50), (55.54, 50), (46.74, 100), (55.54, 100), (100, 100),
+       (143.94, 100), (152.74, 100), (25.14, 33.84), (33.94, 33.84),
+       (68.34, 33.84), (77.14, 33.84), (111.54, 33.84), (120.34, 33.84),
+       (165.54, 33.84), (174.34, 33.84)
 
 Reset
 =====
@@ -1065,7 +1162,7 @@ final netlist by scripts/scan_shift.py.
      - 8
      - inverted
 
-.. list-table:: Scan chains of ``cpr16``, run pass-16
+.. list-table:: Scan chains of ``cpr16``, run closure-16
    :header-rows: 1
 
    * - Chain
@@ -1108,7 +1205,7 @@ final netlist by scripts/scan_shift.py.
 The scan shift run of run closure-12 shifted a pattern through every chain of
 the final netlist (1,167 or 1,168 bits a chain, none wrong) and read back each
 length and polarity of the table, with timing checks off. The scan shift run
-of run pass-16 did the same on the ``cpr16`` netlist (1,478 or 1,479 bits a
+of run closure-16 did the same on the ``cpr16`` netlist (1,478 or 1,479 bits a
 chain, none wrong). Capture
 (``scan_mode`` = 1, ``scan_en`` = 0) has no mode of its own in the
 constraints, and no capture cycle has been simulated.

@@ -37,10 +37,10 @@ testbench, built in two configurations.
      - 120,000 cells
    * - Cells synthesized and placed
      - 45,669 and 49,663 (run closure-12)
-     - 60,593 and 66,722 (run pass-16)
+     - 60,593 and 66,722 (run closure-16)
    * - Layout
      - release 1.0, run closure-12
-     - run pass-16
+     - run closure-16, commit 0b88cb5
 
 ``cpr`` has 12 subcarriers, chosen after trial synthesis because that count
 comes nearest the specified size of about 50,000 placed cells (the counts are
@@ -600,7 +600,7 @@ Clock
 The clock enters at the south-east corner. A trunk of single buffers, wired
 on M6 and M7, runs from the pin to the tree root at the centre of the register
 mass, about 120 um in ``cpr`` and about 140 um in ``cpr16`` (the flow's tree
-report of run pass-16), and a balanced tree of low-Vt buffers fans out from there.
+report of run closure-16), and a balanced tree of low-Vt buffers fans out from there.
 Both SRAM clock pins hang on the register tree.
 
 The trunk nets are routed under the rule ``clock_trunk``, which keeps twice
@@ -631,7 +631,7 @@ net has no route, or when no M6 or M7 wire keeps the rule.
      - 143.1 um
 
 No M6 or M7 trunk wire is a taper, and no trunk wire below M6 lies farther
-than 0.36 um from a pin. In ``cpr16`` the route stage of run pass-16 drew
+than 0.36 um from a pin. In ``cpr16`` the route stage of run closure-16 drew
 294.1 um of trunk under the rule on the same three nets, with no taper on M6
 or M7 and no trunk wire below M6 farther than 0.80 um from a pin.
 
@@ -643,7 +643,7 @@ included. It fails where a trunk wire comes closer than 0.064 um to metal of
 another net, except near a pin where the wire may leave the rule, as above.
 The wire measured is the trunk wire outside those pin areas.
 
-.. list-table:: Trunk spacing (runs closure-12 and pass-16)
+.. list-table:: Trunk spacing (runs closure-12 and closure-16)
    :header-rows: 1
 
    * - Configuration
@@ -664,12 +664,12 @@ The wire measured is the trunk wire outside those pin areas.
    * - ``cpr16``
      - M6
      - 158.0 of 170.0 um
-     - 0.096 um, ``clknet_0_clk`` at (142.325, 6.096)
+     - 0.096 um, ``clknet_0_clk`` at (142.256, 6.096)
      - none
    * - ``cpr16``
      - M7
      - 116.2 of 124.1 um
-     - 0.096 um, ``clknet_1_0_0_clk`` at (128.144, 38.480)
+     - 0.096 um, ``clknet_1_0_0_clk`` at (63.952, 40.240)
      - none
 
 On both layers of both configurations the nearest metal is two tracks away,
@@ -731,7 +731,13 @@ Power
 
 Rails are on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9. M7
 carries only via stacks. The SRAMs are strapped on M5 over their M4 supply
-pins. The plan took ``cpr`` at roughly 40 to 60 mW with 3 mW in each SRAM,
+pins. The M8 and M9 straps stand on a 10.8 um pitch and are 1.6 um wide in
+``cpr`` and 2.0 um wide in ``cpr16``, the widest M8 shape that the technology
+LEF allows. In ``cpr16`` the couple bumps alone feed the SRAM band, and with
+1.6 um straps the worst points of the band, beside the east SRAM of the
+second couple, read 3.03% on VDD and 3.05% on VSS at SS (run pass-16).
+
+The plan took ``cpr`` at roughly 40 to 60 mW with 3 mW in each SRAM,
 or about 2 to 3 W/mm2, with 3 to 4 W/mm2 over the SRAM band. For ``cpr16``
 it scaled the released figures to about 106, 113 and 125 mW at SS, TT and FF,
 with 9.2 mW in each SRAM as sign-off counts it, and about 11 W/mm2 over the
@@ -748,9 +754,10 @@ The feed points are the bump sites. VDD and VSS each have bumps on a 50 um
 pitch, VSS offset from VDD by half a pitch in x and in y. A VDD and a VSS bump
 stand over each SRAM couple, placed where the 16 um pad covers two M9 straps
 of its net. A grid bump within 25 um of a couple's bump is left out, because
-two 16 um pads would not fit beside each other there. In ``cpr`` five grid
-bumps are dropped and the nearest two bumps of the map are 17.4 um apart. The
-map is written by scripts/power_sources.tcl from the outline and the straps.
+two 16 um pads would not fit beside each other there. Five grid bumps are
+dropped in ``cpr`` and six in ``cpr16``, and in both the nearest two bumps of
+the map are 17.4 um apart. The map is written by scripts/power_sources.tcl
+from the outline and the straps.
 
 .. list-table:: Power and static drop of ``cpr`` at the workload (run closure-12)
    :header-rows: 1
@@ -776,7 +783,7 @@ map is written by scripts/power_sources.tcl from the outline and the straps.
      - 17.5 mV (2.28%)
      - 16.6 mV (2.16%)
 
-.. list-table:: Power and static drop of ``cpr16`` at the workload (run pass-16)
+.. list-table:: Power and static drop of ``cpr16`` at the workload (run closure-16, commit 0b88cb5)
    :header-rows: 1
 
    * - Corner
@@ -787,20 +794,25 @@ map is written by scripts/power_sources.tcl from the outline and the straps.
    * - SS
      - 0.63 V
      - 105.76 mW
-     - 19.1 mV (3.03%)
-     - 19.2 mV (3.05%)
+     - 16.4 mV (2.61%)
+     - 16.6 mV (2.63%)
    * - TT
      - 0.70 V
      - 112.94 mW
-     - 2.70%
-     - 2.78%
+     - 16.4 mV (2.34%)
+     - 17.0 mV (2.42%)
+   * - FF
+     - 0.77 V
+     - 124.90 mW
+     - 17.5 mV (2.27%)
+     - 18.3 mV (2.38%)
 
-Run pass-16 exceeded the 3% limit at SS on both rails. The worst points lie
-beside the east SRAM of the second couple, at (83.2, 40.8) um on VDD and
-(82.7, 9.2) um on VSS, in the SRAM row, where the only bumps are one VDD and
-one VSS bump over each couple. At TT the eight SRAMs draw 73.66 mW of the
-total, 9.2 mW each as sign-off counts them. Power and drop at FF were not run
-on pass-16.
+Every drop of ``cpr16`` is within 3%, and the largest share is at SS. At every
+corner the worst points lie beside the east SRAM of the second couple, at
+(83.2, 40.8) um on VDD and (82.7, 9.2) um on VSS, in the SRAM row. Run
+pass-16 had the same cells on the 1.6 um mesh and read 19.1 mV (3.03%) and
+19.2 mV (3.05%) at SS at those two points, over the limit. At TT the eight
+SRAMs draw 73.66 mW of the total, 9.2 mW each as sign-off counts them.
 
 The SRAM's power comes from its typical view and the 3 mW that the
 specification adds for each macro at every corner, so the figures of both
@@ -821,7 +833,7 @@ Sign-off draws its mutants for each configuration from the same RTL. One
 mutant survives in the draw of ``cpr`` (number 104, the reset value of the
 answer queue's head pointer). In the draw of ``cpr16``, sign-off's mutant
 check with the testbench of commit 639854c caught 29 of 30 mutants, and 20 of
-20 in control logic. Its survivor is number 16, a bit of the reciprocal's
+20 in control logic (run closure-16). Its survivor is number 16, a bit of the reciprocal's
 divider. Neither survivor can be seen at a port in mode ``func``, as shown
 below.
 
