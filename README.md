@@ -1,26 +1,41 @@
 # Ouachita-CPR
 
-Ouachita-CPR is the carrier phase recovery block (`cpr`) of a 400G coherent
-DSP, laid out as a flat ASAP7 hard macro with one clock, `core_clk` on port
-`clk`, at 1.125 GHz (889 ps). Each of its 12 subcarrier lanes delivers an
-error word in every cycle. The block realigns the lanes in SRAM delay lines,
-weights each subcarrier by its inverse noise variance, forms a common phase
-error, and tracks it with a second-order loop and a residual tracker per
-subcarrier. A phase goes back to every derotator in every cycle. The block
-holds six `fakeregfile_128x64` SRAMs and about 50,000 placed cells.
+Ouachita-CPR is the carrier phase recovery block of a 400G coherent DSP,
+laid out as a flat ASAP7 hard macro with one clock, `core_clk` on port
+`clk`, at 1.125 GHz (889 ps). Each subcarrier lane delivers an error word in
+every cycle. The block realigns the lanes in SRAM delay lines, weights each
+subcarrier by its inverse noise variance, forms a common phase error, and
+tracks it with a second-order loop and a residual tracker per subcarrier. A
+phase goes back to every derotator in every cycle. One SRAM
+(`fakeregfile_128x64`) serves each pair of subcarriers.
 
-Release 1.0 is the layout of run closure-12, built by `make signoff` from a
-fresh clone at commit deb393a and signed off there (`SIGNOFF PASS`), then
-by the sign-off command's release run on the same layout.
+The block is one design, with one RTL, specification, reference model and
+testbench, built in two configurations:
+
+| Configuration | Top | Subcarriers | SRAMs | Placed cells | Status |
+|---|---|---|---|---|---|
+| `cpr` | `cpr` | 12 (12 of the chip's 16 lanes) | 6 | 49,663 | release 1.0, signed off |
+| `cpr16` | `cpr16` | 16 (all 16 lanes) | 8 | 66,722 | signed off (`SIGNOFF PASS`), not released |
+
+Release 1.0 is the `cpr` layout of run closure-12, built by `make signoff`
+from a fresh clone at commit deb393a and signed off there (`SIGNOFF PASS`),
+then by the sign-off command's release run on the same layout. `make signoff`
+still rebuilds its DEF byte for byte (SHA-256 9468fdf7...). The `cpr16`
+layout of run closure-16 was built by `make signoff CONFIG=cpr16` from a
+fresh clone at commit 0b88cb5 and signed off there. Its release waits for its
+outline to join the locked limits.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed block with fill hidden (`make picture`, run
+The picture is the routed `cpr` with fill hidden (`make picture`, run
 closure-12). Lanes enter on the south edge, phases leave on the north edge,
 and configuration, scan and the clock use the east edge. The SRAMs are the
-three back-to-back couples near the south edge.
+three back-to-back couples near the south edge. The picture of `cpr16`,
+with four couples, is in the closure-16 run record.
 
 ## Targets and results
+
+### `cpr`, release 1.0
 
 Figures are from run closure-12 (commit deb393a, RTL eb3ddc0) and its whole
 sign-off run, recorded in runs/signoff.csv, unless another source is named.
@@ -48,14 +63,45 @@ typical-only views and are estimates.
 | Cells | about 50,000 placed; synthesized at most 100,000 | 49,663 placed, 45,669 synthesized, with `SUBCARRIERS` = 12 | sign-off size and placement |
 | Hand-off views | usable alone at the integrator's | netlist, SPEF and SDC read alone at SS and FF; Liberty models within 0.43 ps of the flat block per port group; 670 LEF pins match the DEF | `make handoff-check` |
 
+### `cpr16`
+
+Figures are from run closure-16 (commit 0b88cb5, the RTL of `cpr` under the
+top `cpr16`) and its whole sign-off run, recorded in runs/signoff.csv, unless
+another source is named. The same caveats on the SRAM's views apply.
+
+| Target | Specified | Result | Source |
+|---|---|---|---|
+| Core clock | 889 ps, setup 27 ps and hold 10 ps uncertainty, 5% OCV, SS and FF | setup +19.4 ps at SS, hold +5.6 ps at FF, met at SS, TT and FF in both modes | sign-off slack, modes func and shift |
+| Hold margin for the parent | 5 ps at FF | +5.6 ps (scan link `u_core.u_norm.error_q[7]` to `u_core.u_norm.error_q[9]`) | sign-off slack, `make worst-paths` |
+| Scan shift | 100 MHz, eight chains, clock gating | shift mode met; 8 chains of 1,349 and 1,350 flops, every bit shifted through; 32 clock gates | sign-off slack, `make scan-shift` |
+| Port budgets | lanes 400 ps, phases 445 ps, configuration 490 ps | constrained from the mean clock arrival; port registers within 5.4 ps of it at every corner (limit 44) | sign-off sdc and clocks |
+| Clock insertion from `clk` | at most 350 ps | 231.7 ps at SS | `make clock-tree` on extracted wires |
+| Clock skew | at most 80 ps | 13.2 ps at SS (sign-off 14.4 ps, its worst corner) | `make clock-tree`, sign-off clocks |
+| Clock slew | at most 60 ps at TT | 30.1 ps | sign-off clocks |
+| SLVT share | at most 28% of cells | 9.9% | `make vt-mix` |
+| Starting utilization, outline | 48% on a 1.5:1 rectangle | 48.0% at the floorplan (48.8% routed); die 193.752 x 129.330 um (25,058 um2, 1.498:1), fixed after run outline-16 and held by a die-area goal | floorplan log, sign-off goals |
+| Pin sides | lanes south in order, phases north, configuration east beside `clk` | met | `make check-floorplan`, `make handoff-check` |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 | sign-off routing |
+| Static IR drop | 3% per rail at SS, 3 mW per SRAM | SS 2.61% VDD (16.4 mV of 0.63 V), 2.63% VSS; TT 2.34% VDD, 2.42% VSS; FF 2.27% VDD, 2.38% VSS (run pass-16 read 3.03% and 3.05% at SS, before the wider mesh) | sign-off ir at each corner |
+| Power at the workload | no limit (the plan estimated about 106, 113 and 125 mW at SS, TT and FF) | 112.94 mW at TT, 73.66 mW of it in the SRAMs (estimate); SS 105.8 mW, FF 124.9 mW | sign-off power |
+| Error-to-phase latency | at most 18 cycles beyond the delay | 16 cycles | testbench, sign-off bench |
+| Throughput | one word in and one phase out per subcarrier per cycle | 100% | testbench, sign-off bench |
+| Loop registers | close at 889 ps, no retiming across them | `theta_q` +25.4 ps, `freq_q` +84.4 ps, `acc_q` +13.7 ps (placement estimate of wires), every bit kept by name, single cycle, no exception | `make loop-timing` |
+| Cells | about 60,000 synthesized and 65,000 placed; synthesized at most 120,000 | 66,722 placed, 60,593 synthesized | sign-off size and placement |
+| Hand-off views | usable alone at the integrator's | netlist, SPEF and SDC read alone at SS and FF; Liberty models within 4.1 ps of the flat block per port group (configuration setup at SS, where the model is the more pessimistic); 874 LEF pins match the DEF | `make handoff-check` |
+
 ## Status
 
 The RTL is frozen. Its last change, commit eb3ddc0, removed the two sources
-of unknowns that the equivalence report named. The outline is fixed at a
-core of 167.670 by 112.050 um (die 168.750 by 113.130 um). The project's
-limits equal the locked limits (`signoff lock` passes in CI).
+of unknowns that the equivalence report named. `cpr16` adds only its top
+module, rtl/cpr16.sv. The outline of `cpr` is fixed at a core of 167.670 by
+112.050 um (die 168.750 by 113.130 um), and that of `cpr16` at a core of
+192.672 by 128.250 um (die 193.752 by 129.330 um). The project's limits equal
+the locked limits of both configurations (`signoff lock` passes in CI). The
+die area of `cpr16` stands as a goal in signoff/cpr16.toml until it joins
+its locked limits.
 
-Closed:
+Closed for `cpr` (release 1.0):
 
 - specification, interface, design review, reference model, RTL and a
   self-checking testbench of eleven runs, with coverage (100% of lines and
@@ -69,6 +115,11 @@ Closed:
   and record), and every own check passed in the same run (`sign-off steps
   failed: 0`); `make release` then ended on `SIGNOFF PASS cpr: 29
   passed` on the same layout, its record compared (run record, Release 1.0)
+- after the configurations were split, `make signoff` from a fresh clone at
+  commit 0b88cb5 rebuilt release 1.0's DEF byte for byte and ended on
+  `SIGNOFF PASS cpr: 29 passed`, its record compared, and every own check
+  and the power and drop at SS and FF passed in the same run (`sign-off
+  steps failed: 0`)
 - closure (run record, Closure layout): DRC on all of the die's 204
   windows over 20 draws, all clean; the equivalence proof in CI with
   unknowns of the reference free; the drop at SS and FF; the clock trunk rule
@@ -78,32 +129,67 @@ Closed:
 - hand-off views checked against the layout (`make handoff-check`, 35 items)
   and the integration notes for the chip
 
+Closed for `cpr16`:
+
+- its top, design file and sign-off configuration; all eleven testbench runs
+  at 16 subcarriers, bit-exact against the model, with 100% throughput and a
+  latency of 16 cycles; lock, design and bench checks of both configurations
+  in CI, with `cpr16`'s flow through global placement, its equivalence proof,
+  early sign-off and floorplan check
+- the flow per configuration (`make CONFIG=cpr16`), with its own top,
+  subcarrier count, frozen core, mesh width and build folder
+- the outline, fixed after a trial placement, tree and hold repair on it
+  (run record, Outline at sixteen subcarriers)
+- the first full pass (run record, First full pass at sixteen subcarriers),
+  which missed the drop at SS (3.03% VDD, 3.05% VSS), and its closure by a
+  wider M8 and M9 mesh (run record, Closure layout at sixteen subcarriers)
+- sign-off: `make signoff CONFIG=cpr16 SIGNOFF_RUN_FLAGS="-j 8 --record"`
+  from a fresh clone with an empty build folder at commit 0b88cb5 ended on
+  `SIGNOFF PASS cpr16: 28 passed` (not applicable: frozen, antenna, rebuilt,
+  levels, faults and record), and every own check and the power and drop at SS and FF passed in the same
+  run (`sign-off steps failed: 0`)
+- coverage (100% of lines and branches) and mutants (29 of 30, and 20 of 20
+  in control logic) in that run, after two survivors of the first draw got
+  better tests; the remaining survivor is argued in the specification's Test
+  section
+- hand-off views under build/cpr16/handoff, checked by `make handoff-check`
+  (35 items), and the integration notes
+
 Open or weak, each written down here rather than waived:
 
+- `cpr16` is not released. Its release run follows once its outline joins
+  its locked limits.
 - Sign-off's RTL comparison rests on 20,000 random cycles for 1,122 of 26,040
-  compare points (the estimators' shadow weights). Sign-off's equivalence
-  check of the layout's netlist against synthesis, and CI's proof of the
-  placed netlist against the RTL, are full proofs.
-- One mutant survives in the draw (number 104): the reset value of the answer
-  queue's head pointer. The specification's Test section proves that no
-  functional port can show it.
-- Hold at FF has +5.8 ps, against the 5 ps kept for the parent, and every path
-  through an SRAM is an estimate. The block has not been timed flat in a
-  parent.
+  compare points in `cpr` and 1,636 of 33,868 in `cpr16` (the estimators'
+  shadow weights and the column sums). Sign-off's equivalence check of the
+  layout's netlist against synthesis, and CI's proof of the placed netlist
+  against the RTL, are full proofs in both.
+- One mutant survives in each draw: number 104 in `cpr` (the reset value of
+  the answer queue's head pointer) and number 16 in `cpr16` (a stuck mask bit
+  in the reciprocal's divider). The specification's Test section argues that
+  no functional port can show either.
+- Hold at FF has +5.8 ps in `cpr` and +5.6 ps in `cpr16`, against the 5 ps
+  kept for the parent, and every path through an SRAM is an estimate.
+  Neither configuration has been timed flat in a parent.
 - The clock trunk keeps double spacing at the minimum width. A double-width
   trunk cannot be drawn on M6 and M7 in this kit (the specification, Clock).
   Sign-off's routing check holds rule nets to the LEF spacing, so the
   trunk's spacing rests on the own check `make trunk-spacing`.
-- Sign-off's drc check does not judge 17,629 markers in 13 rules that stock
-  blocks also break.
+- Sign-off's drc check does not judge markers in rules that stock blocks also
+  break (17,629 in 13 rules in `cpr`, 21,033 in 12 in `cpr16`). In `cpr16`
+  it judged four draws of 52 of the die's 260 windows (seeds 0 to 3, all clean, about 140 distinct windows by their centres),
+  not every window as in `cpr`.
+- The own checks' bad inputs (`make check-faults`, `scan-shift-fault`,
+  `four-state-fault`, `handoff-check-fault`, `trunk-spacing-fault`) run on
+  `cpr` only. The checks themselves are the same scripts at 16.
 - Scan capture cycles are not simulated; the shift run proves connection and
   order with timing checks off.
 - In mode `shift`, OpenSTA times nothing behind a clock gate whose test enable
-  is held at 1. The hand-off check times those 192 scan endpoints in a
-  stand-in session with `scan_en` free, which also times paths that the mode
-  does not have.
-- The bump map's nearest two bumps are 17.4 um apart, close to the 16 um
-  pad. The chip must run the drop again on its own bump map.
+  is held at 1. The hand-off check times those scan endpoints (192 in `cpr`,
+  256 in `cpr16`) in a stand-in session with `scan_en` free, which also times
+  paths that the mode does not have.
+- The bump maps' nearest two bumps are 17.4 um apart, close to the 16 um pad.
+  The chip must run the drop again on its own bump map.
 
 ## Building
 
@@ -112,28 +198,32 @@ OpenROAD, OpenSTA, KLayout, Verilator, the sign-off command `signoff`, and
 the four team tools named in [tools/README.rst](tools/README.rst), which also
 gives their versions and which tool runs each step. Only `SIGNOFF PASS` from
 `signoff` counts as signed off. `build/` holds every result and may be a link
-to a cache folder.
+to a cache folder. Every target serves `cpr` by default and `cpr16` with
+`CONFIG=cpr16`, whose results go under build/cpr16.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: what `.ci/run` runs on every landing |
-| `make synth` | synthesis of the RTL in design.json (`SUBCARRIERS=12`) |
+| `make synth` | synthesis of the configuration's RTL (design.json for `cpr`, designs/cpr16.json for `cpr16`) |
 | `make place`, `cts`, `route`, `final`, `gds` | the layout, one stage after another, each restarted only when its inputs change |
 | `make handoff` | the hand-off views under build/handoff |
 | `make signoff` | the whole flow from the committed files to GDS and views, the sign-off command and every own check |
 | `make release` | the sign-off command's release run on the layout that `make signoff` left |
 | `make scan-shift`, `four-state`, `check-floorplan`, `clock-tree`, `trunk-spacing`, `vt-mix`, `loop-timing`, `handoff-check`, `clock-latency`, `worst-paths` | the own checks that the sign-off command does not make, each run by `make signoff` |
+| `make own-checks` | those own checks alone, after a sign-off run on the same layout |
 | `make handoff-check-fault`, `trunk-spacing-fault`, `check-faults` | bad inputs that the own checks must catch |
 | `make picture` | the layout picture |
 
 ## Hand-off
 
-`make handoff` writes the views under build/handoff: the GDS, the LEF
+`make handoff` writes the views under build/handoff (build/cpr16/handoff for
+`cpr16`): the GDS, the LEF
 abstract, Liberty timing models at SS and FF (each written with its corner
 alone), the final netlist, one SPEF and a plain SDC for each mode, with a
 README that says what each file holds. The clock latency from the `clk` pin
 is 183.9 ps mean at SS and 116.0 ps at FF over every register and SRAM
-clock pin, and the lane logic's clock tree must be balanced to it. The
+clock pin in `cpr`, and 195.4 ps and 124.9 ps in `cpr16` (run closure-16),
+and the lane logic's clock tree must be balanced to it. The
 integration notes give the views and their checks, the
 clock, port timing, outline and layers, power and bump sites, reset,
 configuration and scan.
@@ -146,4 +236,7 @@ configuration and scan.
 - [Design review](doc/design_review.rst): the review of the plan and the tests that cover it
 - [Runs](runs/runs.rst): the table of layout runs and a record of each run
   that decided something, with [Closure layout](runs/closure-12.rst) for the
-  released layout and [Release 1.0](runs/release-1.0.rst)
+  released layout and [Release 1.0](runs/release-1.0.rst), and for `cpr16`
+  [Outline at sixteen subcarriers](runs/outline-16.rst),
+  [First full pass at sixteen subcarriers](runs/pass-16.rst) and
+  [Closure layout at sixteen subcarriers](runs/closure-16.rst)
