@@ -74,3 +74,8 @@ min = 100.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+# outline fixed after the trial at sixteen subcarriers: 48% starting utilization on a 1.5:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 25058.0

@@ -53,8 +53,3 @@ reason = "scan mode takes the internal resets from rst_n directly, and the teste
 corner = "$power_corner"
 sources.VDD = [["M9", 28.540, 75.000], ["M9", 19.740, 75.000], ["M9", 28.540, 125.000], ["M9", 19.740, 125.000], ["M9", 82.540, 75.000], ["M9", 73.740, 75.000], ["M9", 82.540, 125.000], ["M9", 73.740, 125.000], ["M9", 125.740, 75.000], ["M9", 125.740, 125.000], ["M9", 179.740, 75.000], ["M9", 170.940, 75.000], ["M9", 179.740, 125.000], ["M9", 170.940, 125.000], ["M9", 28.540, 17.040], ["M9", 19.740, 17.040], ["M9", 71.740, 17.040], ["M9", 62.940, 17.040], ["M9", 125.740, 17.040], ["M9", 116.940, 17.040], ["M9", 168.940, 17.040], ["M9", 160.140, 17.040]]
 sources.VSS = [["M9", 55.540, 50.000], ["M9", 46.740, 50.000], ["M9", 55.540, 100.000], ["M9", 46.740, 100.000], ["M9", 100.000, 100.000], ["M9", 152.740, 100.000], ["M9", 143.940, 100.000], ["M9", 33.940, 33.840], ["M9", 25.140, 33.840], ["M9", 77.140, 33.840], ["M9", 68.340, 33.840], ["M9", 120.340, 33.840], ["M9", 111.540, 33.840], ["M9", 174.340, 33.840], ["M9", 165.540, 33.840]]
-
-# the outline fixed after the trial at sixteen subcarriers: die 193.752 x 129.330 um
-[[goal]]
-figure = "die_area_um2"
-max = 25058.0
