@@ -7,16 +7,20 @@ SUBCARRIERS := 12
 TOP_PARAMETERS := SUBCARRIERS=12
 DESIGN := design.json
 BUILD := build
+INSTANCE_PREFIX :=
 else ifeq ($(CONFIG),cpr16)
 TOP := cpr16
 SUBCARRIERS := 16
 TOP_PARAMETERS :=
 DESIGN := designs/cpr16.json
 BUILD := build/cpr16
+INSTANCE_PREFIX := u_core.
 else
 $(error CONFIG is cpr or cpr16, not $(CONFIG))
 endif
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# the bad inputs in tests/cases/faults name instances with this prefix
+export INSTANCE_PREFIX
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_HOME ?= /opt/signoff
@@ -90,7 +94,9 @@ scan-shift:
 # every fault must fail the check with its own line
 SCAN_FAULTS := cut_scan_link gate_off_in_shift
 cut_scan_link_EXPECT := ^chain 3: .*FAIL, scan_out is x after the flush
-gate_off_in_shift_EXPECT := ^chain [0-9]: .*FAIL, (pattern bits lost|length differs)
+# The gate's functional enable is known after reset in cpr and unknown in cpr16,
+# so the register's bits are lost as wrong bits or as an unknown output.
+gate_off_in_shift_EXPECT := ^chain [0-9]: .* [1-9][0-9]* of [0-9]+ bits wrong, FAIL, (pattern bits lost|length differs|scan_out is x after the flush)
 
 scan-shift-fault: $(addprefix scan-fault-,$(SCAN_FAULTS))
 
@@ -214,23 +220,35 @@ SIGNOFF_STEPS := "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS)" $(OWN_CHEC
   "signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=SS --out $(BUILD)/signoff-power-SS" \
   "signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=FF --out $(BUILD)/signoff-power-FF"
 
-# $(call run-steps,STEPS) runs each step and counts the failed ones
+# $(call run-steps,STEPS,WHAT) runs each step and counts the failed ones
 define run-steps
 @failed=0; \
 for step in $(1); do \
   echo "=== $$step"; \
   sh -c "$$step" || { failed=$$((failed + 1)); echo "FAILED: $$step"; }; \
 done; \
-echo "sign-off steps failed: $$failed"; \
+echo "$(2) steps failed: $$failed"; \
 [ $$failed -eq 0 ]
 endef
 
 signoff: gds handoff
-	$(call run-steps,$(SIGNOFF_STEPS))
+	$(call run-steps,$(SIGNOFF_STEPS),sign-off)
 
 # the own checks alone, after a sign-off run on the same layout (worst-paths reads its reports)
 own-checks: gds handoff
-	$(call run-steps,$(OWN_CHECK_STEPS))
+	$(call run-steps,$(OWN_CHECK_STEPS),sign-off)
+
+# every own check's bad inputs on the final layout, netlist and views of the
+# configuration, each seen to fail its check with its own line
+.PHONY: faults
+FAULT_STEPS := "$(MAKE) --no-print-directory check-faults" \
+  "$(MAKE) --no-print-directory scan-shift-fault SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_DIR=$(BUILD)/scan/final" \
+  "$(MAKE) --no-print-directory four-state-fault" \
+  "$(MAKE) --no-print-directory handoff-check-fault" \
+  "$(MAKE) --no-print-directory trunk-spacing-fault"
+
+faults: gds handoff
+	$(call run-steps,$(FAULT_STEPS),bad-input)
 
 # the release run of the sign-off command on the layout that make signoff left
 .PHONY: release

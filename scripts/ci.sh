@@ -62,17 +62,17 @@ floorplan() {
 }
 
 scan_shift() {
-  needs "$(placed_netlist cpr)" && make scan-shift SCAN_NETLIST="$(placed_netlist cpr)"
+  needs "$(placed_netlist "$1")" && make scan-shift CONFIG="$1" SCAN_NETLIST="$(placed_netlist "$1")"
 }
 
 scan_shift_fault() {
-  needs "$(placed_netlist cpr)" && make scan-shift-fault SCAN_NETLIST="$(placed_netlist cpr)"
+  needs "$(placed_netlist "$1")" && make scan-shift-fault CONFIG="$1" SCAN_NETLIST="$(placed_netlist "$1")"
 }
 
 # the clock tree's skew fault needs a tree, which CI doesn't build
 faults() {
   echo "not run here: tests/cases/faults/skewed_leaf.sh, which needs a clock tree"
-  needs "$(placed_def cpr)" && FAULTS="$(ls tests/cases/faults/*.sh | grep -v skewed_leaf)" make check-faults PLACED_DEF="$(placed_def cpr)"
+  needs "$(placed_def "$1")" && FAULTS="$(ls tests/cases/faults/*.sh | grep -v skewed_leaf)" make check-faults CONFIG="$1" PLACED_DEF="$(placed_def "$1")"
 }
 
 # sources: lock, design, bench, coverage and mutants
@@ -90,15 +90,16 @@ for config in cpr cpr16; do
   step "$config-check-floorplan" floorplan "$config"
 done
 
-# own checks' bad inputs
-step check-faults faults
-
-# four-state runs of the bench and scan shift through every chain, each also
-# seen to fail on its bad input
-step four-state make four-state
-step four-state-fault make four-state-fault
-step scan-shift scan_shift
-step scan-shift-fault scan_shift_fault
+# for each configuration, the own checks' bad inputs on its placed design,
+# and four-state runs of the bench and scan shift through every chain, each
+# also seen to fail on its bad input
+for config in cpr cpr16; do
+  step "$config-check-faults" faults "$config"
+  step "$config-four-state" make four-state CONFIG="$config"
+  step "$config-four-state-fault" make four-state-fault CONFIG="$config"
+  step "$config-scan-shift" scan_shift "$config"
+  step "$config-scan-shift-fault" scan_shift_fault "$config"
+done
 
 printf '%s\n' "${results[@]}"
 echo "$passed passed, $failed failed" | tee "$log_dir/summary"

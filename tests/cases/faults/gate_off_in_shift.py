@@ -2,10 +2,12 @@
 # deliberate test bug: the test enable of one weight register's clock gate is
 # tied low, so that register is clocked in shift only when its enable happens
 # to be high, and bits shifted through it are lost
+import os
 import re
 import sys
 
-GATE = "g_pair[0].u_column.u_est0.u_weight_gate.u_icg"
+# instance names of the configuration's top start with its prefix (u_core. in cpr16)
+GATE = os.environ.get("INSTANCE_PREFIX", "") + "g_pair[0].u_column.u_est0.u_weight_gate.u_icg"
 
 if len(sys.argv) != 3:
     sys.exit("usage: gate_off_in_shift.py NETLIST BAD_NETLIST")

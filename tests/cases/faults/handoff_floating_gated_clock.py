@@ -8,7 +8,8 @@ import sys
 
 TOP = os.environ.get("TOP", "cpr")
 
-REGISTER = r"\g_pair[0].u_column.u_est0.shadow_q[1]$_DFF_P_"
+# instance names of the configuration's top start with its prefix (u_core. in cpr16)
+REGISTER = "\\" + os.environ.get("INSTANCE_PREFIX", "") + "g_pair[0].u_column.u_est0.shadow_q[1]$_DFF_P_"
 
 if len(sys.argv) != 3:
     sys.exit("usage: handoff_floating_gated_clock.py HANDOFF_DIR BAD_HANDOFF_DIR")

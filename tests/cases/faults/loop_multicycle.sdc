@@ -1,4 +1,5 @@
 source constraints/cpr_func.sdc
 
 # deliberate test bug: the phase update given two cycles
-set_multicycle_path 2 -setup -to [get_pins -hierarchical u_loop.theta_q*/D]
+# (the leading * takes the instance prefix of either configuration)
+set_multicycle_path 2 -setup -to [get_pins -hierarchical *u_loop.theta_q*/D]
