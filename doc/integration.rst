@@ -11,7 +11,8 @@ the interface specification, and the block's behaviour in the specification.
 
 The block comes in two configurations of the same RTL. ``cpr`` has 12
 subcarriers and six register files and is release 1.0. ``cpr16`` has 16
-subcarriers and eight register files and serves all sixteen lanes. Its top
+subcarriers and eight register files, serves all sixteen lanes and is release
+1.1. Its top
 module ``cpr16`` holds ``cpr`` as ``u_core``, so every instance name inside
 it starts with ``u_core.``, and its views carry ``cpr16`` in their file names.
 
@@ -25,7 +26,10 @@ register file's typical-only views are marked as estimates.
 ``SIGNOFF PASS cpr16: 28 passed``, and the own checks of ``make signoff`` and
 the reruns of power and drop at SS and FF all passed (``sign-off steps
 failed: 0``). The record check did not apply, because that run wrote its
-figures to the record instead of comparing them. The first full pass on the
+figures to the record instead of comparing them. Release 1.1 is that layout:
+a fresh build at commit ccca325 gave the same DEF byte for byte, passed the
+same runs, and passed the sign-off command's release run with its figures
+compared to the record (run record, Release 1.1). The first full pass on the
 same outline, run pass-16, had exceeded the 3% drop limit at SS on both rails
 with a narrower M8 and M9 mesh (see `Static drop`_).
 
@@ -57,8 +61,8 @@ extraction rules have a single corner.
 
        sign-off drc, which found no marker on any of the die's 204 windows
        of ``cpr`` over 20 draws of its window sample (the run record of
-       closure-12 lists the seeds), and none on 52 of the 260 windows of
-       ``cpr16`` in the one draw of run closure-16
+       closure-12 lists the seeds), nor on any of the 260 windows of
+       ``cpr16`` over 25 draws (the record of release 1.1 lists them)
    * - LEF abstract
      - ``cpr.lef``, ``cpr16.lef``
      - written from the final database in the SS session, with M1 to M9
@@ -260,8 +264,9 @@ multiplexers are no longer held, so it checks more paths than the mode has.
 
 ``make handoff-check-fault`` writes six bad copies of the views, and passes
 only when the check ends on ``HANDOFF FAIL`` with the line below for each. On
-the views of run closure-12 all six were caught. Neither run pass-16 nor run
-closure-16 ran the bad views on the ``cpr16`` views.
+the views of run closure-12 all six were caught, and so were all six made from
+the ``cpr16`` views of release 1.1 (``make faults CONFIG=cpr16``; the record of
+release 1.1 gives what each printed). The file names carry the top's name.
 
 .. list-table:: Bad views for the view check
    :header-rows: 1
@@ -286,7 +291,8 @@ closure-16 ran the bad views on the ``cpr16`` views.
      - ``FAIL  gated_shift_ss:`` with negative hold slack
    * - ``floating_gated_clock``
      - the clock pin of ``g_pair[0].u_column.u_est0.shadow_q[1]``, a register
-       behind a clock gate, left open in ``cpr.v``
+       behind a clock gate, left open in ``cpr.v`` (the same register under
+       ``u_core.`` in ``cpr16.v``)
      - ``FAIL  gated_shift_ss:`` with endpoints not constrained for setup
 
 Estimates

@@ -40,7 +40,7 @@ testbench, built in two configurations.
      - 60,593 and 66,722 (run closure-16)
    * - Layout
      - release 1.0, run closure-12
-     - run closure-16, commit 0b88cb5
+     - release 1.1, run closure-16
 
 ``cpr`` has 12 subcarriers, chosen after trial synthesis because that count
 comes nearest the specified size of about 50,000 placed cells (the counts are
@@ -472,8 +472,7 @@ of unknowns in the reference. The layout was rebuilt from that commit.
 core above from the ``cpr16`` netlist in run outline-16, and the outline was
 fixed only after a trial on it with the released flow. The core stands in the
 flow settings as the frozen core of ``cpr16`` from commit d240718 on, and the
-sign-off configuration of ``cpr16`` holds the die with a die-area goal of
-25,058 um2.
+locked limits of ``cpr16`` hold the die with a die-area goal of 25,058 um2.
 
 .. list-table:: Trial on the ``cpr16`` outline before it was fixed (run outline-16, flow reports)
    :header-rows: 1

@@ -81,7 +81,9 @@ The drc check judges a draw of 52 of the die's 260 windows. Three more draws
 (seeds 1 to 3) were run on the same layout, and each was clean; counted by their centres, the four draws reach about 140
 distinct windows. The windows that no
 draw reached were not checked. The own checks' bad inputs were not run on the
-``cpr16`` layout.
+``cpr16`` layout. Both were done later on this layout for release 1.1: 25
+draws reached all 260 windows without a marker, and every bad input was caught
+(run record, Release 1.1).
 
 .. image:: ../doc/layout-cpr16.png
    :alt: routed layout of cpr16 with fill hidden

@@ -114,11 +114,16 @@ those figures are estimates.
      - 66,722
    * - `closure-16 <closure-16.rst>`_
      - 16
-     - routed GDS and hand-off views, signed off
+     - routed GDS, hand-off views, release 1.1
      - +11.4, sign-off +19.4
      - 0
      - +5.7, sign-off +5.6
      - 0
-     - 0 (sign-off drc, four draws of 52 of 260 windows)
+     - 0 (sign-off drc, 260 of 260 windows over 25 draws)
      - 9,677
      - 66,722
+
+The release records, `Release 1.0 <release-1.0.rst>`_ for the layout of
+closure-12 and `Release 1.1 <release-1.1.rst>`_ for that of closure-16, hold
+the release runs, the views' checksums, the bad inputs run on each released
+build and, for 1.1, the DRC draws.

@@ -15,15 +15,17 @@ testbench, built in two configurations:
 | Configuration | Top | Subcarriers | SRAMs | Placed cells | Status |
 |---|---|---|---|---|---|
 | `cpr` | `cpr` | 12 (12 of the chip's 16 lanes) | 6 | 49,663 | release 1.0, signed off |
-| `cpr16` | `cpr16` | 16 (all 16 lanes) | 8 | 66,722 | signed off (`SIGNOFF PASS`), not released |
+| `cpr16` | `cpr16` | 16 (all 16 lanes) | 8 | 66,722 | release 1.1, signed off |
 
 Release 1.0 is the `cpr` layout of run closure-12, built by `make signoff`
 from a fresh clone at commit deb393a and signed off there (`SIGNOFF PASS`),
 then by the sign-off command's release run on the same layout. `make signoff`
-still rebuilds its DEF byte for byte (SHA-256 9468fdf7...). The `cpr16`
-layout of run closure-16 was built by `make signoff CONFIG=cpr16` from a
-fresh clone at commit 0b88cb5 and signed off there. Its release waits for its
-outline to join the locked limits.
+still rebuilds its DEF byte for byte (SHA-256 9468fdf7...). Release 1.1 is
+the `cpr16` layout of run closure-16. `make signoff CONFIG=cpr16` from a fresh
+clone at commit ccca325 rebuilt that layout's DEF byte for byte (SHA-256
+7ab3c80e...) and signed it off (`SIGNOFF PASS`), and the sign-off command's
+release run on the same layout passed with its record compared (run record,
+Release 1.1).
 
 ![Routed layout](doc/layout.png)
 
@@ -63,7 +65,7 @@ typical-only views and are estimates.
 | Cells | about 50,000 placed; synthesized at most 100,000 | 49,663 placed, 45,669 synthesized, with `SUBCARRIERS` = 12 | sign-off size and placement |
 | Hand-off views | usable alone at the integrator's | netlist, SPEF and SDC read alone at SS and FF; Liberty models within 0.43 ps of the flat block per port group; 670 LEF pins match the DEF | `make handoff-check` |
 
-### `cpr16`
+### `cpr16`, release 1.1
 
 Figures are from run closure-16 (commit 0b88cb5, the RTL of `cpr` under the
 top `cpr16`) and its whole sign-off run, recorded in runs/signoff.csv, unless
@@ -79,7 +81,7 @@ another source is named. The same caveats on the SRAM's views apply.
 | Clock skew | at most 80 ps | 13.2 ps at SS (sign-off 14.4 ps, its worst corner) | `make clock-tree`, sign-off clocks |
 | Clock slew | at most 60 ps at TT | 30.1 ps | sign-off clocks |
 | SLVT share | at most 28% of cells | 9.9% | `make vt-mix` |
-| Starting utilization, outline | 48% on a 1.5:1 rectangle | 48.0% at the floorplan (48.8% routed); die 193.752 x 129.330 um (25,058 um2, 1.498:1), fixed after run outline-16 and held by a die-area goal | floorplan log, sign-off goals |
+| Starting utilization, outline | 48% on a 1.5:1 rectangle | 48.0% at the floorplan (48.8% routed); die 193.752 x 129.330 um (25,058 um2, 1.498:1), fixed after run outline-16 and held by the locked die-area goal | floorplan log, sign-off goals |
 | Pin sides | lanes south in order, phases north, configuration east beside `clk` | met | `make check-floorplan`, `make handoff-check` |
 | Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 | sign-off routing |
 | Static IR drop | 3% per rail at SS, 3 mW per SRAM | SS 2.61% VDD (16.4 mV of 0.63 V), 2.63% VSS; TT 2.34% VDD, 2.42% VSS; FF 2.27% VDD, 2.38% VSS (run pass-16 read 3.03% and 3.05% at SS, before the wider mesh) | sign-off ir at each corner |
@@ -97,9 +99,8 @@ of unknowns that the equivalence report named. `cpr16` adds only its top
 module, rtl/cpr16.sv. The outline of `cpr` is fixed at a core of 167.670 by
 112.050 um (die 168.750 by 113.130 um), and that of `cpr16` at a core of
 192.672 by 128.250 um (die 193.752 by 129.330 um). The project's limits equal
-the locked limits of both configurations (`signoff lock` passes in CI). The
-die area of `cpr16` stands as a goal in signoff/cpr16.toml until it joins
-its locked limits.
+the locked limits of both configurations (`signoff lock` passes in CI), and
+each outline stands there as a die-area goal.
 
 Closed for `cpr` (release 1.0):
 
@@ -129,7 +130,7 @@ Closed for `cpr` (release 1.0):
 - hand-off views checked against the layout (`make handoff-check`, 35 items)
   and the integration notes for the chip
 
-Closed for `cpr16`:
+Closed for `cpr16` (release 1.1):
 
 - its top, design file and sign-off configuration; all eleven testbench runs
   at 16 subcarriers, bit-exact against the model, with 100% throughput and a
@@ -154,11 +155,22 @@ Closed for `cpr16`:
   section
 - hand-off views under build/cpr16/handoff, checked by `make handoff-check`
   (35 items), and the integration notes
+- release (run record, Release 1.1): `make signoff CONFIG=cpr16` from a fresh
+  clone with an empty build folder at commit ccca325 rebuilt the DEF of run
+  closure-16 byte for byte and ended on `SIGNOFF PASS cpr16: 29 passed`, its
+  record compared, with every own check and the power and drop at SS and FF
+  (`sign-off steps failed: 0`); `make release CONFIG=cpr16` then ended on
+  `SIGNOFF PASS cpr16: 29 passed` on the same layout (not applicable: frozen,
+  antenna, rebuilt, levels and faults)
+- DRC on all of the die's 260 windows over 25 draws of sign-off's window
+  sample, every draw clean, with the seeds and the windows each reached in the
+  release record
+- the own checks' bad inputs on `cpr16`'s final layout, netlist and views
+  (`make faults CONFIG=cpr16`): all 18 caught; CI runs those that need no
+  routed layout for both configurations
 
 Open or weak, each written down here rather than waived:
 
-- `cpr16` is not released. Its release run follows once its outline joins
-  its locked limits.
 - Sign-off's RTL comparison rests on 20,000 random cycles for 1,122 of 26,040
   compare points in `cpr` and 1,636 of 33,868 in `cpr16` (the estimators'
   shadow weights and the column sums). Sign-off's equivalence check of the
@@ -176,12 +188,15 @@ Open or weak, each written down here rather than waived:
   Sign-off's routing check holds rule nets to the LEF spacing, so the
   trunk's spacing rests on the own check `make trunk-spacing`.
 - Sign-off's drc check does not judge markers in rules that stock blocks also
-  break (17,629 in 13 rules in `cpr`, 21,033 in 12 in `cpr16`). In `cpr16`
-  it judged four draws of 52 of the die's 260 windows (seeds 0 to 3, all clean, about 140 distinct windows by their centres),
-  not every window as in `cpr`.
-- The own checks' bad inputs (`make check-faults`, `scan-shift-fault`,
-  `four-state-fault`, `handoff-check-fault`, `trunk-spacing-fault`) run on
-  `cpr` only. The checks themselves are the same scripts at 16.
+  break (17,629 in 13 rules in `cpr`, 21,033 in 12 in `cpr16`). Each of its
+  runs judges a fifth of the die's windows, so full coverage rests on the
+  recorded draws of each release layout (20 for `cpr`, 25 for `cpr16`).
+- CI runs the bad inputs of the placed design (floorplan, Vt mix, power
+  sources, loop timing, clock latency and tree, scan shift, four-state) for
+  both configurations; those of the hand-off check and the trunk spacing need
+  a routed layout, and the skewed clock leaf a clock tree, so they run in
+  `make faults` only (for `cpr` on release 1.0's layout, for `cpr16` on
+  release 1.1's).
 - Scan capture cycles are not simulated; the shift run proves connection and
   order with timing checks off.
 - In mode `shift`, OpenSTA times nothing behind a clock gate whose test enable
@@ -211,7 +226,7 @@ to a cache folder. Every target serves `cpr` by default and `cpr16` with
 | `make release` | the sign-off command's release run on the layout that `make signoff` left |
 | `make scan-shift`, `four-state`, `check-floorplan`, `clock-tree`, `trunk-spacing`, `vt-mix`, `loop-timing`, `handoff-check`, `clock-latency`, `worst-paths` | the own checks that the sign-off command does not make, each run by `make signoff` |
 | `make own-checks` | those own checks alone, after a sign-off run on the same layout |
-| `make handoff-check-fault`, `trunk-spacing-fault`, `check-faults` | bad inputs that the own checks must catch |
+| `make faults` | every own check's bad inputs on the final layout, netlist and views: `check-faults`, `scan-shift-fault`, `four-state-fault`, `handoff-check-fault`, `trunk-spacing-fault`, each also a target of its own |
 | `make picture` | the layout picture |
 
 ## Hand-off
@@ -238,5 +253,6 @@ configuration and scan.
   that decided something, with [Closure layout](runs/closure-12.rst) for the
   released layout and [Release 1.0](runs/release-1.0.rst), and for `cpr16`
   [Outline at sixteen subcarriers](runs/outline-16.rst),
-  [First full pass at sixteen subcarriers](runs/pass-16.rst) and
-  [Closure layout at sixteen subcarriers](runs/closure-16.rst)
+  [First full pass at sixteen subcarriers](runs/pass-16.rst),
+  [Closure layout at sixteen subcarriers](runs/closure-16.rst) and
+  [Release 1.1](runs/release-1.1.rst)
