@@ -22,6 +22,9 @@ endef
 LAYOUT_FLAGS := -exit -no_init -no_splash -threads $(THREADS)
 # The tree builder spends skew on timing unless this bounds it (ps).
 CTS_OPTIONS ?= -max_skew 40
+# An ECO's hold repair mends only the ends under the margin, without the
+# padding of ends that meet it, and moves no placed cell.
+HOLD_REPAIR_OPTIONS ?= -hold_missed_only -skip_cell_moves
 
 # simulation
 # $(call simulate,FILES,TOP,WORDS) compiles and runs in four states; an $error or a failed assertion exits 1.
