@@ -1,5 +1,7 @@
-# configurations of the block: cpr (release 1.0, twelve subcarriers) and cpr16
-# (sixteen subcarriers), each with its own top, design file and build folder
+# configurations of the block: cpr (release 1.0, twelve subcarriers), cpr16
+# (sixteen subcarriers, release 1.1) and cpr16_eco1 (release 1.2, cpr16 with
+# ECO 1 on the routed database of release 1.1), each with its own top, design
+# file and build folder
 CONFIG ?= cpr
 ifeq ($(CONFIG),cpr)
 TOP := cpr
@@ -15,10 +17,19 @@ TOP_PARAMETERS :=
 DESIGN := designs/cpr16.json
 BUILD := build/cpr16
 INSTANCE_PREFIX := u_core.
+else ifeq ($(CONFIG),cpr16_eco1)
+TOP := cpr16
+SUBCARRIERS := 16
+TOP_PARAMETERS :=
+DESIGN := designs/cpr16_eco1.json
+BUILD := build/cpr16_eco1
+INSTANCE_PREFIX := u_core.
+ECO_START_CONFIG := cpr16
 else
-$(error CONFIG is cpr or cpr16, not $(CONFIG))
+$(error CONFIG is cpr, cpr16 or cpr16_eco1, not $(CONFIG))
 endif
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+SIGNOFF_DIR := build/signoff/$(CONFIG)
 # the bad inputs in tests/cases/faults name instances with this prefix
 export INSTANCE_PREFIX
 
@@ -55,8 +66,12 @@ $(SYNTH_DIR)/parameters: FORCE
 $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_DIR)/parameters
 	$(synthesize)
 
-# layout
+# layout: the flow from the netlist, or an ECO on a released database
+ifeq ($(ECO_START_CONFIG),)
 include flow/flow.mk
+else
+include eco/eco.mk
+endif
 
 # equivalence
 # CI proves the last netlist of the flow through global placement, passed as NETLIST.
@@ -216,6 +231,10 @@ OWN_CHECK_STEPS := "$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_
   "$(MAKE) --no-print-directory handoff-check" \
   "$(MAKE) --no-print-directory clock-latency" \
   "$(MAKE) --no-print-directory worst-paths"
+# an ECO's netlist is also proved equal to the patched RTL
+ifneq ($(ECO_START_CONFIG),)
+OWN_CHECK_STEPS += "$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_BUILD)/final.v EQ_DIR=$(BUILD)/equivalence-final"
+endif
 SIGNOFF_STEPS := "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS)" $(OWN_CHECK_STEPS) \
   "signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=SS --out $(BUILD)/signoff-power-SS" \
   "signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=FF --out $(BUILD)/signoff-power-FF"

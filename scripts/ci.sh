@@ -81,6 +81,13 @@ step signoff-sources signoff run signoff/cpr.toml --only lock,design,bench,cover
 # the sixteen-subcarrier configuration's sources: design and bench
 step cpr16-sources signoff run signoff/cpr16.toml --only design,bench -j "${THREADS:-8}" --out build/cpr16/signoff-ci
 
+# release 1.2's sources: ECO 1's patch applied to a copy of the frozen RTL,
+# model and testbench, and the patched bench at sixteen subcarriers with its coverage
+eco_sources() {
+  make eco-source CONFIG=cpr16_eco1 && signoff run signoff/cpr16_eco1.toml --only design,bench,coverage -j "${THREADS:-8}" --out build/cpr16_eco1/signoff-ci
+}
+step cpr16-eco1-sources eco_sources
+
 # each configuration's flow through global placement, its netlist proved
 # equal to the RTL, its constraints and taps, and its floorplan targets
 for config in cpr cpr16; do

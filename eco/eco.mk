@@ -1,0 +1,120 @@
+# ECO 1 on the routed database of release 1.1. The frozen RTL, model,
+# testbench and flow stay as they are: the change is a patch applied to a copy
+# of the sources, synthesized with the released settings, and a script that
+# edits the released database. Each stage reruns only when the content of its
+# inputs changes.
+
+ECO_START := build/$(ECO_START_CONFIG)/flow
+ECO_SOURCE := $(BUILD)/src
+ECO_PATCH := eco/freq_limit_seen.patch
+
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_SDC ?= constraints/cpr_flow.sdc
+SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+OPENROAD ?= openroad
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) SUBCARRIERS=$(SUBCARRIERS) \
+  SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) SDC=$(abspath $(FLOW_SDC))
+ECO_ENV = $(FLOW_ENV) START_ODB=$(abspath $(ECO_START))/final.odb EDIT=$(abspath $(FLOW_BUILD))/eco1_edit.txt \
+  HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
+
+.PHONY: eco-source eco-start eco gds handoff picture
+
+eco-source: $(BUILD)/src.patched
+eco: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/$(TOP).gds
+picture: $(FLOW_BUILD)/reports/layout.png
+
+# the patched copy of the frozen sources, each file rewritten only when its content changes
+$(BUILD)/src.patched: $(ECO_PATCH) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+	rm -rf $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE).new/
+	patch -s -p1 -d $(ECO_SOURCE).new --no-backup-if-mismatch < $(ECO_PATCH)
+	rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
+	rm -rf $(ECO_SOURCE).new
+	touch $@
+$(filter $(ECO_SOURCE)/%,$(RTL_FILES)) $(ECO_SOURCE)/model/cpr_model.sv $(ECO_SOURCE)/tb/cpr_tb.sv: $(BUILD)/src.patched
+	@test -f $@
+
+# release 1.1 to GDS, as its own configuration builds it
+eco-start:
+	$(MAKE) --no-print-directory CONFIG=$(ECO_START_CONFIG) gds
+
+# the edit is worked out from the released netlist and the patched one, then
+# made on the released database, and hold at FF is read in each mode
+ECO_INPUTS := $(ECO_START)/final.def $(ECO_START)/final.v $(SYNTH_DIR)/$(TOP).v eco/patch_netlist.py eco/eco1.tcl eco/eco1_hold.tcl \
+  tools/tools.mk flow/settings.tcl flow/libs.tcl flow/report.tcl $(FLOW_SDC) constraints/cpr_func.sdc constraints/cpr_shift.sdc $(SIGNOFF_HOME)/sdc.tcl $(SRAM_LIB)
+
+$(FLOW_BUILD)/eco1.inputs: $(SYNTH_DIR)/$(TOP).v eco-start FORCE
+	@mkdir -p $(@D)
+	@{ $(LAYOUT) -version; echo "THREADS=$(THREADS)"; sha256sum $(ECO_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco1.inputs
+	python3 eco/patch_netlist.py $(ECO_START)/final.v $(SYNTH_DIR)/$(TOP).v $(PLATFORM_DIR)/lib/NLDM \
+	  $(FLOW_BUILD)/eco1_edit.txt $(FLOW_BUILD)/eco1_edit.rpt > $(FLOW_BUILD)/eco1_edit.log 2>&1 || { tail -5 $(FLOW_BUILD)/eco1_edit.log; exit 1; }
+	@grep '^patch:' $(FLOW_BUILD)/eco1_edit.log
+	$(ECO_ENV) $(LAYOUT) $(LAYOUT_FLAGS) -log $(FLOW_BUILD)/eco1.log eco/eco1.tcl > /dev/null || { tail -20 $(FLOW_BUILD)/eco1.log; exit 1; }
+	@for mode in func shift; do \
+	  MODE=$$mode MODE_SDC=$(CURDIR)/constraints/cpr_$$mode.sdc $(ECO_ENV) $(LAYOUT) $(LAYOUT_FLAGS) -log $(FLOW_BUILD)/eco1_hold_$$mode.log \
+	    eco/eco1_hold.tcl > /dev/null || { tail -5 $(FLOW_BUILD)/eco1_hold_$$mode.log; exit 1; }; \
+	  grep '^eco1 hold' $(FLOW_BUILD)/eco1_hold_$$mode.log; \
+	done
+	cat $(FLOW_BUILD)/reports/eco1.figures $(FLOW_BUILD)/reports/final.figures
+
+# GDS merge, in KLayout's Python module
+$(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.odb FORCE
+	@{ sha256sum $(FLOW_BUILD)/final.def $(SRAM_LEF) flow/stream_gds.py; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(FLOW_BUILD)/$(TOP).gds: $(FLOW_BUILD)/gds.inputs
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_LEF) TOP=$(TOP) $(KLAYOUT_PYTHON) flow/stream_gds.py $(FLOW_BUILD)/final.def $@ \
+	  > $(FLOW_BUILD)/stream.log 2>&1 || { tail -20 $(FLOW_BUILD)/stream.log; exit 1; }
+	tail -1 $(FLOW_BUILD)/stream.log
+
+$(FLOW_BUILD)/reports/layout.png: $(FLOW_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE=$(abspath $@) $(FLOW_ENV) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+# hand-off views of the ECO layout, each timing view from a session with its
+# corner alone, by the released scripts
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_CORNERS := ss ff
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/$(TOP).lef \
+  $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).gds \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) $(HANDOFF_DIR)/README.rst
+
+handoff: $(HANDOFF_VIEWS)
+
+define handoff-session
+@mkdir -p $(HANDOFF_DIR)
+HANDOFF_STEP=$(1) CORNER=$(2) MODE=$(3) MODE_SDC=constraints/cpr_$(3).sdc HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(FLOW_ENV) \
+  $(LAYOUT) $(LAYOUT_FLAGS) -log $(HANDOFF_DIR)/$(4).log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/$(4).log; exit 1; }
+endef
+
+$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FLOW_BUILD)/final.odb constraints/cpr_func.sdc $(SIGNOFF_HOME)/sdc.tcl flow/handoff.tcl
+	$(call handoff-session,extract,ss,func,handoff_func)
+	@grep -h '^reference register' $(HANDOFF_DIR)/handoff_func.log
+	@test -f $(HANDOFF_DIR)/$(TOP).spef && test -f $(HANDOFF_DIR)/$(TOP)_func_model.sdc
+$(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_DIR)/$(TOP)_func.sdc
+	@test -f $@
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_func.sdc constraints/cpr_shift.sdc
+	$(call handoff-session,constraints,ss,shift,handoff_shift)
+	@grep -h '^reference register' $(HANDOFF_DIR)/handoff_shift.log
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_func.sdc
+	$(call handoff-session,model,$*,func,handoff_$*)
+	@test -f $@
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_ss.lib
+	@test -f $@
+$(HANDOFF_DIR)/$(TOP).v: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/final.v $@
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_BUILD)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/README.rst: flow/handoff_readme.rst
+	@mkdir -p $(@D)
+	sed 's/@TOP@/$(TOP)/g' $< > $@
