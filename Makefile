@@ -266,6 +266,11 @@ FAULT_STEPS := "$(MAKE) --no-print-directory check-faults" \
   "$(MAKE) --no-print-directory handoff-check-fault" \
   "$(MAKE) --no-print-directory trunk-spacing-fault"
 
+# an ECO's own checks too
+ifneq ($(ECO_START_CONFIG),)
+FAULT_STEPS += "$(MAKE) --no-print-directory eco-faults"
+endif
+
 faults: gds handoff
 	$(call run-steps,$(FAULT_STEPS),bad-input)
 

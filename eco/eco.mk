@@ -57,6 +57,9 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco1.inputs
 	python3 eco/patch_netlist.py $(ECO_START)/final.v $(SYNTH_DIR)/$(TOP).v $(PLATFORM_DIR)/lib/NLDM \
 	  $(FLOW_BUILD)/eco1_edit.txt $(FLOW_BUILD)/eco1_edit.rpt > $(FLOW_BUILD)/eco1_edit.log 2>&1 || { tail -5 $(FLOW_BUILD)/eco1_edit.log; exit 1; }
 	@grep '^patch:' $(FLOW_BUILD)/eco1_edit.log
+	python3 eco/patch_netlist.py --check $(ECO_START)/final.v $(SYNTH_DIR)/$(TOP).v $(PLATFORM_DIR)/lib/NLDM $(FLOW_BUILD)/eco1_edit.txt \
+	  > $(FLOW_BUILD)/eco1_edit_check.log 2>&1 || { tail -5 $(FLOW_BUILD)/eco1_edit_check.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/eco1_edit_check.log
 	$(ECO_ENV) $(LAYOUT) $(LAYOUT_FLAGS) -log $(FLOW_BUILD)/eco1.log eco/eco1.tcl > /dev/null || { tail -20 $(FLOW_BUILD)/eco1.log; exit 1; }
 	@for mode in func shift; do \
 	  MODE=$$mode MODE_SDC=$(CURDIR)/constraints/cpr_$$mode.sdc $(ECO_ENV) $(LAYOUT) $(LAYOUT_FLAGS) -log $(FLOW_BUILD)/eco1_hold_$$mode.log \
@@ -118,3 +121,45 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_BUILD)/$(TOP).gds
 $(HANDOFF_DIR)/README.rst: flow/handoff_readme.rst
 	@mkdir -p $(@D)
 	sed 's/@TOP@/$(TOP)/g' $< > $@
+
+# the ECO's own checks, each seen to fail on its bad input with its own line
+ECO_FAULT_DIR := $(BUILD)/eco_faults
+eco_swapped_operand_EXPECT := ^patch check: the patched netlist differs from the new one at [1-9]
+eco_loop_load_EXPECT := ^the patch would load .*, an output of the loop register u_core\.u_loop\.freq_q\[0\]
+eco_wide_hold_EXPECT := hold at FF in mode func-wide-hold is -?[0-9.]+ ps, under the 5\.0 ps
+
+.PHONY: eco-faults eco-fault-eco_swapped_operand eco-fault-eco_loop_load eco-fault-eco_wide_hold
+eco-faults: eco-fault-eco_swapped_operand eco-fault-eco_loop_load eco-fault-eco_wide_hold
+
+# $(call eco-fault-verdict,NAME,COMMAND) runs the check on the bad input and names what it printed
+define eco-fault-verdict
+@if $(2) > $(ECO_FAULT_DIR)/$(1).log 2>&1; then \
+  echo "MISSED $(1): the check passed"; exit 1; \
+elif grep -qE '$($(1)_EXPECT)' $(ECO_FAULT_DIR)/$(1).log; then \
+  echo "CAUGHT $(1): $$(grep -m1 -oE '$($(1)_EXPECT).*' $(ECO_FAULT_DIR)/$(1).log | cut -c1-160)"; \
+else \
+  echo "MISSED $(1): the check failed without '$($(1)_EXPECT)' (see $(ECO_FAULT_DIR)/$(1).log)"; exit 1; \
+fi
+endef
+
+eco-fault-eco_swapped_operand: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(ECO_FAULT_DIR)
+	@python3 tests/cases/faults/eco_swapped_operand.py $(FLOW_BUILD)/eco1_edit.txt $(ECO_FAULT_DIR)/swapped_edit.txt
+	$(call eco-fault-verdict,eco_swapped_operand,python3 eco/patch_netlist.py --check $(ECO_START)/final.v $(SYNTH_DIR)/$(TOP).v \
+	  $(PLATFORM_DIR)/lib/NLDM $(ECO_FAULT_DIR)/swapped_edit.txt)
+
+# the bad RTL is synthesized with the released settings, as the ECO's own RTL is
+ECO_LOOP_LOAD_RTL := $(patsubst $(ECO_SOURCE)/rtl/cpr_registers.sv,$(ECO_FAULT_DIR)/cpr_registers.sv,$(RTL_FILES))
+eco-fault-eco_loop_load: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(ECO_FAULT_DIR)
+	@python3 tests/cases/faults/eco_loop_load.py $(ECO_SOURCE)/rtl/cpr_registers.sv $(ECO_FAULT_DIR)/cpr_registers.sv
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_FAULT_DIR)/synth RTL_FILES="$(ECO_LOOP_LOAD_RTL)" > $(ECO_FAULT_DIR)/synth.log 2>&1 \
+	  || { tail -5 $(ECO_FAULT_DIR)/synth.log; echo "MISSED eco_loop_load: the bad RTL did not synthesize"; exit 1; }
+	$(call eco-fault-verdict,eco_loop_load,python3 eco/patch_netlist.py $(ECO_START)/final.v $(ECO_FAULT_DIR)/synth/$(TOP).v \
+	  $(PLATFORM_DIR)/lib/NLDM $(ECO_FAULT_DIR)/loop_edit.txt $(ECO_FAULT_DIR)/loop_edit.rpt)
+
+eco-fault-eco_wide_hold: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(ECO_FAULT_DIR)
+	@python3 tests/cases/faults/eco_wide_hold.py constraints/cpr_func.sdc $(ECO_FAULT_DIR)/wide_hold.sdc
+	$(call eco-fault-verdict,eco_wide_hold,env MODE=func-wide-hold MODE_SDC=$(abspath $(ECO_FAULT_DIR))/wide_hold.sdc $(ECO_ENV) \
+	  $(LAYOUT) $(LAYOUT_FLAGS) eco/eco1_hold.tcl)

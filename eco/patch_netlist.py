@@ -15,7 +15,12 @@ lines of plain words:
     remove INSTANCE               start gate without a load
     flop NAME MASTER              new register, placed and stitched by the stage
 
+The check applies an edit to the start netlist, simulates it again and
+fails unless it equals the new netlist at every register input, clock-gate
+enable, macro input and output port.
+
 usage: patch_netlist.py START.v NEW.v LIB_DIR EDIT.txt REPORT.txt
+       patch_netlist.py --check START.v NEW.v LIB_DIR EDIT.txt
 """
 
 import gzip
@@ -295,19 +300,8 @@ def endpoints(netlist):
     return result
 
 
-def popcount(value):
-    return bin(value).count("1")
-
-
-def main():
-    if len(sys.argv) != 6:
-        sys.exit(__doc__)
-    start_path, new_path, lib_dir, edit_path, report_path = sys.argv[1:]
-    cells = read_liberty(lib_dir)
-    start = Netlist(start_path, cells)
-    new = Netlist(new_path, cells)
-
-    # shared random stimulus, keyed by register, macro pin and port names
+def simulate_both(start, new):
+    """Both netlists on shared random stimulus, keyed by register, macro pin and port names."""
     registers = set()
     for netlist in (start, new):
         for name, (master, _) in netlist.instances.items():
@@ -332,6 +326,78 @@ def main():
 
     start_value = simulate(start, register_value, inputs, macro_outputs)
     new_value = simulate(new, register_value, inputs, macro_outputs)
+    return start_value, new_value, (register_value, inputs, macro_outputs)
+
+
+def check(start_path, new_path, lib_dir, edit_path):
+    """The edit applied to the start netlist must give the new netlist's function."""
+    cells = read_liberty(lib_dir)
+    start = Netlist(start_path, cells)
+    new = Netlist(new_path, cells)
+    start_value, new_value, stimulus = simulate_both(start, new)
+    register_value, inputs, macro_outputs = stimulus
+    with open(edit_path) as handle:
+        edit = [line for line in handle.read().splitlines() if line.strip()]
+    new_ends = endpoints(new)
+    patched = Netlist.__new__(Netlist)
+    patched.path = f"{start_path} with the patch"
+    patched.cells = cells
+    patched.ports = dict(start.ports)
+    patched.instances = {name: (master, dict(pins)) for name, (master, pins) in start.instances.items()}
+    for line in edit:
+        words = line.split()
+        if words[0] not in ("cell", "flop", "net", "connect", "remove"):
+            sys.exit(f"unread edit line: {line}")
+        if words[0] in ("cell", "flop"):
+            patched.instances[words[1]] = (words[2], {})
+        elif words[0] == "connect":
+            if words[1] not in patched.instances:
+                sys.exit(f"the edit connects {words[1]}, which is not in the netlist")
+            patched.instances[words[1]][1][words[2]] = words[3]
+        elif words[0] == "remove":
+            if words[1] not in patched.instances:
+                sys.exit(f"the edit removes {words[1]}, which is not in the netlist")
+            del patched.instances[words[1]]
+    patched.driver = {}
+    patched.loads = defaultdict(list)
+    for name, (master, pins) in patched.instances.items():
+        outputs = patched.output_pins(master)
+        for pin, net in pins.items():
+            if pin in outputs:
+                if net in patched.driver:
+                    sys.exit(f"patched netlist: net {net} has two drivers")
+                patched.driver[net] = (name, pin)
+            else:
+                patched.loads[net].append((name, pin))
+    for port, direction in patched.ports.items():
+        if direction == "input":
+            patched.driver[port] = (None, port)
+    patched_value = simulate(patched, register_value, inputs, macro_outputs)
+    patched_ends = endpoints(patched)
+    differing = [key for key, net in new_ends.items()
+                 if key not in patched_ends or patched_value.get(patched_ends[key], 0) != new_value.get(net, 0)]
+    if differing:
+        sys.exit(f"patch check: the patched netlist differs from the new one at {len(differing)} of {len(new_ends)} endpoints, such as {differing[:3]}")
+    print(f"patch check: {len(new_ends)} of {len(new_ends)} endpoints of the new netlist equal after the edit, on {PATTERNS} patterns")
+
+
+def popcount(value):
+    return bin(value).count("1")
+
+
+def main():
+    if len(sys.argv) == 6 and sys.argv[1] == "--check":
+        check(*sys.argv[2:])
+        return
+    if len(sys.argv) != 6:
+        sys.exit(__doc__)
+    start_path, new_path, lib_dir, edit_path, report_path = sys.argv[1:]
+    cells = read_liberty(lib_dir)
+    start = Netlist(start_path, cells)
+    new = Netlist(new_path, cells)
+
+    start_value, new_value, stimulus = simulate_both(start, new)
+    register_value, inputs, macro_outputs = stimulus
 
     # endpoints whose function changed, and registers that are new
     start_ends = endpoints(start)
@@ -370,9 +436,15 @@ def main():
             return False
         return start.kind(start.instances[name][0]) in ("logic", "flop")
 
+    # nets that carry a loop register's bit, through buffers or inverters, are left out too
+    loop_bits = set()
+    for name, (master, _) in start.instances.items():
+        if start.kind(master) == "flop" and UNTOUCHED.search(name):
+            loop_bits.update((register_value[name], ~register_value[name] & MASK))
     by_function = {}
     for net in sorted((net for net in start.driver if usable(net)), key=rank):
-        by_function.setdefault(start_value[net], net)
+        if start_value[net] not in loop_bits:
+            by_function.setdefault(start_value[net], net)
 
     edit = []
     report = []
@@ -427,6 +499,8 @@ def main():
             return copied[net]
         if name is None:
             sys.exit(f"input {net} of the new netlist has no start net")
+        if UNTOUCHED.search(name):
+            sys.exit(f"the patch would load {net}, an output of the loop register {name}")
         master, pins = new.instances[name]
         if new.kind(master) != "logic":
             sys.exit(f"{net} comes from {master} {name}, which the patch cannot copy")
@@ -590,41 +664,6 @@ def main():
             loads.get(source, set()).discard((name, input_pin))
             pending.append(source)
 
-    # the patched start netlist is simulated again and must match the new one
-    patched = Netlist.__new__(Netlist)
-    patched.path = f"{start_path} with the patch"
-    patched.cells = cells
-    patched.ports = dict(start.ports)
-    patched.instances = {name: (master, dict(pins)) for name, (master, pins) in start.instances.items()}
-    for line in edit:
-        words = line.split()
-        if words[0] in ("cell", "flop"):
-            patched.instances[words[1]] = (words[2], {})
-        elif words[0] == "connect":
-            patched.instances[words[1]][1][words[2]] = words[3]
-        elif words[0] == "remove":
-            del patched.instances[words[1]]
-    patched.driver = {}
-    patched.loads = defaultdict(list)
-    for name, (master, pins) in patched.instances.items():
-        outputs = patched.output_pins(master)
-        for pin, net in pins.items():
-            if pin in outputs:
-                if net in patched.driver:
-                    sys.exit(f"patched netlist: net {net} has two drivers")
-                patched.driver[net] = (name, pin)
-            else:
-                patched.loads[net].append((name, pin))
-    for port, direction in patched.ports.items():
-        if direction == "input":
-            patched.driver[port] = (None, port)
-    patched_value = simulate(patched, register_value, inputs, macro_outputs)
-    patched_ends = endpoints(patched)
-    differing = [key for key, net in new_ends.items()
-                 if key not in patched_ends or patched_value.get(patched_ends[key], 0) != new_value.get(net, 0)]
-    if differing:
-        sys.exit(f"the patched netlist still differs from the new one at {len(differing)} endpoints, such as {differing[:3]}")
-
     cells_added = sum(1 for line in edit if line.startswith(("cell ", "flop ")))
     summary = [
         f"changed endpoints {len(changed)}",
@@ -632,7 +671,6 @@ def main():
         f"cells added {cells_added}",
         f"cells removed {len(removed)}",
         f"start nets feeding the patch {len(used_start_nets)}",
-        f"endpoints equal to the new netlist after the patch {len(new_ends)} of {len(new_ends)} on {PATTERNS} patterns",
     ]
     with open(edit_path, "w") as handle:
         handle.write("\n".join(edit) + "\n")

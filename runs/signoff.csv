@@ -31,3 +31,19 @@ cpr16,setup_slack_ns,0.019373
 cpr16,synth_cells,60593
 cpr16,timed_endpoints,45151
 cpr16,wire_length_um,321132
+cpr16_eco1,bench_cycles,11620
+cpr16_eco1,bench_latency_cycles,16
+cpr16_eco1,bench_throughput_pct,100
+cpr16_eco1,cell_area_um2,9679.46
+cpr16_eco1,core_area_um2,24710.2
+cpr16_eco1,die_area_um2,25057.9
+cpr16_eco1,excepted_endpoints,30
+cpr16_eco1,exceptions,8
+cpr16_eco1,hold_slack_ns,0.005633
+cpr16_eco1,max_delays_ns,0.889
+cpr16_eco1,period_ns,0.889
+cpr16_eco1,power_mw,112.947
+cpr16_eco1,setup_slack_ns,0.019373
+cpr16_eco1,synth_cells,60630
+cpr16_eco1,timed_endpoints,45155
+cpr16_eco1,wire_length_um,321256

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Which of the die's 10 um windows a set of sign-off drc runs reached.
 
-Usage: drc_windows.py FINAL_DEF CSV SEED=DRC_FOLDER...   (JOBS=N processes, default 4)
+Usage: drc_windows.py FINAL_DEF CSV SEED=DRC_FOLDER...   (JOBS=N processes, default 4;
+       NEEDED=FILE, windows as column:row, in place of the whole die)
 
 Sign-off's drc check cuts a sample of the die's windows into files
 window<N>.gds in its drc folder. Each file holds every shape near its window
@@ -13,7 +14,8 @@ corner. Each run's report.json must show its drc check passed.
 Writes CSV (one row a run: seed, windows cut, new windows, windows so far,
 the drc check's status and markers, and the windows as column:row), prints
 the same, and exits 1 when a run can't be read, a run did not pass, or a
-window was reached by no run.
+needed window (every window of the die, or those that NEEDED lists) was
+reached by no run.
 """
 import csv
 import json
@@ -76,6 +78,20 @@ def main():
     rows = math.ceil((die[3] - die[1]) / WINDOW_UM - 1e-9)
     every = {(column, row) for column in range(columns) for row in range(rows)}
     print(f"drc_windows: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {columns} x {rows} = {len(every)} windows")
+    if os.environ.get("NEEDED"):
+        with open(os.environ["NEEDED"]) as handle:
+            words = handle.read().split()
+        needed = set()
+        for word in words:
+            match = re.fullmatch(r"(\d+):(\d+)", word)
+            if not match or (int(match.group(1)), int(match.group(2))) not in every:
+                sys.exit(f"drc_windows: {os.environ['NEEDED']}: '{word}' is no window of the die")
+            needed.add((int(match.group(1)), int(match.group(2))))
+        if not needed:
+            sys.exit(f"drc_windows: {os.environ['NEEDED']} lists no window")
+        print(f"drc_windows: {len(needed)} windows needed, from {os.environ['NEEDED']}")
+    else:
+        needed = every
 
     failed = 0
     reached = set()
@@ -122,13 +138,13 @@ def main():
         writer.writerow(["seed", "windows", "new", "so_far", "drc", "reached"])
         writer.writerows(table)
 
-    missing = sorted(every - reached)
+    missing = sorted(needed - reached)
     if missing:
-        print(f"FAIL  coverage: {len(missing)} of {len(every)} windows reached by no run: "
+        print(f"FAIL  coverage: {len(missing)} of {len(needed)} needed windows reached by no run: "
               + " ".join(f"{column}:{row}" for column, row in missing))
         failed += 1
     else:
-        print(f"PASS  coverage: all {len(every)} windows reached")
+        print(f"PASS  coverage: all {len(needed)} needed windows reached")
     print(f"drc_windows: {len(table)} runs read, {failed} failed")
     return 1 if failed else 0
 
