@@ -10,6 +10,10 @@ ECO_PATCH := eco/freq_limit_seen.patch
 
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_SDC ?= constraints/cpr_flow.sdc
+# the ECO has no placement or tree stage of its own, so the bad inputs of the
+# floorplan and tree checks are built from the start's
+PLACED_DEF ?= $(ECO_START)/4_global_place.def
+CTS_DEF ?= $(ECO_START)/6_cts.def
 SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 OPENROAD ?= openroad
