@@ -7,6 +7,10 @@ alone, by reading concrete cases through it. A second reading of the plan
 added cases 10 to 14. A review of the sixteen-subcarrier configuration
 ``cpr16``, from the requirements, the plan with its section on that
 configuration and the records of the released layout, added cases 15 to 19.
+A review of ECO 1, the frequency-limit flag of ``cpr16`` from release 1.2,
+from the requirements, the plan with its ECO section, the interface, the
+specification and the register RTL of the released block, added cases 20 to
+25.
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it. The runs are those of the testbench (tb/cpr_tb.sv), which
 compares every output with the reference model in every cycle, unless
@@ -116,3 +120,33 @@ another check is named.
      - low
      - Figures corrected in the plan, a VDD and a VSS bump over each of the four couples, and the drop taken at SS and FF as well as TT.
      - sign-off power and ir for ``cpr16`` at SS, TT and FF. Run pass-16 ran them at TT (112.94 mW, 2.70% on VDD and 2.78% on VSS) and at SS (105.76 mW, 3.03% and 3.05%, over the limit), and not at FF. With the M8 and M9 mesh widened from 1.6 to 2.0 um, run closure-16 read 105.76 mW with 2.61% and 2.63% at SS, 112.94 mW with 2.34% and 2.42% at TT, and 124.90 mW with 2.27% and 2.38% at FF, all within 3%.
+   * - 20
+     - The new flop's scan links to its chain neighbours are direct wires, possibly across leaf buffers, and would get no hold repair in the ECO stage, while the released worst hold is already a scan link at +5.6 ps, reached only by hold repair.
+     - high
+     - The flop goes between two neighbours on one leaf net and takes that net as its clock. The ECO stage repairs hold at FF with the 5 ps margin, start cells locked, on the flow's constraints with ``scan_en`` free, and fails when hold at FF in mode ``func`` or ``shift`` is under 5 ps.
+     - sign-off slack of ``cpr16_eco1`` at FF, +5.6 ps in modes ``func`` and ``shift`` on the scan link of release 1.1, and the ECO stage's own hold reads, +5.7 ps overall and +22.5 ps at the seven ends of the edit, with no hold buffer needed (run eco-1, release 1.2)
+   * - 21
+     - An except entry of the frozen check that matches no change fails the check, and new gates and hold buffers are compared by neither the placement nor the clock tree keep, so a planned list of every new cell fails.
+     - medium
+     - The except list holds only what the check reports as changed: the flag's flop as the one new clock sink. The edit removes no gate. The new cells are bounded by a goal instead.
+     - the frozen check of ``cpr16_eco1``, 7 of 7 items passed with one change allowed by its except list (run eco-1, release 1.2)
+   * - 22
+     - A goal on nets rerouted, set from the synthesized logic alone, always fails: the clock leaf net and the previous flop's scan net are rerouted too, the router also moves neighbouring nets, and hold buffers add cells.
+     - medium
+     - The goals are derived before the final run from the edit, the scan link, the clock leaf net, the scan-enable net and the hold buffers, with a reason beside each in signoff/cpr16_eco1.toml.
+     - the frozen check's figures against the goals of ``cpr16_eco1``: 15 cells added (15 to 15), none removed or moved, 38 nets rerouted (37 to 40) (run eco-1, release 1.2)
+   * - 23
+     - A read accepted in cycle ``a`` samples ``status`` in cycle ``a + 3``, and a write-1-to-clear sent at once takes effect in cycle ``a + 5``, so a limit of ``f`` in cycle ``a + 4`` alone is never reported, the fault that the flag was meant to remove.
+     - medium
+     - The read clears the flag in its own snapshot cycle, and the flag's next value is that cycle's limit. ``status`` stays read-only.
+     - run ``limit_flag``: a one-cycle saturation in each cycle from a read's snapshot to the next read's, each reported by the next answer that covers ``status``, bit-exact against the patched model
+   * - 24
+     - Copying the changed registers' whole fan-in cones from the resynthesized netlist gives about 100 cells and loads each of the 24 ``freq_q`` nets beside the loop registers.
+     - low
+     - The edit stops at nets whose function exists in the released netlist (the limit compare, the slot decodes of 0x07), and fails if it would load a loop register. A changed read-back bit keeps its data net and takes an OR with the new term. The count is stated from the edit.
+     - the frozen check's 15 cells added against its goal, the bad input ``eco_loop_load`` of ``make eco-faults``, which the edit's guard stops, and ``make loop-timing`` on the ECO layout, unchanged at +25.4, +84.4 and +13.7 ps (run eco-1)
+   * - 25
+     - Sign-off's draw of 30 mutants over the design seldom reaches one flop and a few gates, so no mutant figure can be had for the change, and the project writes no mutant check of its own.
+     - low
+     - No mutant figure is claimed for the change. The run ``limit_flag`` covers it, and coverage must show every line and branch of the new logic reached.
+     - coverage of the patched design at 16 subcarriers: 506 of 506 lines and 216 of 216 branches (sign-off coverage of ``cpr16_eco1``, in CI too)

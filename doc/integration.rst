@@ -12,7 +12,8 @@ the interface specification, and the block's behaviour in the specification.
 The block comes in two configurations of the same RTL. ``cpr`` has 12
 subcarriers and six register files and is release 1.0. ``cpr16`` has 16
 subcarriers and eight register files, serves all sixteen lanes and is release
-1.1. Its top
+1.1, and release 1.2 is ``cpr16`` with ECO 1, the frequency-limit flag (see
+`Release 1.2`_). Its top
 module ``cpr16`` holds ``cpr`` as ``u_core``, so every instance name inside
 it starts with ``u_core.``, and its views carry ``cpr16`` in their file names.
 
@@ -32,6 +33,41 @@ same runs, and passed the sign-off command's release run with its figures
 compared to the record (run record, Release 1.1). The first full pass on the
 same outline, run pass-16, had exceeded the 3% drop limit at SS on both rails
 with a narrower M8 and M9 mesh (see `Static drop`_).
+
+Release 1.2
+===========
+
+Release 1.2 is ``cpr16`` with ECO 1, made on the routed database of release
+1.1 (run eco-1). It adds bit 1 of ``status``, ``freq_limit_seen``, which
+holds every cycle in which ``f`` was at a limit until a read of ``status``
+reports it (the interface specification, Registers). ``cpr`` stays at release
+1.0 without it. ``make handoff CONFIG=cpr16_eco1`` writes the views of release
+1.2 under build/cpr16_eco1/handoff, by the same scripts and with the same file
+names as those of release 1.1 (``cpr16.gds``, ``cpr16.lef``,
+``cpr16_ss.lib`` and so on), so the chip replaces the files of release 1.1
+with them.
+
+.. list-table:: What changes for the chip from release 1.1 to 1.2
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+   * - Ports, pins, pin order, outline, LEF abstract
+     - unchanged: sign-off's frozen check found no change, and the hand-off check matched all 874 LEF pins to the DEF
+   * - Cells
+     - 15 added (the flag's scan flop and 14 gates), none removed or moved, 38 nets rerouted
+   * - Register map
+     - ``status`` bit 1, read-only; a read that covers ``status`` clears it
+   * - Scan
+     - chain 4 is one flop longer (1,350) and no longer inverts; the other seven chains are unchanged (see `Scan`_)
+   * - Clock latency from ``clk``
+     - unchanged: mean 195.4 ps at SS and 124.9 ps at FF; insertion 231.7 ps and skew 13.2 ps at SS. The flag's flop is a new sink of an existing leaf net, and no other cell of the tree changed
+   * - Port timing
+     - The budgets are unchanged, but the register that the constraints take at the mean clock arrival is now ``u_core.g_pair[1].u_column.u_multiplier_y0.partial_low_q[7]$_DFF_P_`` in place of ``u_core.g_pair[1].u_column.own_error_q[3]$_DFF_P_``. It arrives within 0.02 ps of the old one at SS and 2.5 ps earlier at FF, so the port slacks at FF move by up to 2.5 ps (lane hold 12.06 ps in place of 14.01 ps, in the hand-off check's flat session). The Liberty models agree with the flat block as closely as in release 1.1 (within 4.10 ps at SS and 2.20 ps at FF per port group).
+   * - Hold kept for the parent
+     - +5.6 ps at FF in both modes, on the same scan link as release 1.1
+   * - Power at TT
+     - 112.95 mW, against 112.94 mW
 
 Views
 =====
@@ -1117,7 +1153,8 @@ Scan
      - ``cpr_shift.sdc``, ``cpr16_shift.sdc``, 4 ns outside on every port
 
 Full scan uses eight chains from ``scan_in[k]`` to ``scan_out[k]``, stitched
-by placement, with 8,308 flip-flops in all in ``cpr`` and 10,796 in ``cpr16``.
+by placement, with 8,308 flip-flops in all in ``cpr``, 10,796 in ``cpr16`` release 1.1 and
+10,797 in release 1.2.
 The clock gates, 24 in ``cpr`` and 32 in ``cpr16``, take ``scan_en`` on their
 test enable, so every gated register shifts, and register file writes are
 blocked while ``scan_en`` is high. The two synchroniser flip-flops are on no
@@ -1208,10 +1245,31 @@ final netlist by scripts/scan_shift.py.
      - 34
      - not inverted
 
+.. list-table:: Scan chains of ``cpr16`` release 1.2, run eco-1
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Inverters between them
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 3, 5 to 7
+     - as in release 1.1
+     - as in release 1.1
+     - as in release 1.1
+   * - 4
+     - 1,350
+     - 34
+     - not inverted
+
+The flag's flop ``u_core.u_regs.freq_limit_seen_q$_DFF_P_`` sits on chain 4
+between ``u_core.u_regs.read_data_q[3]$_DFFE_PP_`` and
+``u_core.u_regs.read_data_q[48]$_DFFE_PP_``, and its inverting output makes
+the chain's count of inversions even.
+
 The scan shift run of run closure-12 shifted a pattern through every chain of
 the final netlist (1,167 or 1,168 bits a chain, none wrong) and read back each
 length and polarity of the table, with timing checks off. The scan shift run
 of run closure-16 did the same on the ``cpr16`` netlist (1,478 or 1,479 bits a
-chain, none wrong). Capture
+chain, none wrong), and that of run eco-1 on the netlist of release 1.2. Capture
 (``scan_mode`` = 1, ``scan_en`` = 0) has no mode of its own in the
 constraints, and no capture cycle has been simulated.

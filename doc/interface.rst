@@ -206,7 +206,7 @@ Registers
      - ``status``
      - read
      - 0
-     - bit 0: ``f`` is at either limit
+     - bit 0: ``f`` is at either limit; bit 1: ``freq_limit_seen`` (``cpr16`` from release 1.2)
    * - 0x08
      - ``theta_low``
      - read
@@ -264,6 +264,34 @@ Each subcarrier ``k``, from 0 to ``N - 1``, has four registers at
 Unused bits read 0 and are ignored on write. ``weight`` reads the weight by
 which the word leaving the line in the snapshot cycle is multiplied.
 
+Frequency-limit flag
+--------------------
+
+Bit 0 of ``status`` shows only whether ``f`` is at either limit (0x7FFFFF or
+0x800000) in the snapshot cycle. ``cpr16`` from release 1.2 also holds every
+cycle at a limit in bit 1, ``freq_limit_seen``, until a read reports it, so
+that a saturation shorter than the polling interval is still seen. ``cpr``
+(release 1.0) has no flag, and its bit 1 reads 0.
+
+Let ``L(c)`` be 1 when ``f`` is at either limit in cycle ``c``, and let
+``s`` be the snapshot cycle ``a + 3`` of a read header accepted in cycle
+``a``. A read covers ``status`` when 0x07 is one of its ``count`` addresses,
+counted with the wrap at 255.
+
+* The flag is set in every cycle in which ``f`` is at a limit. Its value in
+  cycle ``c + 1`` is ``flag(c)`` OR ``L(c)``.
+* A read that covers ``status`` returns bit 0 as ``L(s)`` and bit 1 as
+  ``flag(s)`` OR ``L(s)``, and clears the flag in its snapshot cycle, so that
+  ``flag(s + 1)`` is ``L(s)``.
+* A read that does not cover ``status`` neither reports nor clears the flag.
+  Writes to 0x07 are ignored, and a loop clear leaves the flag as it is.
+  Reset clears it.
+
+A limit in the snapshot cycle is therefore reported by that read and again by
+the next read that covers ``status``. A limit in any later cycle, up to and
+including the next covering read's snapshot cycle, is reported by that read.
+No cycle at a limit is lost between a read and its clear.
+
 Timing
 ======
 
@@ -296,6 +324,10 @@ Requests that meet
      - The read is accepted while ``cfg_in_ready`` is high. Its answer waits in the queue.
    * - Write to a register that is being read back
      - A read returns the value in cycle ``a + 3`` of its header. A write accepted before the header is seen, and one accepted after it is not, whatever the state of the queue.
+   * - Read of ``status`` while ``f`` stays at a limit (``cpr16`` from release 1.2)
+     - Every read that covers ``status`` returns bits 0 and 1 set. The read after ``f`` leaves the limit returns bit 1 alone.
+   * - Write to ``status``, or loop clear, with the flag set (``cpr16`` from release 1.2)
+     - The write is accepted and ignored. The clear zeroes ``f`` and keeps the flag. The next read that covers ``status`` returns bit 1.
    * - Reset in the middle of a packet or an answer
      - The packet and the answer are lost. The first word accepted after reset is a header, so the master must drop its packet and any partial answer.
    * - Reset of the block alone

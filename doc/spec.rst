@@ -40,7 +40,10 @@ testbench, built in two configurations.
      - 60,593 and 66,722 (run closure-16)
    * - Layout
      - release 1.0, run closure-12
-     - release 1.1, run closure-16
+     - release 1.1, run closure-16; release 1.2, ECO 1 on that layout (run eco-1)
+   * - Frequency-limit flag (``status`` bit 1)
+     - none
+     - from release 1.2
 
 ``cpr`` has 12 subcarriers, chosen after trial synthesis because that count
 comes nearest the specified size of about 50,000 placed cells (the counts are
@@ -816,6 +819,113 @@ SRAMs draw 73.66 mW of the total, 9.2 mW each as sign-off counts them.
 The SRAM's power comes from its typical view and the 3 mW that the
 specification adds for each macro at every corner, so the figures of both
 configurations are estimates.
+
+Frequency-limit flag (ECO 1)
+============================
+
+``cpr16`` from release 1.2 holds every cycle in which ``f`` is at a limit in
+bit 1 of ``status``, ``freq_limit_seen``, until a read reports it. The rule
+and its cycle numbering are in the interface specification (Registers,
+Frequency-limit flag). ``cpr`` stays at release 1.0 without the flag. The
+change was made after release as an ECO on the routed database of release
+1.1, so that the signed-off placement, tree and routing stay as they are.
+
+RTL
+---
+
+The frozen RTL, model and testbench stay unchanged, and make still rebuilds
+the databases of releases 1.0 and 1.1 from them. The change is the patch
+eco/freq_limit_seen.patch, which make applies to a copy under
+build/cpr16_eco1/src. In that copy ``cpr_registers`` gains the flag register
+``freq_limit_seen_q``, which resets with the other global registers, and bit
+1 of the ``status`` slot. The clear needs the count of the read in its
+snapshot cycle, which ``cpr_config`` already holds in ``tag_count_q[1]`` and
+now passes on. No new register stands in the count's path.
+
+.. list-table:: Flag register
+   :header-rows: 1
+
+   * - Cycle
+     - Next value of ``freq_limit_seen_q``
+   * - reset
+     - 0
+   * - snapshot cycle of a read that covers ``status``
+     - ``L``
+   * - any other cycle
+     - ``freq_limit_seen_q`` OR ``L``
+
+Netlist edit
+------------
+
+The patched RTL is synthesized with the released settings, and its netlist
+is the reference of the ECO's equivalence checks. The edit of the released
+netlist is worked out by eco/patch_netlist.py. It simulates both netlists on
+the same 8,192 random values of every register, macro output and input port,
+biased per register towards zero, all ones, the top bit alone, all bits but
+the top one and small values, so that compares with the limits and address
+decodes are exercised. A register input whose function differs marks a
+change.
+
+* The new register's input cone is copied from the new netlist, backwards
+  until a net whose function exists in the released netlist, which then feeds
+  the copy.
+* A changed read-back bit (``read_data_q`` bit 1 of each of the four answer
+  slots) keeps its data net and takes an OR with the new term. The term is
+  the AND of nets of the new cone whose function exists in the released
+  netlist (the slot decode of address 0x07, the read enable, the reset), and
+  of one new net, the flag OR the limit.
+* Gates left without a load are removed. Nets of ``freq_q`` and ``theta_q``
+  may not feed the edit, and the script fails if they would.
+* The patched netlist is simulated again and must equal the new netlist at
+  every register input, clock-gate enable, macro input and output port.
+
+The edit adds 15 cells: the scan flop of the flag, eight gates of its set and
+clear logic, two gates shared by the slots and one AO31 per slot. It removes
+none. Its inputs are 19 nets of the released netlist, among them the limit
+compare ``freq_limit`` and the four slot decodes of 0x07. Sign-off's
+equivalence check proves the ECO's netlist equal to the new netlist, and the
+project's own proof (``make equivalence``) proves it equal to the patched RTL.
+
+Scan, clock and layout
+----------------------
+
+The flag's flop is a scan flop inserted between two neighbours on one chain
+that share a leaf net of the tree, nearest its logic, and it is clocked from
+that leaf net. One chain becomes one flop longer, and full scan in eight
+chains still holds. No other cell of the tree changes.
+
+The ECO stage (eco/eco1.tcl) starts from the released database, rebuilt by
+make. It locks every start cell, clears fill around the new cells' places
+and legalizes only the new cells. It runs hold repair at FF with the 5 ps
+margin on the flow's constraints, in which ``scan_en`` is free, so that both
+the functional paths and the new scan links are timed. That repair mends
+only ends under the margin and moves no cell. Global routing runs
+incrementally, the wires of every net whose pins changed are removed and
+routed again, and the gaps are filled. The stage then reads hold at FF in
+modes ``func`` and ``shift``, each in a session of its own on the extracted
+wires, and fails under 5 ps.
+
+Sign-off
+--------
+
+Level ``cpr16_eco1`` includes the locked limits of ``cpr16`` unchanged and
+judges the ECO's netlist and layout. Its frozen check compares the layout
+with release 1.1's and keeps ports, pins, pin order, outline, placement and
+clock tree, with the flag's flop listed as the one new clock sink. Goals
+bound the cells added and removed and the nets rerouted, each derived from
+the edit, the scan link, the clock leaf net and the hold buffers. They
+belong to that level and are not part of the locked limits.
+
+The testbench run ``limit_flag`` (seed 12) checks the flag at 16 subcarriers,
+bit-exact against the patched model in every cycle, with checks of its own:
+a one-cycle saturation between two reads, a one-cycle saturation in each
+cycle from a read's snapshot to the next read's, reads while ``f`` stays at a
+limit, reads from each start address and count that reach 0x07 and reads
+that stop short of it, writes to ``status``, a loop clear, and reset in
+mid-traffic with a read in cycle 0. The eleven released runs pass on the
+patched copy too. Coverage of the patched design reaches every line and
+branch. The sign-off draw of 30 mutants over the design seldom reaches one
+flop and a few gates, so no mutant figure is claimed for the change.
 
 Test
 ====

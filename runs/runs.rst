@@ -122,8 +122,19 @@ those figures are estimates.
      - 0 (sign-off drc, 260 of 260 windows over 25 draws)
      - 9,677
      - 66,722
+   * - `eco-1 <eco-1.rst>`_
+     - 16
+     - ECO 1 on closure-16's database: routed GDS, hand-off views, release 1.2
+     - +11.4, sign-off +19.4
+     - 0
+     - +5.7, sign-off +5.6
+     - 0
+     - 0 (sign-off drc, the 7 windows that the ECO changed over 2 draws)
+     - 9,679
+     - 66,737
 
 The release records, `Release 1.0 <release-1.0.rst>`_ for the layout of
-closure-12 and `Release 1.1 <release-1.1.rst>`_ for that of closure-16, hold
-the release runs, the views' checksums, the bad inputs run on each released
-build and, for 1.1, the DRC draws.
+closure-12, `Release 1.1 <release-1.1.rst>`_ for that of closure-16 and
+`Release 1.2 <release-1.2.rst>`_ for that of eco-1, hold the release runs,
+the views' checksums, the bad inputs run on each released build and, for 1.1
+and 1.2, the DRC draws.

@@ -10,12 +10,14 @@ phase goes back to every derotator in every cycle. One SRAM
 (`fakeregfile_128x64`) serves each pair of subcarriers.
 
 The block is one design, with one RTL, specification, reference model and
-testbench, built in two configurations:
+testbench, built in two configurations, and `cpr16` has had one change after
+release, made as an ECO on its routed database:
 
 | Configuration | Top | Subcarriers | SRAMs | Placed cells | Status |
 |---|---|---|---|---|---|
 | `cpr` | `cpr` | 12 (12 of the chip's 16 lanes) | 6 | 49,663 | release 1.0, signed off |
 | `cpr16` | `cpr16` | 16 (all 16 lanes) | 8 | 66,722 | release 1.1, signed off |
+| `cpr16_eco1` | `cpr16` | 16 (all 16 lanes) | 8 | 66,737 | release 1.2: release 1.1 with ECO 1, the frequency-limit flag (`status` bit 1), signed off |
 
 Release 1.0 is the `cpr` layout of run closure-12, built by `make signoff`
 from a fresh clone at commit deb393a and signed off there (`SIGNOFF PASS`),
@@ -25,7 +27,13 @@ the `cpr16` layout of run closure-16. `make signoff CONFIG=cpr16` from a fresh
 clone at commit ccca325 rebuilt that layout's DEF byte for byte (SHA-256
 7ab3c80e...) and signed it off (`SIGNOFF PASS`), and the sign-off command's
 release run on the same layout passed with its record compared (run record,
-Release 1.1).
+Release 1.1). Release 1.2 is release 1.1 with ECO 1, which adds bit 1 of
+`status`, a flag that holds every cycle in which the loop frequency was at a
+limit until a read reports it. `make signoff CONFIG=cpr16_eco1` from a fresh
+clone at commit 43baa72 rebuilt release 1.1, applied the ECO and signed it off
+at level `cpr16_eco1` (`SIGNOFF PASS`, with its frozen check and goals), and
+the release run on the same layout passed (run records eco-1 and Release
+1.2). `cpr` stays at release 1.0 without the flag.
 
 ![Routed layout](doc/layout.png)
 
@@ -91,6 +99,32 @@ another source is named. The same caveats on the SRAM's views apply.
 | Loop registers | close at 889 ps, no retiming across them | `theta_q` +25.4 ps, `freq_q` +84.4 ps, `acc_q` +13.7 ps (placement estimate of wires), every bit kept by name, single cycle, no exception | `make loop-timing` |
 | Cells | about 60,000 synthesized and 65,000 placed; synthesized at most 120,000 | 66,722 placed, 60,593 synthesized | sign-off size and placement |
 | Hand-off views | usable alone at the integrator's | netlist, SPEF and SDC read alone at SS and FF; Liberty models within 4.1 ps of the flat block per port group (configuration setup at SS, where the model is the more pessimistic); 874 LEF pins match the DEF | `make handoff-check` |
+
+### `cpr16` with ECO 1, release 1.2
+
+Figures are from the run of `make signoff CONFIG=cpr16_eco1` from a fresh
+clone at commit 43baa72 and its whole sign-off run, recorded in
+runs/signoff.csv, unless another source is named (run records eco-1 and
+Release 1.2). Every target of release 1.1 is met as there. Only the figures
+that the ECO moved or that belong to it are listed; the others are those of
+release 1.1 above. The same caveats on the SRAM's views apply.
+
+| Target | Specified | Result | Source |
+|---|---|---|---|
+| Frequency-limit flag | bit 1 of `status`, set in every cycle at a limit, cleared by a read that covers `status` in its snapshot cycle | run `limit_flag` passes bit-exact against the patched model, with the eleven released runs; 506 of 506 lines and 216 of 216 branches covered | sign-off bench and coverage of `cpr16_eco1` |
+| Frozen design | ports, pins, pin order, outline, placement and clock tree of release 1.1 kept | no change but the flag's flop as a new clock sink, the one listed exception | sign-off frozen |
+| Cells added (level goal) | 15, derived from the edit, the scan link and the hold repair | 15 (the flag's scan flop and 14 gates); synthesized 60,630 | sign-off frozen and goals |
+| Cells removed (level goal) | none | 0, and 0 moved or resized | sign-off frozen and goals |
+| Nets rerouted (level goal) | 37 to 40: the 37 whose pins change and up to three neighbours | 38 | sign-off frozen and goals |
+| Core clock | as release 1.1 | setup +19.4 ps at SS, hold +5.6 ps at FF in both modes, met at SS, TT and FF | sign-off slack |
+| Hold margin for the parent | 5 ps at FF | +5.6 ps (the scan link of release 1.1), +22.5 ps at the 7 ends of the edit | sign-off slack, ECO stage |
+| Scan shift | eight chains, full scan | 10,797 flops, chains of 1,349 and 1,350; chain 4 one flop longer and no longer inverted; every bit shifted through | `make scan-shift` |
+| Clock insertion and skew | at most 350 and 80 ps | 231.7 ps and 13.2 ps at SS, as release 1.1 | `make clock-tree` |
+| Loop registers | no load added on `freq_q` or `theta_q` | none; `theta_q` +25.4 ps, `freq_q` +84.4 ps, `acc_q` +13.7 ps, as release 1.1 | the edit's guard, `make loop-timing` |
+| Static IR drop | 3% per rail at SS | SS 2.61% VDD, 2.63% VSS; TT 2.34%, 2.42%; FF 2.27%, 2.38% | sign-off ir at each corner |
+| Power at the workload | no limit | 112.95 mW at TT (estimate); SS 105.8 mW, FF 124.9 mW | sign-off power |
+| Hand-off views | usable alone at the integrator's | read alone at SS and FF; Liberty models within 4.1 ps of the flat block per port group, as release 1.1; 874 LEF pins match the DEF; port slacks at FF move by up to 2.5 ps with the constraints' reference register | `make handoff-check` |
+| DRC | no marker beyond a stock block's | none in the 7 windows that hold a new cell or a rerouted net, over 2 draws | sign-off drc, `scripts/drc_windows.py` |
 
 ## Status
 
@@ -169,19 +203,59 @@ Closed for `cpr16` (release 1.1):
   (`make faults CONFIG=cpr16`): all 18 caught; CI runs those that need no
   routed layout for both configurations
 
+Closed for `cpr16` with ECO 1 (release 1.2):
+
+- the flag in the specification and interface as the behaviour of `cpr16`
+  from release 1.2, with `cpr` at release 1.0 without it; the review of the
+  change, cases 20 to 25 of the design review, each with its test or run
+- the RTL, model and testbench change as one patch, eco/freq_limit_seen.patch,
+  that make applies to a copy under build/cpr16_eco1/src; rtl/, model/, tb/,
+  flow/ and constraints/ unchanged, and `make signoff CONFIG=cpr16` still
+  rebuilds release 1.1's DEF byte for byte
+- the run `limit_flag` at 16 subcarriers and the eleven released runs on the
+  patched copy, with full coverage of the patched design, in CI too
+- the ECO as one scripted stage on release 1.1's routed database (eco/):
+  the edit worked out from the released and the patched netlists, its own
+  check and its guard on the loop registers, the flag's flop on the nearest
+  chain on its neighbours' leaf net, hold read at FF in both modes, and
+  three bad inputs caught by `make eco-faults`
+- sign-off at level `cpr16_eco1` with its frozen table and goals, the own
+  checks, the equivalence proof of the ECO's netlist against the patched
+  RTL, the hand-off views and their check, and the release run (run record,
+  Release 1.2): `make signoff CONFIG=cpr16_eco1` from a fresh clone with an
+  empty build folder at commit 43baa72 rebuilt release 1.1's DEF byte for
+  byte, gave the DEF of run eco-1 (SHA-256 d16c78ee...) and ended on
+  `SIGNOFF PASS cpr16_eco1: 30 passed`, its record compared, with every own
+  check and the power and drop at SS and FF (`sign-off steps failed: 0`);
+  `make release CONFIG=cpr16_eco1` then ended on `SIGNOFF PASS cpr16_eco1:
+  30 passed`, and `make gds` on the same clone rebuilt release 1.0's DEF
+  byte for byte
+- the own checks' bad inputs on release 1.2's build (`make faults
+  CONFIG=cpr16_eco1`): all 21 caught, the ECO stage's three among them
+
 Open or weak, each written down here rather than waived:
 
+- ECO 1 has no mutant figure: sign-off's draw of 30 mutants over the design
+  did not reach the new logic, which rests on the run `limit_flag` and on
+  coverage. The edit's own check is a simulation of 8,192 patterns; the
+  proofs are sign-off's equivalence check and the project's own proof
+  (`make equivalence`) against the patched RTL.
+- DRC of release 1.2 was drawn again only over the windows that the ECO
+  changed (7 of 260); the others rest on release 1.1's 25 draws.
 - Sign-off's RTL comparison rests on 20,000 random cycles for 1,122 of 26,040
-  compare points in `cpr` and 1,636 of 33,868 in `cpr16` (the estimators'
-  shadow weights and the column sums). Sign-off's equivalence check of the
-  layout's netlist against synthesis, and CI's proof of the placed netlist
-  against the RTL, are full proofs in both.
+  compare points in `cpr`, 1,636 of 33,868 in `cpr16` and 1,630 of 33,871 in
+  release 1.2 (the estimators' shadow weights and the column sums).
+  Sign-off's equivalence check of the layout's netlist against synthesis,
+  and CI's proof of the placed netlist against the RTL, are full proofs in
+  each. In release 1.2 the own proof also covers the ECO's netlist against
+  the patched RTL.
 - One mutant survives in each draw: number 104 in `cpr` (the reset value of
-  the answer queue's head pointer) and number 16 in `cpr16` (a stuck mask bit
-  in the reciprocal's divider). The specification's Test section argues that
+  the answer queue's head pointer) and number 16 in `cpr16`, in releases 1.1
+  and 1.2 (a stuck mask bit in the reciprocal's divider). The specification's Test section argues that
   no functional port can show either.
-- Hold at FF has +5.8 ps in `cpr` and +5.6 ps in `cpr16`, against the 5 ps
-  kept for the parent, and every path through an SRAM is an estimate.
+- Hold at FF has +5.8 ps in `cpr` and +5.6 ps in `cpr16` (releases 1.1 and
+  1.2), against the 5 ps kept for the parent, and every path through an SRAM
+  is an estimate.
   Neither configuration has been timed flat in a parent.
 - The clock trunk keeps double spacing at the minimum width. A double-width
   trunk cannot be drawn on M6 and M7 in this kit (the specification, Clock).
@@ -213,8 +287,10 @@ OpenROAD, OpenSTA, KLayout, Verilator, the sign-off command `signoff`, and
 the four team tools named in [tools/README.rst](tools/README.rst), which also
 gives their versions and which tool runs each step. Only `SIGNOFF PASS` from
 `signoff` counts as signed off. `build/` holds every result and may be a link
-to a cache folder. Every target serves `cpr` by default and `cpr16` with
-`CONFIG=cpr16`, whose results go under build/cpr16.
+to a cache folder. Every target serves `cpr` by default, `cpr16` with
+`CONFIG=cpr16`, whose results go under build/cpr16, and release 1.2 with
+`CONFIG=cpr16_eco1`, which builds release 1.1 first and then the ECO under
+build/cpr16_eco1.
 
 | Command | What it does |
 |---|---|
@@ -228,16 +304,19 @@ to a cache folder. Every target serves `cpr` by default and `cpr16` with
 | `make own-checks` | those own checks alone, after a sign-off run on the same layout |
 | `make faults` | every own check's bad inputs on the final layout, netlist and views: `check-faults`, `scan-shift-fault`, `four-state-fault`, `handoff-check-fault`, `trunk-spacing-fault`, each also a target of its own |
 | `make picture` | the layout picture |
+| `make eco-source`, `eco`, `eco-faults` (`CONFIG=cpr16_eco1`) | the patched copy of the sources, the ECO stage on release 1.1's database, and the bad inputs of the ECO's own checks (also run by `make faults`) |
 
 ## Hand-off
 
 `make handoff` writes the views under build/handoff (build/cpr16/handoff for
-`cpr16`): the GDS, the LEF
+`cpr16`, build/cpr16_eco1/handoff for release 1.2, with the same file names as
+release 1.1): the GDS, the LEF
 abstract, Liberty timing models at SS and FF (each written with its corner
 alone), the final netlist, one SPEF and a plain SDC for each mode, with a
 README that says what each file holds. The clock latency from the `clk` pin
 is 183.9 ps mean at SS and 116.0 ps at FF over every register and SRAM
-clock pin in `cpr`, and 195.4 ps and 124.9 ps in `cpr16` (run closure-16),
+clock pin in `cpr`, and 195.4 ps and 124.9 ps in `cpr16` (run closure-16,
+and unchanged in release 1.2),
 and the lane logic's clock tree must be balanced to it. The
 integration notes give the views and their checks, the
 clock, port timing, outline and layers, power and bump sites, reset,
@@ -255,4 +334,5 @@ configuration and scan.
   [Outline at sixteen subcarriers](runs/outline-16.rst),
   [First full pass at sixteen subcarriers](runs/pass-16.rst),
   [Closure layout at sixteen subcarriers](runs/closure-16.rst) and
-  [Release 1.1](runs/release-1.1.rst)
+  [Release 1.1](runs/release-1.1.rst), and for release 1.2
+  [eco-1](runs/eco-1.rst) and [Release 1.2](runs/release-1.2.rst)
