@@ -1,8 +1,12 @@
 # configurations of the block: cpr (release 1.0, twelve subcarriers), cpr16
-# (sixteen subcarriers, release 1.1) and cpr16_eco1 (release 1.2, cpr16 with
-# ECO 1 on the routed database of release 1.1), each with its own top, design
-# file and build folder
+# (sixteen subcarriers, release 1.1), cpr16_eco1 (release 1.2, cpr16 with
+# ECO 1 on the routed database of release 1.1) and cpr16_1200 (release 1.2's
+# function implemented again at 833 ps), each with its own top, design file,
+# limits, constraints and build folder
 CONFIG ?= cpr
+LIMITS_NAME := $(CONFIG)
+SDC_NAME := cpr
+BENCH_PERIOD_NS := 0.889
 ifeq ($(CONFIG),cpr)
 TOP := cpr
 SUBCARRIERS := 12
@@ -25,9 +29,21 @@ DESIGN := designs/cpr16_eco1.json
 BUILD := build/cpr16_eco1
 INSTANCE_PREFIX := u_core.
 ECO_START_CONFIG := cpr16
+LIMITS_NAME := cpr16
+else ifeq ($(CONFIG),cpr16_1200)
+TOP := cpr16
+SUBCARRIERS := 16
+TOP_PARAMETERS :=
+DESIGN := designs/cpr16_1200.json
+BUILD := build/cpr16_1200
+INSTANCE_PREFIX := u_core.
+PATCHED_SOURCE := yes
+SDC_NAME := cpr_1200
+BENCH_PERIOD_NS := 0.833
 else
-$(error CONFIG is cpr, cpr16 or cpr16_eco1, not $(CONFIG))
+$(error CONFIG is cpr, cpr16, cpr16_eco1 or cpr16_1200, not $(CONFIG))
 endif
+LIMITS := signoff/$(LIMITS_NAME).limits.toml
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 SIGNOFF_DIR := build/signoff/$(CONFIG)
 # the bad inputs in tests/cases/faults name instances with this prefix
@@ -40,7 +56,10 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 ifeq ($(strip $(RTL_FILES)),)
 $(error no RTL files read from $(DESIGN))
 endif
-SDC_FUNC := constraints/cpr_func.sdc
+# constraints by mode, and the flow's copy with scan_en free
+SDC_FUNC := constraints/$(SDC_NAME)_func.sdc
+SDC_SHIFT := constraints/$(SDC_NAME)_shift.sdc
+FLOW_SDC := constraints/$(SDC_NAME)_flow.sdc
 
 SYNTH_DIR ?= $(BUILD)/synth
 FLOW_BUILD ?= $(BUILD)/flow
@@ -69,6 +88,9 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_DIR)/par
 # layout: the flow from the netlist, or an ECO on a released database
 ifeq ($(ECO_START_CONFIG),)
 include flow/flow.mk
+ifneq ($(PATCHED_SOURCE),)
+include eco/source.mk
+endif
 else
 include eco/eco.mk
 endif
@@ -137,7 +159,7 @@ define four-state
 @failed=0; \
 for test in $(FOUR_STATE_TESTS); do \
   start=$$(date +%s); \
-  $(call simulate,$(BENCH_DEFINES) $(1) $(BENCH_FILES),cpr_tb,--timescale 1ns/1ps +test=$$test +seed=1 +period_ns=0.889) > $(2)/$$test.log 2>&1; \
+  $(call simulate,$(BENCH_DEFINES) $(1) $(BENCH_FILES),cpr_tb,--timescale 1ns/1ps +test=$$test +seed=1 +period_ns=$(BENCH_PERIOD_NS)) > $(2)/$$test.log 2>&1; \
   status=$$?; \
   last=$$(tail -n 1 $(2)/$$test.log); \
   grep -m 3 -E '^(MISMATCH|CHECK FAIL)' $(2)/$$test.log; \
@@ -176,7 +198,7 @@ define handoff-check
 @mkdir -p $(2)
 @start=$$(date +%s); \
   PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/handoff_check.py --handoff $(1) --def $(FLOW_BUILD)/final.def \
-    --limits signoff/$(TOP).limits.toml --top $(TOP) --work $(2) --sta $(STA) --jobs $(HANDOFF_CHECK_JOBS) > $(2)/check.log 2>&1; \
+    --limits $(LIMITS) --top $(TOP) --work $(2) --sta $(STA) --jobs $(HANDOFF_CHECK_JOBS) > $(2)/check.log 2>&1; \
   status=$$?; \
   grep -E '^(PASS|FAIL|OPEN|FIGURE|HANDOFF) ' $(2)/check.log; \
   echo "hand-off check: exit $$status, $$(( $$(date +%s) - start )) s, log $(2)/check.log"; \

@@ -5,8 +5,6 @@
 # inputs changes.
 
 ECO_START := build/$(ECO_START_CONFIG)/flow
-ECO_SOURCE := $(BUILD)/src
-ECO_PATCH := eco/freq_limit_seen.patch
 
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_SDC ?= constraints/cpr_flow.sdc
@@ -24,24 +22,12 @@ FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_
 ECO_ENV = $(FLOW_ENV) START_ODB=$(abspath $(ECO_START))/final.odb EDIT=$(abspath $(FLOW_BUILD))/eco1_edit.txt \
   HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
 
-.PHONY: eco-source eco-start eco gds handoff picture
-
-eco-source: $(BUILD)/src.patched
+.PHONY: eco-start eco gds handoff picture
 eco: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/$(TOP).gds
 picture: $(FLOW_BUILD)/reports/layout.png
 
-# the patched copy of the frozen sources, each file rewritten only when its content changes
-$(BUILD)/src.patched: $(ECO_PATCH) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
-	rm -rf $(ECO_SOURCE).new
-	mkdir -p $(ECO_SOURCE).new $(ECO_SOURCE)
-	cp -r rtl model tb $(ECO_SOURCE).new/
-	patch -s -p1 -d $(ECO_SOURCE).new --no-backup-if-mismatch < $(ECO_PATCH)
-	rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
-	rm -rf $(ECO_SOURCE).new
-	touch $@
-$(filter $(ECO_SOURCE)/%,$(RTL_FILES)) $(ECO_SOURCE)/model/cpr_model.sv $(ECO_SOURCE)/tb/cpr_tb.sv: $(BUILD)/src.patched
-	@test -f $@
+include eco/source.mk
 
 # release 1.1 to GDS, as its own configuration builds it
 eco-start:

@@ -132,18 +132,18 @@ handoff: $(HANDOFF_VIEWS)
 # $(call handoff-session,STEP,CORNER,MODE,LOG) runs flow/handoff.tcl once
 define handoff-session
 @mkdir -p $(HANDOFF_DIR)
-HANDOFF_STEP=$(1) CORNER=$(2) MODE=$(3) MODE_SDC=constraints/cpr_$(3).sdc HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(FLOW_ENV) \
+HANDOFF_STEP=$(1) CORNER=$(2) MODE=$(3) MODE_SDC=constraints/$(SDC_NAME)_$(3).sdc HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(FLOW_ENV) \
   $(LAYOUT) $(LAYOUT_FLAGS) -log $(HANDOFF_DIR)/$(4).log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/$(4).log; exit 1; }
 endef
 
 # the extraction and the functional constraints at SS, then the shift constraints on that SPEF
-$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FLOW_BUILD)/final.odb constraints/cpr_func.sdc $(SIGNOFF_HOME)/sdc.tcl flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FLOW_BUILD)/final.odb $(SDC_FUNC) $(SIGNOFF_HOME)/sdc.tcl flow/handoff.tcl
 	$(call handoff-session,extract,ss,func,handoff_func)
 	@grep -h '^reference register' $(HANDOFF_DIR)/handoff_func.log
 	@test -f $(HANDOFF_DIR)/$(TOP).spef && test -f $(HANDOFF_DIR)/$(TOP)_func_model.sdc
 $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_DIR)/$(TOP)_func.sdc
 	@test -f $@
-$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_func.sdc constraints/cpr_shift.sdc
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_func.sdc $(SDC_SHIFT)
 	$(call handoff-session,constraints,ss,shift,handoff_shift)
 	@grep -h '^reference register' $(HANDOFF_DIR)/handoff_shift.log
 

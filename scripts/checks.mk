@@ -27,10 +27,12 @@ check-floorplan:
 	$(call run-check,check_floorplan,DEF=$(PLACED_DEF) SETTINGS=$(FLOW_SETTINGS) TOP=$(TOP))
 
 clock-tree:
-	$(call run-check,clock_tree,DEF=$(CTS_DEF) SPEF=$(SPEF))
+	$(call run-check,clock_tree,DEF=$(CTS_DEF) SPEF=$(SPEF) SDC=$(SDC_FUNC))
 
 vt-mix:
 	$(call run-check,vt_mix,DEF=$(FINAL_DEF))
+
+LOOP_SDC ?= $(SDC_FUNC)
 
 loop-timing:
 	$(call run-check,loop_timing,DEF=$(FINAL_DEF) SPEF=$(SPEF) SDC=$(LOOP_SDC) NETLIST=$(LOOP_NETLIST) TOP=$(TOP))
@@ -44,7 +46,7 @@ clock-latency:
 	@failed=0; \
 	for corner in $(LATENCY_CORNERS); do \
 	  log=$(CHECK_DIR)/clock_latency_$$corner.log; \
-	  CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(LATENCY_SPEF) $(OPENROAD) -no_init -no_splash -exit scripts/clock_latency.tcl > $$log 2>&1 || failed=1; \
+	  CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(LATENCY_SPEF) SDC=$(SDC_FUNC) $(OPENROAD) -no_init -no_splash -exit scripts/clock_latency.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|OPEN|FIGURE) |^clock_latency|^Error' $$log; \
 	done; \
 	[ $$failed -eq 0 ]
@@ -60,9 +62,9 @@ power-sources:
 # sign-off's worst endpoints, each path summed up by what binds it
 .PHONY: worst-paths
 worst-paths:
-	$(call run-check,worst_paths,DEF=$(FINAL_DEF) CORNER=SS KIND=setup COUNT=10 SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef TIMING_TABLE=$(SIGNOFF_DIR)/timing/func/SS/sta.tsv)
+	$(call run-check,worst_paths,SDC=$(SDC_FUNC) DEF=$(FINAL_DEF) CORNER=SS KIND=setup COUNT=10 SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef TIMING_TABLE=$(SIGNOFF_DIR)/timing/func/SS/sta.tsv)
 	@mv $(CHECK_DIR)/worst_paths.log $(CHECK_DIR)/worst_paths_setup.log
-	$(call run-check,worst_paths,DEF=$(FINAL_DEF) CORNER=FF KIND=hold COUNT=5 SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef TIMING_TABLE=$(SIGNOFF_DIR)/timing/func/FF/sta.tsv)
+	$(call run-check,worst_paths,SDC=$(SDC_FUNC) DEF=$(FINAL_DEF) CORNER=FF KIND=hold COUNT=5 SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef TIMING_TABLE=$(SIGNOFF_DIR)/timing/func/FF/sta.tsv)
 	@mv $(CHECK_DIR)/worst_paths.log $(CHECK_DIR)/worst_paths_hold.log
 
 # spacing of the clock trunk on M6 and M7, measured on the routed layout,

@@ -15,7 +15,7 @@ if {$loads > 4} {
 read_slow_corner
 set parasitics [read_parasitics [setting SPEF ""]]
 set ::clock_tree_built 1
-read_sdc [need_file constraints/cpr_func.sdc]
+read_sdc [need_file [setting SDC constraints/cpr_func.sdc]]
 set_propagated_clock [all_clocks]
 with_output_to_variable worst { report_worst_slack -max }
 puts "clock_tree: SS, late arrivals with the sign-off derates, parasitics $parasitics"

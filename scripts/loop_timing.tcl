@@ -1,7 +1,6 @@
 set check loop_timing
 source scripts/common.tcl
 
-set period 889.0
 set netlist [setting NETLIST ""]
 if {$netlist ne ""} {
   set block [read_layout "" $netlist]
@@ -30,7 +29,8 @@ foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay}
   } $command]
 }
 read_sdc [need_file [setting SDC constraints/cpr_func.sdc]]
-puts "loop_timing: SS, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clock, parasitics $parasitics"
+set period [expr {[[sta::find_clock core_clk] period] * 1e12}]
+puts "loop_timing: [format %.0f $period] ps at SS, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clock, parasitics $parasitics"
 
 # loop registers by group: owner prefix, bit and D pin
 set groups [list \
@@ -142,7 +142,7 @@ foreach exception $exceptions {
 verdict exceptions [expr {[llength $touching] == 0}] \
   "[llength $exceptions] exceptions read, [llength $touching] reach a loop register [lrange $touching 0 2]"
 
-# single-cycle setup at 889 ps
+# single-cycle setup at the clock's period
 foreach group [dict keys $data_pins] {
   set worst 1e9
   set worst_name ""
