@@ -39,9 +39,17 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_sdc -read_dir $env(SDC_READ_DIR) $env(SDC_FILE)
+# one or more constraint files, read in order
+foreach sdc_file $env(SDC_FILE) {
+  read_sdc -read_dir $env(SDC_READ_DIR) $sdc_file
+}
 
-synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
+# a goal other than the default only where the configuration names one
+set goal {}
+if {[info exists env(SYNTH_GOAL)] && $env(SYNTH_GOAL) ne ""} {
+  set goal [list -goal $env(SYNTH_GOAL)]
+}
+synthesize -effort $env(SYNTH_EFFORT) {*}$goal -stages $out/stages
 
 write_netlist $out/$top.v
 write_register_record $out/registers.tsv

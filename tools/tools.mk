@@ -10,8 +10,8 @@ SYNTH_EFFORT ?= high
 # $(SYNTH_DIR) gets the netlist, its reports, the register record and the stages that guide equivalence.
 define synthesize
 mkdir -p $(SYNTH_DIR)
-TOP=$(TOP) TOP_PARAMETERS="$(TOP_PARAMETERS)" SUBCARRIERS=$(SUBCARRIERS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) \
-SDC_READ_DIR=$(SIGNOFF_HOME) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(SYNTH_DIR)) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+TOP=$(TOP) TOP_PARAMETERS="$(TOP_PARAMETERS)" SUBCARRIERS=$(SUBCARRIERS) RTL_FILES="$(RTL_FILES)" SDC_FILE="$(SYNTH_SDC)" \
+SDC_READ_DIR=$(SIGNOFF_HOME) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(SYNTH_DIR)) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GOAL=$(SYNTH_GOAL) \
   $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 @grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 @cat $(SYNTH_DIR)/cell_summary.txt
