@@ -39,6 +39,7 @@ BUILD := build/cpr16_1200
 INSTANCE_PREFIX := u_core.
 PATCHED_SOURCE := yes
 SDC_NAME := cpr_1200
+SYNTH_SDC := constraints/cpr_func.sdc constraints/cpr_1200_synth.sdc
 BENCH_PERIOD_NS := 0.833
 else
 $(error CONFIG is cpr, cpr16, cpr16_eco1 or cpr16_1200, not $(CONFIG))
@@ -60,6 +61,8 @@ endif
 SDC_FUNC := constraints/$(SDC_NAME)_func.sdc
 SDC_SHIFT := constraints/$(SDC_NAME)_shift.sdc
 FLOW_SDC := constraints/$(SDC_NAME)_flow.sdc
+# synthesis reads the functional constraints, unless the configuration names its own
+SYNTH_SDC ?= $(SDC_FUNC)
 
 SYNTH_DIR ?= $(BUILD)/synth
 FLOW_BUILD ?= $(BUILD)/flow
@@ -73,8 +76,8 @@ include tools/tools.mk
 all: synth
 
 # synthesis
-# The parameter file changes only with SUBCARRIERS or the effort, so a new value rebuilds the netlist.
-SYNTH_PARAMETERS = SUBCARRIERS=$(SUBCARRIERS) SYNTH_EFFORT=$(SYNTH_EFFORT)
+# The parameter file changes only with SUBCARRIERS, the effort or a goal, so a new value rebuilds the netlist.
+SYNTH_PARAMETERS = SUBCARRIERS=$(SUBCARRIERS) SYNTH_EFFORT=$(SYNTH_EFFORT)$(if $(SYNTH_GOAL), SYNTH_GOAL=$(SYNTH_GOAL))
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -82,7 +85,7 @@ $(SYNTH_DIR)/parameters: FORCE
 	@mkdir -p $(@D)
 	@echo "$(SYNTH_PARAMETERS)" | cmp -s - $@ || echo "$(SYNTH_PARAMETERS)" > $@
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_DIR)/parameters
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_DIR)/parameters
 	$(synthesize)
 
 # layout: the flow from the netlist, or an ECO on a released database
