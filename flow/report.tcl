@@ -23,9 +23,11 @@ proc worst_slack_of {pins side} {
   return $worst
 }
 
-# the loop adders close in one cycle, so their ends are watched on their own
+# the loop adders close in one cycle, so their ends are watched on their own,
+# and so are the estimators' shadow weights, the third path class of the
+# speed grade's budget
 proc report_loop_registers {stage side} {
-  foreach {name pattern} {theta_q *u_loop*theta_q* freq_q *u_loop*freq_q* acc_q *u_tracker*acc_q*} {
+  foreach {name pattern} {theta_q *u_loop*theta_q* freq_q *u_loop*freq_q* acc_q *u_tracker*acc_q* shadow_q *u_est*shadow_q*} {
     set cells [get_cells -quiet $pattern]
     set pins [get_pins -quiet -of_objects $cells -filter "name == D"]
     if {[llength $pins] == 0} {
