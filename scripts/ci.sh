@@ -88,12 +88,27 @@ eco_sources() {
 }
 step cpr16-eco1-sources eco_sources
 
+# the 833 ps speed grade's sources: the same patched copy, and the locked bench
+# on it at sixteen subcarriers
+speed_grade_sources() {
+  make eco-source CONFIG=cpr16_1200 && signoff run signoff/cpr16_1200.toml --only design,bench -j "${THREADS:-8}" --out build/cpr16_1200/signoff-ci
+}
+step cpr16_1200-sources speed_grade_sources
+
 # each configuration's flow through global placement, its netlist proved
 # equal to the RTL, its constraints and taps, and its floorplan targets
 for config in cpr cpr16; do
   step "$config-flow" make ci-flow CONFIG="$config"
   step "$config-equivalence" equivalence "$config"
   step "$config-signoff-early" early_signoff "$config"
+  step "$config-check-floorplan" floorplan "$config"
+done
+
+# the speed grade's flow through global placement, its netlist proved equal to
+# the patched RTL, and its floorplan targets
+for config in cpr16_1200; do
+  step "$config-flow" make ci-flow CONFIG="$config"
+  step "$config-equivalence" equivalence "$config"
   step "$config-check-floorplan" floorplan "$config"
 done
 
