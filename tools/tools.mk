@@ -26,6 +26,10 @@ CTS_OPTIONS ?= -max_skew 40
 # padding of ends that meet it, and moves no placed cell.
 HOLD_REPAIR_OPTIONS ?= -hold_missed_only -skip_cell_moves
 
+# hand-off views
+# Sourced before each timing model is written (flow/handoff.tcl).
+TIMING_MODEL_HOOK := $(CURDIR)/tools/hooks/timing_model.tcl
+
 # simulation
 # $(call simulate,FILES,TOP,WORDS) compiles and runs in four states; an $error or a failed assertion exits 1.
 SEED ?= 1
