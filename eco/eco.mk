@@ -84,7 +84,8 @@ handoff: $(HANDOFF_VIEWS)
 
 define handoff-session
 @mkdir -p $(HANDOFF_DIR)
-HANDOFF_STEP=$(1) CORNER=$(2) MODE=$(3) MODE_SDC=constraints/cpr_$(3).sdc HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(FLOW_ENV) \
+HANDOFF_STEP=$(1) CORNER=$(2) MODE=$(3) MODE_SDC=constraints/cpr_$(3).sdc HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+  TIMING_MODEL_HOOK=$(TIMING_MODEL_HOOK) $(FLOW_ENV) \
   $(LAYOUT) $(LAYOUT_FLAGS) -log $(HANDOFF_DIR)/$(4).log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/$(4).log; exit 1; }
 endef
 
@@ -97,7 +98,7 @@ $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_DIR)/$(TOP)_func.sdc
 $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_func.sdc constraints/cpr_shift.sdc
 	$(call handoff-session,constraints,ss,shift,handoff_shift)
 	@grep -h '^reference register' $(HANDOFF_DIR)/handoff_shift.log
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_func.sdc
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_func.sdc $(TIMING_MODEL_HOOK)
 	$(call handoff-session,model,$*,func,handoff_$*)
 	@test -f $@
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_ss.lib

@@ -90,6 +90,12 @@ if {$step in {extract constraints}} {
 
 # timing model and abstract
 if {$step eq "model"} {
+  # the layout tool's own settings for the model (tools/), without which no
+  # model is written
+  if {![info exists ::env(TIMING_MODEL_HOOK)] || ![file readable $::env(TIMING_MODEL_HOOK)]} {
+    error "no timing model hook: TIMING_MODEL_HOOK is unset or unreadable"
+  }
+  source $::env(TIMING_MODEL_HOOK)
   read_sdc $handoff_dir/${top}_func_model.sdc
   write_timing_model -corner $corner -library_name ${top}_$corner $handoff_dir/${top}_$corner.lib
   if {$corner eq "ss"} {
