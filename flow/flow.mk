@@ -9,7 +9,7 @@ SRAM_LIB ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 OPENROAD ?= openroad
 CTS_OPTIONS ?=
 
-FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) SUBCARRIERS=$(SUBCARRIERS) \
+FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_CONFIG=$(CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) SUBCARRIERS=$(SUBCARRIERS) \
   SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) SYNTH_NETLIST=$(abspath $(FLOW_NETLIST)) SDC=$(abspath $(FLOW_SDC)) \
   CTS_OPTIONS="$(CTS_OPTIONS)"
 FLOW_COMMON = flow/settings.tcl flow/libs.tcl
@@ -46,7 +46,7 @@ $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.inputs
 	$(call flow-stage,floorplan)
 
 $(FLOW_BUILD)/2_grid.inputs: $(FLOW_BUILD)/1_floorplan.odb FORCE
-	$(call flow-inputs,$(FLOW_BUILD)/1_floorplan.def $(FLOW_COMMON) flow/grid.tcl)
+	$(call flow-inputs,$(FLOW_BUILD)/1_floorplan.def $(FLOW_COMMON) flow/grid.tcl,CONFIG=$(CONFIG))
 $(FLOW_BUILD)/2_grid.odb: $(FLOW_BUILD)/2_grid.inputs
 	$(call flow-stage,grid)
 

@@ -53,6 +53,16 @@ set mesh_widths {
 }
 set mesh_width [dict get $mesh_widths $::env(TOP)]
 set mesh_pitch 10.8
+# M9 straps of the mesh, by configuration. At 833 ps the channels beside the
+# couples draw more current, and M8 already has its widest shape, so the M9
+# straps stand closer: 6.0 um a pair keeps the 1.0 um that the kit asks
+# between straps of 1 um and wider, and each bump covers more straps of its
+# net. Configurations not named keep the M8 pitch.
+set m9_pitches {
+  cpr16_1200 6.0
+}
+set flow_config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : ""}]
+set m9_pitch [expr {[dict exists $m9_pitches $flow_config] ? [dict get $m9_pitches $flow_config] : $mesh_pitch}]
 # M8 straps sit midway between the M6 pairs, clear of the stacked vias' M6 pads
 set mesh_m8_offset 2.749
 set stack_cut_pitch 0.078
