@@ -51,5 +51,5 @@ reason = "scan mode takes the internal resets from rst_n directly, and the teste
 # from the layout's outline and straps; make power-sources fails once they are stale.
 [power]
 corner = "$power_corner"
-sources.VDD = [["M9", 28.540, 75.000], ["M9", 19.740, 75.000], ["M9", 28.540, 125.000], ["M9", 19.740, 125.000], ["M9", 82.540, 75.000], ["M9", 73.740, 75.000], ["M9", 82.540, 125.000], ["M9", 73.740, 125.000], ["M9", 125.740, 75.000], ["M9", 125.740, 125.000], ["M9", 179.740, 75.000], ["M9", 170.940, 75.000], ["M9", 179.740, 125.000], ["M9", 170.940, 125.000], ["M9", 28.540, 17.040], ["M9", 19.740, 17.040], ["M9", 71.740, 17.040], ["M9", 62.940, 17.040], ["M9", 125.740, 17.040], ["M9", 116.940, 17.040], ["M9", 168.940, 17.040], ["M9", 160.140, 17.040]]
-sources.VSS = [["M9", 55.540, 50.000], ["M9", 46.740, 50.000], ["M9", 55.540, 100.000], ["M9", 46.740, 100.000], ["M9", 100.000, 100.000], ["M9", 152.740, 100.000], ["M9", 143.940, 100.000], ["M9", 33.940, 33.840], ["M9", 25.140, 33.840], ["M9", 77.140, 33.840], ["M9", 68.340, 33.840], ["M9", 120.340, 33.840], ["M9", 111.540, 33.840], ["M9", 174.340, 33.840], ["M9", 165.540, 33.840]]
+sources.VDD = [["M9", 28.540, 75.000], ["M9", 24.540, 75.000], ["M9", 18.540, 75.000], ["M9", 28.540, 125.000], ["M9", 24.540, 125.000], ["M9", 18.540, 125.000], ["M9", 82.540, 75.000], ["M9", 76.540, 75.000], ["M9", 72.540, 75.000], ["M9", 82.540, 125.000], ["M9", 76.540, 125.000], ["M9", 72.540, 125.000], ["M9", 130.540, 75.000], ["M9", 125.000, 75.000], ["M9", 120.540, 75.000], ["M9", 130.540, 125.000], ["M9", 125.000, 125.000], ["M9", 120.540, 125.000], ["M9", 178.540, 75.000], ["M9", 174.540, 75.000], ["M9", 168.540, 75.000], ["M9", 178.540, 125.000], ["M9", 174.540, 125.000], ["M9", 168.540, 125.000], ["M9", 28.540, 17.040], ["M9", 24.540, 17.040], ["M9", 18.540, 17.040], ["M9", 76.540, 17.040], ["M9", 72.540, 17.040], ["M9", 66.540, 17.040], ["M9", 124.540, 17.040], ["M9", 120.540, 17.040], ["M9", 114.540, 17.040], ["M9", 172.540, 17.040], ["M9", 168.540, 17.040], ["M9", 162.540, 17.040]]
+sources.VSS = [["M9", 55.540, 50.000], ["M9", 50.000, 50.000], ["M9", 45.540, 50.000], ["M9", 55.540, 100.000], ["M9", 50.000, 100.000], ["M9", 45.540, 100.000], ["M9", 103.540, 50.000], ["M9", 99.540, 50.000], ["M9", 93.540, 50.000], ["M9", 103.540, 100.000], ["M9", 99.540, 100.000], ["M9", 93.540, 100.000], ["M9", 157.540, 100.000], ["M9", 151.540, 100.000], ["M9", 147.540, 100.000], ["M9", 31.540, 33.840], ["M9", 25.540, 33.840], ["M9", 21.540, 33.840], ["M9", 79.540, 33.840], ["M9", 73.540, 33.840], ["M9", 69.540, 33.840], ["M9", 127.540, 33.840], ["M9", 121.540, 33.840], ["M9", 117.540, 33.840], ["M9", 175.540, 33.840], ["M9", 169.540, 33.840], ["M9", 165.540, 33.840]]
