@@ -69,6 +69,15 @@ with them.
    * - Power at TT
      - 112.95 mW, against 112.94 mW
 
+Release 1.3
+===========
+
+Release 1.3 is ``cpr16`` implemented again at 833 ps (1.2 GHz), configuration
+``cpr16_1200``, with release 1.2's function, outline, pins, bump sites and
+register files (specification, Speed grade at 833 ps). It is not signed off
+yet; its views, clock, port timing, power and scan figures follow here once
+it is.
+
 Views
 =====
 
@@ -276,8 +285,8 @@ and the models present a clock latency of 159.3 to 195.0 ps at SS and 103.6 to
      - 16.77 (16.94) ps
 
 The configuration setup at SS is 4.10 ps worse through the ``cpr16`` model
-than in the flat block, close to the check's 5 ps. The model shows less slack
-than the flat block there, so it errs on the safe side.
+than in the flat block, close to the check's 5 ps, for the reason given in
+`Liberty model accuracy`_.
 
 In mode ``shift``, the shift SDC holds ``scan_en`` at 1 by case analysis,
 and with it the test enable (SE) of each clock gate, 24 in ``cpr`` and 32 in
@@ -330,6 +339,115 @@ release 1.1 gives what each printed). The file names carry the top's name.
        behind a clock gate, left open in ``cpr.v`` (the same register under
        ``u_core.`` in ``cpr16.v``)
      - ``FAIL  gated_shift_ss:`` with endpoints not constrained for setup
+
+Liberty model accuracy
+----------------------
+
+In the views of releases 1.1 and 1.2 as shipped, every port group timed
+within 0.5 ps of the flat block through the Liberty models, but for the
+configuration streams of ``cpr16``. There the model showed 4.10 ps less setup
+slack at SS, 2.20 ps less at FF and 0.55 ps less hold slack at SS (release
+1.2, whose hand-off check was run again on its views, run record Release
+1.2). Release 1.1 read 4.10, 2.20 and 0.54 ps (run closure-16). In ``cpr``
+the largest difference is 0.43 ps, and its views were not examined for this
+term. The cause lay in the view generation, and the models are now written
+without it (see the end of this section).
+
+The difference comes from the timer that writes the models. The models are
+written by the router's timer, which times two inputs of one gate that carry
+the same signal as switching together and adds the delay of that joint
+switching to the gate. OpenSTA, which times the flat block in the view check,
+times each input alone. The worst configuration setup path at SS runs from
+``cfg_in_valid`` to ``u_core.u_cfg.remaining_q[0]``. Its last gate,
+``_108748_`` (``AO331x1_ASAP7_75t_L``), has its inputs A1 and B1 on one net.
+The router's timer gives that gate 53.43 ps and OpenSTA 49.48 ps, which is
+3.76 ps of joint switching with the 5% late derate. Every other gate of the
+path agrees within 0.03 ps.
+
+.. list-table:: Worst configuration setup path of release 1.2 at SS (ps)
+   :header-rows: 1
+
+   * - Term
+     - Flat block
+     - Model
+   * - Launch: reference register (late) plus the 490 ps budget
+     - 701.07
+     - 701.07
+   * - Outside driver at ``cfg_in_valid``
+     - 27.32
+     - 26.30
+   * - Outside driver at ``clk``, capture
+     - 23.80
+     - 23.34
+   * - Data path to the register, less the capture clock path from ``clk``, plus the register's setup
+     - 237.23 - 154.54 + 31.87 = 114.56
+     - 119.23 (setup arc)
+   * - Setup uncertainty
+     - 27.00
+     - 27.00
+   * - Slack
+     - 42.85
+     - 38.75
+
+The other terms were ruled out. Both sessions launch at the same time,
+because the check moves the budget by the flat session's reference register,
+so the model's clock latency spread of 159.3 to 195.0 ps does not enter an
+input's setup arc. The router's timer finds the worst path of the port at the
+same register as OpenSTA, and the registers behind the configuration inputs
+arrive within 5 ps of each other. The setup arc holds 4.67 ps more than the
+flat path's own terms at the check's slews, and 4.14 ps of it is the joint
+switching of ``_108748_``. The other 0.53 ps is nearly cancelled by the
+outside drivers, which leave the model 1.02 ps ahead at the data pin and
+0.46 ps behind at the clock pin. Models written again without joint switching, in a
+trial outside the release, came within 0.03 ps of the flat block in setup at
+SS, 0.01 ps at FF and 0.08 ps in hold at SS. The lane, phase and test groups
+read the same differences with and without it, so the term does not reach
+their worst paths.
+
+The view generation now writes every model with inputs that share one signal
+timed one at a time, as OpenSTA times the flat block (the timing model hook
+in tools/, from commit 6371ec5). Release 1.2's views written again that way
+from its rebuilt layout (final DEF d16c78ee..., byte for byte the release)
+passed the hand-off check with every port group within 0.46 ps of the flat
+block:
+
+.. list-table:: Model against flat block, release 1.2's layout, models without joint switching (ps)
+   :header-rows: 1
+
+   * - Group
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - Configuration streams
+     - +0.03 (was -4.10)
+     - +0.08 (was -0.55)
+     - +0.01 (was -2.20)
+     - +0.19
+   * - Lane links
+     - +0.05
+     - -0.13
+     - -0.03
+     - -0.08
+   * - Phase returns
+     - -0.46
+     - -0.16
+     - -0.16
+     - -0.06
+   * - Test ports
+     - -0.24
+     - -0.17
+     - -0.22
+     - -0.17
+
+A positive figure is a model with more slack than the flat block. Only the
+two Liberty files change: the GDS aside, whose cells carry a time stamp,
+the LEF, netlist, SPEF and SDC files equal those of release 1.2 as shipped.
+The shipped models of releases 1.1 and 1.2 err on the safe side by up to
+4.10 ps on the configuration inputs, and a chip that keeps them loses only
+that margin. The models of release 1.3 are written without joint switching
+(see `Release 1.3`_); there the configuration streams would otherwise read
+7.12 ps less setup slack at SS than the flat block, beyond the check's 5 ps.
 
 Estimates
 ---------

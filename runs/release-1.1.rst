@@ -246,22 +246,153 @@ loop fault's pattern starts with a wildcard, so the same inputs serve both
 configurations. CI now runs the bad inputs that need no routed layout, on the
 placed design, for both.
 
+Targets and results
+===================
+
+The README gives only the release that the chip instantiates, so the target
+table of release 1.1 stands here. Figures are from run closure-16 (commit
+0b88cb5, the RTL of ``cpr`` under the top ``cpr16``) and its whole sign-off
+run, recorded in runs/signoff.csv, unless another source is named. The same
+caveats on the SRAM's views apply as for release 1.0.
+
+.. list-table:: ``cpr16``, release 1.1
+   :header-rows: 1
+
+   * - Target
+     - Specified
+     - Result
+     - Source
+   * - Core clock
+     - 889 ps, setup 27 ps and hold 10 ps uncertainty, 5% OCV, SS and FF
+     - setup +19.4 ps at SS, hold +5.6 ps at FF, met at SS, TT and FF in both modes
+     - sign-off slack, modes func and shift
+   * - Hold margin for the parent
+     - 5 ps at FF
+     - +5.6 ps (scan link ``u_core.u_norm.error_q[7]`` to ``u_core.u_norm.error_q[9]``)
+     - sign-off slack, ``make worst-paths``
+   * - Scan shift
+     - 100 MHz, eight chains, clock gating
+     - shift mode met; 8 chains of 1,349 and 1,350 flops, every bit shifted through; 32 clock gates
+     - sign-off slack, ``make scan-shift``
+   * - Port budgets
+     - lanes 400 ps, phases 445 ps, configuration 490 ps
+     - constrained from the mean clock arrival; port registers within 5.4 ps of it at every corner (limit 44)
+     - sign-off sdc and clocks
+   * - Clock insertion from ``clk``
+     - at most 350 ps
+     - 231.7 ps at SS
+     - ``make clock-tree`` on extracted wires
+   * - Clock skew
+     - at most 80 ps
+     - 13.2 ps at SS (sign-off 14.4 ps, its worst corner)
+     - ``make clock-tree``, sign-off clocks
+   * - Clock slew
+     - at most 60 ps at TT
+     - 30.1 ps
+     - sign-off clocks
+   * - SLVT share
+     - at most 28% of cells
+     - 9.9%
+     - ``make vt-mix``
+   * - Starting utilization, outline
+     - 48% on a 1.5:1 rectangle
+     - 48.0% at the floorplan (48.8% routed); die 193.752 x 129.330 um (25,058 um2, 1.498:1), fixed after run outline-16 and held by the locked die-area goal
+     - floorplan log, sign-off goals
+   * - Pin sides
+     - lanes south in order, phases north, configuration east beside ``clk``
+     - met
+     - ``make check-floorplan``, ``make handoff-check``
+   * - Routing layers
+     - signals M1 to M7, M8 and M9 for power
+     - signals on M2 to M7
+     - sign-off routing
+   * - Static IR drop
+     - 3% per rail at SS, 3 mW per SRAM
+     - SS 2.61% VDD (16.4 mV of 0.63 V), 2.63% VSS; TT 2.34% VDD, 2.42% VSS; FF 2.27% VDD, 2.38% VSS (run pass-16 read 3.03% and 3.05% at SS, before the wider mesh)
+     - sign-off ir at each corner
+   * - Power at the workload
+     - no limit (the plan estimated about 106, 113 and 125 mW at SS, TT and FF)
+     - 112.94 mW at TT, 73.66 mW of it in the SRAMs (estimate); SS 105.8 mW, FF 124.9 mW
+     - sign-off power
+   * - Error-to-phase latency
+     - at most 18 cycles beyond the delay
+     - 16 cycles
+     - testbench, sign-off bench
+   * - Throughput
+     - one word in and one phase out per subcarrier per cycle
+     - 100%
+     - testbench, sign-off bench
+   * - Loop registers
+     - close at 889 ps, no retiming across them
+     - ``theta_q`` +25.4 ps, ``freq_q`` +84.4 ps, ``acc_q`` +13.7 ps (placement estimate of wires), every bit kept by name, single cycle, no exception
+     - ``make loop-timing``
+   * - Cells
+     - about 60,000 synthesized and 65,000 placed; synthesized at most 120,000
+     - 66,722 placed, 60,593 synthesized, eight SRAMs; serves all 16 lanes
+     - sign-off size and placement
+   * - Hand-off views
+     - usable alone at the integrator's
+     - netlist, SPEF and SDC read alone at SS and FF; Liberty models within 4.1 ps of the flat block per port group (configuration setup at SS, where the model is the more pessimistic); 874 LEF pins match the DEF
+     - ``make handoff-check``
+
+Closed
+======
+
+* Its top, design file and sign-off configuration; all eleven testbench runs
+  at 16 subcarriers, bit-exact against the model, with 100% throughput and a
+  latency of 16 cycles; lock, design and bench checks of both configurations
+  in CI, with ``cpr16``'s flow through global placement, its equivalence
+  proof, early sign-off and floorplan check.
+* The flow per configuration (``make CONFIG=cpr16``), with its own top,
+  subcarrier count, frozen core (192.672 by 128.250 um), mesh width and build
+  folder. ``cpr16`` adds only its top module, rtl/cpr16.sv, to the frozen RTL.
+* The outline, fixed after a trial placement, tree and hold repair on it
+  (run record, Outline at sixteen subcarriers).
+* The first full pass (run record, First full pass at sixteen subcarriers),
+  which missed the drop at SS (3.03% VDD, 3.05% VSS), and its closure by a
+  wider M8 and M9 mesh (run record, Closure layout at sixteen subcarriers).
+* Sign-off: ``make signoff CONFIG=cpr16 SIGNOFF_RUN_FLAGS="-j 8 --record"``
+  from a fresh clone with an empty build folder at commit 0b88cb5 ended on
+  ``SIGNOFF PASS cpr16: 28 passed`` (not applicable: frozen, antenna, rebuilt,
+  levels, faults and record), and every own check and the power and drop at
+  SS and FF passed in the same run (``sign-off steps failed: 0``).
+* Coverage (100% of lines and branches) and mutants (29 of 30, and 20 of 20
+  in control logic) in that run, after two survivors of the first draw got
+  better tests.
+* Hand-off views under build/cpr16/handoff, checked by ``make handoff-check``
+  (35 items), and the integration notes.
+* The project's limits equal the locked limits of both configurations
+  (``signoff lock`` passes in CI), and each outline stands there as a
+  die-area goal.
+* The release run, the 25 DRC draws and the 18 bad inputs above.
+
 Not run or not checked
 ======================
 
-The release rests on the items that the README lists as open or weak for
-``cpr16``. In short:
-
-* the rtl comparison rests on 20,000 random cycles for 1,636 of 33,868
-  compare points (the estimators' shadow weights and the column sums);
-* hold at FF has +5.6 ps against the 5 ps kept for the parent, every path
+* Sign-off's rtl comparison rests on 20,000 random cycles for 1,636 of 33,868
+  compare points (the estimators' shadow weights and the column sums).
+  Sign-off's equivalence check of the layout's netlist against synthesis, and
+  CI's proof of the placed netlist against the RTL, are full proofs.
+* Mutant number 16 (a stuck mask bit in the reciprocal's divider) survives,
+  and the specification's Test section argues that no functional port can
+  show it.
+* Hold at FF has +5.6 ps against the 5 ps kept for the parent, every path
   through a register file is an estimate, and the block has not been timed
-  flat in a parent;
-* the outline was fixed before the sign-off drop at SS was seen (the trial's
-  drop was the flow's own, at TT);
-* the Liberty model's configuration setup at SS is 4.1 ps below the flat
-  block, on the pessimistic side;
-* scan capture cycles are not simulated, and the shift-mode endpoints behind
-  clock gates are timed in a stand-in session;
-* the nearest two bumps are 17.4 um apart, and the chip must run the drop
+  flat in a parent.
+* The outline was fixed before the sign-off drop at SS was seen (the trial's
+  drop was the flow's own, at TT).
+* The Liberty model's configuration setup at SS is 4.1 ps below the flat
+  block, on the pessimistic side. The integration notes give the cause
+  (Liberty model accuracy).
+* The trunk's double spacing rests on the own check ``make trunk-spacing``,
+  since sign-off's routing check holds rule nets to the LEF spacing.
+* Sign-off's drc check does not judge markers in rules that stock blocks also
+  break (21,033 in 12 rules in the whole run's draw).
+* The bad inputs of the hand-off check and the trunk spacing need a routed
+  layout, and the skewed clock leaf a clock tree, so they run in ``make
+  faults`` only, here on release 1.1's layout.
+* Scan capture cycles are not simulated. In mode ``shift`` the 256 endpoints
+  behind clock gates are timed in a stand-in session with ``scan_en`` free,
+  which also times paths that the mode does not have.
+* The nearest two bumps are 17.4 um apart, and the chip must run the drop
   again on its own bump map.

@@ -161,14 +161,159 @@ netlist, RTL, views and GDS, and the ECO stage's own three.
 These are a part of the lines; the others fail on the same items as for
 release 1.1.
 
+Hand-off check and Vt mix on the release build
+==============================================
+
+The hand-off check was run again on the views of this build, whose
+checksums are those listed above, as ``make handoff-check-views
+CONFIG=cpr16_eco1`` (the check alone, on the views already written). It
+ended on ``HANDOFF PASS: 35 items passed`` in 118 s. The port groups agree
+with the flat block within 0.46 ps, except the configuration streams:
+
+.. code-block:: text
+
+   PASS  cfg_setup_ss: model 38.75 ps, flat 42.85 ps, difference -4.10 ps
+   PASS  cfg_hold_ss: model 53.03 ps, flat 53.58 ps, difference -0.55 ps
+   PASS  cfg_setup_ff: model 179.67 ps, flat 181.87 ps, difference -2.20 ps
+   PASS  cfg_hold_ff: model 18.55 ps, flat 18.39 ps, difference +0.16 ps
+   FIGURE reference_arrival_ss_ps 179.61 211.07 (u_core.g_pair[1].u_column.u_multiplier_y0.partial_low_q[7]$_DFF_P_/CLK, early and late)
+   FIGURE model_clock_latency_ss_ps 159.32 195.04 (least and most, from the clk pin)
+
+The worst configuration setup path at SS runs from ``cfg_in_valid`` to
+``u_core.u_cfg.remaining_q[0]`` in the flat block, and the model's worst is
+the setup arc of the same port. Its terms were read in OpenSTA sessions that
+read the same views and constraints as the check's flat and model sessions:
+
+.. list-table:: Worst configuration setup path at SS (ps)
+   :header-rows: 1
+
+   * - Term
+     - Flat block
+     - Model
+   * - Launch: reference register (late) plus the 490 ps budget
+     - 701.07
+     - 701.07
+   * - Outside driver at ``cfg_in_valid``
+     - 27.32
+     - 26.30
+   * - Outside driver at ``clk``, capture
+     - 23.80
+     - 23.34
+   * - Data path to the register, less the capture clock path from ``clk``, plus the register's setup
+     - 237.23 - 154.54 + 31.87 = 114.56
+     - 119.23 (setup arc)
+   * - Setup uncertainty
+     - 27.00
+     - 27.00
+   * - Slack
+     - 42.85
+     - 38.75
+
+The same path was then timed with the model's constraints (no outside
+driver, zero slew at the ports) in OpenSTA on the hand-off netlist and SPEF,
+and in the router's timer on the final database, which is the session that
+writes the models. Every cell of the path agrees within 0.03 ps but the last
+gate, ``_108748_`` (``AO331x1_ASAP7_75t_L``), whose inputs A1 and B1 are on
+one net, ``_050224_``. The router's timer gives it 53.43 ps and OpenSTA
+49.48 ps, because the router's timer counts 3.76 ps (3.95 ps derated) for the
+two inputs switching together, and OpenSTA times each input alone.
+
+The models were then written again outside the build, with the router's
+joint switching turned off, and the same check script was run on a copy of
+the views with those two models in place of the released ones. It also ended
+on ``HANDOFF PASS: 35 items passed``:
+
+.. code-block:: text
+
+   PASS  cfg_setup_ss: model 42.88 ps, flat 42.85 ps, difference +0.03 ps
+   PASS  cfg_hold_ss: model 53.66 ps, flat 53.58 ps, difference +0.08 ps
+   PASS  cfg_setup_ff: model 181.88 ps, flat 181.87 ps, difference +0.01 ps
+   PASS  cfg_hold_ff: model 18.58 ps, flat 18.39 ps, difference +0.19 ps
+
+The view generation was then changed to write every model that way (the
+timing model hook in tools/, commit 6371ec5). From that commit, ``make
+handoff handoff-check CONFIG=cpr16_eco1`` rebuilt release 1.1's and 1.2's
+DEFs byte for byte (7ab3c80e... and d16c78ee...), wrote the views again and
+passed the check with 35 items, the configuration streams at the four figures
+above and every other group within 0.46 ps. Of the views, only
+``cpr16_ss.lib`` (now ``2c1495fa...``) and ``cpr16_ff.lib`` (now
+``4046b632...``) differ from those listed above, the GDS aside, whose cells
+carry a time stamp. The views shipped with release 1.2 keep the
+joint-switching term, which errs on the safe side by up to 4.10 ps (the
+integration notes, Liberty model accuracy).
+
+``make vt-mix CONFIG=cpr16_eco1`` on the final DEF of the same build read
+this mix of the 66,737 logic cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold
+     - Cells
+     - Share of cells
+     - Share of cell area
+   * - LVT
+     - 15,632
+     - 23.4%
+     - 23.1%
+   * - RVT
+     - 44,500
+     - 66.7%
+     - 70.8%
+   * - SLVT
+     - 6,605
+     - 9.9%
+     - 6.1%
+
+Closed
+======
+
+* The flag in the specification and interface as the behaviour of ``cpr16``
+  from release 1.2, with ``cpr`` at release 1.0 without it, and the review of
+  the change, cases 20 to 25 of the design review, each with its test or run.
+* The RTL, model and testbench change as one patch,
+  eco/freq_limit_seen.patch, that make applies to a copy under
+  build/cpr16_eco1/src. rtl/, model/, tb/, flow/ and constraints/ are
+  unchanged, and ``make signoff CONFIG=cpr16`` still rebuilds release 1.1's
+  DEF byte for byte.
+* The run ``limit_flag`` at 16 subcarriers and the eleven released runs on the
+  patched copy, with full coverage of the patched design, in CI too.
+* The ECO as one scripted stage on release 1.1's routed database (eco/): the
+  edit worked out from the released and the patched netlists, its own check
+  and its guard on the loop registers, the flag's flop on the nearest chain on
+  its neighbours' leaf net, hold read at FF in both modes, and three bad inputs
+  caught by ``make eco-faults``.
+* The frozen design: ports, pins, pin order, outline, placement and clock tree
+  of release 1.1 kept, with no change but the flag's flop as a new clock sink,
+  the one listed exception. Cells added 15 (the flag's scan flop and 14
+  gates), none removed, moved or resized, 38 nets rerouted. Chain 4 is one
+  flop longer and no longer inverted.
+* Port slacks at FF move by up to 2.5 ps with the constraints' reference
+  register (the integration notes, Release 1.2).
+* Sign-off at level ``cpr16_eco1`` with its frozen table and goals, the own
+  checks, the equivalence proof of the ECO's netlist against the patched RTL,
+  the hand-off views and their check, and the release run above.
+* The own checks' bad inputs on this build: all 21 caught, the ECO stage's
+  three among them.
+
 Not run or not checked
 ======================
 
-The release rests on the items that the README lists as open or weak for
-``cpr16``, and on two more of its own:
-
-* no mutant figure is claimed for the change, which sign-off's draw of 30
-  mutants does not reach; it rests on the run ``limit_flag`` and on coverage
-  of every line and branch of the patched design;
-* the DRC draws of release 1.2 cover the seven windows that the ECO changed,
+* No mutant figure is claimed for the change, which sign-off's draw of 30
+  mutants does not reach. It rests on the run ``limit_flag`` and on coverage
+  of every line and branch of the patched design. The edit's own check
+  simulates 8,192 patterns, and the proofs are sign-off's equivalence check
+  and the project's own proof against the patched RTL.
+* The DRC draws of release 1.2 cover the seven windows that the ECO changed,
   and the rest of the die rests on the draws of release 1.1.
+* Sign-off's rtl comparison rests on 20,000 random cycles for 1,630 of 33,871
+  compare points (the estimators' shadow weights and the column sums).
+* The items of release 1.1 stand for release 1.2 (run record, Release 1.1):
+  the surviving mutant number 16, hold at FF of +5.6 ps against the 5 ps kept
+  for the parent with no flat timing in a parent, the outline fixed before the
+  sign-off drop at SS was seen, the shipped Liberty models' configuration
+  setup 4.10 ps below the flat block at SS (models written from commit 6371ec5
+  on are within 0.46 ps), the trunk spacing resting on the own
+  check, the drc check's unjudged markers, the bad inputs that run only in
+  ``make faults``, scan capture and the stand-in session in mode ``shift``,
+  and the bump map's 17.4 um.
