@@ -10,7 +10,10 @@ configuration and the records of the released layout, added cases 15 to 19.
 A review of ECO 1, the frequency-limit flag of ``cpr16`` from release 1.2,
 from the requirements, the plan with its ECO section, the interface, the
 specification and the register RTL of the released block, added cases 20 to
-25.
+25. A review of the 833 ps speed grade ``cpr16_1200``, from the requirements,
+the plan with its speed-grade section, the earlier cases, the released records
+and the routed reports of release 1.1, with the budgets computed again at
+833 ps, added cases 26 to 30.
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it. The runs are those of the testbench (tb/cpr_tb.sv), which
 compares every output with the reference model in every cycle, unless
@@ -150,3 +153,28 @@ another check is named.
      - low
      - No mutant figure is claimed for the change. The run ``limit_flag`` covers it, and coverage must show every line and branch of the new logic reached.
      - coverage of the patched design at 16 subcarriers: 506 of 506 lines and 216 of 216 branches (sign-off coverage of ``cpr16_eco1``, in CI too)
+   * - 26
+     - The budget of the speed grade left out the clock term: 833 - 27 - 30 - 105 = 671 ps showed ``theta_q`` closing with 669.5 ps of logic, but with its 38.0 ps setup and 22.8 ps clock term it is 31 ps short at SS; the tracker ``go_q`` to ``acc_q`` is 31 ps short and the estimator ``smooth_q`` to ``shadow_q`` 45 ps short.
+     - high
+     - Each path class is budgeted with its own clock-to-output, setup and clock term (specification, Speed grade at 833 ps, Path budgets by class), and what each lever must give is named. The flow reports ``theta_q``, ``freq_q``, ``acc_q`` and ``shadow_q`` apart at every stage.
+     - the slack of each class at placement, tree, global route and after routing (runs trial-1200 and pass-1200), ``make loop-timing`` at 833 ps, and sign-off slack of ``cpr16_1200`` at SS and FF
+   * - 27
+     - The clock tree was counted as a lever. Nominal skew is 9 to 13 ps, and after pessimism removal the clock term on these paths is 9 to 23 ps, already inside the budget of case 26, so counting it as a saving counts it twice.
+     - medium
+     - The tree is no lever and keeps the released settings. Threshold voltage and sizing after placement, then sums built for speed on the ``theta_q`` and ``acc_q`` adders, carry the gain.
+     - the threshold mix and the slack of each class before and after each lever (run trial-1200), and the tree's insertion and skew against ``cpr16`` (run pass-1200)
+   * - 28
+     - The two spare latency cycles cannot be used. The specification fixes the phase at ``a + D + 16``, and the testbench fails any other latency and checks every phase against the model; a register added to the normaliser makes 17 and fails.
+     - medium
+     - No latency cycle is free in this grade, and no RTL line changes. Any later RTL change keeps every port bit-exact; the estimators' shadow update may move one cycle within its 32-cycle epoch.
+     - the locked testbench at 16 subcarriers on the ``cpr16_1200`` sources: twelve runs bit-exact against the patched model, latency 16 cycles, throughput 100% (sign-off bench of ``cpr16_1200``, in CI too)
+   * - 29
+     - Fresh synthesis on the fixed outline breaks the 48% starting utilization: each 1% of cell area adds about 0.38 points on the fixed core, and sums built for speed throughout would start at about 56.7%.
+     - medium
+     - The starting utilization stays 47.5 to 48.5%. Synthesis reads the released functional constraints with the ``theta_q`` and ``acc_q`` sums bounded at 790 ps, so that only those sums are built for the new clock, and the rest of the speed comes from threshold voltage and sizing after placement.
+     - the floorplan log of ``cpr16_1200``: 9,413.4 um2 after the scan swap, 0.35% over release 1.1, starting at 48.1% against release 1.1's 48.0%, where synthesis at 833 ps throughout would start at 48.9% and with area as its goal at 48.6% (run trial-1200); ``make check-floorplan`` in CI
+   * - 30
+     - The configuration budget was rounded the kind way: 490 x 833/889 = 459.13 ps, written as 459 ps, leaves the block 0.13 ps it is not owed.
+     - low
+     - 460 ps; lanes 375 ps and phases 417 ps already round up.
+     - sign-off's sdc check of ``cpr16_1200`` against the locked limits (22 of 22 items), and the port budgets of the specification

@@ -5,7 +5,8 @@ Carrier phase recovery: specification
 The carrier phase recovery block recovers the common carrier phase of the
 digital subcarriers of a 400G coherent receiver and returns a corrected phase
 to each subcarrier's derotator in every cycle. It is one flat ASAP7 hard macro
-with a single clock, ``core_clk`` on port ``clk``, at 889 ps (1.125 GHz). The
+with a single clock, ``core_clk`` on port ``clk``, at 889 ps (1.125 GHz), and
+at 833 ps (1.2 GHz) in the speed grade of release 1.3 (Speed grade at 833 ps). The
 chip has one instance. It sits between the subcarrier equalizer lanes on its
 south edge and their derotators on its north edge.
 
@@ -926,6 +927,135 @@ mid-traffic with a read in cycle 0. The eleven released runs pass on the
 patched copy too. Coverage of the patched design reaches every line and
 branch. The sign-off draw of 30 mutants over the design seldom reaches one
 flop and a few gates, so no mutant figure is claimed for the change.
+
+Speed grade at 833 ps (release 1.3)
+===================================
+
+A faster speed grade of the chip runs every block at 1.2 GHz. Configuration
+``cpr16_1200`` implements ``cpr16`` again at 833 ps, with release 1.2's
+function (the frequency-limit flag included), the die, pins, bump map and
+SRAMs of ``cpr16``, and every other target of the requirements. It is a new
+implementation from synthesis, not an ECO. Its sources are the patched copy of
+release 1.2 under build/cpr16_1200/src, made by the same rule. No RTL line
+changes: the phase still leaves in cycle ``a + D + 16``, and the testbench
+checks exactly that latency, so no latency cycle is free in this grade.
+
+Clock and port budgets
+----------------------
+
+``core_clk`` runs at 833 ps (1/1.2 GHz, rounded down) in mode ``func``. Setup
+uncertainty stays 27 ps and hold uncertainty 10 ps, since jitter and margin do
+not shrink with the period, and the derates stay 5% (10% on the SRAM's
+typical-only view). Scan shift stays at 10 ns with 4 ns port budgets. The
+chip's port budgets scale with the period and are rounded up, so that the
+block never gains from the rounding:
+
+.. list-table:: Port budgets of ``cpr16_1200`` in mode func
+   :header-rows: 1
+
+   * - Ports
+     - At 889 ps
+     - Scaled by 833/889
+     - Outside delay
+     - Left inside the block
+   * - ``lane_valid``, ``lane_data`` (in), ``lane_ready`` (out), test ports
+     - 400 ps
+     - 374.80 ps
+     - 375 ps
+     - 833 - 375 - 27 = 431 ps
+   * - ``phase_valid``, ``phase_data`` (out)
+     - 445 ps
+     - 416.97 ps
+     - 417 ps
+     - 389 ps
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - 490 ps
+     - 459.13 ps
+     - 460 ps
+     - 346 ps
+   * - ``rst_n``
+     - max delay 889 ps
+     -
+     - max delay 833 ps
+     -
+
+The budgets count from the mean clock arrival at the registers, as at
+889 ps. A same-cycle path from ``cfg_out_ready`` to ``cfg_in_ready`` would now
+have 833 - 460 - 460 - 27 = -114 ps, so that rule stands. The constraints are
+constraints/cpr_1200_func.sdc and constraints/cpr_1200_shift.sdc, and the
+flow's copy with ``scan_en`` free is constraints/cpr_1200_flow.sdc. The
+released constraints stay as they are.
+
+Path budgets by class
+---------------------
+
+Each path class closes with its own clock-to-output, setup time and clock
+term (late launch and early capture under the derates, less the common path's
+pessimism). From release 1.1's routed paths at SS, moved to 833 ps, where
+833 - 27 = 806 ps is available:
+
+.. list-table:: Path classes at 833 ps, release 1.1's routed figures at SS
+   :header-rows: 1
+
+   * - Class
+     - Clock to output
+     - Logic and wire
+     - Setup
+     - Clock term
+     - Sum
+     - Short by
+   * - ``theta_q`` to ``theta_q``
+     - 106.6 ps
+     - 669.5 ps
+     - 38.0 ps
+     - 22.8 ps
+     - 836.9 ps
+     - 31 ps
+   * - tracker ``go_q`` to ``acc_q``
+     - 108.1 ps
+     - 680.9 ps
+     - 31.6 ps
+     - 16.4 ps
+     - 837.0 ps
+     - 31 ps
+   * - estimator ``smooth_q`` to ``shadow_q``
+     - 113.4 ps
+     - 710.8 ps
+     - 17.7 ps
+     - 8.7 ps
+     - 850.6 ps
+     - 45 ps
+
+So 5 to 7% must come out of the logic and wire of each class. The clock tree
+is no lever: after pessimism removal the clock term is 9 to 23 ps, and a
+register that feeds itself gains nothing from skew. The gain comes from
+threshold voltage and sizing after placement, with SLVT kept well under its
+28% limit, and from sums built for speed on the ``theta_q`` and ``acc_q``
+adders alone. The flow reports the slack of each class apart at every stage
+(``theta_q``, ``freq_q``, ``acc_q`` and ``shadow_q``).
+
+Synthesis and starting utilization
+----------------------------------
+
+The core of ``cpr16`` is fixed, and each 1% of cell area after the scan swap
+adds about 0.38 points of utilization to the starting 48%, so synthesis may
+add at most about 1% of cell area over release 1.1's 9,380 um2. Synthesis at
+833 ps throughout added 2.2% after the scan swap and would start at 48.9%, and
+with area as its goal 1.5% and 48.6% (run trial-1200). So ``cpr16_1200`` is synthesized on the released functional constraints,
+with the paths into ``theta_q`` and into every tracker's ``acc_q`` bounded at
+790 ps (constraints/cpr_1200_synth.sdc). Only those sums are built for the
+new clock; every other path keeps the released mapping. These bounds only
+tighten paths; synthesis relaxes none, and sign-off times the layout on the
+833 ps constraints alone. The bounded netlist has 9,413.4 um2 after the scan
+swap (0.35% over release 1.1) and starts at 48.1% on the core of ``cpr16``.
+
+Sign-off
+--------
+
+Level ``cpr16_1200`` includes its locked limits unchanged, with the same
+clock, modes and port prefixes as ``cpr16``, and the die of ``cpr16`` as a
+goal. Release 1.3 is that level's layout with its hand-off views, whose
+timing models are written at SS and FF at 833 ps.
 
 Test
 ====
