@@ -132,6 +132,26 @@ those figures are estimates.
      - 0 (sign-off drc, the 7 windows that the ECO changed over 2 draws)
      - 9,679
      - 66,737
+   * - `trial-1200 <trial-1200.rst>`_
+     - 16 at 833 ps
+     - synthesis at three settings, three netlists through global route
+     - +8.7 (global route, chosen netlist)
+     - 0
+     - +5.4
+     - 0
+     - not run
+     - 9,623
+     - 67,898
+   * - `pass-1200 <pass-1200.rst>`_
+     - 16 at 833 ps
+     - routed GDS and hand-off views
+     - +10.2, sign-off +17.2
+     - 0
+     - +5.6, sign-off +5.5
+     - 0
+     - 0 (sign-off drc, 52 of 260 windows)
+     - 9,623
+     - 67,898
 
 The release records, `Release 1.0 <release-1.0.rst>`_ for the layout of
 closure-12, `Release 1.1 <release-1.1.rst>`_ for that of closure-16 and

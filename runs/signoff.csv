@@ -31,6 +31,22 @@ cpr16,setup_slack_ns,0.019373
 cpr16,synth_cells,60593
 cpr16,timed_endpoints,45151
 cpr16,wire_length_um,321132
+cpr16_1200,bench_cycles,11620
+cpr16_1200,bench_latency_cycles,16
+cpr16_1200,bench_throughput_pct,100
+cpr16_1200,cell_area_um2,9623.38
+cpr16_1200,core_area_um2,24710.2
+cpr16_1200,die_area_um2,25057.9
+cpr16_1200,excepted_endpoints,30
+cpr16_1200,exceptions,8
+cpr16_1200,hold_slack_ns,0.005511
+cpr16_1200,max_delays_ns,0.833
+cpr16_1200,period_ns,0.833
+cpr16_1200,power_mw,118.63
+cpr16_1200,setup_slack_ns,0.01697
+cpr16_1200,synth_cells,60962
+cpr16_1200,timed_endpoints,45155
+cpr16_1200,wire_length_um,317566
 cpr16_eco1,bench_cycles,11620
 cpr16_eco1,bench_latency_cycles,16
 cpr16_eco1,bench_throughput_pct,100
