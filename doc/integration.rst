@@ -73,10 +73,134 @@ Release 1.3
 ===========
 
 Release 1.3 is ``cpr16`` implemented again at 833 ps (1.2 GHz), configuration
-``cpr16_1200``, with release 1.2's function, outline, pins, bump sites and
-register files (specification, Speed grade at 833 ps). It is not signed off
-yet; its views, clock, port timing, power and scan figures follow here once
-it is.
+``cpr16_1200``, with release 1.2's function, outline, pins, pin order, bump
+sites and register files (specification, Speed grade at 833 ps). ``make
+handoff CONFIG=cpr16_1200`` writes its views under build/cpr16_1200/handoff
+with the same file names as those of releases 1.1 and 1.2 (``cpr16.gds``,
+``cpr16.lef``, ``cpr16_ss.lib``, ``cpr16_ff.lib``, ``cpr16.v``,
+``cpr16.spef``, ``cpr16_func.sdc``, ``cpr16_shift.sdc``), so the chip of the
+faster grade takes these files in place of release 1.2's. The Liberty models
+are timed at 833 ps and written without joint switching (`Liberty model
+accuracy`_). The figures below come from run closure-1200, whose final DEF the
+release build repeats byte for byte (run record, Release 1.3).
+
+.. list-table:: What changes for the chip from release 1.2 to 1.3
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+   * - Ports, pins, pin order, outline, LEF abstract
+     - unchanged in name, layer, place and shape: the hand-off check matched all 874 LEF pins to the DEF, on the same die of 193.752 x 129.330 um
+   * - Clock
+     - 833 ps in mode ``func``, 27 ps setup and 10 ps hold uncertainty, 5% OCV; 10 ns in mode ``shift``
+   * - Port budgets from the mean clock arrival
+     - lanes and test ports 375 ps, phases 417 ps, configuration 460 ps, ``rst_n`` bounded at 833 ps (constraints/cpr_1200_func.sdc and cpr_1200_shift.sdc, and the views' SDC)
+   * - Register map, behaviour, latency
+     - unchanged from release 1.2: phase at ``a + D + 16``
+   * - Power mesh
+     - M9 straps at 6.0 um a pair in place of 10.8 um; the bump sites are those of ``cpr16``, and each bump covers more straps (36 VDD and 27 VSS feed points)
+
+.. list-table:: Clock from the ``clk`` pin (``make clock-latency``), run closure-1200
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Transition at the ``clk`` pin
+     - 61.3 ps
+     - 27.9 ps
+   * - Latency, minimum, mean and maximum over all sinks
+     - 195.3, 201.3 and 219.8 ps
+     - 121.2, 128.9 and 140.9 ps
+   * - Registers (10,799)
+     - 195.3 to 206.6 ps, mean 201.2 ps
+     - 121.2 to 135.7 ps, mean 128.8 ps
+   * - Register file clock pins (16, estimates)
+     - 210.5 to 219.8 ps
+     - 135.1 to 140.9 ps
+   * - Earliest early arrival and latest late arrival, with 5% OCV
+     - 180.1 and 235.8 ps
+     - 112.3 and 151.4 ps
+   * - Clock transition at the sinks, mean and maximum
+     - 33.4 and 49.0 ps
+     - 21.3 and 28.0 ps
+   * - Sign-off mean clock arrival
+     - 201.7 ps
+     - 129.6 ps (154.1 ps at TT)
+
+The lane logic's tree, and those of the derotators and the configuration
+master, must be balanced beyond the ``clk`` pin to 201.3 ps at SS and
+128.9 ps at FF for release 1.3, about 6 ps and 4 ps later than for release
+1.2. Insertion at SS is 235.8 ps with 13.4 ps of skew (``make clock-tree``),
+sign-off's skew over the registers 14.5 ps, the port registers lie within
+5.1 ps of the mean arrival (limit 41.65 ps), and the clock slew at TT is
+30.4 ps (limit 60 ps).
+
+.. list-table:: Port timing of release 1.3 in the hand-off check's flat session, mode func (ps of slack)
+   :header-rows: 1
+
+   * - Group
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - Lane links
+     - 21.24
+     - 51.64
+     - 235.52
+     - 11.49
+   * - Phase returns
+     - 113.04
+     - 143.58
+     - 257.39
+     - 68.18
+   * - Configuration streams
+     - 34.34
+     - 52.59
+     - 160.58
+     - 21.74
+   * - Test ports
+     - 131.15
+     - 58.37
+     - 276.15
+     - 20.79
+
+Through the Liberty models every group reads within 0.58 ps of these
+figures; the largest difference is configuration hold at FF, where the model
+shows 0.58 ps more slack than the flat block. The constraints take
+``u_core.u_bcast_east.ge_q[16]$_DFF_P_`` as the register at the mean clock
+arrival. Inside the block sign-off reads setup +17.0 ps at SS (a tracker's
+``low_product_q`` to ``go_q``) and hold +5.5 ps at FF in both modes (the scan
+link ``u_core.u_recip.reciprocal_q[9]`` to ``reciprocal_q[11]``), so the
+5 ps kept for the parent holds with 0.5 ps to spare.
+
+.. list-table:: Power and static drop per rail at the workload, run closure-1200 (estimates, 3 mW per register file for the drop)
+   :header-rows: 1
+
+   * - Corner
+     - Power
+     - Drop on VDD
+     - Drop on VSS
+   * - SS
+     - 111.2 mW
+     - 2.78% (17.5 mV)
+     - 2.39% (15.1 mV)
+   * - TT
+     - 118.6 mW
+     - 2.62% (18.4 mV)
+     - 2.24% (15.7 mV)
+   * - FF
+     - 131.5 mW
+     - 2.71% (20.9 mV)
+     - 2.32% (17.8 mV)
+
+The worst points lie at clock leaf buffers beside the first and third
+register file couples. VDD and VSS carry the same current; the power is the
+sum over both. Scan has the same eight chains of 1,349 and 1,350
+flops, stitched again by placement: chains 0, 2 and 5 invert, the others do
+not, and 2 flops of the reset synchroniser stay out of the chains. The chip's
+test program takes the chain order and inversion from the hand-off netlist,
+as for the earlier releases.
 
 Views
 =====

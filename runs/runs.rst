@@ -152,9 +152,20 @@ those figures are estimates.
      - 0 (sign-off drc, 52 of 260 windows)
      - 9,623
      - 67,898
+   * - `closure-1200 <closure-1200.rst>`_
+     - 16 at 833 ps
+     - routed GDS, hand-off views, release 1.3
+     - +10.2, sign-off +17.0
+     - 0
+     - +5.6, sign-off +5.5
+     - 0
+     - 0 (sign-off drc, 260 of 260 windows over 24 draws)
+     - 9,623
+     - 67,898
 
 The release records, `Release 1.0 <release-1.0.rst>`_ for the layout of
 closure-12, `Release 1.1 <release-1.1.rst>`_ for that of closure-16 and
-`Release 1.2 <release-1.2.rst>`_ for that of eco-1, hold the release runs,
+`Release 1.2 <release-1.2.rst>`_ for that of eco-1 and `Release 1.3
+<release-1.3.rst>`_ for that of closure-1200, hold the release runs,
 the views' checksums, the bad inputs run on each released build and, for 1.1
 and 1.2, the DRC draws.
