@@ -8,7 +8,9 @@ weights each subcarrier by its inverse noise variance, tracks the common phase
 error with a second-order loop and a residual tracker per subcarrier, and
 returns a phase to every derotator in every cycle. The chip instantiates
 `cpr16` as release 1.2, which is release 1.1 with ECO 1, the frequency-limit
-flag (`status` bit 1).
+flag (`status` bit 1), and its faster speed grade instantiates release 1.3,
+the same function implemented again at 1.2 GHz (833 ps) with the same outline,
+pins and bump sites.
 
 ![Routed layout of release 1.2](doc/layout-cpr16-eco1.png)
 
@@ -22,8 +24,11 @@ couples stand near the south edge.
 
 ## Targets and results
 
-Release 1.2 meets every target at sign-off. Where the ECO moved nothing, the
-figure is release 1.1's (run closure-16). Paths through the SRAMs, the power
+Releases 1.2 and 1.3 meet every target at sign-off, release 1.3 at 833 ps.
+Where the ECO moved nothing, release 1.2's figure is release 1.1's (run
+closure-16). Release 1.3's figures are those of run closure-1200, whose DEF
+the release build repeated byte for byte; their commits are in the releases
+table. Paths through the SRAMs, the power
 and the drop rest on the SRAM's typical-only views and are estimates.
 
 | Target | Specified | Release 1.2 | Release 1.3 (833 ps) | Run record |
@@ -47,7 +52,7 @@ and the drop rest on the SRAM's typical-only views and are estimates.
 | Cells | about 60,000 synthesized and 65,000 placed; synthesized at most 120,000 | 60,630 synthesized, 66,737 placed | 60,962 synthesized, 67,898 placed; synthesized area 0.35% over release 1.1 after the scan swap (trial-1200) | eco-1 |
 | Frequency-limit flag | `status` bit 1, set in every cycle at a limit, cleared by a read that covers `status` | run `limit_flag` bit-exact against the patched model, with the eleven released runs; 506 of 506 lines and 216 of 216 branches covered | same sources; the twelve runs bit-exact, 100% of lines and branches (closure-1200) | eco-1 |
 | ECO goals | 15 cells added, none removed, 37 to 40 nets rerouted | 15, 0 and 38; only the flag's flop is a new clock sink | not applicable: a new implementation | eco-1, Release 1.2 |
-| DRC | no marker beyond a stock block's | none in the 7 windows that the ECO changed, over 2 draws; the other 253 rest on release 1.1's 25 draws | RELEASE13_DRC | Release 1.2, Release 1.1 |
+| DRC | no marker beyond a stock block's | none in the 7 windows that the ECO changed, over 2 draws; the other 253 rest on release 1.1's 25 draws | none in all 260 windows over 24 draws (Release 1.3) | Release 1.2, Release 1.1 |
 | Hand-off views | usable alone at the integrator's | read alone at SS and FF; shipped Liberty models within 4.1 ps of the flat block per port group (0.46 ps as written from commit 6371ec5); 874 LEF pins match the DEF | read alone at SS and FF at 833 ps; Liberty models within 0.58 ps of the flat block per port group; 874 LEF pins match (closure-1200) | Release 1.2 |
 
 ## Releases
@@ -57,16 +62,17 @@ and the drop rest on the SRAM's typical-only views and are estimates.
 | 1.0 | `cpr`, 12 subcarriers | `SIGNOFF PASS cpr: 29 passed` | deb393a | 1e493e2 | 9468fdf7... | Release 1.0, Closure layout |
 | 1.1 | `cpr16`, 16 subcarriers | `SIGNOFF PASS cpr16: 29 passed` | ccca325 | 8aaf8dd | 7ab3c80e... | Release 1.1, Closure layout at sixteen subcarriers |
 | 1.2 | `cpr16_eco1`, release 1.1 with ECO 1 | `SIGNOFF PASS cpr16_eco1: 30 passed` | 43baa72 | bd5b932 | d16c78ee... | Release 1.2, eco-1 |
-| 1.3 | `cpr16_1200`, the 833 ps speed grade | in progress, not signed off | | | | |
+| 1.3 | `cpr16_1200`, `cpr16` at 833 ps | `SIGNOFF PASS cpr16_1200: 29 passed` | 75a8da0 | THISCOMMIT | 01782809... | Release 1.3, closure-1200, pass-1200, trial-1200 |
 
 Each release was built by `make signoff` from a fresh clone with an empty
 build folder and passed the sign-off command's release run on the same
-layout. On the clone of release 1.2 the same run also rebuilt release 1.1's
-DEF byte for byte, and `make gds` release 1.0's. The row of release 1.3 is
-completed when its sign-off run is recorded. What was closed and what stays
-open for releases 1.0 and 1.1 is in their release records. `make handoff
-CONFIG=cpr16_eco1` writes the views of release 1.2 (GDS, LEF, Liberty at SS
-and FF, netlist, SPEF and SDC) under build/cpr16_eco1/handoff.
+layout. On the clone of release 1.3, `make gds CONFIG=cpr16_eco1` and `make
+gds` also rebuilt the DEFs of releases 1.1, 1.2 and 1.0 byte for byte. What
+was closed and what stays open for releases 1.0 and 1.1 is in their release
+records. `make handoff CONFIG=cpr16_eco1` writes the views of release 1.2
+(GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) under
+build/cpr16_eco1/handoff, and `make handoff CONFIG=cpr16_1200` those of
+release 1.3 under build/cpr16_1200/handoff.
 
 ## Open for release 1.2
 
@@ -145,4 +151,4 @@ from `signoff` counts as signed off. Targets serve `cpr` unless `CONFIG` names
 - [Carrier phase recovery: interface](doc/interface.rst), with the ports, registers and packet format
 - [Carrier phase recovery: integration notes](doc/integration.rst), with the views, clock latency and Liberty model accuracy
 - [Design review](doc/design_review.rst)
-- [Runs](runs/runs.rst), with the release records [Release 1.0](runs/release-1.0.rst), [Release 1.1](runs/release-1.1.rst) and [Release 1.2](runs/release-1.2.rst)
+- [Runs](runs/runs.rst), with the release records [Release 1.0](runs/release-1.0.rst), [Release 1.1](runs/release-1.1.rst), [Release 1.2](runs/release-1.2.rst) and [Release 1.3](runs/release-1.3.rst)
