@@ -62,7 +62,7 @@ and the drop rest on the SRAM's typical-only views and are estimates.
 | 1.0 | `cpr`, 12 subcarriers | `SIGNOFF PASS cpr: 29 passed` | deb393a | 1e493e2 | 9468fdf7... | Release 1.0, Closure layout |
 | 1.1 | `cpr16`, 16 subcarriers | `SIGNOFF PASS cpr16: 29 passed` | ccca325 | 8aaf8dd | 7ab3c80e... | Release 1.1, Closure layout at sixteen subcarriers |
 | 1.2 | `cpr16_eco1`, release 1.1 with ECO 1 | `SIGNOFF PASS cpr16_eco1: 30 passed` | 43baa72 | bd5b932 | d16c78ee... | Release 1.2, eco-1 |
-| 1.3 | `cpr16_1200`, `cpr16` at 833 ps | `SIGNOFF PASS cpr16_1200: 29 passed` | 75a8da0 | THISCOMMIT | 01782809... | Release 1.3, closure-1200, pass-1200, trial-1200 |
+| 1.3 | `cpr16_1200`, `cpr16` at 833 ps | `SIGNOFF PASS cpr16_1200: 29 passed` | 75a8da0 | 49c6898 | 01782809... | Release 1.3, closure-1200, pass-1200, trial-1200 |
 
 Each release was built by `make signoff` from a fresh clone with an empty
 build folder and passed the sign-off command's release run on the same
