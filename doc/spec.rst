@@ -1057,6 +1057,14 @@ clock, modes and port prefixes as ``cpr16``, and the die of ``cpr16`` as a
 goal. Release 1.3 is that level's layout with its hand-off views, whose
 timing models are written at SS and FF at 833 ps.
 
+The testbench runs unchanged on the patched sources, with its twelve runs
+bit-exact against the patched model, latency 16 and throughput 100%.
+Sign-off's draw of 30 mutants on this level caught 29, and 20 of 20 in
+control logic; the survivor is number 16 of the reciprocal's divider, the
+same mutant as in the draw of ``cpr16`` on the same RTL, which cannot be seen
+at a port in mode ``func`` as the Test section shows (runs closure-1200 and
+Release 1.3).
+
 Test
 ====
 
