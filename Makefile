@@ -1,8 +1,9 @@
 # configurations of the block: cpr (release 1.0, twelve subcarriers), cpr16
 # (sixteen subcarriers, release 1.1), cpr16_eco1 (release 1.2, cpr16 with
-# ECO 1 on the routed database of release 1.1) and cpr16_1200 (release 1.2's
-# function implemented again at 833 ps), each with its own top, design file,
-# limits, constraints and build folder
+# ECO 1 on the routed database of release 1.1), cpr16_1200 (release 1.2's
+# function implemented again at 833 ps, release 1.3) and cpr16_1200_spare
+# (release 1.3 laid out again with spare cells, release 1.4), each with its
+# own top, limits, constraints and build folder
 CONFIG ?= cpr
 LIMITS_NAME := $(CONFIG)
 SDC_NAME := cpr
@@ -41,8 +42,24 @@ PATCHED_SOURCE := yes
 SDC_NAME := cpr_1200
 SYNTH_SDC := constraints/cpr_func.sdc constraints/cpr_1200_synth.sdc
 BENCH_PERIOD_NS := 0.833
+else ifeq ($(CONFIG),cpr16_1200_spare)
+# release 1.3's sources and netlist, laid out again with spare cells
+TOP := cpr16
+SUBCARRIERS := 16
+TOP_PARAMETERS :=
+DESIGN := designs/cpr16_1200.json
+BUILD := build/cpr16_1200_spare
+SOURCE_BUILD := build/cpr16_1200
+SYNTH_DIR := build/cpr16_1200/synth
+INSTANCE_PREFIX := u_core.
+PATCHED_SOURCE := yes
+SDC_NAME := cpr_1200
+SYNTH_SDC := constraints/cpr_func.sdc constraints/cpr_1200_synth.sdc
+BENCH_PERIOD_NS := 0.833
+LIMITS_NAME := cpr16_1200
+SPARES := yes
 else
-$(error CONFIG is cpr, cpr16, cpr16_eco1 or cpr16_1200, not $(CONFIG))
+$(error CONFIG is cpr, cpr16, cpr16_eco1, cpr16_1200 or cpr16_1200_spare, not $(CONFIG))
 endif
 LIMITS := signoff/$(LIMITS_NAME).limits.toml
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
@@ -260,6 +277,11 @@ OWN_CHECK_STEPS := "$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_
 ifneq ($(ECO_START_CONFIG),)
 OWN_CHECK_STEPS += "$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_BUILD)/final.v EQ_DIR=$(BUILD)/equivalence-final"
 endif
+# spare cells on the tree and final layouts, where their flops hang on leaf nets
+ifneq ($(SPARES),)
+OWN_CHECK_STEPS += "$(MAKE) --no-print-directory check-spares SPARE_STAGE=6_cts" \
+  "$(MAKE) --no-print-directory check-spares SPARE_STAGE=final"
+endif
 SIGNOFF_STEPS := "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS)" $(OWN_CHECK_STEPS) \
   "signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=SS --out $(BUILD)/signoff-power-SS" \
   "signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=FF --out $(BUILD)/signoff-power-FF"
@@ -294,6 +316,9 @@ FAULT_STEPS := "$(MAKE) --no-print-directory check-faults" \
 # an ECO's own checks too
 ifneq ($(ECO_START_CONFIG),)
 FAULT_STEPS += "$(MAKE) --no-print-directory eco-faults"
+endif
+ifneq ($(SPARES),)
+FAULT_STEPS += "$(MAKE) --no-print-directory spare-faults SPARE_STAGE=final"
 endif
 
 faults: gds handoff

@@ -1,13 +1,14 @@
 # ECO 1's patch applied to a copy of the frozen RTL, model and testbench, for
-# release 1.2 and for the speed grade built from the same sources
-ECO_SOURCE := $(BUILD)/src
+# release 1.2 and for the speed grades built from the same sources
+SOURCE_BUILD ?= $(BUILD)
+ECO_SOURCE := $(SOURCE_BUILD)/src
 ECO_PATCH := eco/freq_limit_seen.patch
 
 .PHONY: eco-source
-eco-source: $(BUILD)/src.patched
+eco-source: $(SOURCE_BUILD)/src.patched
 
 # the patched copy of the frozen sources, each file rewritten only when its content changes
-$(BUILD)/src.patched: $(ECO_PATCH) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+$(SOURCE_BUILD)/src.patched: $(ECO_PATCH) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
 	rm -rf $(ECO_SOURCE).new
 	mkdir -p $(ECO_SOURCE).new $(ECO_SOURCE)
 	cp -r rtl model tb $(ECO_SOURCE).new/
@@ -15,6 +16,6 @@ $(BUILD)/src.patched: $(ECO_PATCH) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
 	rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
 	rm -rf $(ECO_SOURCE).new
 	touch $@
-$(filter $(ECO_SOURCE)/%,$(RTL_FILES)) $(ECO_SOURCE)/model/cpr_model.sv $(ECO_SOURCE)/tb/cpr_tb.sv: $(BUILD)/src.patched
+$(filter $(ECO_SOURCE)/%,$(RTL_FILES)) $(ECO_SOURCE)/model/cpr_model.sv $(ECO_SOURCE)/tb/cpr_tb.sv: $(SOURCE_BUILD)/src.patched
 	@test -f $@
 

@@ -56,7 +56,7 @@ $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_scan.inputs
 	$(call flow-stage,scan_swap)
 
 $(FLOW_BUILD)/4_global_place.inputs: $(FLOW_BUILD)/3_scan.odb FORCE
-	$(call flow-inputs,$(FLOW_BUILD)/3_scan.def $(FLOW_TIMED) $(SRAM_LIB) flow/global_place.tcl)
+	$(call flow-inputs,$(FLOW_BUILD)/3_scan.def $(FLOW_TIMED) $(SRAM_LIB) flow/global_place.tcl flow/spares.tcl,CONFIG=$(CONFIG))
 $(FLOW_BUILD)/4_global_place.odb: $(FLOW_BUILD)/4_global_place.inputs
 	$(call flow-stage,global_place)
 

@@ -6,6 +6,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# spare groups go in before the chains are stitched, so that their flops join the nearest chain
+if {$flow_config in $spare_configs} {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
 # Scan chains are stitched by place: the flops are taken in bands of rows,
 # west to east and back, and the path is cut into equal chains.
 set block [ord::get_db_block]

@@ -60,6 +60,7 @@ set mesh_pitch 10.8
 # net. Configurations not named keep the M8 pitch.
 set m9_pitches {
   cpr16_1200 6.0
+  cpr16_1200_spare 6.0
 }
 set flow_config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : ""}]
 set m9_pitch [expr {[dict exists $m9_pitches $flow_config] ? [dict get $m9_pitches $flow_config] : $mesh_pitch}]
@@ -79,6 +80,25 @@ set scan_chains 8
 set scan_band_height 4.32
 # ps of hold slack kept in hand at FF, for timing of the block in its parent
 set hold_margin 5
+
+# spare cells
+# A group is one row of the smallest RVT cells, since a metal-only change
+# cannot resize or swap a cell. Groups stand on an array of columns and rows
+# over the standard-cell area, and an array site inside an SRAM or its halo
+# is left out. The first row lies in the lane band south of the couples.
+set spare_configs {cpr16_1200_spare}
+set spare_cells {
+  SDFHx1 TIELOx1 INVx1 INVx1 BUFx2 NOR2xp33 NOR2xp33 OR2x2 OAI22xp5
+  NAND2xp5 NAND2xp5 AND2x2 AOI22xp5 XOR2xp5 TIEHIx1 SDFHx1
+}
+set spare_vt R
+set spare_columns 10
+set spare_row_pitch 20.0
+set spare_groups 66
+# largest distance from a standard cell's centre to a group's centre
+set spare_reach 25.0
+# units that most functional changes touch, each with a group among its registers
+set spare_units {u_cfg u_regs u_loop}
 
 # clock tree
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

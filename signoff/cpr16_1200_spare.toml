@@ -1,0 +1,56 @@
+include = "signoff/cpr16_1200.limits.toml"
+# release 1.3's sources and synthesized netlist, laid out again with spare cells
+design = "designs/cpr16_1200.json"
+
+# -D synth_dir=... -D layout_dir=... judge a netlist and layout kept elsewhere
+[vars]
+synth_dir = "build/cpr16_1200/synth"
+layout_dir = "build/cpr16_1200_spare/flow"
+# -D layout_def=5_place.def judges the power and drop of the placed design before the outline is fixed
+layout_def = "final.def"
+# -D power_corner=SS or FF takes the power and drop at that corner
+power_corner = "TT"
+
+[files]
+synth = "$synth_dir/cpr16.v"
+def = "$layout_dir/$layout_def"
+gds = "$layout_dir/cpr16.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_1200_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["model/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, released through the two-flop synchroniser in u_core.u_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan mode takes the internal resets from rst_n directly, and the tester holds it steady while shifting"
+
+# Feed points at the bump sites over the block, written by scripts/power_sources.tcl
+# from the layout's outline and straps; make power-sources fails once they are stale.
+[power]
+corner = "$power_corner"
+sources.VDD = [["M9", 28.540, 75.000], ["M9", 24.540, 75.000], ["M9", 18.540, 75.000], ["M9", 28.540, 125.000], ["M9", 24.540, 125.000], ["M9", 18.540, 125.000], ["M9", 82.540, 75.000], ["M9", 76.540, 75.000], ["M9", 72.540, 75.000], ["M9", 82.540, 125.000], ["M9", 76.540, 125.000], ["M9", 72.540, 125.000], ["M9", 130.540, 75.000], ["M9", 125.000, 75.000], ["M9", 120.540, 75.000], ["M9", 130.540, 125.000], ["M9", 125.000, 125.000], ["M9", 120.540, 125.000], ["M9", 178.540, 75.000], ["M9", 174.540, 75.000], ["M9", 168.540, 75.000], ["M9", 178.540, 125.000], ["M9", 174.540, 125.000], ["M9", 168.540, 125.000], ["M9", 28.540, 17.040], ["M9", 24.540, 17.040], ["M9", 18.540, 17.040], ["M9", 76.540, 17.040], ["M9", 72.540, 17.040], ["M9", 66.540, 17.040], ["M9", 124.540, 17.040], ["M9", 120.540, 17.040], ["M9", 114.540, 17.040], ["M9", 172.540, 17.040], ["M9", 168.540, 17.040], ["M9", 162.540, 17.040]]
+sources.VSS = [["M9", 55.540, 50.000], ["M9", 50.000, 50.000], ["M9", 45.540, 50.000], ["M9", 55.540, 100.000], ["M9", 50.000, 100.000], ["M9", 45.540, 100.000], ["M9", 103.540, 50.000], ["M9", 99.540, 50.000], ["M9", 93.540, 50.000], ["M9", 103.540, 100.000], ["M9", 99.540, 100.000], ["M9", 93.540, 100.000], ["M9", 157.540, 100.000], ["M9", 151.540, 100.000], ["M9", 147.540, 100.000], ["M9", 31.540, 33.840], ["M9", 25.540, 33.840], ["M9", 21.540, 33.840], ["M9", 79.540, 33.840], ["M9", 73.540, 33.840], ["M9", 69.540, 33.840], ["M9", 127.540, 33.840], ["M9", 121.540, 33.840], ["M9", 117.540, 33.840], ["M9", 175.540, 33.840], ["M9", 169.540, 33.840], ["M9", 165.540, 33.840]]
