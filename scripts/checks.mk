@@ -8,7 +8,7 @@ FINAL_DEF ?= $(FLOW_BUILD)/final.def
 FLOW_SETTINGS ?= flow/settings.tcl
 SIGNOFF_DIR ?= build/signoff/$(TOP)
 
-.PHONY: ci check-floorplan clock-tree vt-mix loop-timing check-faults power-sources clock-latency trunk-spacing trunk-spacing-fault
+.PHONY: ci check-floorplan clock-tree vt-mix loop-timing check-faults power-sources clock-latency trunk-spacing trunk-spacing-fault check-spares
 
 # the checks of every landing, closing on a count of passed and failed steps
 ci:
@@ -93,4 +93,40 @@ trunk-spacing-fault:
 	  echo "CAUGHT trunk_crowded: $$(grep -m1 -E '$(trunk_crowded_EXPECT)' $(TRUNK_FAULT_DIR)/check.log)"; \
 	else \
 	  echo "MISSED trunk_crowded: trunk-spacing failed without '$(trunk_crowded_EXPECT)' (see $(TRUNK_FAULT_DIR))"; exit 1; \
+	fi
+
+# spare cells on a stage's database, which keeps dont_touch; the leaf nets
+# are judged on the tree and final stages
+SPARE_STAGE ?= final
+SPARE_ODB ?= $(FLOW_BUILD)/$(SPARE_STAGE).odb
+SPARE_LOG ?= $(CHECK_DIR)/check_spares_$(SPARE_STAGE).log
+
+check-spares:
+	@mkdir -p $(dir $(SPARE_LOG))
+	@STAGE=$(SPARE_STAGE) ODB=$(SPARE_ODB) SETTINGS=$(FLOW_SETTINGS) TOP=$(TOP) $(LAYOUT) $(LAYOUT_FLAGS) scripts/check_spares.tcl > $(SPARE_LOG) 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|SKIP|FIGURE) |^check_spares:|^Error' $(SPARE_LOG); \
+	  tail -n 1 $(SPARE_LOG) | grep -q '^check_spares:' || { tail -n 5 $(SPARE_LOG); status=1; }; \
+	  exit $$status
+
+# the check must fail on a layout with one group taken out and on one with a
+# floating spare input
+SPARE_FAULTS := spare_group_removed spare_input_floating
+spare_group_removed_EXPECT := ^FAIL  groups: 65 groups
+spare_input_floating_EXPECT := ^FAIL  gate_inputs: 1 gate inputs off
+SPARE_FAULT_DIR := $(CHECK_DIR)/faults/$(SPARE_STAGE)
+
+.PHONY: spare-faults
+spare-faults: $(addprefix spare-fault-,$(SPARE_FAULTS))
+
+spare-fault-%:
+	@mkdir -p $(SPARE_FAULT_DIR)/$*
+	@ODB=$(SPARE_ODB) BAD_ODB=$(SPARE_FAULT_DIR)/$*/bad.odb $(LAYOUT) $(LAYOUT_FLAGS) tests/cases/faults/$*.tcl > $(SPARE_FAULT_DIR)/$*/edit.log 2>&1 \
+	  || { tail -n 5 $(SPARE_FAULT_DIR)/$*/edit.log; echo "MISSED $*: the bad input was not built"; exit 1; }
+	@if $(MAKE) --no-print-directory check-spares SPARE_ODB=$(SPARE_FAULT_DIR)/$*/bad.odb SPARE_LOG=$(SPARE_FAULT_DIR)/$*/check.log > /dev/null 2>&1; then \
+	  echo "MISSED $*: check-spares passed"; exit 1; \
+	elif grep -qE '$($*_EXPECT)' $(SPARE_FAULT_DIR)/$*/check.log && tail -n 1 $(SPARE_FAULT_DIR)/$*/check.log | grep -qE '^check_spares: .*, [1-9][0-9]* failed'; then \
+	  echo "CAUGHT $*: $$(grep -m1 -E '$($*_EXPECT)' $(SPARE_FAULT_DIR)/$*/check.log)"; \
+	else \
+	  echo "MISSED $*: check-spares failed without '$($*_EXPECT)' (see $(SPARE_FAULT_DIR)/$*)"; exit 1; \
 	fi
