@@ -53,12 +53,23 @@ equivalence() {
   needs "$(placed_netlist "$1")" && make equivalence CONFIG="$1" NETLIST="$(placed_netlist "$1")"
 }
 
+# constraints and taps on the placed design, or on the netlist given second
 early_signoff() {
-  needs "$(placed_def "$1")" && signoff run "signoff/$1.toml" --early "$(placed_def "$1")" --out "$(build_of "$1")/signoff-early"
+  local database=${2:-$(placed_def "$1")}
+  needs "$database" && signoff run "signoff/$1.toml" --early "$database" -j "${THREADS:-8}" --out "$(build_of "$1")/signoff-early"
 }
 
 floorplan() {
   needs "$(placed_def "$1")" && make check-floorplan CONFIG="$1" PLACED_DEF="$(placed_def "$1")"
+}
+
+# the spare check reads the placed database, not its DEF
+spares() {
+  needs "$(build_of "$1")/flow/4_global_place.odb" && make check-spares CONFIG="$1" SPARE_STAGE=4_global_place
+}
+
+spare_faults() {
+  needs "$(build_of "$1")/flow/4_global_place.odb" && make spare-faults CONFIG="$1" SPARE_STAGE=4_global_place
 }
 
 scan_shift() {
@@ -88,6 +99,11 @@ eco_sources() {
 }
 step cpr16-eco1-sources eco_sources
 
+# release 1.2 is not placed here, so its constraints are judged on the
+# synthesized patched netlist, where no taps are judged
+step cpr16_eco1-synth make synth CONFIG=cpr16_eco1
+step cpr16_eco1-signoff-early early_signoff cpr16_eco1 build/cpr16_eco1/synth/cpr16.v
+
 # the 833 ps speed grade's sources: the same patched copy, and the locked bench
 # on it at sixteen subcarriers
 speed_grade_sources() {
@@ -104,12 +120,19 @@ for config in cpr cpr16; do
   step "$config-check-floorplan" floorplan "$config"
 done
 
-# the speed grade's flow through global placement, its netlist proved equal to
-# the patched RTL, and its floorplan targets
-for config in cpr16_1200; do
+# the speed grade and its layout with spare cells: the flow through global
+# placement, the netlist proved equal to the patched RTL, constraints and taps,
+# the floorplan targets and the spare cells. The spare level is laid out from
+# cpr16_1200's sources and netlist, so it comes second.
+for config in cpr16_1200 cpr16_1200_spare; do
   step "$config-flow" make ci-flow CONFIG="$config"
   step "$config-equivalence" equivalence "$config"
+  step "$config-signoff-early" early_signoff "$config"
   step "$config-check-floorplan" floorplan "$config"
+  if [ "$config" = cpr16_1200_spare ]; then
+    step "$config-check-spares" spares "$config"
+    step "$config-spare-faults" spare_faults "$config"
+  fi
 done
 
 # for each configuration, the own checks' bad inputs on its placed design,
