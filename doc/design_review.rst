@@ -13,7 +13,11 @@ specification and the register RTL of the released block, added cases 20 to
 25. A review of the 833 ps speed grade ``cpr16_1200``, from the requirements,
 the plan with its speed-grade section, the earlier cases, the released records
 and the routed reports of release 1.1, with the budgets computed again at
-833 ps, added cases 26 to 30.
+833 ps, added cases 26 to 30. A review of the spare cells of release 1.4, from
+the requirements, the plan with its spare-cell section, the earlier cases,
+the sign-off command's notes on logic checks, ECOs and ASAP7, the flow
+scripts and release 1.3's final layout, with the group sizes, site distances
+and stage order computed again, added cases 31 to 34.
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it. The runs are those of the testbench (tb/cpr_tb.sv), which
 compares every output with the reference model in every cycle, unless
@@ -178,3 +182,23 @@ another check is named.
      - low
      - 460 ps; lanes 375 ps and phases 417 ps already round up.
      - sign-off's sdc check of ``cpr16_1200`` against the locked limits (22 of 22 items), and the port budgets of the specification
+   * - 31
+     - The flow picks the M9 strap pitch by configuration name, so ``cpr16_1200_spare`` would fall back to 10.8 um pairs. On this netlist and outline those read 3.06% on VDD at SS (run pass-1200), with the worst points at clock leaf buffers in the register file channels, where the spare flops add sinks.
+     - medium
+     - The level takes release 1.3's grid, M9 straps at 6.0 um a pair, by name in the flow settings, with feed points at the bump sites of ``cpr16`` written for it and checked by ``make power-sources``. The settings of the released levels do not change.
+     - static drop of ``cpr16_1200_spare`` at SS and FF (sign-off ir and the power runs, Release 1.4), ``make power-sources`` with 36 VDD and 27 VSS feed points on the final layout (run spare-1), and the DEFs of releases 1.0 to 1.3 rebuilt byte for byte (Release 1.4)
+   * - 32
+     - Global placement, chain stitching and legalization are one stage, so there is no point between them without changing a script that every released level reads. The clock trunk and leaf buffers do not exist yet at that point, so neither a trunk keep-out nor the nearest leaf buffer can be found there.
+     - medium
+     - The groups go in inside the global placement stage, between placement and stitching, for the named level only, and for the released levels the stage sources nothing new. Spare flops take ``clk`` and become leaf sinks in the tree builder. There is no trunk keep-out, since the trunk runs on M6 and M7 only.
+     - the spare check's ``flop_chain`` and ``leaf`` items on the final layout, 132 of 132 spare flops on a chain and on a leaf net (run spare-1), and the DEFs of releases 1.0 to 1.3 rebuilt byte for byte (Release 1.4)
+   * - 33
+     - A group within about 20 um of every cell cannot be had. With only the register files, their halos and the south band left out, the best regular array of 50 to 60 groups leaves 28.8 um at lane 13's capture register ``word_q[30]`` under the third couple, and 1,929 cells lie beyond 20 um.
+     - medium
+     - A row of sites through the middle of the lane band under the couples, rows up to the north band, 66 groups, and a limit of 25 um measured on the placed layout (specification, Spare cells (release 1.4), Sites).
+     - the spare check's ``reach`` item, 21.3 um on the placed and final layouts, and its bad input with group 4_3 taken out, on which it reads 27.6 um and fails (``make spare-faults``, run spare-1)
+   * - 34
+     - The check as planned fails on a correct layout. A spare flop's scan input, scan enable and clock are not tied, its output drives the next scan input, and leaf nets do not exist on the placed layout.
+     - low
+     - The tie and unloaded-output items apply to gates and tie cells. Flops are checked for D on the tie-low net, scan enable from ``scan_en`` and a place on a chain, and for a leaf net on the tree and final layouts only.
+     - the spare check passing on the placed layout (13 items, ``leaf`` skipped) and on the tree and final layouts (14 items), and failing on its two bad inputs, a group taken out and a floating gate input, on the placed and final layouts (``make spare-faults``, run spare-1)

@@ -1065,6 +1065,245 @@ same mutant as in the draw of ``cpr16`` on the same RTL, which cannot be seen
 at a port in mode ``func`` as the Test section shows (runs closure-1200 and
 Release 1.3).
 
+Spare cells (release 1.4)
+=========================
+
+Changes after a tape-out are made in the metal layers alone, so the next
+tape-out base carries spare cells spread over the standard-cell area.
+Configuration ``cpr16_1200_spare`` is release 1.3's function, sources,
+synthesized netlist, constraints, outline, pins, bump map and power grid (M9
+straps at 6.0 um a pair, with feed points written for this level), laid out
+again with 66 spare groups, and it is release 1.4 for the 1.2 GHz grade. Its
+use at 889 ps is not claimed without a sign-off run of the same layout at
+889 ps. The figures of this section come from run spare-1, the level's first
+layout.
+
+Group
+-----
+
+A group is one run of 16 cells in one row, 6.264 um long and 1.69 um2 in
+area, in the order of the table from west to east, with a spare flop at each
+end. Every input of a gate sits on one of the group's two tie nets, so that no
+input floats and every output rests at a known level. The NAND2, AND2, AOI22
+and XOR2 take the tie-high net and the others the tie-low net, so both tie
+cells drive loads.
+
+.. list-table:: Cells of a spare group, west to east
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Width
+     - Inputs
+     - Output at rest
+   * - ``SDFHx1`` (one at each end)
+     - 2
+     - 1.350 um
+     - D on tie-low, SE on ``scan_en``, CLK on ``clk``, SI from its chain
+     - QN drives the next scan input of its chain
+   * - ``TIELOx1``
+     - 1
+     - 0.162 um
+     - none
+     - drives the tie-low net
+   * - ``INVx1``
+     - 2
+     - 0.162 um
+     - tie-low
+     - 1
+   * - ``BUFx2``
+     - 1
+     - 0.270 um
+     - tie-low
+     - 0
+   * - ``NOR2xp33``
+     - 2
+     - 0.216 um
+     - tie-low
+     - 1
+   * - ``OR2x2``
+     - 1
+     - 0.324 um
+     - tie-low
+     - 0
+   * - ``OAI22xp5``
+     - 1
+     - 0.324 um
+     - tie-low
+     - 1
+   * - ``NAND2xp5``
+     - 2
+     - 0.216 um
+     - tie-high
+     - 0
+   * - ``AND2x2``
+     - 1
+     - 0.324 um
+     - tie-high
+     - 1
+   * - ``AOI22xp5``
+     - 1
+     - 0.324 um
+     - tie-high
+     - 0
+   * - ``XOR2xp5``
+     - 1
+     - 0.486 um
+     - tie-high
+     - 0
+   * - ``TIEHIx1``
+     - 1
+     - 0.162 um
+     - none
+     - drives the tie-high net
+   * - Group
+     - 16
+     - 6.264 um
+     -
+     -
+
+A metal-only change can neither resize nor swap a cell, so a spare is used at
+the drive and threshold with which it was placed. Every spare is RVT, which
+leaks far less than LVT and SLVT while the spares stand unused, and has a
+small drive. ``SDFHx1``, ``BUFx2``, ``NOR2xp33``, ``AND2x2``, ``OR2x2`` and
+``XOR2xp5`` are the smallest of their function in the library, and
+``INVx1``, ``NAND2xp5``, ``AOI22xp5`` and ``OAI22xp5`` are one or two steps
+above its ``xp33`` cells. A spare flop has no reset pin. Every register of the
+block but the two synchroniser flops takes its reset value at a clock edge, so
+a new state bit is a spare flop with a spare gate in front of its D that
+forces the reset value while its region is in reset.
+
+Sites
+-----
+
+The groups stand on an array of 10 columns and 7 rows over the core. The
+column pitch is the core width over 10, 192.672 / 10 = 19.27 um, and column
+``c`` is centred (``c`` + 0.5) pitches from the core's west edge. The rows are
+20 um apart. Row 0 runs through the middle of the lane band, the 7.02 um of
+rows between the core's south edge and the halos of the register file
+couples, at 4.05 um from the die's south edge, so that the lane capture
+registers under the couples have a group below them (Design review, case 33).
+Row 6 runs 4.7 um inside the core's north edge. Row 1, at 24.05 um, crosses
+the register file band, and its sites in columns 1, 3, 6 and 8 fall inside a
+couple or its 1.08 um halo and are left out, so the array has 70 - 4 = 66
+sites. Each group goes at the legal spot nearest its site, on
+whole placement sites of the nearest row with room, clear of taps and of
+groups placed before it.
+
+In the open array a point lies at most half a column pitch and half a row
+pitch from a site, 9.6 + 10.0 = 19.6 um (Manhattan), and the limit is 25 um
+from any standard cell's centre to the nearest group's centre on the placed
+layout. The largest distance is 21.3 um on both the placed and the final
+layout, beside the fourth couple, where site 8_1 is left out. The groups hold
+1,056 cells and 111.62 um2, 1.2% of the netlist's 9,413.4 um2, and add about
+0.5 points of utilization, 48.3% against release 1.3's 47.8% after placement
+and 49.3% against 48.6% on the routed layout (run closure-1200 for
+release 1.3).
+
+Most functional changes land in the configuration front end ``u_cfg``, the
+register bank ``u_regs`` and the loop filter ``u_loop`` at the centre, so
+each gets a group among its registers. An array site inside the middle half
+of a unit's registers in x and in y serves it as it stands. Otherwise the
+nearest free site moves to the median of the unit's registers and keeps its
+array name. Site 5_4 lies among the registers of ``u_cfg``, and sites 6_4 and
+5_3 move to the medians of ``u_regs`` and ``u_loop``. A unit is served when a
+group's centre lies inside the middle 80% of its registers in x and in y,
+which leaves room for the registers to move in repair. On the final
+layout ``u_cfg`` and ``u_regs`` each hold groups 5_3, 5_4 and 6_4, and
+``u_loop`` holds 5_3 and 5_4.
+
+Connections and names
+---------------------
+
+Each group has a tie-low net, driven by its ``TIELOx1``, and a tie-high net,
+driven by its ``TIEHIx1``, as the group table gives. Gate outputs are left
+unconnected. A spare flop's D is on the tie-low net, its scan enable on
+``scan_en`` through the scan-enable buffers, and its clock pin on ``clk``, so
+that the tree builder makes it a leaf sink like any register. It takes a
+place on the nearest chain when the chains are stitched by place, and its
+inverting output drives the next scan input. A change that uses a spare flop
+therefore rewires only its D and output, and keeps full scan, the chain order
+and the tree. The 132 spare flops lengthen the chains to 1,366 and 1,367
+flops. Chains 0 to 7 hold 20, 12, 20, 18, 0, 22, 20 and 20 of them.
+
+The gates, the tie cells and both tie nets of every group have dont_touch, so
+that repair neither sizes, buffers nor removes them. The spare flops do not,
+because the tree builder stops at a dont_touch flop and would leave it off the
+tree. Every spare cell, flops included, is placed locked, and the DEF shows it
+as fixed.
+
+.. list-table:: Names
+   :header-rows: 1
+
+   * - Object
+     - Name
+     - Example
+   * - Cell
+     - ``spare_<column>_<row>_<cell>_<n>``, with ``n`` counting from 0 for each cell of the group
+     - ``spare_5_4_NAND2xp5_1``
+   * - Tie-low net
+     - ``spare_<column>_<row>_tie_low``
+     - ``spare_5_4_tie_low``
+   * - Tie-high net
+     - ``spare_<column>_<row>_tie_high``
+     - ``spare_5_4_tie_high``
+
+Columns count from 0 in the west and rows from 0 in the south. The spare
+cells stand at the top level of ``cpr16``, outside ``u_core``.
+
+Flow
+----
+
+The groups go in within the global placement stage, after global placement
+and before the chains are stitched, and only for the configurations that the
+flow settings name (``cpr16_1200_spare`` alone). The sites are found by query
+from the rows, taps, register files and halos. Stitching then takes the spare
+flops with the other scan flops by place, and the stage legalizes the other
+cells around the locked groups before it saves the placed layout. The
+released configurations source nothing new in that stage.
+
+A later metal-only change keeps every cell of this layout, fill included, of
+the same type in the same place, and changes only wires and vias. It takes a
+spare gate's inputs off their tie net and loads its output, or rewires a
+spare flop's D and output, and it adds, removes, moves and resizes no cell.
+
+Check
+-----
+
+``make check-spares CONFIG=cpr16_1200_spare SPARE_STAGE=<stage>`` reads the
+database of stage ``4_global_place``, ``6_cts`` or ``final``, which keeps
+dont_touch, and fails unless every item below holds.
+
+.. list-table:: Items of the spare check
+   :header-rows: 1
+
+   * - Item
+     - Holds when
+   * - ``groups``, ``contents``
+     - 66 groups, each of the 16 cells of the group table at RVT, all named as above
+   * - ``ties``, ``gate_inputs``, ``gate_outputs``
+     - each tie cell drives its group's net, every gate input is on one of its group's tie nets, and no gate output has a load
+   * - ``dont_touch``
+     - every gate and tie cell has dont_touch
+   * - ``flop_data``, ``flop_enable``, ``flop_chain``
+     - each spare flop has D on its group's tie-low net, its scan enable buffered from ``scan_en`` without inversion, and a place on a chain from a ``scan_in`` port, with its output reaching the next scan input or a ``scan_out`` port
+   * - ``leaf``
+     - each spare flop is clocked from a buffer or inverter of the tree that also clocks other registers, judged on the tree and final layouts only
+   * - ``reach``
+     - the largest distance from a standard cell's centre to the nearest group's centre is at most 25 um
+   * - ``unit_u_cfg``, ``unit_u_regs``, ``unit_u_loop``
+     - a group's centre lies inside the middle 80% of the unit's registers in x and in y
+
+It passes on the placed layout (13 items, ``leaf`` skipped, since the tree
+does not exist yet), on the tree layout and on the final layout (14 items).
+``make spare-faults`` builds two bad inputs from a database and expects the
+check to fail on each. With group 4_3 taken out and its flops bridged out of
+their chain, it reads 65 groups and a largest distance of 27.6 um. With one
+input of ``spare_4_3_NAND2xp5_0`` left floating, it reads one gate input off
+its tie nets. Both were caught on the placed and the final layouts. Sign-off
+of the level judges the layout with spares in its structure, equivalence and
+scan shift checks.
+
 Test
 ====
 

@@ -130,3 +130,8 @@ spare-fault-%:
 	else \
 	  echo "MISSED $*: check-spares failed without '$($*_EXPECT)' (see $(SPARE_FAULT_DIR)/$*)"; exit 1; \
 	fi
+
+# the integration notes' table of spare groups, from the final layout
+.PHONY: spare-table
+spare-table:
+	@python3 scripts/spare_groups.py $(FLOW_BUILD)/final.def doc/spare_groups.rst
