@@ -228,13 +228,14 @@ endef
 handoff-check: handoff
 	$(call handoff-check,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
 
-HANDOFF_FAULTS := wrong_corner moved_pin sourced_sdc short_shift_clock wide_shift_hold floating_gated_clock
+HANDOFF_FAULTS := wrong_corner moved_pin sourced_sdc short_shift_clock wide_shift_hold floating_gated_clock free_shift_outputs
 wrong_corner_EXPECT := ^FAIL  lane_setup_ff: model
 moved_pin_EXPECT := ^FAIL  lef_pin: lane_data\[100\] shapes differ
 sourced_sdc_EXPECT := ^FAIL  sdc_func: .*starts with .source
 short_shift_clock_EXPECT := ^FAIL  gated_shift_ss: stand-in .*with negative setup slack
 wide_shift_hold_EXPECT := ^FAIL  gated_shift_ss: stand-in .*with negative hold slack
 floating_gated_clock_EXPECT := ^FAIL  gated_shift_ss: stand-in .*not constrained for setup
+free_shift_outputs_EXPECT := ^FAIL  endpoints_shift_ss: [0-9]+ unconstrained endpoints .cfg_in_ready
 
 handoff-check-fault: $(addprefix handoff-fault-,$(HANDOFF_FAULTS))
 

@@ -88,14 +88,16 @@ foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
 }
 foreach endpoint $unconstrained {
   set cell [file dirname $endpoint]
-  set pin [get_pins $endpoint]
   set launcher ""
-  while {$launcher eq ""} {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  # an output port is traced from the net of its own name
+  set pin [get_pins -quiet $endpoint]
+  set net [expr {[llength $pin] ? [get_nets -of_objects $pin] : [get_nets -quiet $endpoint]}]
+  while {$launcher eq "" && [llength $net]} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} break
     set driver_cell [get_cells -of_objects $driver]
     if {[regexp {^(BUF|INV|HB)} [get_property $driver_cell ref_name]]} {
-      set pin [get_pins -of_objects $driver_cell -filter "direction == input"]
+      set net [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
     } else {
       set launcher [get_full_name $driver_cell]
     }
