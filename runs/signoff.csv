@@ -47,6 +47,22 @@ cpr16_1200,setup_slack_ns,0.01697
 cpr16_1200,synth_cells,60962
 cpr16_1200,timed_endpoints,45155
 cpr16_1200,wire_length_um,317566
+cpr16_1200_spare,bench_cycles,11620
+cpr16_1200_spare,bench_latency_cycles,16
+cpr16_1200_spare,bench_throughput_pct,100
+cpr16_1200_spare,cell_area_um2,9802.25
+cpr16_1200_spare,core_area_um2,24710.2
+cpr16_1200_spare,die_area_um2,25057.9
+cpr16_1200_spare,excepted_endpoints,30
+cpr16_1200_spare,exceptions,8
+cpr16_1200_spare,hold_slack_ns,0.005527
+cpr16_1200_spare,max_delays_ns,0.833
+cpr16_1200_spare,period_ns,0.833
+cpr16_1200_spare,power_mw,118.768
+cpr16_1200_spare,setup_slack_ns,0.020216
+cpr16_1200_spare,synth_cells,60962
+cpr16_1200_spare,timed_endpoints,45419
+cpr16_1200_spare,wire_length_um,322147
 cpr16_eco1,bench_cycles,11620
 cpr16_eco1,bench_latency_cycles,16
 cpr16_eco1,bench_throughput_pct,100
