@@ -16,6 +16,82 @@ same clone, ``make gds CONFIG=cpr16_eco1`` and ``make gds`` rebuilt the DEFs of
 releases 1.1 (7ab3c80e...), 1.2 (d16c78ee...) and 1.0 (9468fdf7...) byte for
 byte.
 
+Targets and results
+===================
+
+The README's target table gave these figures for release 1.3 until release
+1.4 took its column. Each names the run that made it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specified
+     - Release 1.3 (833 ps)
+   * - Core clock
+     - 889 ps, 27 ps setup and 10 ps hold uncertainty, 5% OCV, SS and FF
+     - 833 ps (same uncertainty and OCV): setup +17.0 ps at SS, hold +5.5 ps at FF in modes func and shift, met at SS, TT and FF (closure-1200)
+   * - Hold kept for the parent
+     - 5 ps at FF
+     - +5.5 ps (scan link ``u_core.u_recip.reciprocal_q[9]`` to ``reciprocal_q[11]``) (closure-1200)
+   * - Scan
+     - 100 MHz shift, eight chains, clock gating
+     - shift mode met; 10,797 flops in chains of 1,349 and 1,350, every bit shifted through; 32 clock gates (closure-1200)
+   * - Port budgets
+     - lanes 400 ps, phases 445 ps, configuration 490 ps
+     - lanes and test 375 ps, phases 417 ps, configuration 460 ps; port registers within 5.1 ps of the mean (limit 41.65 ps) (closure-1200)
+   * - Clock insertion and skew from ``clk``
+     - at most 350 ps and 80 ps
+     - 235.8 ps and 13.4 ps at SS (sign-off skew 14.5 ps) (closure-1200)
+   * - Clock slew
+     - at most 60 ps at TT
+     - 30.4 ps (closure-1200)
+   * - Clock latency from ``clk``
+     - to match the lanes' clock latency
+     - mean 201.3 ps at SS and 128.9 ps at FF (closure-1200)
+   * - Vt mix
+     - SLVT at most 28% of cells
+     - 28.2% LVT, 60.5% RVT, 11.3% SLVT of 67,898 cells (closure-1200)
+   * - Utilization and outline
+     - 48% at the start, 1.5:1
+     - 48.1% at the floorplan (48.6% routed); same core and die (trial-1200, closure-1200)
+   * - Pin sides
+     - lanes south in order, phases north, configuration east beside ``clk``
+     - met, pins equal to ``cpr16``'s in the LEF (closure-1200)
+   * - Routing layers
+     - signals on M1 to M7, M8 and M9 for power
+     - signals on M2 to M7 (closure-1200)
+   * - Static IR drop
+     - 3% per rail at SS, 3 mW per SRAM
+     - SS 2.78% VDD, 2.39% VSS; TT 2.62%, 2.24%; FF 2.71%, 2.32%, with M9 straps at 6.0 um a pair (closure-1200)
+   * - Power at the workload
+     - no limit
+     - 118.63 mW at TT (estimate); SS 111.2 mW, FF 131.5 mW (closure-1200)
+   * - Error-to-phase latency
+     - at most 18 cycles beyond the delay
+     - 16 cycles (closure-1200, sign-off bench)
+   * - Throughput
+     - one word in and one phase out per subcarrier per cycle
+     - 100% (closure-1200, sign-off bench)
+   * - Loop registers
+     - close at 889 ps with no retiming, no load added by the ECO
+     - at 833 ps: ``theta_q`` +15.8 ps, ``freq_q`` +36.8 ps, ``acc_q`` +13.7 ps, each bit kept by name, no exception (closure-1200)
+   * - Cells
+     - about 60,000 synthesized and 65,000 placed; synthesized at most 120,000
+     - 60,962 synthesized, 67,898 placed; synthesized area 0.35% over release 1.1 after the scan swap (trial-1200)
+   * - Frequency-limit flag
+     - ``status`` bit 1, set in every cycle at a limit, cleared by a read that covers ``status``
+     - same sources; the twelve runs bit-exact, 100% of lines and branches (closure-1200)
+   * - ECO goals
+     - 15 cells added, none removed, 37 to 40 nets rerouted
+     - not applicable: a new implementation
+   * - DRC
+     - no marker beyond a stock block's
+     - none in all 260 windows over 24 draws (Release 1.3)
+   * - Hand-off views
+     - usable alone at the integrator's
+     - read alone at SS and FF at 833 ps; Liberty models within 0.58 ps of the flat block per port group; 874 LEF pins match (closure-1200)
+
 Whole run
 =========
 
@@ -196,3 +272,10 @@ Not run or not checked
 * The items that release 1.2 lists for scan capture, the stand-in session in
   mode ``shift``, the trunk spacing and the drc check's unjudged markers
   (21,577 in 12 stock rules in the whole run's draw) stand for release 1.3.
+* Synthesis reads bounds of 790 ps on the ``theta_q`` and ``acc_q`` sums
+  beside the released 889 ps constraints. These only tighten paths, and
+  sign-off times the layout at 833 ps alone (specification, Speed grade at
+  833 ps).
+* The static drop at SS is 2.78% on VDD against the 3% limit. The nearest two
+  bumps are 16.8 um apart, and the chip must run the drop again on its own
+  bump map.
