@@ -202,6 +202,125 @@ not, and 2 flops of the reset synchroniser stay out of the chains. The chip's
 test program takes the chain order and inversion from the hand-off netlist,
 as for the earlier releases.
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 laid out again with spare cells for changes in
+the metal layers alone, configuration ``cpr16_1200_spare``, for the chip's
+1.2 GHz grade (specification, Spare cells (release 1.4)). Its function,
+sources, synthesized netlist, constraints, outline, pins, bump sites and
+power grid are those of release 1.3. Its use at 889 ps is not claimed without
+a sign-off run of the same layout at 889 ps. ``make handoff
+CONFIG=cpr16_1200_spare`` writes its views under
+build/cpr16_1200_spare/handoff with the same file names as those of
+release 1.3. The figures below come from run spare-1.
+
+.. list-table:: What changes for the chip from release 1.3 to 1.4
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+   * - Ports, pins, pin order, outline
+     - unchanged: the final DEF's 874 pins are those of release 1.3 in name, layer, place and shape, on the same die of 193.752 x 129.330 um
+   * - Constraints and port budgets
+     - unchanged (constraints/cpr_1200_func.sdc and cpr_1200_shift.sdc)
+   * - Register map, behaviour, latency
+     - unchanged from release 1.3
+   * - Power mesh and bump sites
+     - unchanged: the final DEF's power and ground wiring is that of release 1.3, fed at the same 36 VDD and 27 VSS points under the bumps
+   * - Cells
+     - 66 spare groups added, 1,056 cells and 111.62 um2; utilization 49.3% on the routed layout against 48.6%
+   * - Clock sinks
+     - 132 spare flops added to release 1.3's 10,799 registers, each a leaf sink of the tree
+   * - Scan
+     - the same eight chains, stitched again by place with the spare flops, of 1,366 and 1,367 flops
+
+.. list-table:: Clock from the ``clk`` pin (``make clock-latency``), run spare-1
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Transition at the ``clk`` pin
+     - 54.5 ps
+     - 24.8 ps
+   * - Latency, minimum, mean and maximum over all sinks
+     - 197.1, 205.0 and 231.6 ps
+     - 121.0, 129.0 and 144.1 ps
+   * - Registers (10,931, of them 132 spare flops)
+     - 197.1 to 211.7 ps, mean 205.0 ps
+     - 121.0 to 136.7 ps, mean 129.0 ps
+   * - Register file clock pins (16, estimates)
+     - 212.3 to 231.6 ps
+     - 134.0 to 144.1 ps
+   * - Earliest early arrival and latest late arrival, with 5% OCV
+     - 181.8 and 248.5 ps
+     - 112.1 and 154.2 ps
+   * - Clock transition at the sinks, mean and maximum
+     - 34.1 and 59.7 ps
+     - 21.4 and 33.9 ps
+   * - Sign-off mean clock arrival
+     - 205.0 ps
+     - 129.2 ps (155.2 ps at TT)
+
+The lane logic's tree, and those of the derotators and the configuration
+master, must be balanced beyond the ``clk`` pin to 205.0 ps at SS and
+129.0 ps at FF for release 1.4, about 4 ps and 0.1 ps later than for release
+1.3. Insertion at SS is 248.5 ps, at an SRAM write clock pin, with 16.8 ps of
+skew (``make clock-tree``), sign-off's skew over the registers is 16.3 ps,
+the port registers lie within 7.3 ps of the mean arrival (limit 41.65 ps),
+and the clock slew at TT is 30.1 ps (limit 60 ps).
+
+.. list-table:: Power and static drop of release 1.4 at the workload, run spare-1 (estimates)
+   :header-rows: 1
+
+   * - Corner
+     - Power
+     - Drop on VDD
+     - Drop on VSS
+   * - SS
+     - 111.4 mW
+     - 2.52% (15.9 mV)
+     - 2.23% (14.0 mV)
+   * - TT
+     - 118.77 mW
+     - 2.36% (16.5 mV)
+     - 2.08% (14.6 mV)
+   * - FF
+     - 131.6 mW
+     - 2.43% (18.7 mV)
+     - 2.12% (16.3 mV)
+
+The worst point of both rails at every corner is the clock leaf buffer
+``clkbuf_leaf_1_clk``, at (35.1, 25.65) um on VDD and (35.1, 25.38) um on
+VSS, in the channel east of the first register file couple. The drop is the block's own, fed at the bump sites of ``cpr16``, and
+the chip adds its own share (Static drop).
+
+Each spare group is one run of 16 RVT cells in one row, 6.264 um long, of two
+``SDFHx1``, a ``TIELOx1``, two ``INVx1``, a ``BUFx2``, two ``NOR2xp33``, an
+``OR2x2``, an ``OAI22xp5``, two ``NAND2xp5``, an ``AND2x2``, an
+``AOI22xp5``, an ``XOR2xp5`` and a ``TIEHIx1`` (specification, Spare cells
+(release 1.4), Group). The table gives the lower-left corner of each group
+and the orientation of its row. It is generated from the final DEF by
+scripts/spare_groups.py (``make spare-table CONFIG=cpr16_1200_spare``).
+
+.. include:: spare_groups.rst
+
+In each group the inputs of the ``INVx1``, ``BUFx2``, ``NOR2xp33``,
+``OR2x2`` and ``OAI22xp5`` cells and the D of both flops sit on net
+``spare_<column>_<row>_tie_low`` from the group's ``TIELOx1``, and those of
+the ``NAND2xp5``, ``AND2x2``, ``AOI22xp5`` and ``XOR2xp5`` cells on
+``spare_<column>_<row>_tie_high`` from its ``TIEHIx1``. Gate outputs are
+open. The spare flops take ``scan_en`` on their scan enable and ``clk`` on
+their clock pin, as leaf sinks of the tree, and each has a place on a scan
+chain. The chip's test program takes the chain order and inversion from the
+hand-off netlist, as for the earlier releases.
+
+A metal-only change of this base keeps every cell of release 1.4, fill
+included, of the same type in the same place, and changes only wires and
+vias. The change's own sign-off configuration judges this with the frozen
+check, keeping ``base_layers`` with release 1.4's layout as its start.
+
 Views
 =====
 

@@ -22,6 +22,14 @@ then ran the sign-off command's release run on the same build, and ``make
 gds`` on the same clone rebuilt release 1.0's ``cpr`` DEF byte for byte
 (SHA-256 9468fdf7...).
 
+.. image:: ../doc/layout-cpr16-eco1.png
+   :alt: routed layout of release 1.2 with fill and the supply grid hidden
+
+The picture is the routed ``cpr16`` of release 1.2 (run eco-1), with fill and
+the supply grid hidden, drawn by the rule of ``make picture
+CONFIG=cpr16_eco1`` on the release 1.2 build (final DEF SHA-256
+d16c78ee...) and scaled to 800 pixels wide in 128 colours by ImageMagick.
+
 Whole run
 =========
 
