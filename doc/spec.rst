@@ -1300,9 +1300,9 @@ does not exist yet), on the tree layout and on the final layout (14 items).
 check to fail on each. With group 4_3 taken out and its flops bridged out of
 their chain, it reads 65 groups and a largest distance of 27.6 um. With one
 input of ``spare_4_3_NAND2xp5_0`` left floating, it reads one gate input off
-its tie nets. Both were caught on the placed and the final layouts. Sign-off
-of the level judges the layout with spares in its structure, equivalence and
-scan shift checks.
+its tie nets. Both were caught on the placed and the final layouts. The
+sign-off command's structure, equivalence and crossings checks and the scan
+shift through every chain run on the layout with spares.
 
 Test
 ====
