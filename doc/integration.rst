@@ -223,7 +223,9 @@ release 1.3. The figures below come from run spare-1.
    * - Ports, pins, pin order, outline
      - unchanged: the final DEF's 874 pins are those of release 1.3 in name, layer, place and shape, on the same die of 193.752 x 129.330 um
    * - Constraints and port budgets
-     - unchanged (constraints/cpr_1200_func.sdc and cpr_1200_shift.sdc)
+     - unchanged (constraints/cpr_1200_func.sdc and cpr_1200_shift.sdc); the views' SDC count the port delays from ``u_core.g_pair[7].u_column.column_sum_q[17]$_DFF_P_/CLK``, the register nearest the mean clock arrival in this layout, in place of release 1.3's ``u_core.u_bcast_east.ge_q[16]$_DFF_P_/CLK``
+   * - LEF abstract
+     - equal to release 1.3's byte for byte (874 pins)
    * - Register map, behaviour, latency
      - unchanged from release 1.3
    * - Power mesh and bump sites
