@@ -162,10 +162,31 @@ those figures are estimates.
      - 0 (sign-off drc, 260 of 260 windows over 24 draws)
      - 9,623
      - 67,898
+   * - `spare-trial <spare-trial.rst>`_
+     - 16 at 833 ps, spare cells
+     - routed GDS, spare check
+     - +14.4
+     - 0
+     - +5.8
+     - 0
+     - 0 (router)
+     - 9,771
+     - 69,166
+   * - `spare-1 <spare-1.rst>`_
+     - 16 at 833 ps, spare cells
+     - routed GDS, hand-off views, release 1.4
+     - +12.5, sign-off +20.2
+     - 0
+     - +4.7, sign-off +5.5
+     - 0
+     - 0 (sign-off drc, 260 of 260 windows over 24 draws)
+     - 9,802
+     - 69,744
 
 The release records, `Release 1.0 <release-1.0.rst>`_ for the layout of
-closure-12, `Release 1.1 <release-1.1.rst>`_ for that of closure-16 and
-`Release 1.2 <release-1.2.rst>`_ for that of eco-1 and `Release 1.3
-<release-1.3.rst>`_ for that of closure-1200, hold the release runs,
-the views' checksums, the bad inputs run on each released build and, for 1.1
-and 1.2, the DRC draws.
+closure-12, `Release 1.1 <release-1.1.rst>`_ for that of closure-16,
+`Release 1.2 <release-1.2.rst>`_ for that of eco-1, `Release 1.3
+<release-1.3.rst>`_ for that of closure-1200 and `Release 1.4
+<release-1.4.rst>`_ for that of spare-1, hold the release runs,
+the views' checksums, the bad inputs run on each released build and, from
+1.1 on, the DRC draws.
