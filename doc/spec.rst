@@ -6,8 +6,9 @@ The carrier phase recovery block recovers the common carrier phase of the
 digital subcarriers of a 400G coherent receiver and returns a corrected phase
 to each subcarrier's derotator in every cycle. It is one flat ASAP7 hard macro
 with a single clock, ``core_clk`` on port ``clk``, at 889 ps (1.125 GHz), and
-at 833 ps (1.2 GHz) in the speed grade of release 1.3 (Speed grade at 833 ps). The
-chip has one instance. It sits between the subcarrier equalizer lanes on its
+at 833 ps (1.2 GHz) in the speed grade of release 1.3 (Speed grade at 833 ps).
+Release 1.4 is that grade laid out again with spare cells for changes in the
+metal layers alone (Spare cells (release 1.4)). The chip has one instance. It sits between the subcarrier equalizer lanes on its
 south edge and their derotators on its north edge.
 
 The number of subcarriers is the parameter ``SUBCARRIERS`` (even, 12 to 20),

@@ -25,6 +25,11 @@ medians of ``u_regs`` and ``u_loop``:
    spares: site 5_3 moves to the registers of u_loop
    spares: 66 groups, 1056 cells, 111.62 um2
 
+The grid is release 1.3's, with M9 straps at 6.0 um a pair, and ``make
+power-sources CONFIG=cpr16_1200_spare`` found the feed points of
+signoff/cpr16_1200_spare.toml current for this layout's outline and straps
+(12 VDD bumps on 36 points and 9 VSS bumps on 27, none over no strap).
+
 Stitching by place then put the 132 spare flops on seven of the eight chains
 (20, 12, 20, 18, 0, 22, 20 and 20 on chains 0 to 7), which grew to 1,366 and
 1,367 flops. The spare check passed on the placed layout (13 items, the leaf
