@@ -172,7 +172,7 @@ Not run or not checked
 * No metal-only change was made with the spares, and the flat block was not
   timed in a parent.
 * A unit's region is the middle 80% of its registers, a stand-in for the
-  placement region that the plan names.
+  unit's placement region.
 * The spare flops have no RTL counterpart. Equivalence and the rtl check hold
   ``scan_en`` at 0, and only the scan shift (make scan-shift, all eight chains
   through the final netlist) reaches them.

@@ -74,9 +74,8 @@ Each release was built by `make signoff` from a fresh clone with an empty
 build folder and passed the sign-off command's release run on the same
 layout. On the clone of release 1.4, `make gds` for `cpr`, `cpr16`,
 `cpr16_eco1` and `cpr16_1200` also rebuilt the DEFs of releases 1.0 to 1.3
-byte for byte. What
-was closed and what stays open for releases 1.0 and 1.1 is in their release
-records. `make handoff CONFIG=cpr16_eco1` writes the views of release 1.2
+byte for byte. What was closed and what stays open for releases 1.0, 1.1
+and 1.3 is in their release records. `make handoff CONFIG=cpr16_eco1` writes the views of release 1.2
 (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) under
 build/cpr16_eco1/handoff, `make handoff CONFIG=cpr16_1200` those of release
 1.3 under build/cpr16_1200/handoff, and `make handoff
@@ -120,7 +119,7 @@ build/cpr16_1200_spare/handoff.
   and is judged as `base_layers` in its own sign-off configuration. The use
   of this layout at 889 ps is not claimed without a sign-off run at 889 ps.
 - A unit's region is taken as the middle 80% of its registers in x and y,
-  which stands in for the placement region that the plan names.
+  which stands in for the unit's placement region.
 - Power and drop rest on the SRAM's typical-only views and on the bump sites
   of `cpr16` (feed points checked on this layout by `make power-sources`);
   the nearest two bumps are 16.8 um apart, and the chip must run the drop
