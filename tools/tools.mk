@@ -39,7 +39,7 @@ simulate-netlist = $(SIMULATOR) sim --threads $(THREADS) -nospecify $(1) --top $
 
 # equivalence
 # $(call check-equivalence,NETLIST,FOLDER) proves NETLIST equal to the RTL; only a proof passes.
-check-equivalence = EQ_NETLIST=$(1) EQ_DIR=$(2) EQ_STAGES=$(SYNTH_DIR)/stages EQ_BUDGET_S=$(EQ_BUDGET_S) \
+check-equivalence = EQ_NETLIST=$(1) EQ_DIR=$(2) EQ_STAGES=$(SYNTH_DIR)/stages EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_REGISTER_MAP=$(if $(filter $(FLOW_BUILD)/%,$(1)),$(EQ_REGISTER_MAP)) \
   TOP=$(TOP) TOP_PARAMETERS="$(TOP_PARAMETERS)" SUBCARRIERS=$(SUBCARRIERS) RTL_FILES="$(RTL_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   tools/eqcheck/run.sh
 EQ_BUDGET_S ?= 1800

@@ -43,6 +43,26 @@ else
   remove=()
 fi
 
+# A register of the change that stands in a spare cell takes its RTL register's
+# name in the proof's copy, since eqcheck pairs registers by name or behaviour
+# and finds no partner for a renamed one (EQ_REGISTER_MAP: lines of CELL NAME).
+if [ -n "${EQ_REGISTER_MAP:-}" ]; then
+  if [ ! -s "$EQ_REGISTER_MAP" ]; then
+    echo "eqcheck: no register map at $EQ_REGISTER_MAP" >&2
+    exit 1
+  fi
+  while read -r cell name; do
+    [ -z "$cell" ] && continue
+    if ! grep -q "^ *[A-Za-z0-9_]* $cell " "$work/in/net.v"; then
+      echo "eqcheck: no cell $cell in $netlist for $name" >&2
+      exit 1
+    fi
+    escaped=$(printf '%s' "$name" | sed 's/[$.[\]/\\&/g')
+    sed -i "s/^\( *[A-Za-z0-9_]*\) $cell /\1 \\\\$escaped /" "$work/in/net.v"
+    echo "eqcheck: $cell stands for $name"
+  done < "$EQ_REGISTER_MAP"
+fi
+
 lib_args=()
 for library in "${libraries[@]}"; do
   lib_args+=(--lib "$library")
