@@ -1,9 +1,10 @@
 # configurations of the block: cpr (release 1.0, twelve subcarriers), cpr16
 # (sixteen subcarriers, release 1.1), cpr16_eco1 (release 1.2, cpr16 with
 # ECO 1 on the routed database of release 1.1), cpr16_1200 (release 1.2's
-# function implemented again at 833 ps, release 1.3) and cpr16_1200_spare
-# (release 1.3 laid out again with spare cells, release 1.4), each with its
-# own top, limits, constraints and build folder
+# function implemented again at 833 ps, release 1.3), cpr16_1200_spare
+# (release 1.3 laid out again with spare cells, release 1.4) and
+# cpr16_1200_eco2 (release 1.4 with ECO 2 in the metal layers, release 1.5),
+# each with its own top, limits, constraints and build folder
 CONFIG ?= cpr
 LIMITS_NAME := $(CONFIG)
 SDC_NAME := cpr
@@ -58,8 +59,23 @@ SYNTH_SDC := constraints/cpr_func.sdc constraints/cpr_1200_synth.sdc
 BENCH_PERIOD_NS := 0.833
 LIMITS_NAME := cpr16_1200
 SPARES := yes
+else ifeq ($(CONFIG),cpr16_1200_eco2)
+# ECO 2 in the metal layers alone, on release 1.4's routed database with its spare cells
+TOP := cpr16
+SUBCARRIERS := 16
+TOP_PARAMETERS :=
+DESIGN := designs/cpr16_1200_eco2.json
+BUILD := build/cpr16_1200_eco2
+INSTANCE_PREFIX := u_core.
+ECO_START_CONFIG := cpr16_1200_spare
+ECO_PATCHES := eco/freq_limit_seen.patch eco/loop_freeze.patch
+SDC_NAME := cpr_1200
+SYNTH_SDC := constraints/cpr_func.sdc constraints/cpr_1200_synth.sdc
+BENCH_PERIOD_NS := 0.833
+LIMITS_NAME := cpr16_1200
+SPARES := yes
 else
-$(error CONFIG is cpr, cpr16, cpr16_eco1, cpr16_1200 or cpr16_1200_spare, not $(CONFIG))
+$(error CONFIG is cpr, cpr16, cpr16_eco1, cpr16_1200, cpr16_1200_spare or cpr16_1200_eco2, not $(CONFIG))
 endif
 LIMITS := signoff/$(LIMITS_NAME).limits.toml
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
@@ -111,6 +127,8 @@ include flow/flow.mk
 ifneq ($(PATCHED_SOURCE),)
 include eco/source.mk
 endif
+else ifeq ($(CONFIG),cpr16_1200_eco2)
+include eco/eco2.mk
 else
 include eco/eco.mk
 endif
@@ -278,10 +296,13 @@ OWN_CHECK_STEPS := "$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_
 ifneq ($(ECO_START_CONFIG),)
 OWN_CHECK_STEPS += "$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_BUILD)/final.v EQ_DIR=$(BUILD)/equivalence-final"
 endif
-# spare cells on the tree and final layouts, where their flops hang on leaf nets
+# spare cells on the tree and final layouts, where their flops hang on leaf
+# nets; a change in the metal layers has only the final layout of its own
 ifneq ($(SPARES),)
-OWN_CHECK_STEPS += "$(MAKE) --no-print-directory check-spares SPARE_STAGE=6_cts" \
-  "$(MAKE) --no-print-directory check-spares SPARE_STAGE=final"
+ifeq ($(ECO_START_CONFIG),)
+OWN_CHECK_STEPS += "$(MAKE) --no-print-directory check-spares SPARE_STAGE=6_cts"
+endif
+OWN_CHECK_STEPS += "$(MAKE) --no-print-directory check-spares SPARE_STAGE=final"
 endif
 SIGNOFF_STEPS := "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS)" $(OWN_CHECK_STEPS) \
   "signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=SS --out $(BUILD)/signoff-power-SS" \
