@@ -18,6 +18,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # spare cells by group
 set groups [dict create]
+set group_of [dict create]
 set misnamed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -27,6 +28,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict lappend groups ${column}_$row $inst
+  dict set group_of $name ${column}_$row
 }
 set group_count [dict size $groups]
 set cell_count [tcl::mathop::+ 0 {*}[lmap group [dict values $groups] {llength $group}]]
@@ -61,17 +63,121 @@ figure area_um2 [format %.2f $area]
 verdict contents [expr {[llength $wrong] == 0 && $group_count > 0}] \
   "[llength $wrong] differences from the planned [llength $spare_cells] cells a group [lrange $wrong 0 2]"
 
-# ties, gate inputs, gate outputs, dont_touch, and the flops' D
 proc net_name {iterm} {
   set net [$iterm getNet]
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
+
+# A change in the metal layers names the spare cells that it wired into the
+# design, and the net of each of their pins, in its connection list.
+set connections [setting CONNECTIONS ""]
+set used [dict create]
+set listed_pins [dict create]
+set listed_reach ""
+if {$connections ne ""} {
+  set handle [open [need_file $connections]]
+  set lines [split [read $handle] \n]
+  close $handle
+  set counts [dict create spare 0 connect 0 load 0 net 0 layer 0 reach 0]
+  set unparsed {}
+  set repeated {}
+  set number 0
+  foreach line $lines {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set words [regexp -all -inline {\S+} $line]
+    set keyword [lindex $words 0]
+    set length [llength $words]
+    switch -- $keyword {
+      spare {set parsed [expr {$length >= 4}]}
+      connect -
+      load {set parsed [expr {$length == 4}]}
+      net {set parsed [expr {$length >= 4 && [lindex $words 2] in {new changed tie hold moved}}]}
+      layer {set parsed [expr {$length == 2}]}
+      reach {set parsed [expr {$length == 2 && [string is double -strict [lindex $words 1]]}]}
+      default {set parsed 0}
+    }
+    if {!$parsed} {
+      lappend unparsed "line $number '$line'"
+      continue
+    }
+    dict incr counts $keyword
+    lassign $words keyword first second third
+    if {$keyword eq "spare"} {
+      if {[dict exists $used $first]} {
+        lappend repeated "$first on two spare lines"
+      }
+      dict set used $first $second
+    } elseif {$keyword eq "connect"} {
+      if {[dict exists $listed_pins [list $first $second]] && [dict get $listed_pins [list $first $second]] ne $third} {
+        lappend repeated "$first/$second on two nets"
+      }
+      dict set listed_pins [list $first $second] $third
+    } elseif {$keyword eq "reach"} {
+      set listed_reach $first
+    }
+  }
+  verdict connections [expr {[llength $unparsed] == 0 && [dict get $counts spare] > 0 && [dict get $counts reach] <= 1}] \
+    "$connections: [join [lmap {keyword count} $counts {format "%d %s" $count $keyword}] ", "] lines, [llength $unparsed] unparsed [lrange $unparsed 0 2]"
+
+  # each listed cell is a spare of the listed group
+  set cell_faults $repeated
+  dict for {cell group} $used {
+    if {![dict exists $group_of $cell]} {
+      lappend cell_faults "$cell is no spare cell"
+    } elseif {[dict get $group_of $cell] ne $group} {
+      lappend cell_faults "$cell is in group [dict get $group_of $cell], listed $group"
+    }
+  }
+  figure used_cells [dict size $used]
+  figure used_groups [llength [lsort -unique [dict values $used]]]
+  verdict used_cells [expr {[llength $cell_faults] == 0 && [dict size $used] > 0}] \
+    "[dict size $used] used spare cells in [llength [lsort -unique [dict values $used]]] groups, [llength $cell_faults] not spares of their listed group [lrange $cell_faults 0 2]"
+
+  # every signal pin of a used cell on its listed net, and a used flop's D off tie-low
+  set pin_faults {}
+  set pins 0
+  dict for {cell group} $used {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL" || ![dict exists $group_of $cell]} continue
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type eq "POWER" || $type eq "GROUND"} continue
+      incr pins
+      set pin [[$iterm getMTerm] getName]
+      if {![dict exists $listed_pins [list $cell $pin]]} {
+        lappend pin_faults "$cell/$pin without a connect line"
+      } elseif {[net_name $iterm] ne [dict get $listed_pins [list $cell $pin]]} {
+        lappend pin_faults "$cell/$pin on '[net_name $iterm]', listed [dict get $listed_pins [list $cell $pin]]"
+      }
+    }
+    set low spare_[dict get $group_of $cell]_tie_low
+    if {[string match SDF* [[$inst getMaster] getName]] && [net_name [$inst findITerm D]] eq $low} {
+      lappend pin_faults "$cell/D still on $low"
+    }
+  }
+  foreach key [dict keys $listed_pins] {
+    lassign $key cell pin
+    if {![dict exists $used $cell]} {
+      lappend pin_faults "connect line for $cell, which no spare line names"
+    } elseif {[$block findInst $cell] ne "NULL" && [[$block findInst $cell] findITerm $pin] eq "NULL"} {
+      lappend pin_faults "connect line for $cell/$pin, which the cell does not have"
+    }
+  }
+  verdict used_pins [expr {[llength $pin_faults] == 0 && $pins > 0}] \
+    "$pins signal pins of used spare cells, [llength $pin_faults] off their listed nets or lines [lrange $pin_faults 0 2]"
+}
+
+# ties, gate inputs, gate outputs, dont_touch, and the flops' D
 set tie_faults {}
 set input_faults {}
 set output_faults {}
 set touchable {}
 set data_faults {}
 set flops {}
+set used_gates 0
+set used_flops 0
 dict for {group insts} $groups {
   set low spare_${group}_tie_low
   set high spare_${group}_tie_high
@@ -80,13 +186,19 @@ dict for {group insts} $groups {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
       lappend flops $inst
-      if {[net_name [$inst findITerm D]] ne $low} {
+      if {[dict exists $used $name]} {
+        incr used_flops
+      } elseif {[net_name [$inst findITerm D]] ne $low} {
         lappend data_faults "$name/D on '[net_name [$inst findITerm D]]'"
       }
       continue
     }
     if {![$inst isDoNotTouch]} {
       lappend touchable $name
+    }
+    if {[dict exists $used $name]} {
+      incr used_gates
+      continue
     }
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
@@ -96,6 +208,18 @@ dict for {group insts} $groups {
         set want [expr {[string match TIELO* $master] ? $low : $high}]
         if {[net_name $iterm] ne $want} {
           lappend tie_faults "$name/$pin on '[net_name $iterm]', not $want"
+        } elseif {$connections ne ""} {
+          # a design pin on a tie net uses the tie cell, so the list must name it
+          set net [$iterm getNet]
+          set outside [llength [$net getBTerms]]
+          foreach load [$net getITerms] {
+            if {![string match spare_* [[$load getInst] getName]]} {
+              incr outside
+            }
+          }
+          if {$outside > 0} {
+            lappend tie_faults "$name/$pin drives $outside pins outside the spares on $want"
+          }
         }
       } elseif {[$iterm isInputSignal]} {
         if {[net_name $iterm] ni [list $low $high]} {
@@ -110,16 +234,33 @@ dict for {group insts} $groups {
     }
   }
 }
+# With a connection list, the used cells are judged by their listed nets
+# above, and an unlisted cell found wired in is not free for the reach below.
+set wired [dict create]
+foreach fault [concat $tie_faults $input_faults $output_faults $data_faults] {
+  dict set wired [lindex [split $fault /] 0] 1
+}
+if {$connections eq ""} {
+  set unused ""
+  set tie_text "tie cells off their group's tie net"
+  set touchable_text ""
+  set flop_text ""
+} else {
+  set unused "unused "
+  set tie_text "unused tie cells off their group's tie net or loading a pin outside the spares"
+  set touchable_text ", $used_gates used ones among those judged"
+  set flop_text " $used_flops used,"
+}
 verdict ties [expr {[llength $tie_faults] == 0 && $group_count > 0}] \
-  "[llength $tie_faults] tie cells off their group's tie net [lrange $tie_faults 0 2]"
+  "[llength $tie_faults] $tie_text [lrange $tie_faults 0 2]"
 verdict gate_inputs [expr {[llength $input_faults] == 0 && $group_count > 0}] \
-  "[llength $input_faults] gate inputs off their group's tie nets [lrange $input_faults 0 2]"
+  "[llength $input_faults] ${unused}gate inputs off their group's tie nets [lrange $input_faults 0 2]"
 verdict gate_outputs [expr {[llength $output_faults] == 0 && $group_count > 0}] \
-  "[llength $output_faults] gate outputs loaded [lrange $output_faults 0 2]"
+  "[llength $output_faults] ${unused}gate outputs loaded [lrange $output_faults 0 2]"
 verdict dont_touch [expr {[llength $touchable] == 0 && $group_count > 0}] \
-  "[llength $touchable] gates and tie cells without dont_touch [lrange $touchable 0 2]"
+  "[llength $touchable] gates and tie cells without dont_touch$touchable_text [lrange $touchable 0 2]"
 verdict flop_data [expr {[llength $data_faults] == 0 && [llength $flops] > 0}] \
-  "[llength $flops] spare flops, [llength $data_faults] with D off the group's tie-low net [lrange $data_faults 0 2]"
+  "[llength $flops] spare flops,$flop_text [llength $data_faults] ${unused}with D off the group's tie-low net [lrange $data_faults 0 2]"
 
 # The scan enable is traced back through buffers to its port, and every
 # chain forward from its scan_in port, through buffers, to its scan_out port.
@@ -262,8 +403,10 @@ if {$stage eq "4_global_place"} {
     "[llength $leaf_faults] of [llength $flops] spare flops off a leaf net of the tree [lrange $leaf_faults 0 2]"
 }
 
-# group centres
+# group centres, and those of the groups that keep a free cell of every kind
 set centres {}
+set complete_centres {}
+set incomplete {}
 dict for {group insts} $groups {
   set x0 ""
   foreach inst $insts {
@@ -276,23 +419,44 @@ dict for {group insts} $groups {
     set x1 [expr {max($x1, [$box xMax])}]
     set y1 [expr {max($y1, [$box yMax])}]
   }
-  lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $group]
+  set centre [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $group]
+  lappend centres $centre
+  set free [dict create]
+  foreach inst $insts {
+    set name [$inst getName]
+    if {![dict exists $used $name] && ($connections eq "" || ![dict exists $wired $name])} {
+      dict set free [[$inst getMaster] getName] 1
+    }
+  }
+  set complete 1
+  foreach kind [dict keys $planned] {
+    if {![dict exists $free $kind]} {
+      set complete 0
+    }
+  }
+  if {$complete} {
+    lappend complete_centres $centre
+  } else {
+    lappend incomplete spare_$group
+  }
 }
 
-# distance from every standard cell's centre to the nearest group's centre
+# Distance from every standard cell's centre to the nearest complete group's
+# centre. Used spares are cells of the design now, so they are measured too.
 set worst 0.0
 set worst_cell ""
 set cells 0
-if {[llength $centres] > 0} {
+if {[llength $complete_centres] > 0} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match spare_* [$inst getName]]} continue
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    if {[string match spare_* [$inst getName]] && ![dict exists $used [$inst getName]]} continue
     incr cells
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set nearest ""
-    foreach centre $centres {
+    foreach centre $complete_centres {
       set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
       if {$nearest eq "" || $distance < $nearest} {
         set nearest $distance
@@ -305,9 +469,19 @@ if {[llength $centres] > 0} {
   }
 }
 set worst_um [expr {$worst / $dbu}]
-figure reach_um [format %.1f $worst_um]
-verdict reach [expr {$cells > 0 && [llength $centres] > 0 && $worst_um <= $spare_reach}] \
-  [format "largest distance from a standard cell to a group %.1f um (at most %.1f), %s, over %d cells" $worst_um $spare_reach $worst_cell $cells]
+set reach_passed [expr {$cells > 0 && [llength $complete_centres] > 0 && $worst_um <= $spare_reach}]
+if {$connections eq ""} {
+  figure reach_um [format %.1f $worst_um]
+  verdict reach $reach_passed \
+    [format "largest distance from a standard cell to a group %.1f um (at most %.1f), %s, over %d cells" $worst_um $spare_reach $worst_cell $cells]
+} else {
+  figure complete_groups [llength $complete_centres]
+  figure reach_um [format %.1f $worst_um]
+  verdict reach $reach_passed \
+    [format "largest distance from a standard cell to a group that keeps a free cell of every kind %.1f um (at most %.1f), %s, over %d cells and %d of %d groups (the list gives %s um), incomplete %s" \
+      $worst_um $spare_reach $worst_cell $cells [llength $complete_centres] $group_count \
+      [expr {$listed_reach eq "" ? "none" : $listed_reach}] [expr {[llength $incomplete] > 0 ? [join $incomplete ", "] : "none"}]]
+}
 
 # a group inside the middle 80% of each unit's registers
 foreach unit $spare_units {

@@ -100,21 +100,32 @@ trunk-spacing-fault:
 SPARE_STAGE ?= final
 SPARE_ODB ?= $(FLOW_BUILD)/$(SPARE_STAGE).odb
 SPARE_LOG ?= $(CHECK_DIR)/check_spares_$(SPARE_STAGE).log
+# ECO 2's final layout wires spare cells into the design, and its connection
+# list names them, so that the check judges those cells by their listed nets
+ifeq ($(CONFIG),cpr16_1200_eco2)
+SPARE_CONNECTIONS ?= $(if $(filter final,$(SPARE_STAGE)),$(FLOW_BUILD)/eco2_connections.txt)
+endif
 
 check-spares:
 	@mkdir -p $(dir $(SPARE_LOG))
-	@STAGE=$(SPARE_STAGE) ODB=$(SPARE_ODB) SETTINGS=$(FLOW_SETTINGS) TOP=$(TOP) $(LAYOUT) $(LAYOUT_FLAGS) scripts/check_spares.tcl > $(SPARE_LOG) 2>&1; \
+	@STAGE=$(SPARE_STAGE) ODB=$(SPARE_ODB) CONNECTIONS=$(SPARE_CONNECTIONS) SETTINGS=$(FLOW_SETTINGS) TOP=$(TOP) $(LAYOUT) $(LAYOUT_FLAGS) scripts/check_spares.tcl > $(SPARE_LOG) 2>&1; \
 	  status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|SKIP|FIGURE) |^check_spares:|^Error' $(SPARE_LOG); \
 	  tail -n 1 $(SPARE_LOG) | grep -q '^check_spares:' || { tail -n 5 $(SPARE_LOG); status=1; }; \
 	  exit $$status
 
 # the check must fail on a layout with one group taken out and on one with a
-# floating spare input
+# floating spare input, and with a connection list on one that leaves a used
+# spare gate off it
 SPARE_FAULTS := spare_group_removed spare_input_floating
 spare_group_removed_EXPECT := ^FAIL  groups: 65 groups
-spare_input_floating_EXPECT := ^FAIL  gate_inputs: 1 gate inputs off
+# ECO 2 wires the floated NAND into the design, so there its listed net judges it
+spare_input_floating_EXPECT := ^FAIL  (gate_inputs: 1 (unused )?gate inputs off|used_pins: .*spare_4_3_NAND2xp5_0/A on ..,)
 SPARE_FAULT_DIR := $(CHECK_DIR)/faults/$(SPARE_STAGE)
+ifneq ($(SPARE_CONNECTIONS),)
+SPARE_FAULTS += spare_used_unlisted
+endif
+spare_used_unlisted_EXPECT := ^FAIL  gate_outputs: 1 unused gate outputs loaded
 
 .PHONY: spare-faults
 spare-faults: $(addprefix spare-fault-,$(SPARE_FAULTS))
@@ -129,6 +140,22 @@ spare-fault-%:
 	  echo "CAUGHT $*: $$(grep -m1 -E '$($*_EXPECT)' $(SPARE_FAULT_DIR)/$*/check.log)"; \
 	else \
 	  echo "MISSED $*: check-spares failed without '$($*_EXPECT)' (see $(SPARE_FAULT_DIR)/$*)"; exit 1; \
+	fi
+
+# the layout as it is, with one used gate's spare and connect lines taken off its list
+spare-fault-spare_used_unlisted:
+	@mkdir -p $(SPARE_FAULT_DIR)/spare_used_unlisted
+	@tclsh tests/cases/faults/spare_used_unlisted.tcl $(SPARE_CONNECTIONS) $(SPARE_FAULT_DIR)/spare_used_unlisted/connections.txt \
+	  > $(SPARE_FAULT_DIR)/spare_used_unlisted/edit.log 2>&1 \
+	  || { tail -n 5 $(SPARE_FAULT_DIR)/spare_used_unlisted/edit.log; echo "MISSED spare_used_unlisted: the bad input was not built"; exit 1; }
+	@if $(MAKE) --no-print-directory check-spares SPARE_CONNECTIONS=$(SPARE_FAULT_DIR)/spare_used_unlisted/connections.txt \
+	  SPARE_LOG=$(SPARE_FAULT_DIR)/spare_used_unlisted/check.log > /dev/null 2>&1; then \
+	  echo "MISSED spare_used_unlisted: check-spares passed"; exit 1; \
+	elif grep -qE '$(spare_used_unlisted_EXPECT)' $(SPARE_FAULT_DIR)/spare_used_unlisted/check.log \
+	  && tail -n 1 $(SPARE_FAULT_DIR)/spare_used_unlisted/check.log | grep -qE '^check_spares: .*, [1-9][0-9]* failed'; then \
+	  echo "CAUGHT spare_used_unlisted: $$(grep -m1 -E '$(spare_used_unlisted_EXPECT)' $(SPARE_FAULT_DIR)/spare_used_unlisted/check.log)"; \
+	else \
+	  echo "MISSED spare_used_unlisted: check-spares failed without '$(spare_used_unlisted_EXPECT)' (see $(SPARE_FAULT_DIR)/spare_used_unlisted)"; exit 1; \
 	fi
 
 # the integration notes' table of spare groups, from the final layout
