@@ -135,6 +135,23 @@ for config in cpr16_1200 cpr16_1200_spare; do
   fi
 done
 
+# release 1.5's sources: ECO 2's patch after ECO 1's on a copy, the patched
+# bench with its coverage, the resynthesized netlist proved equal to the
+# patched RTL, and its constraints judged on that netlist. The change itself
+# needs release 1.4's routed database, which CI does not build, so its
+# mapping, reach and edit check run on the spare level's placed database.
+eco2_sources() {
+  make eco-source CONFIG=cpr16_1200_eco2 && signoff run signoff/cpr16_1200_eco2.toml --only design,bench,coverage -j "${THREADS:-8}" --out build/cpr16_1200_eco2/signoff-ci
+}
+step cpr16_1200_eco2-sources eco2_sources
+step cpr16_1200_eco2-synth make synth CONFIG=cpr16_1200_eco2
+step cpr16_1200_eco2-equivalence make equivalence CONFIG=cpr16_1200_eco2
+step cpr16_1200_eco2-signoff-early early_signoff cpr16_1200_eco2 build/cpr16_1200_eco2/synth/cpr16.v
+eco2_edit() {
+  needs build/cpr16_1200_spare/flow/4_global_place.v build/cpr16_1200_spare/flow/4_global_place.def && make eco-edit CONFIG=cpr16_1200_eco2
+}
+step cpr16_1200_eco2-edit eco2_edit
+
 # for each configuration, the own checks' bad inputs on its placed design,
 # and four-state runs of the bench and scan shift through every chain, each
 # also seen to fail on its bad input
