@@ -161,4 +161,4 @@ spare-fault-spare_used_unlisted:
 # the integration notes' table of spare groups, from the final layout
 .PHONY: spare-table
 spare-table:
-	@python3 scripts/spare_groups.py $(FLOW_BUILD)/final.def doc/spare_groups.rst
+	@python3 scripts/spare_groups.py $(FLOW_BUILD)/final.def doc/spare_groups.rst $(SPARE_CONNECTIONS)
