@@ -10,7 +10,7 @@ read_sdc $::env(SDC)
 set_parasitic_model
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-file delete $report_dir/eco2.figures $report_dir/final.figures
+file delete $report_dir/eco2.figures $report_dir/eco2_global_route.figures $report_dir/final.figures
 
 set block [ord::get_db_block]
 
