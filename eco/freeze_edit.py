@@ -413,6 +413,19 @@ def main():
                 drive = re.search(r"x(\d+)", start.instances[driver_name][0].split("_")[0])
                 fixed_weight[source] = min(4.5, 1.5 / (int(drive.group(1)) if drive else 0.33))
 
+    # Wires on the paths with the least slack count more: the new flop's
+    # output, which also drives its scan link and leads to the frequency
+    # enable, the old data and the term into each read-back gate, and the
+    # wires from the read-back gates and the enable's NOR2 to their loads.
+    def critical(source, sink):
+        if source == "freeze_n":
+            return 3.0
+        if re.fullmatch(r"readback\d", sink) and re.fullmatch(r"(old|term)\d_n", source):
+            return 3.0
+        if source in ("go",) or re.fullmatch(r"readback\d", source):
+            return 2.0
+        return 1.0
+
     def cost(place):
         total = 0.0
         for name, kind, sources, _ in gates:
@@ -424,10 +437,10 @@ def main():
                 else:
                     sx, sy = fixed[source]
                     weight = fixed_weight[source]
-                total += weight * (abs(sx - x) + abs(sy - y))
+                total += critical(source, name) * weight * (abs(sx - x) + abs(sy - y))
             for load, _ in loads[name]:
                 lx, ly = centre(load)
-                total += weights[kind] * (abs(lx - x) + abs(ly - y))
+                total += critical(name, load) * weights[kind] * (abs(lx - x) + abs(ly - y))
         return total
 
     def partial_cost(place, name):
@@ -440,48 +453,63 @@ def main():
                     if source in gate_names:
                         if source in place:
                             sx, sy = place[source]
-                            total += weights[gate_kind[source]] * (abs(sx - x) + abs(sy - y))
+                            total += critical(source, name) * weights[gate_kind[source]] * (abs(sx - x) + abs(sy - y))
                     else:
                         sx, sy = fixed[source]
-                        total += fixed_weight[source] * (abs(sx - x) + abs(sy - y))
+                        total += critical(source, name) * fixed_weight[source] * (abs(sx - x) + abs(sy - y))
                 for load, _ in loads[name]:
                     lx, ly = centre(load)
-                    total += weights[kind] * (abs(lx - x) + abs(ly - y))
+                    total += critical(name, load) * weights[kind] * (abs(lx - x) + abs(ly - y))
             elif name in sources and gate in place:
                 gx, gy = place[gate]
-                total += weights[kind] * (abs(gx - x) + abs(gy - y))
+                total += critical(name, gate) * weights[kind] * (abs(gx - x) + abs(gy - y))
         return total
 
     candidates = {kind: sorted(group for group, members in groups.items()
                                if sum(1 for cell_kind in members.values() if cell_kind == KINDS[kind]) >= (1 if kind in SINGLE else 2))
                   for kind in KINDS}
     # The gates take groups in order of how little slack their paths have:
-    # the read-back bits first, whose old data already arrives late, then
-    # the gates before them, the freeze bit's next state, the enables, and
-    # last the read strobe's gates, whose paths start earliest.
-    order = ["readback", "old", "term", "freeze_next", "keep", "write", "value2", "theta_enable", "go",
-             "readable", "read_freeze", "freeze"]
-    ranked = sorted(gates, key=lambda gate: (next(index for index, prefix in enumerate(order) if gate[0].startswith(prefix)),
+    # the read-back bits first, whose old data already arrives late, then the
+    # NOR2 that drives the frequency enable, each slot's term, the freeze
+    # bit's next state, the phase enable, and last the read strobe's gates
+    # and the state bit's inverter, whose paths start earliest.
+    order = [r"readback\d", r"old\d_n", "go", r"term\d_n", r"term\d", "freeze_next", "keep", "keep_n", "write_n",
+             "value2", "theta_enable", "theta_enable_n", "readable_n", "read_freeze", "freeze"]
+    ranked = sorted(gates, key=lambda gate: (next(index for index, pattern in enumerate(order) if re.fullmatch(pattern, gate[0])),
                                              [g[0] for g in gates].index(gate[0])))
     group_of = {}
     place = {}
     occupied = set()
+    # A NOR2xp33 drives only the inverter beside it: each such pair takes
+    # one group, where both its kinds are free.
+    partner = {}
+    for name, kind, sources, _ in gates:
+        if kind == "INV" and len(sources) == 1 and gate_kind.get(sources[0]) == "NOR2" \
+                and sum(1 for _, _, other, _ in gates if sources[0] in other) == 1 and not loads[sources[0]]:
+            partner[name] = sources[0]
+            partner[sources[0]] = name
     for name, kind, sources, _ in ranked:
+        if name in place:
+            continue
+        members = [name] + ([partner[name]] if name in partner and partner[name] not in place else [])
         best = None
         for group in candidates[kind]:
-            if (group, kind) in occupied:
+            if any((group, gate_kind[member]) in occupied or group not in candidates[gate_kind[member]] for member in members):
                 continue
             trial = dict(place)
-            trial[name] = group_centres[group]
-            distance = partial_cost(trial, name)
+            for member in members:
+                trial[member] = group_centres[group]
+            distance = sum(partial_cost(trial, member) for member in members)
             if best is None or distance < best[0]:
                 best = (distance, group)
         if best is None:
-            sys.exit(f"no group has a free {kind} for {name}")
-        group_of[name] = best[1]
-        place[name] = group_centres[best[1]]
-        occupied.add((best[1], kind))
+            sys.exit(f"no group has a free {' and '.join(gate_kind[member] for member in members)} for {' and '.join(members)}")
+        for member in members:
+            group_of[member] = best[1]
+            place[member] = group_centres[best[1]]
+            occupied.add((best[1], gate_kind[member]))
     current = cost(place)
+
     used = {}
     for name, kind, _, _ in gates:
         group = group_of[name]

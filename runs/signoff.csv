@@ -55,14 +55,14 @@ cpr16_1200_eco2,core_area_um2,24710.2
 cpr16_1200_eco2,die_area_um2,25057.9
 cpr16_1200_eco2,excepted_endpoints,30
 cpr16_1200_eco2,exceptions,8
-cpr16_1200_eco2,hold_slack_ns,0.005364
+cpr16_1200_eco2,hold_slack_ns,0.005366
 cpr16_1200_eco2,max_delays_ns,0.833
 cpr16_1200_eco2,period_ns,0.833
 cpr16_1200_eco2,power_mw,118.769
 cpr16_1200_eco2,setup_slack_ns,0.020216
 cpr16_1200_eco2,synth_cells,60154
 cpr16_1200_eco2,timed_endpoints,45421
-cpr16_1200_eco2,wire_length_um,322989
+cpr16_1200_eco2,wire_length_um,322833
 cpr16_1200_spare,bench_cycles,11620
 cpr16_1200_spare,bench_latency_cycles,16
 cpr16_1200_spare,bench_throughput_pct,100

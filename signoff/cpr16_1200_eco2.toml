@@ -48,11 +48,11 @@ max = 0
 # the frequency enable's driver takes the freeze on its inverted-hold input,
 # the four read-back bits leave their old data nets, and the operands that
 # now also feed a spare); 15 tie nets of the used groups, whose spare inputs
-# left them; and 4 nets whose pins are unchanged and whose wires the router
+# left them; and 3 nets whose pins are unchanged and whose wires the router
 # moved beside a changed net. No net was split or lengthened for hold.
 [[goal]]
 figure = "nets_rerouted"
-max = 67
+max = 66
 
 [[mode]]
 name = "func"
