@@ -18,6 +18,11 @@ the requirements, the plan with its spare-cell section, the earlier cases,
 the sign-off command's notes on logic checks, ECOs and ASAP7, the flow
 scripts and release 1.3's final layout, with the group sizes, site distances
 and stage order computed again, added cases 31 to 34.
+A review of ECO 2, the frequency freeze of release 1.5 made in the metal
+layers from those spare cells, from the requirements, the plan with its
+ECO 2 section and the sign-off command's notes on the frozen, equivalence,
+bench, coverage and mutant checks, with the freeze's function, reset, scan,
+timing and the spare reach worked through, added cases 35 to 38.
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it. The runs are those of the testbench (tb/cpr_tb.sv), which
 compares every output with the reference model in every cycle, unless
@@ -202,3 +207,23 @@ another check is named.
      - low
      - The tie and unloaded-output items apply to gates and tie cells. Flops are checked for D on the tie-low net, scan enable from ``scan_en`` and a place on a chain, and for a leaf net on the tree and final layouts only.
      - the spare check passing on the placed layout (13 items, ``leaf`` skipped) and on the tree and final layouts (14 items), and failing on its two bad inputs, a group taken out and a floating gate input, on the placed and final layouts (``make spare-faults``, run spare-1)
+   * - 35
+     - Six of a group's ten kinds of gate and flop occur once (BUF, AND2, OR2, AOI22, OAI22, XOR2), so a group that gives one up no longer keeps a free cell of every kind. Taking the nearest free AND2 and OR2 for each of the four answer slots and the enable empties three array corners around the register file besides its own group, and a cell at (90, 60) um is then 30 um from the nearest complete group (40 um if four neighbouring groups drop), against 25 um.
+     - high
+     - The logic is mapped onto NAND2, NOR2 and INV, which a group holds twice, with at most one cell of a kind from a group. The one AND2 and OR2, for the phase enable, come from group 5_3 beside the phase registers, because the smallest gates missed setup at SS on the loop clear's path. The edit computes the reach over the groups that keep a free cell of every kind and refuses a mapping beyond 25 um (specification, Frequency freeze (ECO 2), Netlist edit).
+     - the edit's own figure, 21.3 um over the 65 of 66 groups that keep a free cell of every kind, with group 5_3 the one left incomplete (run eco-2), and the spare check's ``reach`` item on the changed layout, 21.3 um over the same 65 groups (release build of release 1.5)
+   * - 36
+     - Release 1.4 sets dont_touch on every spare gate, tie cell and tie net, and the database refuses to connect or disconnect a pin of a dont_touch cell or net, so the first rewiring of a spare gate stops the edit. A hold fix with a spare buffer meets the same refusal.
+     - medium
+     - The layout stage lifts dont_touch on exactly the used cells and their groups' tie nets, makes the connections and sets it again. The spare check expects the used gates to keep it.
+     - the stage's figure, 40 objects lifted and set again (the 24 used gates and the 16 tie nets of their 8 groups, run eco-2), and the spare check's ``dont_touch`` item on the changed layout, no gate or tie cell without dont_touch with the 24 used gates among those judged (release build of release 1.5)
+   * - 37
+     - A goal on nets rerouted counted from the logic alone fails. Moving a gate input or a flop's D off its group's tie net reroutes that tie net too, so every used group adds its tie-low net, its tie-high net or both, and a hold fix by a longer route or a spare buffer adds or splits more.
+     - medium
+     - ``nets_rerouted`` is bounded by the count of the connection list that the stage writes after its hold reads, tie nets and nets split or lengthened for hold included, with each kind of net and its reason in signoff/cpr16_1200_eco2.toml.
+     - the connection list of run eco-2, 66 nets (24 new, 24 with changed pins, 15 tie nets of the 8 used groups, 3 moved by the router, none for hold), and the goal ``nets_rerouted`` of at most 66, which the level's sign-off runs met with 66 (run eco-2 and the release build)
+   * - 38
+     - The plan let a loop clear leave ``freeze`` as it is, but ``freeze`` is loaded from bit 2 of every write to 0x06, so a clear written alone (0x0002) with ``freeze`` set makes ``f`` track again from 0 in cycle ``a + 4``. A specification and model written to the first rule would disagree with the netlist.
+     - medium
+     - Every write to 0x06 loads ``hold`` from bit 0 and ``freeze`` from bit 2. 0x0006 clears the loop and keeps ``f`` frozen at 0, 0x0002 clears it and releases the freeze, and 0x0007 clears it and holds both (interface, Frequency freeze).
+     - run ``loop`` of the patched testbench: clears of 0x0002, 0x0006 and 0x0007 while frozen, each followed by reads of ``theta``, ``f``, every ``r(k)`` and ``loop_control``, bit-exact against the patched model (sign-off bench of ``cpr16_1200_eco2``, twelve runs passing)

@@ -7,7 +7,10 @@ configurations, ``cpr`` and ``cpr16``. The arithmetic and the cycle-level
 timing behind it are given in the specification. ``N`` is the number of
 subcarriers, 12 in ``cpr`` and 16 in ``cpr16``. The two top modules have the
 same ports and behave alike, and only the widths and values that depend on
-``N`` differ.
+``N`` differ. The releases of ``cpr16`` have the same ports, and their
+registers differ only where a register below names a release: the
+frequency-limit flag from release 1.2, and the frequency freeze of release
+1.5 alone (level ``cpr16_1200_eco2``, in the 1.2 GHz grade).
 
 Ports
 =====
@@ -201,7 +204,7 @@ Registers
      - ``loop_control``
      - read/write
      - 0
-     - hold 0, clear 1 (reads 0)
+     - hold 0, clear 1 (reads 0), ``freeze`` 2 (release 1.5 only)
    * - 0x07
      - ``status``
      - read
@@ -292,6 +295,40 @@ the next read that covers ``status``. A limit in any later cycle, up to and
 including the next covering read's snapshot cycle, is reported by that read.
 No cycle at a limit is lost between a read and its clear.
 
+Frequency freeze
+----------------
+
+Release 1.5 (level ``cpr16_1200_eco2``) has bit 2 of ``loop_control``,
+``freeze``, which keeps ``f`` while ``theta`` goes on tracking. It serves a
+loop whose ``f`` has run to a limit after a large frequency step, where
+``hold`` would stop the phase as well. No other level has the bit, so there
+bit 2 reads 0 and is ignored on write. Release 1.2 (``cpr16_eco1``, 889 ps)
+does not have it.
+
+* Every write to 0x06 loads ``hold`` from bit 0 and ``freeze`` from bit 2. A
+  1 in bit 1 clears the loop in the cycle in which that write takes effect,
+  and is not stored. A write accepted in cycle ``a`` takes effect in cycle
+  ``a + 3``.
+* A read that covers 0x06 returns ``hold`` in bit 0 and ``freeze`` in bit 2
+  as they stand in its snapshot cycle. Bit 1 reads 0.
+* While ``freeze`` is 1 and ``hold`` is 0, ``theta`` takes its usual update,
+  ``theta`` + ``f`` + the ``kp`` term (specification, Loop filter), every
+  ``r(k)`` takes its own, and ``f`` keeps its value.
+* ``hold`` wins. While ``hold`` is 1, ``theta``, ``f`` and every ``r(k)``
+  keep their values whatever ``freeze`` is.
+* A clear zeroes ``theta``, ``f`` and every ``r(k)``. The ``hold`` and
+  ``freeze`` bits written with it take effect with it and act on the
+  updates that follow. So 0x0006 clears the loop and keeps ``f`` frozen at
+  0, 0x0002 clears it and releases the freeze, and 0x0007 clears it and
+  holds both.
+* Reset clears ``freeze``.
+* Bit 0 of ``status`` and ``freq_limit_seen`` keep their rules. An ``f``
+  frozen at a limit is at that limit in every cycle, so the flag is set in
+  every cycle.
+
+The residual trackers, the estimators and the weights do not see
+``freeze``.
+
 Timing
 ======
 
@@ -328,6 +365,18 @@ Requests that meet
      - Every read that covers ``status`` returns bits 0 and 1 set. The read after ``f`` leaves the limit returns bit 1 alone.
    * - Write to ``status``, or loop clear, with the flag set (``cpr16`` from release 1.2)
      - The write is accepted and ignored. The clear zeroes ``f`` and keeps the flag. The next read that covers ``status`` returns bit 1.
+   * - Freeze with hold set (release 1.5, ``cpr16_1200_eco2``)
+     - Hold wins. ``theta``, ``f`` and every ``r(k)`` keep their values, and ``loop_control`` reads 0x0005. A later write of 0x0004 releases hold alone, so ``theta`` and every ``r(k)`` update again from the cycle in which it takes effect while ``f`` keeps its value.
+   * - Loop clear 0x0006 while frozen (release 1.5, ``cpr16_1200_eco2``)
+     - For a data word accepted in cycle ``a``, ``theta``, ``f`` and every ``r(k)`` are 0 in cycle ``a + 3``, and ``freeze`` stays 1. ``f`` stays at 0 while ``theta`` and every ``r(k)`` update from 0, and ``loop_control`` reads 0x0004.
+   * - Loop clear 0x0002 while frozen (release 1.5, ``cpr16_1200_eco2``)
+     - For a data word accepted in cycle ``a``, ``theta``, ``f`` and every ``r(k)`` are 0 in cycle ``a + 3``, and the write loads ``freeze`` with 0. ``f`` tracks again from 0, with its first update in cycle ``a + 4``, and ``loop_control`` reads 0.
+   * - Loop clear 0x0007 while frozen (release 1.5, ``cpr16_1200_eco2``)
+     - For a data word accepted in cycle ``a``, ``theta``, ``f`` and every ``r(k)`` are 0 in cycle ``a + 3``, and ``hold`` and ``freeze`` are 1. The loop stays at 0 until a write releases hold, and ``loop_control`` reads 0x0005.
+   * - Write of ``freeze`` in the cycle of a loop update (release 1.5, ``cpr16_1200_eco2``)
+     - The write takes effect in cycle ``a + 3`` like any write. The update of cycle ``a`` and those of the next two cycles proceed as before the write, and ``f`` keeps its cycle ``a + 3`` value from then on. A write that releases the freeze takes effect in the same way, and ``f`` has its next update in cycle ``a + 4``.
+   * - Freeze with ``f`` at a limit (release 1.5, ``cpr16_1200_eco2``)
+     - While ``f`` stays frozen at the limit, every read that covers ``status`` returns bits 0 and 1 set. After the release, the first read after ``f`` leaves the limit returns bit 1 alone.
    * - Reset in the middle of a packet or an answer
      - The packet and the answer are lost. The first word accepted after reset is a header, so the master must drop its packet and any partial answer.
    * - Reset of the block alone

@@ -8,8 +8,10 @@ to each subcarrier's derotator in every cycle. It is one flat ASAP7 hard macro
 with a single clock, ``core_clk`` on port ``clk``, at 889 ps (1.125 GHz), and
 at 833 ps (1.2 GHz) in the speed grade of release 1.3 (Speed grade at 833 ps).
 Release 1.4 is that grade laid out again with spare cells for changes in the
-metal layers alone (Spare cells (release 1.4)). The chip has one instance. It sits between the subcarrier equalizer lanes on its
-south edge and their derotators on its north edge.
+metal layers alone (Spare cells (release 1.4)), and release 1.5 adds a
+frequency freeze to that layout in its metal layers (Frequency freeze
+(ECO 2)). The chip has one instance. It sits between the subcarrier
+equalizer lanes on its south edge and their derotators on its north edge.
 
 The number of subcarriers is the parameter ``SUBCARRIERS`` (even, 12 to 20),
 written ``N`` where a figure depends on it. One SRAM serves each pair of
@@ -42,10 +44,13 @@ testbench, built in two configurations.
      - 60,593 and 66,722 (run closure-16)
    * - Layout
      - release 1.0, run closure-12
-     - release 1.1, run closure-16; release 1.2, ECO 1 on that layout (run eco-1)
+     - release 1.1, run closure-16; release 1.2, ECO 1 on that layout (run eco-1); at 833 ps, release 1.3 (run closure-1200), release 1.4 with spare cells (run spare-1) and release 1.5, ECO 2 on the layout of release 1.4 (level ``cpr16_1200_eco2``, run eco-2)
    * - Frequency-limit flag (``status`` bit 1)
      - none
      - from release 1.2
+   * - Frequency freeze (``loop_control`` bit 2)
+     - none
+     - release 1.5 only (level ``cpr16_1200_eco2``)
 
 ``cpr`` has 12 subcarriers, chosen after trial synthesis because that count
 comes nearest the specified size of about 50,000 placed cells (the counts are
@@ -1304,6 +1309,403 @@ input of ``spare_4_3_NAND2xp5_0`` left floating, it reads one gate input off
 its tie nets. Both were caught on the placed and the final layouts. The
 sign-off command's structure, equivalence and crossings checks and the scan
 shift through every chain run on the layout with spares.
+
+Frequency freeze (ECO 2)
+========================
+
+Release 1.5 adds bit 2 of ``loop_control``, ``freeze``, to the 1.2 GHz grade.
+While ``freeze`` is 1 and ``hold`` is 0, ``theta`` goes on tracking and ``f``
+keeps its value. Firmware can then keep the frequency estimate while the
+phase still tracks, for instance after a large frequency step has driven
+``f`` to a limit. ``hold`` cannot do this, because it stops both. The
+register, its write and read-back rules and the requests that meet on it are
+in the interface specification (Registers, Frequency freeze). Only level
+``cpr16_1200_eco2`` has the bit. It was added after release 1.4 in the metal
+layers alone, on that release's routed database with its spare cells, so
+every cell of that layout keeps its type and place. Release 1.2 at 889 ps has
+no spare cells and does not get the bit. The figures of this section come
+from run eco-2.
+
+Loop filter
+-----------
+
+``freeze`` acts on the frequency update in the cycle in which ``hold`` acts.
+For the word that left the lines in cycle ``t``, with ``hold`` 0 and no clear
+in cycle ``t + 8``:
+
+.. code-block:: text
+
+   theta(t+9) = (theta(t+8) + f(t+8) + Kp(t)) mod 2**24
+   f(t+9)     = f(t+8)                    if freeze is 1 in cycle t+8
+              = sat(f(t+8) + Ki(t))       otherwise
+
+Hold and clear keep their rules (`Loop hold and clear`_), so hold wins over
+``freeze`` and a clear zeroes ``f`` whatever ``freeze`` is. The bits written
+with a clear take effect with it and act on the updates that follow, so after
+a write of 0x0006 ``f`` stays at 0 and ``theta`` moves by ``Kp`` alone. The residual trackers, the estimators,
+the weights and the epoch count do not see ``freeze``. In the patched RTL
+``freq_q`` loads when ``hold`` and ``freeze`` are both 0, or in reset or a
+clear, and ``theta_q`` keeps its own enable (``hold`` 0, or reset or clear).
+
+Sources
+-------
+
+The frozen RTL, model and testbench stay unchanged, and make still rebuilds
+release 1.4's database from them. The change is a second patch,
+eco/loop_freeze.patch, which make applies after eco/freq_limit_seen.patch to
+the copy under build/cpr16_1200_eco2/src. In that copy ``cpr_registers``
+gains ``freeze_q``, which resets with the other global registers, is loaded
+from bit 2 on every write to 0x06 and is read back in bit 2 of that address.
+``cpr_loop_filter`` gives ``freq_q`` an enable of its own, ``cpr`` carries
+the bit between the two, and the model follows the same rules.
+
+The testbench already has twelve runs, the most that sign-off allows, so the
+patch extends the run ``loop`` (seed 11) with the freeze cases instead of
+adding a run. The run compares every output with the patched model in every
+cycle, and checks ``theta``, ``f``, every ``r(k)``, ``loop_control`` and
+``status`` by its own reads in these cases:
+
+* freeze during traffic with ``f`` away from a limit,
+* freeze with hold, then hold released with ``freeze`` kept,
+* a write of ``freeze`` and one of its release in the cycle of a loop update,
+  four times at random distances, each with ``f`` read in the cycle after
+  the write takes effect,
+* the clears 0x0006, 0x0002 and 0x0007 while frozen,
+* ``loop_control`` read just before and just after each of seven writes, and
+  in every read from 0x03 to 0x06 whose count reaches 0x06,
+* freeze at each limit while the error pulls ``f`` the other way, with
+  ``status`` read while frozen and after the release,
+* reset alone in mid-traffic with ``freeze`` set and a read of
+  ``loop_control`` in cycle 0, and a write of ``freeze`` accepted in cycle 0
+  after a reset with ``hold`` and ``freeze`` set.
+
+The twelve runs pass on the patched copy, and coverage of the patched design
+reaches 512 of 512 lines and 219 of 219 branches (sign-off bench and
+coverage of ``cpr16_1200_eco2``). The sign-off draw of mutants seldom reaches
+so small a change, so no mutant figure is claimed for it.
+
+Netlist edit
+------------
+
+The start is the final database of level ``cpr16_1200_spare``, rebuilt by
+make from the committed files, whose DEF equals release 1.4's (SHA-256
+0334e9a5...). The patched RTL is synthesized with release 1.3's settings.
+That netlist shows the logic to add and is the reference of the edit's check,
+but none of its cells is copied. eco/freeze_edit.py writes the change as a
+small netlist of NAND2, NOR2 and INV gates with one AND2 and one OR2, and
+maps it onto spare cells.
+
+Each operand of the change is a start net found by its function. Every net of
+the start netlist is simulated on 8,192 random values of the registers, macro
+outputs and input ports, and an operand is a net whose value equals its
+definition over the registers, in either polarity: the hold bit, the reset, a
+write to 0x06 and its data bits, the loop clear, the read strobe and the four
+slot decodes of 0x06. Among equal nets the edit takes a gate output before a
+register output or a hold buffer, then the driver with the most drive for each
+load.
+
+The change was planned with the frequency registers taking their update
+enable from one OR2x4 fed by the inverted ``hold``, apart from the phase
+registers. That is not so on release 1.4's database, nor in release 1.3's
+synthesized netlist. The edit finds the enable by its function (``hold`` 0,
+or reset or clear). The OR2x4 ``_108002_`` drives ``_056906_``, an INVx6
+drives its complement ``_056907_``, and an INVx3 added by repair
+(``rebuffer1189``) drives a second copy, ``net1189``. These three nets feed
+both the frequency registers (71 pins, which keep the enable) and the phase
+registers (31 pins, 4 of them on ``_056906_``, 20 on ``_056907_`` and 7 on
+``net1189``). Rewiring the OR2x4's inverted-hold input alone would therefore
+freeze ``theta`` as well. The edit rewires that input to a NOR2 of ``hold``
+and ``freeze``, and moves the 31 phase-register pins to a new phase enable
+(an OR2 of the inverted ``hold`` and the reset-or-clear net) and its
+complement (an AND2 of ``hold`` and the complement of reset-or-clear). So
+``theta`` keeps its old enable, and ``f`` gets (``hold`` 0 and ``freeze``
+0) or reset or clear.
+
+The state bit is spare flop ``spare_6_4_SDFHx1_0`` of group 6_4, the group
+nearest the median of the 127 registers of ``u_regs`` (118.0, 77.9 um). Its
+D takes the next state from five gates: bit 2 of the bus data on a write to
+0x06, 0 in reset, and the bit itself otherwise. Its inverting output QN
+carries the inverted ``freeze`` and keeps the chain link, and a spare INV
+gives ``freeze``. For the read-back, the bit 2 register of each of the four
+answer slots (``read_data_q[2]``, ``[18]``, ``[34]`` and ``[50]``) keeps its
+old data and takes an OR with the AND of its slot's decode of 0x06, a read
+outside reset, and ``freeze``. The read strobe, the reset and ``freeze`` are
+combined once for the four slots. Where the old data net is driven by an
+inverter (slots 0, 1 and 3), the inverter's input serves as the complement.
+
+Of the ten kinds of gate and flop in a group, six occur once (``BUFx2``,
+``AND2x2``, ``OR2x2``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``), and a group
+that gives one of them up no longer keeps a free cell of every kind. The logic
+is therefore mapped onto ``NAND2xp5``, ``NOR2xp33`` and ``INVx1``, which every
+group holds twice, with at most one cell of a kind taken from a group. The
+AND2 and OR2 of the phase enable are the exception. They come from group 5_3
+beside the phase registers, because a chain of the smallest NAND2, NOR2 and
+INV cells missed setup at SS on the loop clear's path.
+
+The gates take their groups one at a time, in a fixed order of how little
+slack their paths have. The four read-back NAND2s, whose old data already
+arrives late, come first, then the inverter of slot 2's old data, the NOR2 of
+the frequency enable, the slot terms, the gates of the state bit's next state
+and the phase enable. The read strobe's NOR2 and NAND2 and the inverter of the
+state bit come last. A ``NOR2xp33`` whose only load is an inverter takes one
+group together with that inverter, where both kinds are free, so each slot's
+term and the keep term sit beside their complements.
+
+Each gate, or such a pair, takes the free group that gives the least weighted
+wire to its drivers and loads. A wire is weighted by its driver, the more the
+weaker it pulls: 3 for a ``NOR2xp33``, 1.5 for a ``NAND2xp5``, 1 for an
+``INVx1``, 0.75 for the AND2 and OR2, and for a start cell 1.5 divided by its
+drive, at most 4.5. The connections with the least slack count more. The
+wires from the new flop's output and those from the old data and the term
+into each read-back gate count three times, and the wires from the frequency
+enable's NOR2 to the OR2x4 and from each read-back gate to its register count
+twice.
+
+Runs of the stage while the mapping was developed for run eco-2 showed the
+phase registers at -9.3 ps with a NAND2 and an INV for the phase enable,
+and the read-back and freeze paths at up to -272 ps where the mapping
+had spread ``NOR2xp33`` cells over long wires. The mapping before the present
+one, whose layout passed the sign-off command, failed the project's own
+loop-register check, which estimates the wires from placement, with
+``freq_q[15]`` at -0.7 ps. The new flop's output drove three far gates, and
+the NOR2 of the frequency enable sat 27 um from its OR2x4. With the present
+order and weights that NOR2 sits in group 5_3 beside the OR2x4, and the check
+reads ``theta_q`` +52.0, ``freq_q`` +84.2 and ``acc_q`` +35.4 ps (run
+eco-2).
+
+Once the gates are placed, the edit computes the reach, the largest distance
+from a standard cell to a group that keeps a free cell of every kind, and refuses a mapping beyond
+25 um. In run eco-2 the reach is 21.3 um over 65 of the 66 groups, the same
+figure as release 1.4's, with group 5_3 the one group left incomplete.
+
+.. list-table:: Spare cells used (run eco-2)
+   :header-rows: 1
+
+   * - Group
+     - Centre (um)
+     - Cells used
+     - Functions
+   * - 4_3
+     - 87.1, 64.1
+     - NOR2xp33, NAND2xp5
+     - bit 2 of the bus data forced to 0 in reset, its load on a write to 0x06 or in reset
+   * - 4_4
+     - 87.1, 84.1
+     - NAND2xp5, NOR2xp33, INVx1
+     - next state of ``freeze``, slot 3's term and its complement
+   * - 5_3
+     - 107.5, 79.2
+     - NOR2xp33, OR2x2, AND2x2, INVx1, NAND2xp5
+     - frequency update (neither ``hold`` nor ``freeze``), phase enable and its complement, complement of the old read-back bit 34, read-back bit 34
+   * - 5_4
+     - 106.3, 84.1
+     - NOR2xp33, INVx1, NAND2xp5
+     - slot 2's term and its complement, read-back bit 50
+   * - 5_5
+     - 106.3, 104.1
+     - INVx1, NOR2xp33, NAND2xp5
+     - ``freeze`` from the flop's QN, a read with ``freeze`` set, and its complement outside reset
+   * - 6_3
+     - 125.6, 64.1
+     - NOR2xp33, INVx1, NAND2xp5
+     - slot 1's term and its complement, read-back bit 18
+   * - 6_4
+     - 117.6, 78.2
+     - SDFHx1, NOR2xp33, INVx1, NAND2xp5
+     - ``freeze`` register, slot 0's term and its complement, read-back bit 2
+   * - 6_5
+     - 125.6, 104.1
+     - NOR2xp33, INVx1
+     - keep a set ``freeze``, and its complement
+
+The edit takes 24 gates and one flop from eight groups. Besides the used
+flop's D it moves 36 start pins onto new nets: the OR2x4's input, the 31
+phase-register pins and the D of the four read-back registers. It writes
+the change for the layout stage as lines of plain words to
+build/cpr16_1200_eco2/flow/eco2_edit.txt, and the operands, enable nets and
+places that it chose to eco2_edit.rpt beside it. Its own check (``--check``)
+applies the edit to the start netlist, simulates it with the spare flop
+standing for ``u_core.u_regs.freeze_q``, and finds it equal to the
+resynthesized patched netlist at all 12,290 endpoints (register inputs,
+clock-gate enables, macro inputs and output ports) on 8,192 random patterns.
+
+Layout
+------
+
+A change in the metal layers adds, removes, moves and resizes no cell, fill
+included. Only wires and vias change. Signals are routed on M2 to M7 with
+pins on M1, so M8, M9, the vias above M7 and the supply grid stay as they
+are. A hold fix, where one is needed, uses spare buffers, inverter pairs or
+a longer route, never a new cell. Run eco-2 needed none.
+
+The used flop keeps its clock leaf net (``clknet_leaf_133_clk``), scan
+enable, scan input and place on its chain, and only its D moves. The chains,
+their lengths and the scan shift are therefore those of release 1.4, and no
+cell of the tree changes.
+
+The change is one make target, ``make eco CONFIG=cpr16_1200_eco2``. It first
+builds release 1.4 to GDS from that release's configuration, and reruns each
+step only when the content of its inputs changes. The steps are:
+
+1. The mapping (eco/freeze_edit.py) and its check (``--check``).
+2. The layout stage (eco/eco2.tcl) on the start database. Spare gates and
+   tie nets carry dont_touch, and the database refuses to rewire a pin of a
+   dont_touch cell or net, so the stage lifts it on exactly the used cells
+   and their groups' tie nets, makes the connections and sets it again. It
+   fails unless every cell keeps its master, place and orientation. Global
+   routing then runs incrementally, and the wires of every net whose pins
+   changed are destroyed and routed again. The router's checker must find
+   no rule violation and no antenna net, and the wires are then extracted.
+3. Hold at FF in modes ``func`` and ``shift``, each read in a session of its
+   own on the extracted wires (eco/eco2_hold.tcl). The step fails under
+   5 ps over the block or at the register ends of the change.
+4. The connection list (eco/connections.py), written from the start and
+   final DEFs.
+
+eco/eco2.mk is read for this level alone.
+
+.. list-table:: Figures of the ECO stage (run eco-2)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Spare cells used
+     - 24 gates and 1 flop in 8 groups
+   * - Start pins moved onto new nets
+     - 36
+   * - Edit check
+     - 12,290 of 12,290 endpoints equal on 8,192 patterns
+   * - Reach over the groups that keep a free cell of every kind
+     - 21.3 um over 65 of 66 groups, group 5_3 incomplete (at most 25 um)
+   * - dont_touch lifted and set again
+     - 40 objects: the 24 used gates and the 16 tie nets of their groups
+   * - Nets whose pins changed, routed again
+     - 63
+   * - Rule violations and antenna nets after routing
+     - 0 and 0
+   * - Hold at FF in modes ``func`` and ``shift``
+     - +6.2 ps over the block and +54.5 ps at the 27 register ends of the change in each mode (at least 5.0 ps)
+   * - Setup at SS after extraction (flow report)
+     - +12.5 ps, at an estimator shadow register, as on release 1.4
+   * - ``theta_q`` and ``freq_q`` setup at SS (flow report)
+     - +49.5 and +77.4 ps, against +51.4 and +77.7 ps in the same report on release 1.4's database (run spare-1)
+   * - Cells, cell area, SLVT share
+     - 69,744, 9,802.3 um2 and 13.1%, as on release 1.4
+
+The flow's own hold report after extraction, on its constraints with
+``scan_en`` free and both corners read together, gives +4.7 ps at the lane
+input ``lane_data[130]``. It gives the same figure at the same end on
+release 1.4's database, where sign-off read +5.5 ps (run spare-1).
+
+Connection list
+---------------
+
+eco/connections.py compares the start and final DEFs net by net, pins and
+wire shapes, and writes build/cpr16_1200_eco2/flow/eco2_connections.txt. The
+list names every spare used with its function and connections, every start
+pin moved, every net whose wires changed with its kind and reason, every
+layer with a changed shape and the edit's reach. The script fails when a
+component was added, removed, moved or changed, or when the special nets
+(the supply grid) differ.
+
+.. list-table:: Nets rerouted by kind (run eco-2)
+   :header-rows: 1
+
+   * - Kind
+     - Nets
+     - Reason
+   * - new
+     - 24
+     - the output net of each used gate
+   * - changed
+     - 24
+     - pins changed: the three enable nets lost the 31 phase-register pins, the inverted ``hold`` left the OR2x4's input, the old read-back data nets lost their registers, and operands, the used flop's QN among them, now also feed a spare
+   * - tie
+     - 15
+     - a used spare's input left its group's tie net (both nets of seven groups, and the tie-low net of group 6_5, whose two used cells sit on it)
+   * - moved
+     - 3
+     - pins unchanged, wires moved by the router beside a changed net
+   * - hold
+     - 0
+     - no net was split or lengthened for hold
+   * - Total
+     - 66
+     -
+
+The changed shapes lie on M1 to M7 and V1 to V6. No shape changed on M8, M9
+or the vias above M7.
+
+Checks
+------
+
+The spare check runs on the final layout with the connection list
+(``make check-spares CONFIG=cpr16_1200_eco2``). It takes the used cells from
+the list and judges them by it. Three items are added and six read as below,
+and the other items are those of release 1.4.
+
+.. list-table:: Items of the spare check on the changed layout
+   :header-rows: 1
+
+   * - Item
+     - Holds when
+   * - ``connections``
+     - every line of the list is read, with at least one spare line and at most one reach line
+   * - ``used_cells``
+     - each listed cell is a spare of its listed group
+   * - ``used_pins``
+     - every signal pin of a used cell is on its listed net, and a used flop's D is off its tie-low net
+   * - ``ties``, ``gate_inputs``, ``gate_outputs``, ``flop_data``
+     - as in release 1.4 for every unused spare, and no tie net drives a pin outside the spares
+   * - ``dont_touch``
+     - every gate and tie cell has dont_touch, the used gates included
+   * - ``reach``
+     - the largest distance from a standard cell's centre to the centre of a group that keeps a free cell of every kind is at most 25 um, with the used spares measured as standard cells
+
+On the final layout of release 1.5 (the layout of run eco-2, rebuilt in the
+release build) the check passed all 17 items: 25 used cells in 8 groups, all
+70 of their signal pins on their listed nets, no unused gate input off its
+tie nets and no unused output loaded, dont_touch on every gate and tie cell
+with the 24 used gates among them, 132 spare flops on their chains and leaf
+nets, and a reach of 21.3 um over 65 of 66 groups, group 5_3 incomplete.
+``make spare-faults`` on this layout adds the bad input
+``spare_used_unlisted``, the connection list with the first used spare gate
+left off, on which the check must fail with one unused gate output loaded
+(Release 1.5, Bad inputs).
+
+Sign-off
+--------
+
+Level ``cpr16_1200_eco2`` (signoff/cpr16_1200_eco2.toml) includes the
+locked limits of ``cpr16_1200`` unchanged, with the same clocks, modes and
+port prefixes, and judges the ECO's netlist and layout with the patched
+sources. Its frozen check takes release 1.4's final DEF as the start and
+keeps ports, pins, pin order, outline, base layers and clock tree, and the
+layers M8, M9, V7, V8 and V9. Its goals belong to the level and are not part
+of the locked limits.
+
+.. list-table:: Goals of ``cpr16_1200_eco2``
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0 each
+     - a change in the metal layers keeps every cell, fill included
+   * - ``nets_rerouted``
+     - at most 66
+     - the count of the connection list, each kind with its reason: 24 new, 24 changed, 15 tie and 3 moved nets, none for hold
+
+Beside the command, ``make signoff`` runs the project's own checks on the
+final layout, among them the scan shift through every chain, the proof of
+the final netlist against the patched RTL (``make equivalence``) and the
+spare check above. The sign-off equivalence pairs the spare flop with
+``u_core.u_regs.freeze_q`` by itself. The project's own proof does not: it
+ends with no answer, the new register and the spare flops without a partner,
+unless the proof's copy of the netlist gives the spare flop the RTL
+register's name. The stage writes that pair to eco2_registers.txt, and the
+proof takes it (tools/README.rst).
 
 Test
 ====
