@@ -303,8 +303,11 @@ Each spare group is one run of 16 RVT cells in one row, 6.264 um long, of two
 ``OR2x2``, an ``OAI22xp5``, two ``NAND2xp5``, an ``AND2x2``, an
 ``AOI22xp5``, an ``XOR2xp5`` and a ``TIEHIx1`` (specification, Spare cells
 (release 1.4), Group). The table gives the lower-left corner of each group
-and the orientation of its row. It is generated from the final DEF by
-scripts/spare_groups.py (``make spare-table CONFIG=cpr16_1200_spare``).
+and the orientation of its row, and its last column names the cells that
+ECO 2 uses in release 1.5 (see `Release 1.5`_). It is generated from release
+1.5's final DEF and the ECO's connection list by scripts/spare_groups.py
+(``make spare-table CONFIG=cpr16_1200_eco2``); the groups' places are those
+of release 1.4.
 
 .. include:: spare_groups.rst
 
@@ -322,6 +325,43 @@ A metal-only change of this base keeps every cell of release 1.4, fill
 included, of the same type in the same place, and changes only wires and
 vias. The change's own sign-off configuration judges this with the frozen
 check, keeping ``base_layers`` with release 1.4's layout as its start.
+
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with ECO 2, the frequency freeze, made in the
+metal layers alone on release 1.4's routed database with its spare cells,
+configuration ``cpr16_1200_eco2``, for the chip's 1.2 GHz grade (run eco-2;
+specification, Frequency freeze (ECO 2)). It adds bit 2 of ``loop_control``,
+``freeze``, which keeps ``f`` while ``theta`` goes on tracking (the interface
+specification, Frequency freeze). Release 1.2 at 889 ps does not have the bit.
+``make handoff CONFIG=cpr16_1200_eco2`` writes its views under
+build/cpr16_1200_eco2/handoff with the same file names as those of release
+1.4. The figures below come from run eco-2 and its views.
+
+.. list-table:: What changes for the chip from release 1.4 to 1.5
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+   * - Ports, pins, pin order, outline, LEF abstract
+     - unchanged: sign-off's frozen check found no change in ports, pins, pin order or outline, and the hand-off check matched all 874 LEF pins to the DEF
+   * - Cells
+     - none added, removed, moved or resized, fill included; 25 spare cells of 8 groups now carry the change (the last column of the table of groups below), and 66 nets were rerouted on M1 to M7
+   * - Layers
+     - M8, M9 and the vias above M7 are unchanged, and so are the supply grid and the feed points under the bumps
+   * - Register map
+     - ``loop_control`` bit 2, ``freeze``, read/write, 0 after reset
+   * - Scan
+     - unchanged: the used spare flop ``spare_6_4_SDFHx1_0`` keeps its place on its chain, which neither grows nor changes its inversion
+   * - Clock
+     - unchanged: no cell of the tree changed, and the latency from ``clk`` is release 1.4's (mean 205.0 ps at SS and 129.0 ps at FF, insertion 248.5 ps and skew 16.8 ps at SS)
+   * - Port timing
+     - the budgets and constraints are release 1.4's. The Liberty models agree with the flat block within 0.53 ps per port group at SS and FF; through the models, lane setup and configuration hold at SS and FF read up to 0.33 ps more slack than flat, as for release 1.4
+   * - Hold kept for the parent
+     - +5.4 ps at FF in both modes, at lane input ``lane_data[130]`` as in release 1.4 (+5.5 ps there)
+   * - Power and static drop at the workload (estimates)
+     - as release 1.4: SS 111.4 mW, 2.52% on VDD (15.9 mV) and 2.23% on VSS; TT 118.77 mW, 2.36% and 2.08%; FF 131.6 mW, 2.43% and 2.12%, each rail's worst point at ``clkbuf_leaf_1_clk`` as in release 1.4 (release build of release 1.5)
 
 Views
 =====

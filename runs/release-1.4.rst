@@ -24,6 +24,9 @@ spare settings in the shared flow settings.
 Targets and results
 ===================
 
+The README's target table gave these figures for release 1.4 until release
+1.5 took its column. Each comes from run spare-1 or from this release build.
+
 .. list-table::
    :header-rows: 1
 

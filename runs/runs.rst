@@ -182,11 +182,22 @@ those figures are estimates.
      - 0 (sign-off drc, 260 of 260 windows over 24 draws)
      - 9,802
      - 69,744
+   * - `eco-2 <eco-2.rst>`_
+     - 16 at 833 ps, spare cells
+     - ECO 2 in the metal layers on spare-1's database: routed GDS, hand-off views, release 1.5
+     - +12.5, sign-off +20.2
+     - 0
+     - +4.7, stage +6.2 per mode, sign-off +5.4
+     - 0
+     - 0 (sign-off drc, 260 of 260 windows over 23 draws)
+     - 9,802
+     - 69,744
 
 The release records, `Release 1.0 <release-1.0.rst>`_ for the layout of
 closure-12, `Release 1.1 <release-1.1.rst>`_ for that of closure-16,
 `Release 1.2 <release-1.2.rst>`_ for that of eco-1, `Release 1.3
-<release-1.3.rst>`_ for that of closure-1200 and `Release 1.4
-<release-1.4.rst>`_ for that of spare-1, hold the release runs,
+<release-1.3.rst>`_ for that of closure-1200, `Release 1.4
+<release-1.4.rst>`_ for that of spare-1 and `Release 1.5 <release-1.5.rst>`_
+for that of eco-2, hold the release runs,
 the views' checksums, the bad inputs run on each released build and, from
 1.1 on, the DRC draws.
