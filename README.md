@@ -8,57 +8,59 @@ weights each subcarrier by its inverse noise variance, tracks the common phase
 error with a second-order loop and a residual tracker per subcarrier, and
 returns a phase to every derotator in every cycle. The chip instantiates
 `cpr16` as release 1.2, which is release 1.1 with ECO 1, the frequency-limit
-flag (`status` bit 1). Its faster speed grade instantiates release 1.3, the
-same function implemented again at 1.2 GHz (833 ps) with the same outline,
-pins and bump sites, and release 1.4 is release 1.3 laid out again with 66
-groups of spare cells, the base for changes in the metal layers alone after
-the next tape-out of that grade.
+flag (`status` bit 1). Its faster speed grade instantiates release 1.5: the
+same function implemented again at 1.2 GHz (833 ps) as release 1.3, laid out
+again with 66 groups of spare cells as release 1.4, and changed in the metal
+layers alone by ECO 2, which adds the frequency freeze (`loop_control` bit 2)
+from those spare cells. The 889 ps release 1.2 has no spare cells and does
+not have the freeze.
 
-![Routed layout of release 1.4](doc/layout-cpr16-1200-spare.png)
+![Routed layout of release 1.5](doc/layout-cpr16-1200-eco2.png)
 
-The routed `cpr16` of release 1.4 (run spare-1), with fill and the supply
-grid hidden. It was drawn by `make picture CONFIG=cpr16_1200_spare` on the
-build of run spare-1, whose final DEF the release build repeated byte for
-byte, and scaled to 800 pixels wide in 128 colours by ImageMagick. Lanes
-enter on the south edge and phases leave on the north edge. Configuration,
-scan and the clock use the east edge, and the four SRAM couples stand near
-the south edge. The spare groups, each one row of cells 6.3 um long, are too
-small to pick out at this scale; the integration notes list their places.
+The routed `cpr16` of release 1.5 (run eco-2), with fill and the supply grid
+hidden. It was drawn by `make picture CONFIG=cpr16_1200_eco2` on the build of
+run eco-2, whose final DEF the release build repeated byte for byte, and
+scaled to 800 pixels wide in 128 colours by ImageMagick. Lanes enter on the
+south edge and phases leave on the north edge. Configuration, scan and the
+clock use the east edge, and the four SRAM couples stand near the south
+edge. Every cell stands where release 1.4 has it; the 66 nets that ECO 2
+rerouted near the centre are too few to pick out at this scale.
 
 ## Targets and results
 
-Releases 1.2 and 1.4 meet every target at sign-off, release 1.4 at 833 ps.
+Releases 1.2 and 1.5 meet every target at sign-off, release 1.5 at 833 ps.
 Where the ECO moved nothing, release 1.2's figure is release 1.1's (run
-closure-16). Release 1.4's figures are those of run spare-1, whose DEF the
-release build repeated byte for byte; their commits are in the releases
-table. Release 1.3's figures are in its release record. Paths through the
-SRAMs, the power and the drop rest on the SRAM's typical-only views and are
-estimates.
+closure-16). Release 1.5's figures are those of run eco-2 and of its release
+build, whose DEF repeated run eco-2's byte for byte; their commits are in the
+releases table. The figures of releases 1.3 and 1.4 are in their release
+records. Paths through the SRAMs, the power and the drop rest on the SRAM's
+typical-only views and are estimates.
 
-| Target | Specified | Release 1.2 | Release 1.4 (833 ps, spare cells) | Run record |
+| Target | Specified | Release 1.2 | Release 1.5 (833 ps, ECO 2 on release 1.4) | Run record |
 |---|---|---|---|---|
-| Core clock | 889 ps, 27 ps setup and 10 ps hold uncertainty, 5% OCV, SS and FF | setup +19.4 ps at SS, hold +5.6 ps at FF in modes func and shift, met at SS, TT and FF | 833 ps (same uncertainty and OCV): setup +20.2 ps at SS, hold +5.5 ps at FF in modes func and shift, met at SS, TT and FF (spare-1) | eco-1, Release 1.2, spare-1 |
-| Hold kept for the parent | 5 ps at FF | +5.6 ps (scan link `u_core.u_norm.error_q[7]` to `u_core.u_norm.error_q[9]`), +22.5 ps at the 7 ends of the edit | +5.5 ps (lane input `lane_data[130]` to `u_core.g_lane[4].u_capture.word_q[2]`); no spare flop's scan link among the five worst ends, all above +6.3 ps (spare-1) | closure-16, eco-1, spare-1 |
-| Scan | 100 MHz shift, eight chains, clock gating | shift mode met; 10,797 flops in chains of 1,349 and 1,350, every bit shifted through; 32 clock gates | shift mode met; 10,929 flops, 132 of them spare, in chains of 1,366 and 1,367, every bit shifted through; 32 clock gates (spare-1) | eco-1, closure-16, spare-1 |
-| Port budgets | lanes 400 ps, phases 445 ps, configuration 490 ps | constrained from the mean clock arrival; port registers within 5.4 ps of it at every corner (limit 44 ps) | lanes and test 375 ps, phases 417 ps, configuration 460 ps; port registers within 7.3 ps of the mean (limit 41.65 ps) (spare-1) | closure-16, spare-1 |
-| Clock insertion and skew from `clk` | at most 350 ps and 80 ps | 231.7 ps and 13.2 ps at SS (sign-off skew 14.4 ps at its worst corner) | 248.5 ps (at an SRAM clock pin) and 16.8 ps at SS (sign-off skew 16.3 ps) (spare-1) | eco-1, closure-16, spare-1 |
-| Clock slew | at most 60 ps at TT | 30.1 ps | 30.1 ps (spare-1) | closure-16, spare-1 |
-| Clock latency from `clk` | to match the lanes' clock latency | mean 195.4 ps at SS and 124.9 ps at FF, to which the chip balances its own tree | mean 205.0 ps at SS and 129.0 ps at FF (spare-1) | closure-16, eco-1, spare-1 |
-| Vt mix | SLVT at most 28% of cells | 23.4% LVT, 66.7% RVT, 9.9% SLVT of 66,737 cells | 26.3% LVT, 60.6% RVT, 13.1% SLVT of 69,744 cells (spare-1) | Release 1.2, spare-1 |
-| Utilization and outline | 48% at the start, 1.5:1 | 48.0% at the floorplan (48.8% routed); core 192.672 x 128.250 um, die 193.752 x 129.330 um (25,058 um2, 1.498:1) | 48.1% at the floorplan as release 1.3, 48.2% placed with the spares (49.3% routed); same core and die (spare-1) | outline-16, closure-16, spare-1 |
-| Pin sides | lanes south in order, phases north, configuration east beside `clk` | met, and unchanged by the ECO | met, the 874 pins equal to release 1.3's in the DEF and LEF (spare-1) | closure-16, Release 1.2, spare-1 |
-| Routing layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 (spare-1) | closure-16, spare-1 |
-| Static IR drop | 3% per rail at SS, 3 mW per SRAM | SS 2.61% VDD (16.4 mV of 0.63 V), 2.63% VSS; TT 2.34%, 2.42%; FF 2.27%, 2.38% | SS 2.52% VDD (15.9 mV), 2.23% VSS; TT 2.36%, 2.08%; FF 2.43%, 2.12%, with M9 straps at 6.0 um a pair (spare-1) | eco-1, Release 1.2, spare-1 |
-| Power at the workload | no limit | 112.95 mW at TT (estimate); SS 105.8 mW, FF 124.9 mW | 118.77 mW at TT (estimate); SS 111.4 mW, FF 131.6 mW (spare-1) | eco-1, spare-1 |
-| Error-to-phase latency | at most 18 cycles beyond the delay | 16 cycles | 16 cycles (spare-1, sign-off bench) | Release 1.2 (sign-off bench), spare-1 |
-| Throughput | one word in and one phase out per subcarrier per cycle | 100% | 100% (spare-1, sign-off bench) | Release 1.2 (sign-off bench), spare-1 |
-| Loop registers | close at 889 ps with no retiming, no load added by the ECO | `theta_q` +25.4 ps, `freq_q` +84.4 ps, `acc_q` +13.7 ps (placement estimate of wires), each bit kept by name, no exception | at 833 ps: `theta_q` +52.3 ps, `freq_q` +84.1 ps, `acc_q` +35.4 ps (placement estimate of wires), each bit kept by name, no exception (spare-1) | eco-1, spare-1 |
-| Cells | about 60,000 synthesized and 65,000 placed; synthesized at most 120,000 | 60,630 synthesized, 66,737 placed | release 1.3's netlist of 60,962 cells; 69,744 placed, 1,056 of them spare (spare-1) | eco-1, spare-1 |
-| Frequency-limit flag | `status` bit 1, set in every cycle at a limit, cleared by a read that covers `status` | run `limit_flag` bit-exact against the patched model, with the eleven released runs; 506 of 506 lines and 216 of 216 branches covered | release 1.3's sources; the twelve runs bit-exact, 506 of 506 lines and 216 of 216 branches covered (spare-1) | eco-1, spare-1 |
-| ECO goals | 15 cells added, none removed, 37 to 40 nets rerouted | 15, 0 and 38; only the flag's flop is a new clock sink | not applicable: a new layout | eco-1, Release 1.2 |
-| Spare cells | groups within 25 um of every standard cell, in the lane band and north band and among the registers of `u_cfg`, `u_regs` and `u_loop`, tied and kept, flops on the tree and the chains | not applicable | 66 groups, 1,056 cells, 111.6 um2; largest distance 21.3 um; the spare check's 14 items passed on the tree and final layouts (spare-1) | spare-1, spare-trial |
-| DRC | no marker beyond a stock block's | none in the 7 windows that the ECO changed, over 2 draws; the other 253 rest on release 1.1's 25 draws | none in all 260 windows over 24 draws (spare-1's build, whose DEF the release build repeated) | Release 1.2, Release 1.1, Release 1.4 |
-| Hand-off views | usable alone at the integrator's | read alone at SS and FF; shipped Liberty models within 4.1 ps of the flat block per port group (0.46 ps as written from commit 6371ec5); 874 LEF pins match the DEF | read alone at SS and FF at 833 ps; Liberty models within 0.53 ps of the flat block per port group; 874 LEF pins match (spare-1) | Release 1.2, spare-1 |
+| Core clock | 889 ps, 27 ps setup and 10 ps hold uncertainty, 5% OCV, SS and FF | setup +19.4 ps at SS, hold +5.6 ps at FF in modes func and shift, met at SS, TT and FF | 833 ps (same uncertainty and OCV): setup +20.2 ps at SS, hold +5.4 ps at FF in modes func and shift, met at SS, TT and FF (eco-2) | eco-1, Release 1.2, eco-2 |
+| Hold kept for the parent | 5 ps at FF | +5.6 ps (scan link `u_core.u_norm.error_q[7]` to `u_core.u_norm.error_q[9]`), +22.5 ps at the 7 ends of the edit | +5.4 ps (lane input `lane_data[130]` to `u_core.g_lane[4].u_capture.word_q[2]`, release 1.4's worst end); +54.5 ps or more at the 27 register ends of the change in the stage's reads at FF (eco-2) | closure-16, eco-1, eco-2 |
+| Scan | 100 MHz shift, eight chains, clock gating | shift mode met; 10,797 flops in chains of 1,349 and 1,350, every bit shifted through; 32 clock gates | shift mode met; 10,929 flops in chains of 1,366 and 1,367 as in release 1.4, every bit shifted through, the freeze register a spare flop in its chain place; 32 clock gates (Release 1.5) | eco-1, closure-16, Release 1.5 |
+| Port budgets | lanes 400 ps, phases 445 ps, configuration 490 ps | constrained from the mean clock arrival; port registers within 5.4 ps of it at every corner (limit 44 ps) | lanes and test 375 ps, phases 417 ps, configuration 460 ps; port registers within 7.3 ps of the mean (limit 41.65 ps) (eco-2) | closure-16, eco-2 |
+| Clock insertion and skew from `clk` | at most 350 ps and 80 ps | 231.7 ps and 13.2 ps at SS (sign-off skew 14.4 ps at its worst corner) | 248.5 ps (at an SRAM clock pin) and 16.8 ps at SS (sign-off skew 16.3 ps), the tree of release 1.4 (Release 1.5) | eco-1, closure-16, Release 1.5 |
+| Clock slew | at most 60 ps at TT | 30.1 ps | 30.1 ps (eco-2) | closure-16, eco-2 |
+| Clock latency from `clk` | to match the lanes' clock latency | mean 195.4 ps at SS and 124.9 ps at FF, to which the chip balances its own tree | mean 205.0 ps at SS and 129.0 ps at FF, as release 1.4 (Release 1.5) | closure-16, eco-1, Release 1.5 |
+| Vt mix | SLVT at most 28% of cells | 23.4% LVT, 66.7% RVT, 9.9% SLVT of 66,737 cells | 26.3% LVT, 60.6% RVT, 13.1% SLVT of 69,744 cells, every cell release 1.4's (eco-2) | Release 1.2, eco-2 |
+| Utilization and outline | 48% at the start, 1.5:1 | 48.0% at the floorplan (48.8% routed); core 192.672 x 128.250 um, die 193.752 x 129.330 um (25,058 um2, 1.498:1) | release 1.4's cells in release 1.4's places, 49.3% routed; same core and die (eco-2) | outline-16, closure-16, eco-2 |
+| Pin sides | lanes south in order, phases north, configuration east beside `clk` | met, and unchanged by the ECO | met, the 874 pins unchanged by the change (eco-2) | closure-16, Release 1.2, eco-2 |
+| Routing layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7; the change's shapes on M1 to M7 and V1 to V6, M8, M9 and the vias above M7 unchanged (eco-2) | closure-16, eco-2 |
+| Static IR drop | 3% per rail at SS, 3 mW per SRAM | SS 2.61% VDD (16.4 mV of 0.63 V), 2.63% VSS; TT 2.34%, 2.42%; FF 2.27%, 2.38% | SS 2.52% VDD (15.9 mV), 2.23% VSS; TT 2.36%, 2.08%; FF 2.43%, 2.12%, as release 1.4 (eco-2, Release 1.5) | eco-1, Release 1.2, Release 1.5 |
+| Power at the workload | no limit | 112.95 mW at TT (estimate); SS 105.8 mW, FF 124.9 mW | 118.77 mW at TT (estimate); SS 111.4 mW, FF 131.6 mW, as release 1.4 (eco-2, Release 1.5) | eco-1, Release 1.5 |
+| Error-to-phase latency | at most 18 cycles beyond the delay | 16 cycles | 16 cycles (eco-2, sign-off bench) | Release 1.2 (sign-off bench), eco-2 |
+| Throughput | one word in and one phase out per subcarrier per cycle | 100% | 100% (eco-2, sign-off bench) | Release 1.2 (sign-off bench), eco-2 |
+| Loop registers | close at 889 ps with no retiming, no load added by the ECO | `theta_q` +25.4 ps, `freq_q` +84.4 ps, `acc_q` +13.7 ps (placement estimate of wires), each bit kept by name, no exception | at 833 ps: `theta_q` +52.0 ps, `freq_q` +84.2 ps, `acc_q` +35.4 ps (placement estimate of wires), each bit kept by name, no exception (eco-2) | eco-1, eco-2 |
+| Cells | about 60,000 synthesized and 65,000 placed; synthesized at most 120,000 | 60,630 synthesized, 66,737 placed | release 1.4's 69,744 placed cells, 25 of its 1,056 spares now in use; the patched RTL resynthesized for the proofs, 60,154 cells (eco-2) | eco-1, eco-2 |
+| Frequency-limit flag | `status` bit 1, set in every cycle at a limit, cleared by a read that covers `status` | run `limit_flag` bit-exact against the patched model, with the eleven released runs; 506 of 506 lines and 216 of 216 branches covered | kept; the twelve runs bit-exact on both patches, 512 of 512 lines and 219 of 219 branches covered (eco-2) | eco-1, eco-2 |
+| Frequency freeze | `loop_control` bit 2: f kept while theta tracks, loaded with hold by every write to 0x06, hold wins, cleared by reset | not present | the run `loop` bit-exact against the patched model with the freeze cases; the edit equal to the resynthesized netlist at 12,290 of 12,290 endpoints; sign-off equivalence over 10,918 registers, the own proof with the spare flop named as the RTL register (eco-2, Release 1.5) | eco-2, Release 1.5 |
+| ECO goals | ECO 1: 15 cells added, none removed, 37 to 40 nets rerouted; ECO 2: no cell added, removed, moved or resized, nets rerouted within its connection list | 15, 0 and 38; only the flag's flop is a new clock sink | in the metal layers alone: 0 cells added, removed, moved or resized, 66 nets rerouted against the connection list's 66 (eco-2) | eco-1, Release 1.2, eco-2 |
+| Spare cells | groups within 25 um of every standard cell, in the lane band and north band and among the registers of `u_cfg`, `u_regs` and `u_loop`, tied and kept, flops on the tree and the chains | not applicable | 25 cells of 8 groups used, at most one NAND2, NOR2 and INV from a group and an AND2 and OR2 from group 5_3; largest distance to a group that keeps a free cell of every kind 21.3 um over 65 of 66; the spare check's 17 items passed with the connection list (eco-2, Release 1.5) | spare-1, eco-2 |
+| DRC | no marker beyond a stock block's | none in the 7 windows that the ECO changed, over 2 draws; the other 253 rest on release 1.1's 25 draws | none in all 260 windows over 23 draws on the changed layout, the 31 windows that the change touched among them (eco-2's build, whose DEF the release build repeated) | Release 1.2, Release 1.1, Release 1.5 |
+| Hand-off views | usable alone at the integrator's | read alone at SS and FF; shipped Liberty models within 4.1 ps of the flat block per port group (0.46 ps as written from commit 6371ec5); 874 LEF pins match the DEF | read alone at SS and FF at 833 ps; Liberty models within 0.53 ps of the flat block per port group; 874 LEF pins match, the LEF equal to release 1.4's (Release 1.5) | Release 1.2, Release 1.5 |
 
 ## Releases
 
@@ -69,18 +71,22 @@ estimates.
 | 1.2 | `cpr16_eco1`, release 1.1 with ECO 1 | `SIGNOFF PASS cpr16_eco1: 30 passed` | 43baa72 | bd5b932 | d16c78ee... | Release 1.2, eco-1 |
 | 1.3 | `cpr16_1200`, `cpr16` at 833 ps | `SIGNOFF PASS cpr16_1200: 29 passed` | 75a8da0 | 49c6898 | 01782809... | Release 1.3, closure-1200, pass-1200, trial-1200 |
 | 1.4 | `cpr16_1200_spare`, release 1.3 with 66 spare groups | `SIGNOFF PASS cpr16_1200_spare: 29 passed` | c0c292f | ccb14a0 | 0334e9a5... | Release 1.4, spare-1, spare-trial |
+| 1.5 | `cpr16_1200_eco2`, release 1.4 with ECO 2 in the metal layers | `SIGNOFF PASS cpr16_1200_eco2: 30 passed` | e887085 | ce3b7c5 | 4967ddcc... | Release 1.5, eco-2 |
 
 Each release was built by `make signoff` from a fresh clone with an empty
 build folder and passed the sign-off command's release run on the same
 layout. On the clone of release 1.4, `make gds` for `cpr`, `cpr16`,
 `cpr16_eco1` and `cpr16_1200` also rebuilt the DEFs of releases 1.0 to 1.3
-byte for byte. What was closed and what stays open for releases 1.0, 1.1
-and 1.3 is in their release records. `make handoff CONFIG=cpr16_eco1` writes the views of release 1.2
+byte for byte, and from a clone of release 1.5's tree `make gds` rebuilt
+those of releases 1.0 to 1.3 again and `make signoff CONFIG=cpr16_1200_eco2`
+that of release 1.4. What was closed and what stays open for releases 1.0,
+1.1, 1.3 and 1.4 is in their release records. `make handoff CONFIG=cpr16_eco1` writes the views of release 1.2
 (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) under
 build/cpr16_eco1/handoff, `make handoff CONFIG=cpr16_1200` those of release
 1.3 under build/cpr16_1200/handoff, and `make handoff
 CONFIG=cpr16_1200_spare` those of release 1.4 under
-build/cpr16_1200_spare/handoff.
+build/cpr16_1200_spare/handoff, and `make handoff CONFIG=cpr16_1200_eco2`
+those of release 1.5 under build/cpr16_1200_eco2/handoff.
 
 ## Open for release 1.2
 
@@ -110,34 +116,38 @@ build/cpr16_1200_spare/handoff.
 - The nearest two bumps are 17.4 um apart, and the chip must run the drop
   again on its own bump map.
 
-## Open for release 1.4
+## Open for release 1.5
 
-- Hold at FF has +5.5 ps against the 5 ps kept for the parent, on a lane
-  input, and the block has not been timed flat in a parent.
-- The spare groups are placed, tied and checked, and no metal-only change has
-  used one yet. Such a change keeps every cell of release 1.4 in its place
-  and is judged as `base_layers` in its own sign-off configuration. The use
-  of this layout at 889 ps is not claimed without a sign-off run at 889 ps.
-- A unit's region is taken as the middle 80% of its registers in x and y,
-  which stands in for the unit's placement region.
+- Hold at FF has +5.4 ps against the 5 ps kept for the parent, on the lane
+  input where release 1.4 has +5.5 ps, and the block has not been timed flat
+  in a parent.
+- The change has no mutant figure, since sign-off's draw of 30 mutants does
+  not reach it. It rests on the run `loop`, on coverage, on the edit's own
+  check of 8,192 patterns and on the equivalence proofs.
+- The project's own equivalence proof needs the used spare flop named as the
+  RTL register in the proof's copy of the netlist (tools/); without the name
+  it gives no answer. Sign-off's equivalence pairs them by itself.
+- The plan's frequency enable apart from the phase registers does not exist
+  in the netlist: its three nets also feed 31 pins of the phase registers,
+  which moved to an AND2 and OR2 of group 5_3, a kind that a group holds
+  once. The reach stays 21.3 um over the 65 groups that keep a free cell of
+  every kind.
+- The mapping's order and weights were found by trials on this layout (run
+  eco-2); hold repair with spare cells has not run, since no end needed it.
+- The slowest edge in the block is a spare gate's input at 279 ps at SS
+  against the 320 ps limit, where the read strobe's NAND2xp5 drives four
+  slots.
+- The drc check does not judge markers in the 13 rules that stock blocks also
+  break (21,727 in the whole run's draw).
 - Power and drop rest on the SRAM's typical-only views and on the bump sites
-  of `cpr16` (feed points checked on this layout by `make power-sources`);
-  the nearest two bumps are 16.8 um apart, and the chip must run the drop
-  again on its own bump map.
-- The netlist is release 1.3's, synthesized with bounds of 790 ps on the
-  `theta_q` and `acc_q` sums beside the released 889 ps constraints.
-- Through the Liberty models, configuration hold at SS and FF and lane setup
-  at SS and FF read up to 0.33 ps more slack than the flat block.
-- Sign-off's RTL comparison rests on 20,000 random cycles for 1,634 of 33,990
-  compare points, and mutant number 16 survives, as for release 1.3. The
-  spare flops have no RTL counterpart; equivalence holds `scan_en` at 0, and
-  only the scan shift reaches them.
-- The drc check's unjudged markers come to 21,712 in 13 stock rules in the
-  whole run's draw. The 13th, LIG.LISD.S.7, is new against release 1.3: the
-  flow's deck marks it 4 times inside each of the kit's TIELO and TIEHI
-  cells, and each spare group has one of each.
-- Scan capture, the trunk spacing and the bad inputs that run only in `make
-  faults` stand as for release 1.2.
+  of `cpr16`; the chip must run the drop again on its own bump map.
+- Through the Liberty models, configuration hold and lane setup read up to
+  0.33 ps more slack than the flat block.
+- Sign-off's RTL comparison rests on 20,000 random cycles for 1,635 of 33,992
+  compare points, and mutant number 16 survives, as for release 1.4.
+- Release 1.4's open items are in its release record; scan capture, the
+  trunk spacing and the bad inputs that run only in `make faults` stand as
+  for release 1.2.
 
 ## Building and testing
 
@@ -146,9 +156,10 @@ OpenROAD, OpenSTA, KLayout, Verilator, the sign-off command `signoff`, and the
 tools for synthesis, the router, the simulator and equivalence, whose versions
 and steps are in [tools/README.rst](tools/README.rst). Only `SIGNOFF PASS`
 from `signoff` counts as signed off. Targets serve `cpr` unless `CONFIG` names
-`cpr16`, `cpr16_eco1`, `cpr16_1200` or `cpr16_1200_spare`, each built under
-build/CONFIG. `cpr16_1200_spare` shares the patched sources and the netlist of
-`cpr16_1200` under build/cpr16_1200.
+`cpr16`, `cpr16_eco1`, `cpr16_1200`, `cpr16_1200_spare` or `cpr16_1200_eco2`,
+each built under build/CONFIG. `cpr16_1200_spare` shares the patched sources
+and the netlist of `cpr16_1200` under build/cpr16_1200, and `cpr16_1200_eco2`
+starts from the final database of `cpr16_1200_spare`.
 
 | Command | What it does |
 |---|---|
@@ -156,20 +167,27 @@ build/CONFIG. `cpr16_1200_spare` shares the patched sources and the netlist of
 | `make synth` | synthesis of the configuration's RTL |
 | `make place`, `cts`, `route`, `final`, `gds` | the layout, one stage after another |
 | `make eco` (`CONFIG=cpr16_eco1`) | ECO 1 on the routed database of release 1.1 |
+| `make eco` (`CONFIG=cpr16_1200_eco2`) | ECO 2 in the metal layers on the routed database of release 1.4: the mapping onto spare cells and its check, the layout stage, hold at FF per mode and the connection list |
+| `make eco-edit` (`CONFIG=cpr16_1200_eco2`) | the mapping and its check alone, on release 1.4's placed database (`EDIT_START`), as CI runs it |
 | `make handoff`, `handoff-check` | the hand-off views and their check |
 | `make signoff` | the whole flow from the committed files to GDS and views, the sign-off command and every own check |
 | `make release` | the sign-off command's release run on the layout that `make signoff` left |
 | `make own-checks`, `faults` | the checks that the sign-off command does not make (scan shift, four-state, floorplan, clock tree and latency, trunk spacing, Vt mix, loop registers, hand-off views, worst paths, and spare cells where the level has them), and their bad inputs |
-| `make check-spares`, `spare-faults`, `spare-table` (`CONFIG=cpr16_1200_spare`) | the spare check on a stage's database (`SPARE_STAGE=4_global_place`, `6_cts` or `final`), its two bad inputs, and the integration notes' table of groups |
+| `make check-spares`, `spare-faults`, `spare-table` (`CONFIG=cpr16_1200_spare` or `cpr16_1200_eco2`) | the spare check on a stage's database (`SPARE_STAGE=4_global_place`, `6_cts` or `final`; with ECO 2's connection list on its final layout), its bad inputs, and the integration notes' table of groups |
 | `make picture` | the layout picture |
 
-On a fresh clone of commit 00ec2cd with an empty HOME, `.ci/run` ended on
-`34 passed, 0 failed` in 18 minutes: the sources, bench, coverage and mutants
-of each configuration, the flow through global placement with its
-equivalence proof, early sign-off run and floorplan check for `cpr`, `cpr16`,
-`cpr16_1200` and `cpr16_1200_spare`, the early run of `cpr16_eco1` on its
-synthesized netlist, the spare check with its two bad inputs, and the own
-checks' bad inputs, four-state runs and scan shift of `cpr` and `cpr16`.
+On a fresh clone of commit 81ff802 with an empty HOME, `.ci/run` ended on
+`39 passed, 0 failed` in 25 minutes (beside other runs on the same machine):
+the sources, bench, coverage and mutants of each configuration, the flow
+through global placement with its equivalence proof, early sign-off run and
+floorplan check for `cpr`, `cpr16`, `cpr16_1200` and `cpr16_1200_spare`, the
+early runs of `cpr16_eco1` and `cpr16_1200_eco2` on their synthesized
+netlists with the latter's equivalence proof, the spare check with its two
+bad inputs, ECO 2's mapping, reach and edit check on the placed database of
+`cpr16_1200_spare`, and the own checks' bad inputs, four-state runs and scan
+shift of `cpr` and `cpr16`. ECO 2's layout stage needs release 1.4's routed
+database, which CI does not build, so its routing, hold reads and connection
+list run only in `make signoff`.
 
 ## Documents
 
@@ -177,4 +195,4 @@ checks' bad inputs, four-state runs and scan shift of `cpr` and `cpr16`.
 - [Carrier phase recovery: interface](doc/interface.rst), with the ports, registers and packet format
 - [Carrier phase recovery: integration notes](doc/integration.rst), with the views, clock latency and Liberty model accuracy
 - [Design review](doc/design_review.rst)
-- [Runs](runs/runs.rst), with the release records [Release 1.0](runs/release-1.0.rst), [Release 1.1](runs/release-1.1.rst), [Release 1.2](runs/release-1.2.rst), [Release 1.3](runs/release-1.3.rst) and [Release 1.4](runs/release-1.4.rst)
+- [Runs](runs/runs.rst), with the release records [Release 1.0](runs/release-1.0.rst), [Release 1.1](runs/release-1.1.rst), [Release 1.2](runs/release-1.2.rst), [Release 1.3](runs/release-1.3.rst), [Release 1.4](runs/release-1.4.rst) and [Release 1.5](runs/release-1.5.rst)
