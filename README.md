@@ -176,8 +176,8 @@ starts from the final database of `cpr16_1200_spare`.
 | `make check-spares`, `spare-faults`, `spare-table` (`CONFIG=cpr16_1200_spare` or `cpr16_1200_eco2`) | the spare check on a stage's database (`SPARE_STAGE=4_global_place`, `6_cts` or `final`; with ECO 2's connection list on its final layout), its bad inputs, and the integration notes' table of groups |
 | `make picture` | the layout picture |
 
-On a fresh clone of commit 81ff802 with an empty HOME, `.ci/run` ended on
-`39 passed, 0 failed` in 25 minutes (beside other runs on the same machine):
+On a fresh clone of commit c03dba4 with an empty HOME, `.ci/run` ended on
+`39 passed, 0 failed` in 21 minutes (1,232 s):
 the sources, bench, coverage and mutants of each configuration, the flow
 through global placement with its equivalence proof, early sign-off run and
 floorplan check for `cpr`, `cpr16`, `cpr16_1200` and `cpr16_1200_spare`, the
