@@ -3,8 +3,9 @@
 # ECO 1 on the routed database of release 1.1), cpr16_1200 (release 1.2's
 # function implemented again at 833 ps, release 1.3), cpr16_1200_spare
 # (release 1.3 laid out again with spare cells, release 1.4) and
-# cpr16_1200_eco2 (release 1.4 with ECO 2 in the metal layers, release 1.5),
-# each with its own top, limits, constraints and build folder
+# cpr16_1200_eco2 (release 1.4 with ECO 2 in the metal layers, release 1.5)
+# and cpr20 (release 1.5's function at twenty subcarriers and 889 ps), each
+# with its own top, limits, constraints and build folder
 CONFIG ?= cpr
 LIMITS_NAME := $(CONFIG)
 SDC_NAME := cpr
@@ -74,8 +75,19 @@ SYNTH_SDC := constraints/cpr_func.sdc constraints/cpr_1200_synth.sdc
 BENCH_PERIOD_NS := 0.833
 LIMITS_NAME := cpr16_1200
 SPARES := yes
+else ifeq ($(CONFIG),cpr20)
+# release 1.5's function at twenty subcarriers and 889 ps, laid out with spare cells
+TOP := cpr20
+SUBCARRIERS := 20
+TOP_PARAMETERS :=
+DESIGN := designs/cpr20.json
+BUILD := build/cpr20
+INSTANCE_PREFIX := u_core.
+PATCHED_SOURCE := yes
+ECO_PATCHES := eco/freq_limit_seen.patch eco/loop_freeze.patch
+SPARES := yes
 else
-$(error CONFIG is cpr, cpr16, cpr16_eco1, cpr16_1200, cpr16_1200_spare or cpr16_1200_eco2, not $(CONFIG))
+$(error CONFIG is cpr, cpr16, cpr16_eco1, cpr16_1200, cpr16_1200_spare, cpr16_1200_eco2 or cpr20, not $(CONFIG))
 endif
 LIMITS := signoff/$(LIMITS_NAME).limits.toml
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
