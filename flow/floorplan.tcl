@@ -26,6 +26,17 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
+# A layout with spare cells counts its planned groups in the starting figure,
+# since they are placed after global placement and the netlist lacks them.
+if {$flow_config in $spare_configs} {
+  set group_area 0.0
+  foreach cell $spare_cells {
+    set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
+    set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  puts [format "floorplan: %d spare groups of %.2f um2 counted in the cells" $spare_groups $group_area]
+  set cell_area [expr {$cell_area + $spare_groups * $group_area}]
+}
 set subcarriers $::env(SUBCARRIERS)
 set pairs [expr {$subcarriers / 2}]
 if {$sram_count != $pairs} {

@@ -50,6 +50,7 @@ set core_m6_pitch 5.4
 set mesh_widths {
   cpr 1.6
   cpr16 2.0
+  cpr20 2.0
 }
 set mesh_width [dict get $mesh_widths $::env(TOP)]
 set mesh_pitch 10.8
@@ -57,10 +58,12 @@ set mesh_pitch 10.8
 # couples draw more current, and M8 already has its widest shape, so the M9
 # straps stand closer: 6.0 um a pair keeps the 1.0 um that the kit asks
 # between straps of 1 um and wider, and each bump covers more straps of its
-# net. Configurations not named keep the M8 pitch.
+# net. Configurations not named keep the M8 pitch. cpr20 starts from the
+# spare layout's grid.
 set m9_pitches {
   cpr16_1200 6.0
   cpr16_1200_spare 6.0
+  cpr20 6.0
 }
 set flow_config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : ""}]
 set m9_pitch [expr {[dict exists $m9_pitches $flow_config] ? [dict get $m9_pitches $flow_config] : $mesh_pitch}]
@@ -86,15 +89,21 @@ set hold_margin 5
 # cannot resize or swap a cell. Groups stand on an array of columns and rows
 # over the standard-cell area, and an array site inside an SRAM or its halo
 # is left out. The first row lies in the lane band south of the couples.
-set spare_configs {cpr16_1200_spare}
+set spare_configs {cpr16_1200_spare cpr20}
 set spare_cells {
   SDFHx1 TIELOx1 INVx1 INVx1 BUFx2 NOR2xp33 NOR2xp33 OR2x2 OAI22xp5
   NAND2xp5 NAND2xp5 AND2x2 AOI22xp5 XOR2xp5 TIEHIx1 SDFHx1
 }
 set spare_vt R
-set spare_columns 10
 set spare_row_pitch 20.0
-set spare_groups 66
+# array columns and the groups that they give, by top
+set spare_arrays {
+  cpr16 {10 66}
+  cpr20 {11 83}
+}
+if {[dict exists $spare_arrays $::env(TOP)]} {
+  lassign [dict get $spare_arrays $::env(TOP)] spare_columns spare_groups
+}
 # largest distance from a standard cell's centre to a group's centre
 set spare_reach 25.0
 # units that most functional changes touch, each with a group among its registers

@@ -99,6 +99,19 @@ for {set row 0} {$row_y < [$core yMax]} {incr row} {
   set row_y [expr {$row_y + $spare_row_pitch * $dbu}]
 }
 
+# Where the array's last row stands more than half a pitch below the core's
+# top, the north band gets a row of its own, as far below the top as the
+# first row stands above the bottom, so the phase output registers keep a
+# group within reach.
+set last_row_y [expr {$row_y - $spare_row_pitch * $dbu}]
+if {[$core yMax] - $last_row_y > $spare_row_pitch * $dbu / 2} {
+  set north_y [expr {[$core yMax] - ($lane_band_top - [$core yMin]) / 2.0}]
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    dict set sites "${column}_$row" [list [expr {[$core xMin] + ($column + 0.5) * $column_pitch}] $north_y]
+  }
+  puts [format "spares: north band row %d at y %.2f um" $row [expr {$north_y / $dbu}]]
+}
+
 # Each unit gets a group among its registers: an array site inside the middle
 # half of the unit's registers in x and y, or else the nearest free site,
 # moved to their median. The check holds the group to the middle 80%, which
