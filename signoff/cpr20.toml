@@ -51,5 +51,5 @@ reason = "scan mode takes the internal resets from rst_n directly, and the teste
 # from the layout's outline and straps; make power-sources fails once they are stale.
 [power]
 corner = "$power_corner"
-sources.VDD = []
-sources.VSS = []
+sources.VDD = [["M9", 28.540, 75.000], ["M9", 24.540, 75.000], ["M9", 18.540, 75.000], ["M9", 28.540, 125.000], ["M9", 24.540, 125.000], ["M9", 18.540, 125.000], ["M9", 82.540, 75.000], ["M9", 76.540, 75.000], ["M9", 72.540, 75.000], ["M9", 82.540, 125.000], ["M9", 76.540, 125.000], ["M9", 72.540, 125.000], ["M9", 130.540, 75.000], ["M9", 125.000, 75.000], ["M9", 120.540, 75.000], ["M9", 130.540, 125.000], ["M9", 125.000, 125.000], ["M9", 120.540, 125.000], ["M9", 178.540, 75.000], ["M9", 174.540, 75.000], ["M9", 168.540, 75.000], ["M9", 178.540, 125.000], ["M9", 174.540, 125.000], ["M9", 168.540, 125.000], ["M9", 28.540, 17.040], ["M9", 22.540, 17.040], ["M9", 18.540, 17.040], ["M9", 70.540, 17.040], ["M9", 64.957, 17.040], ["M9", 60.540, 17.040], ["M9", 112.540, 17.040], ["M9", 107.725, 17.040], ["M9", 102.540, 17.040], ["M9", 154.540, 17.040], ["M9", 150.493, 17.040], ["M9", 144.540, 17.040], ["M9", 196.540, 17.040], ["M9", 192.540, 17.040], ["M9", 186.540, 17.040]]
+sources.VSS = [["M9", 55.540, 54.000], ["M9", 50.000, 54.000], ["M9", 45.540, 54.000], ["M9", 55.540, 100.000], ["M9", 50.000, 100.000], ["M9", 45.540, 100.000], ["M9", 103.540, 58.000], ["M9", 99.540, 58.000], ["M9", 93.540, 58.000], ["M9", 103.540, 100.000], ["M9", 99.540, 100.000], ["M9", 93.540, 100.000], ["M9", 157.540, 59.000], ["M9", 151.540, 59.000], ["M9", 147.540, 59.000], ["M9", 157.540, 100.000], ["M9", 151.540, 100.000], ["M9", 147.540, 100.000], ["M9", 205.540, 58.000], ["M9", 200.000, 58.000], ["M9", 195.540, 58.000], ["M9", 205.540, 100.000], ["M9", 200.000, 100.000], ["M9", 195.540, 100.000], ["M9", 25.540, 33.840], ["M9", 21.540, 33.840], ["M9", 15.540, 33.840], ["M9", 67.540, 33.840], ["M9", 63.540, 33.840], ["M9", 57.540, 33.840], ["M9", 115.540, 33.840], ["M9", 109.540, 33.840], ["M9", 105.540, 33.840], ["M9", 157.540, 33.840], ["M9", 151.540, 33.840], ["M9", 147.540, 33.840], ["M9", 199.540, 33.840], ["M9", 193.540, 33.840], ["M9", 189.540, 33.840]]
