@@ -205,6 +205,67 @@ set phase_fault [in_order $phase_x]
 verdict phase_order [expr {$phase_fault eq "" && [dict size $phase_x] == $subcarriers}] \
   [expr {$phase_fault eq "" ? "[dict size $phase_x] phase groups west to east" : "subcarrier $phase_fault overlaps or precedes the one before"}]
 
+# Lane and phase pins stand on M5 tracks, neighbours three tracks apart or
+# more. One track is too close for vias at one height on both pins: the V4
+# and V5 cuts stand 0.024 um apart against 0.034 um, and the 0.046 um wide M4
+# and M6 pads of VIA45 and VIA56 0.002 um apart. Two tracks clear those
+# spacings, but the pads then stand 0.050 um apart, 2 nm beyond the 0.048 um
+# end-of-line keep-out of M4 and M6, which leaves pin access no slack in the
+# block or in its parent. Three tracks keep 0.098 um between the pads.
+set pin_layer M5
+set least_tracks 3
+set m5_pitch [dict get $settings m5_track_pitch]
+set m5_offset [dict get $settings m5_track_offset]
+set tracks [$block findTrackGrid [[[ord::get_db] getTech] findLayer $pin_layer]]
+lassign [$tracks getGridPatternX 0] track_origin track_count track_step
+set pitch_faults {}
+if {$track_step != round($m5_pitch * $dbu) || $track_origin != round($m5_offset * $dbu)} {
+  lappend pitch_faults [format "%s tracks from %.3f at %.3f um, planned %.3f at %.3f" $pin_layer \
+    [expr {$track_origin / $dbu}] [expr {$track_step / $dbu}] $m5_offset $m5_pitch]
+}
+set least [expr {$least_tracks * $track_step}]
+set pitches {}
+foreach {kind pattern count} [list lane lane_* [expr {34 * $subcarriers}] phase phase_* [expr {17 * $subcarriers}]] {
+  set pins {}
+  set off_track {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[[$box getTechLayer] getName] ne $pin_layer || ($x - $track_origin) % $track_step != 0} {
+          lappend off_track [$bterm getName]
+        }
+        lappend pins [list $x [$bterm getName]]
+      }
+    }
+  }
+  set pins [lsort -integer -index 0 $pins]
+  set nearest ""
+  foreach left [lrange $pins 0 end-1] right [lrange $pins 1 end] {
+    set gap [expr {[lindex $right 0] - [lindex $left 0]}]
+    if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+      set nearest [list $gap [lindex $left 1] [lindex $right 1]]
+    }
+  }
+  if {[llength $pins] != $count || $nearest eq ""} {
+    lappend pitch_faults "[llength $pins] $kind pins, expected $count"
+    continue
+  }
+  lassign $nearest gap west east
+  dict set pitches $kind [format %.3f [expr {$gap / $dbu}]]
+  figure ${kind}_pin_pitch_um [dict get $pitches $kind]
+  if {[llength $off_track]} {
+    lappend pitch_faults "[llength $off_track] $kind pins off the $pin_layer tracks [lrange $off_track 0 3]"
+  }
+  if {$gap < $least} {
+    lappend pitch_faults "$west and $east [dict get $pitches $kind] um apart"
+  }
+}
+verdict pin_pitch [expr {[llength $pitch_faults] == 0}] \
+  [expr {[llength $pitch_faults] ? [join $pitch_faults ", "] : [format "lane pins %s um and phase pins %s um apart or more, on %s tracks, against %.3f um (%d tracks)" \
+    [dict get $pitches lane] [dict get $pitches phase] $pin_layer [expr {$least / $dbu}] $least_tracks]}]
+
 # scan chains, traced from each scan_in through buffers to the next SI pin
 proc scan_flop {master} {
   return [string match SDF* [$master getName]]
