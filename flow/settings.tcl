@@ -12,12 +12,13 @@ set vt_tags {L R SL}
 
 # floorplan
 set utilization 0.48
-# Core outlines by top: cpr's fixed at RTL freeze, cpr16's after its trial
-# placement, tree and drop. A top without one takes its core from its
-# netlist at the starting utilization.
+# Core outlines by top: cpr's fixed at RTL freeze, cpr16's and cpr20's after
+# their trial placement, tree and drop. A top without one takes its core from
+# its netlist at the starting utilization.
 set frozen_cores {
   cpr {167.670 112.050}
   cpr16 {192.672 128.250}
+  cpr20 {214.218 142.830}
 }
 if {[dict exists $frozen_cores $::env(TOP)]} {
   set frozen_core [dict get $frozen_cores $::env(TOP)]
