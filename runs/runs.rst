@@ -192,6 +192,16 @@ those figures are estimates.
      - 0 (sign-off drc, 260 of 260 windows over 23 draws)
      - 9,802
      - 69,744
+   * - `trial-20 <trial-20.rst>`_
+     - 20 at 889 ps, spare cells
+     - global route; sign-off drop on its routed layout; outline fixed
+     - +10.5 (global route)
+     - 0
+     - +6.6
+     - 0
+     - not run
+     - 12,065.0
+     - 83,211
 
 The release records, `Release 1.0 <release-1.0.rst>`_ for the layout of
 closure-12, `Release 1.1 <release-1.1.rst>`_ for that of closure-16,
