@@ -95,3 +95,19 @@ cpr16_eco1,setup_slack_ns,0.019373
 cpr16_eco1,synth_cells,60630
 cpr16_eco1,timed_endpoints,45155
 cpr16_eco1,wire_length_um,321256
+cpr20,bench_cycles,12216
+cpr20,bench_latency_cycles,16
+cpr20,bench_throughput_pct,100
+cpr20,cell_area_um2,12065
+cpr20,core_area_um2,30596.8
+cpr20,die_area_um2,30983.5
+cpr20,excepted_endpoints,30
+cpr20,exceptions,8
+cpr20,hold_slack_ns,0.00653
+cpr20,max_delays_ns,0.889
+cpr20,period_ns,0.889
+cpr20,power_mw,138.6
+cpr20,setup_slack_ns,0.023255
+cpr20,synth_cells,73276
+cpr20,timed_endpoints,55957
+cpr20,wire_length_um,401709
