@@ -118,7 +118,8 @@ check-spares:
 # floating spare input, and with a connection list on one that leaves a used
 # spare gate off it
 SPARE_FAULTS := spare_group_removed spare_input_floating
-spare_group_removed_EXPECT := ^FAIL  groups: 65 groups
+# one group short of the plan, whatever the level's array
+spare_group_removed_EXPECT := ^FAIL  groups: [0-9]+ groups of spare cells .planned [0-9]+.
 # ECO 2 wires the floated NAND into the design, so there its listed net judges it
 spare_input_floating_EXPECT := ^FAIL  (gate_inputs: 1 (unused )?gate inputs off|used_pins: .*spare_4_3_NAND2xp5_0/A on ..,)
 SPARE_FAULT_DIR := $(CHECK_DIR)/faults/$(SPARE_STAGE)
