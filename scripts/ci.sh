@@ -152,6 +152,21 @@ eco2_edit() {
 }
 step cpr16_1200_eco2-edit eco2_edit
 
+# the twenty-subcarrier derivative: both patches on a copy, the locked bench
+# and coverage at 20, synthesis, the flow through global placement with its
+# netlist proved equal to the patched RTL, constraints and taps, the
+# floorplan targets and the spare cells
+cpr20_sources() {
+  make eco-source CONFIG=cpr20 && signoff run signoff/cpr20.toml --only design,bench,coverage -j "${THREADS:-8}" --out build/cpr20/signoff-ci
+}
+step cpr20-sources cpr20_sources
+step cpr20-synth make synth CONFIG=cpr20
+step cpr20-flow make ci-flow CONFIG=cpr20
+step cpr20-equivalence equivalence cpr20
+step cpr20-signoff-early early_signoff cpr20
+step cpr20-check-floorplan floorplan cpr20
+step cpr20-check-spares spares cpr20
+
 # for each configuration, the own checks' bad inputs on its placed design,
 # and four-state runs of the bench and scan shift through every chain, each
 # also seen to fail on its bad input
