@@ -59,6 +59,12 @@ check-faults:
 power-sources:
 	$(call run-check,power_sources,DEF=$(FINAL_DEF) SIGNOFF_TOML=$(SIGNOFF_CONFIG))
 
+# setup of the half sums, the configuration bus and the broadcasts along the
+# north band, on sign-off's parasitics at SS
+.PHONY: class-timing
+class-timing:
+	$(call run-check,class_timing,DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef SDC=$(SDC_FUNC) TOP=$(TOP))
+
 # sign-off's worst endpoints, each path summed up by what binds it
 .PHONY: worst-paths
 worst-paths:
