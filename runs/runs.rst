@@ -202,6 +202,16 @@ those figures are estimates.
      - not run
      - 12,065.0
      - 83,211
+   * - `pass-20 <pass-20.rst>`_
+     - 20 at 889 ps, spare cells
+     - routed GDS, hand-off views, sign-off in both modes
+     - +16.4, sign-off +23.3
+     - 0
+     - +6.7, sign-off +6.5
+     - 0
+     - 0 (router); sign-off drc 0 in 66 of 330 windows
+     - 12,065.0
+     - 83,211
 
 The release records, `Release 1.0 <release-1.0.rst>`_ for the layout of
 closure-12, `Release 1.1 <release-1.1.rst>`_ for that of closure-16,
