@@ -4,10 +4,14 @@ source scripts/common.tcl
 set block [read_layout [setting DEF build/flow/final.def]]
 read_slow_corner
 set parasitics [read_parasitics [setting SPEF ""]]
-set ::clock_tree_built 1
+# the tree is built once the clock port drives a few buffers instead of the registers
+set clock_net [[$block findBTerm clk] getNet]
+set ::clock_tree_built [expr {[llength [$clock_net getITerms]] <= 4}]
 read_sdc [need_file [setting SDC constraints/cpr_func.sdc]]
-set_propagated_clock [all_clocks]
-puts "class_timing: setup at SS, parasitics $parasitics"
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+puts "class_timing: setup at SS, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clock, parasitics $parasitics"
 
 proc registers {pattern} {
   return [get_cells -quiet $pattern -filter "ref_name =~ *DF*"]
@@ -37,22 +41,23 @@ proc class_slack {name from to} {
     }
   }
   set stop [get_full_name [[$end pin] instance]]
-  figure ${name}_setup_slack_ps [format %.1f [expr {[$end slack] * 1e12}]]
-  verdict $name 1 [format "worst setup slack %.1f ps, %s to %s" [expr {[$end slack] * 1e12}] $start $stop]
+  set slack [expr {[$end slack] * 1e12}]
+  figure ${name}_setup_slack_ps [format %.1f $slack]
+  verdict $name [expr {$slack >= 0}] [format "worst setup slack %.1f ps, %s to %s" $slack $start $stop]
 }
 
 # half sums: the five columns of each half into its sum register
-set columns [registers {u_core.g_pair*.u_column.*column_sum_q*}]
-class_slack half_sums $columns [registers {u_core.u_combine.west_q* u_core.u_combine.east_q*}]
+set columns [registers {*g_pair*.u_column.*column_sum_q*}]
+class_slack half_sums $columns [registers {*u_combine.west_q* *u_combine.east_q*}]
 
 # configuration bus: the front end's write registers into every column, tracker and register file
-set front_end [registers u_core.u_cfg.*]
-class_slack config_bus $front_end [registers {u_core.g_pair*.* u_core.g_sub*.* u_core.u_regs.*}]
+set front_end [registers *u_cfg.*]
+class_slack config_bus $front_end [registers {*g_pair*.* *g_sub*.* *u_regs.*}]
 
 # broadcasts along the north band: the centre into the quarter-point registers, and those into the trackers
-set centre [registers {u_core.u_loop.* u_core.u_gain.*}]
-set quarter [registers u_core.u_bcast_*]
+set centre [registers {*u_loop.* *u_gain.*}]
+set quarter [registers *u_bcast_*]
 class_slack broadcast_in $centre $quarter
-class_slack broadcast_out $quarter [registers u_core.g_sub*.u_tracker.*]
+class_slack broadcast_out $quarter [registers *g_sub*.u_tracker.*]
 
 finish
