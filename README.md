@@ -13,7 +13,10 @@ same function implemented again at 1.2 GHz (833 ps) as release 1.3, laid out
 again with 66 groups of spare cells as release 1.4, and changed in the metal
 layers alone by ECO 2, which adds the frequency freeze (`loop_control` bit 2)
 from those spare cells. The 889 ps release 1.2 has no spare cells and does
-not have the freeze.
+not have the freeze. A second chip of the family, with twenty lanes, takes
+the derivative `cpr20`: release 1.5's function at twenty subcarriers and
+889 ps on an outline of its own, laid out with spare cells. Its first full
+pass is signed off, and its closure and release as 1.6 are still to come.
 
 ![Routed layout of release 1.5](doc/layout-cpr16-1200-eco2.png)
 
@@ -149,6 +152,61 @@ those of release 1.5 under build/cpr16_1200_eco2/handoff.
   trunk spacing and the bad inputs that run only in `make faults` stand as
   for release 1.2.
 
+## Twenty subcarriers (`cpr20`)
+
+`cpr20` holds `cpr` at twenty subcarriers as `u_core`, with ten SRAMs in
+five back-to-back couples, built from the sources patched with both ECO
+patches, so it has `status` bit 1 and `loop_control` bit 2. Its outline was
+fixed from the trial (run trial-20) and its first full pass (run pass-20)
+gave `SIGNOFF PASS cpr20: 28 passed` on the whole sign-off run with
+`--record`, whose row is in runs/signoff.csv. The figures below come from
+runs trial-20 and pass-20, made from commits 1e0ff1a to c92fb08 (the same
+layout) and recorded at commit af5ade0. The routed layout is in
+[doc/layout-cpr20.png](doc/layout-cpr20.png).
+
+| Target | Specified | `cpr20`, first full pass (pass-20) |
+|---|---|---|
+| Core clock | 889 ps, 27 ps setup and 10 ps hold uncertainty, 5% OCV, SS and FF | setup +23.3 ps at SS, hold +6.5 ps at FF in modes func and shift, met at SS, TT and FF |
+| Hold kept for the parent | 5 ps at FF | +6.5 ps (scan link into `u_core.u_combine.root_q[13]`) |
+| Scan | 100 MHz shift, eight chains, clock gating | 13,461 flops (166 spare) in chains of 1,682 and 1,683, every bit shifted through; 40 clock gates |
+| Port budgets | lanes 400 ps, phases 445 ps, configuration 490 ps | met; port registers within 6.7 ps of the mean arrival (limit 44.45 ps) |
+| Clock insertion and skew from `clk` | at most 350 ps and 80 ps | 243.7 ps and 16.3 ps at SS |
+| Clock slew | at most 60 ps at TT | 31.8 ps |
+| Clock latency from `clk` | to match the lanes' clock latency | mean 210.3 ps at SS and 136.4 ps at FF |
+| Vt mix | SLVT at most 28% of cells | 20.1% LVT, 69.3% RVT, 10.5% SLVT of 83,211 cells |
+| Utilization and outline | 48% at the start, 1.5:1 | 48.0% at the floorplan with the 83 spare groups counted (49.1% routed); core 214.218 x 142.830 um, die 215.298 x 143.910 um (30,984 um2, 1.496:1), fixed from run trial-20 |
+| Pin sides | lanes south in order, phases north, configuration east beside `clk` | met; 680 south, 340 north, 56 east; lane pins 0.144 um (three M5 tracks) apart |
+| Routing layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 |
+| Static IR drop | 3% per rail at SS, 3 mW per SRAM | SS 1.87% VDD, 1.96% VSS; TT 1.74%, 1.83%; FF 1.77%, 1.82%, with a bump of each net kept over the column band |
+| Power at the workload | no limit | 138.6 mW at TT (estimate); SS 130.1 mW, FF 152.7 mW |
+| Error-to-phase latency and throughput | at most 18 cycles beyond the delay; one word in and one phase out per subcarrier per cycle | 16 cycles and 100% (sign-off bench at 20) |
+| Loop registers | close at 889 ps with no retiming | `theta_q` +31.4 ps, `freq_q` +40.2 ps, `acc_q` +25.5 ps (placement estimate of wires), each bit kept by name, no exception |
+| Cells | about 75,500 synthesized, at most 151,000 | 73,286 synthesized, 83,211 placed with 1,328 spare cells |
+| Spare cells | every standard cell within 25 um of a group | 83 groups, largest distance 20.7 um on the final layout, a group in `u_cfg`, `u_regs` and `u_loop` |
+| DRC | no marker beyond a stock block's | none in 66 of 330 windows in the whole run's draw |
+| Hand-off views | usable alone at the integrator's | read alone at SS and FF; Liberty models within 0.52 ps of the flat block per port group |
+
+Closed for `cpr20`: the bench at 20 (twelve runs bit-exact, 512 of 512
+lines and 219 of 219 branches, mutants 30 of 30 and 20 of 20 with no
+survivor), the trial and the fixed outline, the bump map for five couples,
+the first full pass with every own check, and the released DEFs of releases
+1.0 to 1.5 rebuilt byte for byte after the shared flow scripts changed.
+
+## Open for `cpr20`
+
+- Closure and release 1.6: the die area is not yet a goal of the level's
+  locked limits, and no release run (`signoff run --release`) was made.
+- DRC was drawn on 66 of the 330 windows in the whole run, and on the few
+  extra draws named in run pass-20; the rest are not drawn.
+- Sign-off's ir check cannot run on a placed DEF (it stops at extraction), so
+  the drop that fixed the outline was taken on the trial's routed layout.
+- The hand-off check's seven bad inputs were not run on `cpr20`.
+- Sign-off's RTL comparison rests on 20,000 random cycles for 2,028 of 41,874
+  compare points, and scan capture cycles are not simulated, as for the
+  released levels.
+- Power and drop rest on the SRAM's typical-only views and on the bump map of
+  run pass-20, which the chip must confirm with its own.
+
 ## Building and testing
 
 The project needs the ASAP7 platform of the open flow scripts (`$FLOW_HOME`),
@@ -156,10 +214,11 @@ OpenROAD, OpenSTA, KLayout, Verilator, the sign-off command `signoff`, and the
 tools for synthesis, the router, the simulator and equivalence, whose versions
 and steps are in [tools/README.rst](tools/README.rst). Only `SIGNOFF PASS`
 from `signoff` counts as signed off. Targets serve `cpr` unless `CONFIG` names
-`cpr16`, `cpr16_eco1`, `cpr16_1200`, `cpr16_1200_spare` or `cpr16_1200_eco2`,
+`cpr16`, `cpr16_eco1`, `cpr16_1200`, `cpr16_1200_spare`, `cpr16_1200_eco2` or `cpr20`,
 each built under build/CONFIG. `cpr16_1200_spare` shares the patched sources
 and the netlist of `cpr16_1200` under build/cpr16_1200, and `cpr16_1200_eco2`
-starts from the final database of `cpr16_1200_spare`.
+starts from the final database of `cpr16_1200_spare`. `cpr20` has its own
+patched sources, netlist and layout under build/cpr20.
 
 | Command | What it does |
 |---|---|
@@ -173,7 +232,9 @@ starts from the final database of `cpr16_1200_spare`.
 | `make signoff` | the whole flow from the committed files to GDS and views, the sign-off command and every own check |
 | `make release` | the sign-off command's release run on the layout that `make signoff` left |
 | `make own-checks`, `faults` | the checks that the sign-off command does not make (scan shift, four-state, floorplan, clock tree and latency, trunk spacing, Vt mix, loop registers, hand-off views, worst paths, and spare cells where the level has them), and their bad inputs |
-| `make check-spares`, `spare-faults`, `spare-table` (`CONFIG=cpr16_1200_spare` or `cpr16_1200_eco2`) | the spare check on a stage's database (`SPARE_STAGE=4_global_place`, `6_cts` or `final`; with ECO 2's connection list on its final layout), its bad inputs, and the integration notes' table of groups |
+| `make class-timing` | setup at SS of the half sums, the configuration bus and the broadcasts along the north band, on sign-off's parasitics |
+| `make power-sources` (`UPDATE=1` to rewrite) | the bump map over the block and its feed points, compared with the configuration's `[power]` sources |
+| `make check-spares`, `spare-faults`, `spare-table` (`CONFIG=cpr16_1200_spare`, `cpr16_1200_eco2` or `cpr20`) | the spare check on a stage's database (`SPARE_STAGE=4_global_place`, `6_cts` or `final`; with ECO 2's connection list on its final layout), its bad inputs, and the integration notes' table of groups |
 | `make picture` | the layout picture |
 
 On a fresh clone of commit c03dba4 with an empty HOME, `.ci/run` ended on
@@ -195,4 +256,4 @@ list run only in `make signoff`.
 - [Carrier phase recovery: interface](doc/interface.rst), with the ports, registers and packet format
 - [Carrier phase recovery: integration notes](doc/integration.rst), with the views, clock latency and Liberty model accuracy
 - [Design review](doc/design_review.rst)
-- [Runs](runs/runs.rst), with the release records [Release 1.0](runs/release-1.0.rst), [Release 1.1](runs/release-1.1.rst), [Release 1.2](runs/release-1.2.rst), [Release 1.3](runs/release-1.3.rst), [Release 1.4](runs/release-1.4.rst) and [Release 1.5](runs/release-1.5.rst)
+- [Runs](runs/runs.rst), with the release records [Release 1.0](runs/release-1.0.rst), [Release 1.1](runs/release-1.1.rst), [Release 1.2](runs/release-1.2.rst), [Release 1.3](runs/release-1.3.rst), [Release 1.4](runs/release-1.4.rst) and [Release 1.5](runs/release-1.5.rst), and the records of `cpr20`'s [trial](runs/trial-20.rst) and [first full pass](runs/pass-20.rst)
