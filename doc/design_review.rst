@@ -23,6 +23,11 @@ layers from those spare cells, from the requirements, the plan with its
 ECO 2 section and the sign-off command's notes on the frozen, equivalence,
 bench, coverage and mutant checks, with the freeze's function, reset, scan,
 timing and the spare reach worked through, added cases 35 to 38.
+A review of the twenty-subcarrier configuration ``cpr20``, from the
+requirements, the plan with its section on that configuration, the earlier
+cases and the released specification, RTL, model, locked testbench, patches,
+flow and check scripts, with the configuration worked through at 20
+subcarriers in function, limits and budgets, added cases 39 to 41.
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it. The runs are those of the testbench (tb/cpr_tb.sv), which
 compares every output with the reference model in every cycle, unless
@@ -227,3 +232,18 @@ another check is named.
      - medium
      - Every write to 0x06 loads ``hold`` from bit 0 and ``freeze`` from bit 2. 0x0006 clears the loop and keeps ``f`` frozen at 0, 0x0002 clears it and releases the freeze, and 0x0007 clears it and holds both (interface, Frequency freeze).
      - run ``loop`` of the patched testbench: clears of 0x0002, 0x0006 and 0x0007 while frozen, each followed by reads of ``theta``, ``f``, every ``r(k)`` and ``loop_control``, bit-exact against the patched model (sign-off bench of ``cpr16_1200_eco2``, twelve runs passing)
+   * - 39
+     - The outline would be fixed on a drop that sign-off does not compute, and five couples leave the column band without a VSS bump. The flow's drop trial loads the placement at TT with a flat activity of 0.2 and 3 mW in each SRAM, while sign-off adds 3 mW to each macro's Liberty power, about 9.2 mW each and 92 mW for ten. On the outline of ``cpr16`` the trial read 0.65% and 0.92%, and sign-off then read 3.03% and 3.05% at SS. With couples about 43 um apart, the rule that leaves out a grid bump within 25 um of a couple's bump drops all four VSS grid bumps of the row above the couples, 16 to 22 um away, which leaves 9 VSS bumps over about 31,000 um2 and none between y = 34 and 100 um, where the 20 estimators and 40 multipliers sit.
+     - medium
+     - The outline of ``cpr20`` is fixed on sign-off's own ir check at SS and FF with the workload activity. That check cannot run on a placed DEF, since it stops at extraction ("extraction found no routed net"), so the drop was taken on the trial's own placement routed in detail, before the outline was fixed. Where the couples' clearance leaves a net with no bump over the column band (y = 42.24 to 92.24 um), its left-out grid bumps of the band move north along their strap columns in 1 um steps to the first site that clears every other bump by 25 um and covers a strap of its net. In ``cpr20`` the four VSS grid bumps of y = 50 um move to (50, 54), (100, 58), (150, 59) and (200, 58) um, which gives 13 VSS bumps, four over the band, and no released map changes (specification, Floorplan and clocking, Power; integration notes, Twenty subcarriers, Bump map).
+     - run trial-20: sign-off's ir at SS and FF on the trial's routed layout under both maps, per rail (VSS 1.96% at SS with the new map, 2.01% under the released rule), and the worst VSS point in the column band, 5.7 mV at SS with the new map against 6.7 mV under the released rule; the verdicts ``column_band_VDD`` and ``column_band_VSS`` of ``make power-sources`` (4 of 13 bumps of each net over the band), and its bad input ``bare_column_band``, on which it reads 0 of 9 VSS bumps over the band and fails (run pass-20)
+   * - 40
+     - The plan's repair for a mismatch at 20 breaks the released levels. Any edit to the shared RTL resynthesizes ``cpr`` and ``cpr16``, so the DEFs of releases 1.0 to 1.4 change, and the edits and goals of the ECO levels (66 rerouted nets, the named nets of the connection list) are tied to their start netlists and fail on a resynthesized start.
+     - medium
+     - A fault that shows only at 20 is fixed by a third patch in eco/, applied after the two released patches to the copy of ``cpr20`` alone, with the failing run as its reason. A change to the shared RTL lands only with the DEFs of releases 1.0 to 1.5 rebuilt byte for byte and the frozen checks of both ECO levels passing. No third patch was needed (specification, Twenty subcarriers (release 1.6), Sources).
+     - the sign-off bench of ``cpr20``: twelve runs bit-exact against the patched model at 20 subcarriers, latency 16 cycles, throughput 100%, 512 of 512 lines and 219 of 219 branches covered, so no third patch was needed. The flow and check scripts that changed for ``cpr20`` are covered by the rebuild of releases 1.0 to 1.5 from a fresh clone at commit c92fb08, whose six final DEF checksums equal the releases' (``9468fdf7...``, ``7ab3c80e...``, ``d16c78ee...``, ``01782809...``, ``0334e9a5...``, ``4967ddcc...``), and by the frozen checks of ``cpr16_eco1`` (7 of 7) and ``cpr16_1200_eco2`` (11 of 11) passing in that clone (run pass-20)
+   * - 41
+     - Two figures of the plan were wrong. The floorplan places each pair's 68 lane pins over the half channel beside its SRAM, about 12 um, so the pins stand about 0.144 um (three M5 tracks) apart, not 0.32 um. An inner channel faces the pin edges of two SRAMs and needs about 800 hold buffers, not 400.
+     - low
+     - Figures corrected. The interface gives the lane pin pitch of each configuration and the integration notes that of ``cpr20``, and the specification gives the hold buffers of an inner channel (specification, Floorplan and clocking, Sizes and Regions).
+     - the ``pin_pitch`` verdict of ``make check-floorplan`` on the final DEF of ``cpr20``: lane pins 0.144 um and phase pins 0.624 um apart, against the bound of three M5 tracks (0.144 um), and its bad input ``crowded_lane_pin`` (two tracks) caught; the hold buffers per channel of run pass-20, about 370 to 410 in each inner channel (368 to 413) and 207 and 232 at the ends of the SRAM row, 2,432 in all. The plan's figure of about 800 for an inner channel was an estimate of five buffers for each of the 80 live inputs of two SRAMs, and the measured count is about half of it

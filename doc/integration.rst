@@ -9,13 +9,15 @@ on its north edge. These notes give what the chip needs to place, power, clock
 and time the block. Ports, registers and the packet format are specified in
 the interface specification, and the block's behaviour in the specification.
 
-The block comes in two configurations of the same RTL. ``cpr`` has 12
+The block comes in three configurations of the same RTL. ``cpr`` has 12
 subcarriers and six register files and is release 1.0. ``cpr16`` has 16
 subcarriers and eight register files, serves all sixteen lanes and is release
 1.1, and release 1.2 is ``cpr16`` with ECO 1, the frequency-limit flag (see
 `Release 1.2`_). Its top
 module ``cpr16`` holds ``cpr`` as ``u_core``, so every instance name inside
 it starts with ``u_core.``, and its views carry ``cpr16`` in their file names.
+``cpr20`` has 20 subcarriers and ten register files, for a chip with twenty
+lanes, and is to be release 1.6 (see `Twenty subcarriers (cpr20)`_).
 
 Figures for ``cpr`` come from the layout of run closure-12 (RTL eb3ddc0) and
 its whole sign-off run, and figures for ``cpr16`` from the layout of run
@@ -362,6 +364,568 @@ build/cpr16_1200_eco2/handoff with the same file names as those of release
      - +5.4 ps at FF in both modes, at lane input ``lane_data[130]`` as in release 1.4 (+5.5 ps there)
    * - Power and static drop at the workload (estimates)
      - as release 1.4: SS 111.4 mW, 2.52% on VDD (15.9 mV) and 2.23% on VSS; TT 118.77 mW, 2.36% and 2.08%; FF 131.6 mW, 2.43% and 2.12%, each rail's worst point at ``clkbuf_leaf_1_clk`` as in release 1.4 (release build of release 1.5)
+
+Twenty subcarriers (``cpr20``)
+==============================
+
+Configuration ``cpr20`` is the block for a chip with twenty subcarrier
+equalizer lanes, at 889 ps, and is to be release 1.6 (specification, Twenty
+subcarriers (release 1.6)). It has the function of release 1.5, so
+``status`` bit 1 and ``loop_control`` bit 2 are in it from its first
+synthesis (interface specification, Levels). Its per-subcarrier registers
+run from 0x40 to 0x8F, and ``subcarriers`` (0x01) reads 20. The top module
+``cpr20`` holds ``cpr`` as ``u_core``, so every instance name inside it
+starts with ``u_core.``.
+
+Release 1.6 is not released yet. The views and figures below are those of
+the first full pass on the fixed outline (run pass-20), which gave
+``SIGNOFF PASS cpr20: 28 passed`` and passed every own check but has not
+been through a release run, and the die area is not yet a goal of the
+level's locked limits. Its final DEF is that of the trial of run trial-20
+byte for byte (SHA-256 ``20d99aca...``), so the power and drop that run
+took at SS and FF hold for it. The outline, pins and bump sites are fixed
+(specification, Floorplan and clocking, Sizes).
+
+Views of the first full pass
+----------------------------
+
+``make handoff CONFIG=cpr20`` writes the views from the final layout under
+build/cpr20/handoff with the scripts of the other configurations, named after
+the top. The timing models are written from ``cpr20_func_model.sdc``, the
+functional constraints without the outside driver, which stands beside
+them. Every port delay of the SDC files counts from the clock pin of
+``u_core.g_sub[12].u_tracker.acc_q[10]$_DFFE_PP_``, the register nearest the
+mean clock arrival at SS in this layout (see `Views`_).
+
+.. list-table:: Views of ``cpr20`` (run pass-20)
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``cpr20.gds``
+     - the final DEF streamed with the kit's cell layouts, the ten register
+       files as empty cells ``fakeregfile_128x64``
+   * - LEF abstract
+     - ``cpr20.lef``
+     - 215.298 x 143.910 um with M1 to M9 blocked over the whole outline,
+       1,078 pins: 56 on M4 on the east edge, 1,020 on M5 on the south and
+       north edges, and the two supply pins on M9
+   * - Liberty
+     - ``cpr20_ss.lib``, ``cpr20_ff.lib``
+     - timing models of mode ``func`` at SS and FF, 889 ps, one corner a
+       session, inputs that share one signal timed one at a time
+   * - Netlist
+     - ``cpr20.v``
+     - the netlist of the final database, without taps and fill
+   * - SPEF
+     - ``cpr20.spef``
+     - one extraction of the final layout, read at SS and FF alike
+   * - SDC
+     - ``cpr20_func.sdc``, ``cpr20_shift.sdc``
+     - plain SDC of modes ``func`` and ``shift``
+
+The hand-off check read these views alone and passed all 35 items
+(``HANDOFF PASS: 35 items passed``). Its ``lef_die`` and ``lef_pins`` items
+found the LEF outline equal to the DEF die and all 1,078 pins alike in
+layer, shapes and edge. In mode ``shift`` it found 320 endpoints behind the
+40 clock gates, all constrained in its stand-in session, with the worst hold
+slack +37.12 ps at SS (``u_core.g_pair[8].u_column.u_est0.weight_q[4]``,
+scan input) and +9.28 ps at FF
+(``u_core.g_pair[6].u_column.u_line.g_window[1].word_q[4]``, scan input).
+The hand-off check's bad views were not run on ``cpr20``.
+
+.. list-table:: Ports of ``cpr20`` whose width depends on the subcarrier count
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Edge
+   * - ``lane_valid``, ``lane_ready``
+     - 20, 20
+     - south
+   * - ``lane_data``
+     - 640
+     - south
+   * - ``phase_valid``
+     - 20
+     - north
+   * - ``phase_data``
+     - 320
+     - north
+
+The other ports are those of ``cpr`` and ``cpr16``: ``clk``, ``rst_n``, the
+18 pins of each configuration stream, ``scan_mode``, ``scan_en``,
+``scan_in[7:0]`` and ``scan_out[7:0]``.
+
+Outline and pins
+----------------
+
+.. list-table:: Outline of ``cpr20`` (run pass-20)
+   :header-rows: 1
+
+   * - Item
+     - ``cpr20``
+   * - Die
+     - 215.298 x 143.910 um (30,984 um2, 1.496:1)
+   * - Core
+     - 214.218 x 142.830 um, 0.54 um inside the die on every side
+   * - Rows
+     - 529 rows of 0.27 um, 3,967 sites of 0.054 um
+   * - Register files
+     - ten ``fakeregfile_128x64``, back to back in five couples from
+       y = 8.64 to 42.24 um (x 13.554 to 30.338, 56.430 to 73.484,
+       99.198 to 116.252, 141.966 to 159.020 and 184.734 to 201.788 um)
+
+.. list-table:: Signal pins of ``cpr20`` (LEF abstract of run pass-20)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Arrangement
+   * - South
+     - M5
+     - 680
+     - 34 a lane, lane 0 at the west end. The 68 pins of a pair stand
+       0.144 um apart (three M5 tracks) in one row of 9.672 um over the
+       half channel beside its register file.
+   * - North
+     - M5
+     - 340
+     - 17 a subcarrier, subcarrier 0 at the west end, 0.624 um apart
+   * - East
+     - M4
+     - 56
+     - the order and places of ``cpr`` and ``cpr16``, from ``clk``
+       (y = 1.008 um) to ``scan_out[7]`` (y = 53.808 um) on a 0.96 um pitch
+
+The lane pins stand closer than in ``cpr16``, where they are 0.192 um apart,
+because the five couples leave 11.8 to 12.5 um for a pair's row. Each pin is
+a 0.024 um wide shape that reaches 0.084 um into the die, so neighbouring
+lane pins leave 0.120 um between them. The table gives the x position (um)
+of the westmost and eastmost pin of each group, read from the LEF abstract
+as for ``cpr`` and ``cpr16``.
+
+.. list-table:: Pin groups by subcarrier, ``cpr20`` (LEF abstract of run pass-20)
+   :header-rows: 1
+
+   * - Subcarrier
+     - South (lane)
+     - North (phase)
+   * - 0
+     - 1.392 to 6.144
+     - 0.384 to 10.368
+   * - 1
+     - 6.288 to 11.040
+     - 11.136 to 21.120
+   * - 2
+     - 32.544 to 37.296
+     - 21.888 to 31.872
+   * - 3
+     - 37.440 to 42.192
+     - 32.688 to 42.672
+   * - 4
+     - 44.544 to 49.296
+     - 43.440 to 53.424
+   * - 5
+     - 49.440 to 54.192
+     - 54.192 to 64.176
+   * - 6
+     - 75.600 to 80.352
+     - 64.944 to 74.928
+   * - 7
+     - 80.496 to 85.248
+     - 75.744 to 85.728
+   * - 8
+     - 87.408 to 92.160
+     - 86.496 to 96.480
+   * - 9
+     - 92.304 to 97.056
+     - 97.248 to 107.232
+   * - 10
+     - 118.368 to 123.120
+     - 108.048 to 118.032
+   * - 11
+     - 123.264 to 128.016
+     - 118.800 to 128.784
+   * - 12
+     - 130.176 to 134.928
+     - 129.552 to 139.536
+   * - 13
+     - 135.072 to 139.824
+     - 140.304 to 150.288
+   * - 14
+     - 161.136 to 165.888
+     - 151.104 to 161.088
+   * - 15
+     - 166.032 to 170.784
+     - 161.856 to 171.840
+   * - 16
+     - 172.944 to 177.696
+     - 172.608 to 182.592
+   * - 17
+     - 177.840 to 182.592
+     - 183.360 to 193.344
+   * - 18
+     - 204.240 to 208.992
+     - 194.160 to 204.144
+   * - 19
+     - 209.136 to 213.888
+     - 204.912 to 214.896
+
+Signals are routed on M2 to M7, as in the other configurations. The supply
+grid is that of release 1.4: an M8 mesh of 2.0 um straps on a 10.8 um pitch,
+and M9 straps 2.0 um wide with a VDD and a VSS strap every 6.0 um. The M9
+straps are the block's supply pins and run north to south from y = 0.531 um
+to 143.379 um, 35 of VDD with west edges at 4.54 + 6.0 k um (k = 0 to 34)
+and 36 of VSS at 1.54 + 6.0 k um (k = 0 to 35).
+
+Clock and port timing
+---------------------
+
+.. list-table:: Clock of ``cpr20`` from the ``clk`` pin (``make clock-latency``), run pass-20
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Transition at the ``clk`` pin
+     - 59.4 ps
+     - 27.0 ps
+   * - Latency, minimum, mean and maximum over all sinks
+     - 204.8, 210.3 and 227.9 ps
+     - 130.2, 136.4 and 146.7 ps
+   * - Registers (13,463, of them 166 spare flops)
+     - 204.8 to 220.0 ps, mean 210.3 ps
+     - 130.2 to 143.4 ps, mean 136.3 ps
+   * - Register file clock pins (20, estimates)
+     - 218.5 to 227.9 ps
+     - 139.3 to 146.7 ps
+   * - Earliest early arrival and latest late arrival, with 5% OCV
+     - 189.0 and 243.7 ps
+     - 120.9 and 157.0 ps
+   * - Clock transition at the sinks, mean and maximum
+     - 35.9 and 47.9 ps
+     - 23.2 and 29.5 ps
+   * - Sign-off mean clock arrival
+     - 212.6 ps
+     - 138.4 ps (163.6 ps at TT)
+
+The lane logic's tree, and those of the derotators and the configuration
+master, must be balanced beyond the ``clk`` pin to 210.3 ps at SS and
+136.4 ps at FF for ``cpr20``, about 15 ps and 11.5 ps later than for
+``cpr16`` in release 1.2. Insertion at SS is 243.7 ps, at the clock pin of
+the register file of pair 8, with 16.3 ps of skew (``make clock-tree``),
+sign-off's skew over the registers is 16.0 ps, the port registers lie within
+6.7, 6.5 and 6.6 ps of the mean arrival at SS, TT and FF (limit 44.45 ps),
+and the clock slew at TT is 31.8 ps (limit 60 ps). In the hand-off check the
+reference register arrives at 194.12 ps early and 226.50 ps late at SS and
+at 127.13 and 147.02 ps at FF, and the models present a clock latency from
+the ``clk`` pin of 173.83 to 206.18 ps at SS and 115.98 to 138.01 ps at FF.
+
+The port budgets and constraints are those of ``cpr`` and ``cpr16`` at
+889 ps (`Port timing`_).
+
+.. list-table:: Port timing of ``cpr20`` in mode func, slack of the model (flat block in parentheses), run pass-20
+   :header-rows: 1
+
+   * - Group
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - Lane links
+     - 67.06 (67.01) ps
+     - 70.37 (70.45) ps
+     - 269.69 (269.74) ps
+     - 21.42 (21.50) ps
+   * - Phase returns
+     - 157.91 (158.32) ps
+     - 123.32 (123.40) ps
+     - 286.66 (286.90) ps
+     - 61.48 (61.52) ps
+   * - Configuration streams
+     - 36.51 (36.44) ps
+     - 46.56 (46.27) ps
+     - 179.15 (179.19) ps
+     - 21.41 (21.22) ps
+   * - Test ports
+     - 138.91 (139.43) ps
+     - 70.12 (70.04) ps
+     - 287.47 (288.01) ps
+     - 27.59 (27.53) ps
+
+Every group reads within 0.54 ps of the flat block through the Liberty
+models. The largest differences are on the test ports' setup, where the
+model shows 0.52 ps less slack at SS and 0.54 ps less at FF. Inside the
+block sign-off reads setup +23.3 ps at SS (an estimator's ``smooth_q`` to
+``shadow_q``) and hold +6.5 ps at FF in both modes (the scan link
+``u_core.u_recip.reciprocal_q[2]`` to ``u_core.u_combine.root_q[13]``), so
+the 5 ps kept for the parent holds with 1.5 ps to spare. The five worst hold
+paths at FF are scan links from +6.5 to +7.7 ps (``make worst-paths``).
+
+Power and drop
+--------------
+
+.. list-table:: Power of ``cpr20`` at the workload (run pass-20 at TT; SS and FF from run trial-20 on the same final DEF)
+   :header-rows: 1
+
+   * - Group
+     - TT
+     - SS
+     - FF
+   * - Clock network
+     - 7.97 mW
+     - 6.59 mW
+     - 10.73 mW
+   * - Registers
+     - 24.29 mW
+     - 19.32 mW
+     - 31.10 mW
+   * - Combinational logic
+     - 14.26 mW
+     - 12.12 mW
+     - 18.77 mW
+   * - Register files (estimate)
+     - 92.09 mW
+     - 92.08 mW
+     - 92.10 mW
+   * - Total
+     - 138.60 mW
+     - 130.11 mW
+     - 152.71 mW
+   * - Leakage, within the groups above
+     - 1.39 mW
+     - 2.05 mW
+     - 1.35 mW
+
+The ten register files draw 9.2 mW each as sign-off counts them, the
+specification's 3 mW included.
+
+.. list-table:: Static drop of ``cpr20`` at the workload (sign-off ir at TT, run pass-20; SS and FF from run trial-20 on the same final DEF)
+   :header-rows: 1
+
+   * - Corner
+     - Net
+     - Worst drop
+     - Place of the worst drop
+     - Mean drop
+   * - SS, 0.63 V
+     - VDD
+     - 11.8 mV (1.87%)
+     - ``hold17873`` at (140.62, 28.35) um
+     - 4.3 mV
+   * - SS, 0.63 V
+     - VSS
+     - 12.4 mV (1.96%)
+     - ``rebuffer3741`` at (183.47, 18.36) um
+     - 3.9 mV
+   * - TT, 0.7 V
+     - VDD
+     - 12.2 mV (1.74%)
+     - ``hold17873`` at (140.62, 28.35) um
+     - 4.4 mV
+   * - TT, 0.7 V
+     - VSS
+     - 12.8 mV (1.83%)
+     - ``rebuffer3741`` at (183.47, 18.36) um
+     - 4.1 mV
+   * - FF, 0.77 V
+     - VDD
+     - 13.6 mV (1.77%)
+     - ``hold17873`` at (140.62, 28.35) um
+     - 4.7 mV
+   * - FF, 0.77 V
+     - VSS
+     - 14.0 mV (1.82%)
+     - ``rebuffer3741`` at (183.47, 18.36) um
+     - 4.5 mV
+
+Every drop is within 3%, and the largest share is on VSS at SS. Both worst
+points lie in the register file row, in the channels that the west register
+files of couples 3 and 4 face. Over the column band (y = 42.24 to 92.24 um)
+the worst VSS drop is 5.7 mV at SS and 7.3 mV at FF, at (35.0, 74.5) um. The
+drop is the block's own, fed at the bump sites below, and the chip adds its
+own share (`Static drop`_). Every figure is an estimate, because it rests on
+the register files' power.
+
+Bump map
+~~~~~~~~
+
+The grid of ``cpr20`` needs the chip's bumps over the block at the sites
+below, which ``make power-sources CONFIG=cpr20`` takes from the layout and
+which stand as ``power.sources`` in the level's sign-off configuration. The
+rule is that of `Bumps`_, with one addition. The five couples stand about
+43 um apart, so the 25 um clearance around the couples' bumps takes all four
+VSS grid bumps of y = 50 um, and no VSS bump would be left over the column
+band. Those four bumps are moved north along their M9 strap columns, in 1 um
+steps, to the first site that clears every other bump by 25 um and whose pad
+still covers a VSS strap. The four VDD grid bumps of y = 25 um, (25, 25),
+(75, 25), (125, 25) and (175, 25), lie over the register file row and are
+left out, as in ``cpr16``.
+
+.. list-table:: Bump sites of ``cpr20`` (centre, um from the block's origin, run pass-20)
+   :header-rows: 1
+
+   * - Net
+     - Purpose
+     - Sites
+   * - VDD
+     - 50 um grid
+     - (25, 75), (25, 125), (75, 75), (75, 125), (125, 75), (125, 125),
+       (175, 75), (175, 125)
+   * - VSS
+     - 50 um grid
+     - (50, 100), (100, 100), (150, 100), (200, 100)
+   * - VSS
+     - 50 um grid, moved north over the column band
+     - (50, 54) in place of (50, 50), (100, 58) in place of (100, 50),
+       (150, 59) in place of (150, 50), (200, 58) in place of (200, 50)
+   * - VDD
+     - register file couples
+     - (21.95, 17.04), (64.96, 17.04), (107.72, 17.04), (150.49, 17.04),
+       (193.26, 17.04)
+   * - VSS
+     - register file couples
+     - (21.95, 33.84), (64.96, 33.84), (107.72, 33.84), (150.49, 33.84),
+       (193.26, 33.84)
+
+The map has 13 VDD and 13 VSS bumps, four of each over the column band. The
+nearest two are the VDD and the VSS bump over a couple, 16.8 um apart, and
+each moved bump stands 25.1 to 25.4 um from its nearest neighbour. The chip
+must provide these bumps, the four moved VSS bumps included, or run the
+static drop again on its own bump map with the block's limit of 3%. Under
+the rule of ``cpr16`` alone the map would have 9 VSS bumps and none over the
+column band, and the worst VSS point of the band on the routed trial read
+6.7 mV at SS against 5.7 mV with the moved bumps (run trial-20).
+
+With a VDD and a VSS strap every 6.0 um, each pad covers three M9 straps of
+its net, so sign-off feeds each rail at 39 points.
+
+.. list-table:: Feed points of sign-off for ``cpr20`` (um from the block's origin, on M9)
+   :header-rows: 1
+
+   * - Net
+     - Points
+   * - VDD
+     - (28.54, 75), (24.54, 75), (18.54, 75), (28.54, 125), (24.54, 125),
+       (18.54, 125), (82.54, 75), (76.54, 75), (72.54, 75), (82.54, 125),
+       (76.54, 125), (72.54, 125), (130.54, 75), (125, 75), (120.54, 75),
+       (130.54, 125), (125, 125), (120.54, 125), (178.54, 75), (174.54, 75),
+       (168.54, 75), (178.54, 125), (174.54, 125), (168.54, 125),
+       (28.54, 17.04), (22.54, 17.04), (18.54, 17.04), (70.54, 17.04),
+       (64.96, 17.04), (60.54, 17.04), (112.54, 17.04), (107.72, 17.04),
+       (102.54, 17.04), (154.54, 17.04), (150.49, 17.04), (144.54, 17.04),
+       (196.54, 17.04), (192.54, 17.04), (186.54, 17.04)
+   * - VSS
+     - (55.54, 54), (50, 54), (45.54, 54), (55.54, 100), (50, 100),
+       (45.54, 100), (103.54, 58), (99.54, 58), (93.54, 58), (103.54, 100),
+       (99.54, 100), (93.54, 100), (157.54, 59), (151.54, 59), (147.54, 59),
+       (157.54, 100), (151.54, 100), (147.54, 100), (205.54, 58), (200, 58),
+       (195.54, 58), (205.54, 100), (200, 100), (195.54, 100),
+       (25.54, 33.84), (21.54, 33.84), (15.54, 33.84), (67.54, 33.84),
+       (63.54, 33.84), (57.54, 33.84), (115.54, 33.84), (109.54, 33.84),
+       (105.54, 33.84), (157.54, 33.84), (151.54, 33.84), (147.54, 33.84),
+       (199.54, 33.84), (193.54, 33.84), (189.54, 33.84)
+
+Spare cells, scan and threshold voltages
+----------------------------------------
+
+The layout carries 83 spare groups, 1,328 cells and 140.38 um2, each the
+group of release 1.4 with its tie scheme (see `Release 1.4`_), on an array
+of its own (specification, Twenty subcarriers (release 1.6), Spare cells).
+On the final layout every standard cell lies within 20.7 um of a group
+(limit 25 um), groups stand among the registers of ``u_cfg``, ``u_regs`` and
+``u_loop``, and the spare check passed its 14 items on the tree and final
+layouts (run pass-20). The 166 spare flops are leaf sinks of the tree and
+have places on the chains. A later metal-only change of ``cpr20`` keeps every
+cell in place, as for release 1.4. The groups' places are in the final DEF
+and the hand-off netlist, and they are not yet tabulated in these notes.
+
+The clock gates, 40 in ``cpr20``, take ``scan_en`` on their test enable, and
+the two synchroniser flip-flops are on no chain, as in the other
+configurations (`Scan`_). The constraints of the two modes are
+``cpr20_func.sdc`` and ``cpr20_shift.sdc``.
+
+.. list-table:: Scan chains of ``cpr20``, run pass-20
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Spare flops among them
+     - Inverters between them
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 1,682
+     - 22
+     - 20
+     - not inverted
+   * - 1
+     - 1,683
+     - 26
+     - 64
+     - inverted
+   * - 2
+     - 1,682
+     - 12
+     - 50
+     - not inverted
+   * - 3
+     - 1,683
+     - 18
+     - 14
+     - inverted
+   * - 4
+     - 1,683
+     - 20
+     - 44
+     - inverted
+   * - 5
+     - 1,682
+     - 15
+     - 54
+     - not inverted
+   * - 6
+     - 1,683
+     - 24
+     - 54
+     - inverted
+   * - 7
+     - 1,683
+     - 29
+     - 42
+     - inverted
+
+The scan shift run of run pass-20 shifted 1,811 or 1,812 bits through every
+chain of the final netlist, none wrong, and read back each length and
+polarity of the table. The chip's test program takes the chain order and
+inversion from the hand-off netlist, as for the earlier releases.
+
+.. list-table:: Threshold voltage mix of ``cpr20`` (``make vt-mix``, run pass-20)
+   :header-rows: 1
+
+   * - Threshold
+     - Cells
+     - Share of cells
+     - Share of cell area
+   * - LVT
+     - 16,767
+     - 20.1%
+     - 18.7%
+   * - RVT
+     - 57,687
+     - 69.3%
+     - 75.0%
+   * - SLVT
+     - 8,757
+     - 10.5%
+     - 6.3%
+
+The 83,211 cells of the final layout are all of a known threshold, and SLVT
+stays well under its limit of 28% of cells.
+
 
 Views
 =====
@@ -1411,7 +1975,8 @@ are the VDD and the VSS bump over the east couple, (164.54, 17.04) and
      - (29.54, 33.84), (72.73, 33.84), (115.94, 33.84), (169.07, 33.84)
 
 The chip must provide these bumps, or run the static drop again on its own
-bump map with the block's limit of 3%.
+bump map with the block's limit of 3%. The bump sites of ``cpr20``, four of them moved
+from the grid, are given with its other figures (`Bump map`_).
 
 Sign-off feeds each rail on M9 where a bump's 16 um pad covers a strap of its
 net, on the bump's centre line. That gives 11 points for VDD and 13 for VSS in

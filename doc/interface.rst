@@ -2,15 +2,14 @@
 Carrier phase recovery: interface
 =================================
 
-This is what is seen at the ports and registers of the block in both of its
-configurations, ``cpr`` and ``cpr16``. The arithmetic and the cycle-level
-timing behind it are given in the specification. ``N`` is the number of
-subcarriers, 12 in ``cpr`` and 16 in ``cpr16``. The two top modules have the
-same ports and behave alike, and only the widths and values that depend on
-``N`` differ. The releases of ``cpr16`` have the same ports, and their
-registers differ only where a register below names a release: the
-frequency-limit flag from release 1.2, and the frequency freeze of release
-1.5 alone (level ``cpr16_1200_eco2``, in the 1.2 GHz grade).
+This is what is seen at the ports and registers of the block in its three
+configurations, ``cpr``, ``cpr16`` and ``cpr20``. The arithmetic and the
+cycle-level timing behind it are given in the specification. ``N`` is the
+number of subcarriers, 12 in ``cpr``, 16 in ``cpr16`` and 20 in ``cpr20``.
+The three top modules have the same ports and behave alike, and only the
+widths and values that depend on ``N`` differ. The levels built from them
+differ in their registers only where `Levels`_ and a register below say so:
+the frequency-limit flag and the frequency freeze.
 
 Ports
 =====
@@ -27,10 +26,12 @@ of ``phase_data``.
      - Width
      - ``cpr``
      - ``cpr16``
+     - ``cpr20``
      - Edge
      - Description
    * - ``clk``
      - in
+     - 1
      - 1
      - 1
      - 1
@@ -41,6 +42,7 @@ of ``phase_data``.
      - 1
      - 1
      - 1
+     - 1
      - east
      - asynchronous reset, active low
    * - ``lane_valid``
@@ -48,6 +50,7 @@ of ``phase_data``.
      - ``N``
      - 12
      - 16
+     - 20
      - south
      - word present
    * - ``lane_ready``
@@ -55,6 +58,7 @@ of ``phase_data``.
      - ``N``
      - 12
      - 16
+     - 20
      - south
      - low only while the block is in reset
    * - ``lane_data``
@@ -62,6 +66,7 @@ of ``phase_data``.
      - ``32N``
      - 384
      - 512
+     - 640
      - south
      - X error [31:20], Y error [19:8], energy [7:0]
    * - ``phase_valid``
@@ -69,6 +74,7 @@ of ``phase_data``.
      - ``N``
      - 12
      - 16
+     - 20
      - north
      - high in every cycle out of reset
    * - ``phase_data``
@@ -76,10 +82,12 @@ of ``phase_data``.
      - ``16N``
      - 192
      - 256
+     - 320
      - north
      - phase, a 16-bit binary angle
    * - ``cfg_in_valid``, ``cfg_in_data``
      - in
+     - 1, 16
      - 1, 16
      - 1, 16
      - 1, 16
@@ -90,10 +98,12 @@ of ``phase_data``.
      - 1
      - 1
      - 1
+     - 1
      - east
      - configuration word accepted
    * - ``cfg_out_valid``, ``cfg_out_data``
      - out
+     - 1, 16
      - 1, 16
      - 1, 16
      - 1, 16
@@ -104,10 +114,12 @@ of ``phase_data``.
      - 1
      - 1
      - 1
+     - 1
      - east
      - read-back word taken
    * - ``scan_mode``, ``scan_en``
      - in
+     - 1, 1
      - 1, 1
      - 1, 1
      - 1, 1
@@ -118,8 +130,51 @@ of ``phase_data``.
      - 8, 8
      - 8, 8
      - 8, 8
+     - 8, 8
      - east
      - scan chains
+
+Pins
+----
+
+Every bit of a port has one pin. The lane pins stand on the south edge and
+the phase pins on the north edge, both on M5, in subcarrier order with
+subcarrier 0 at the west end. The other pins stand on the east edge on M4,
+``clk`` southmost, on a 0.96 um pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - ``cpr``
+     - ``cpr16``
+     - ``cpr20``
+   * - South edge, 34 a lane
+     - M5
+     - 408
+     - 544
+     - 680
+   * - North edge, 17 a subcarrier
+     - M5
+     - 204
+     - 272
+     - 340
+   * - East edge
+     - M4
+     - 56
+     - 56
+     - 56
+   * - Lane pin pitch within a pair
+     - M5
+     - 0.240 um
+     - 0.192 um
+     - 0.144 um
+
+The 68 lane pins of a pair stand in one row over the half channel beside the
+pair's SRAM, so the pitch shrinks as the outline gains couples. In ``cpr20``
+it is three M5 tracks, against four in ``cpr16``, in the final layout and LEF
+abstract of run pass-20 (specification, Floorplan and clocking, Sizes).
 
 Lane and phase links
 ====================
@@ -178,7 +233,7 @@ Registers
    * - 0x01
      - ``subcarriers``
      - read
-     - ``N`` (12 in ``cpr``, 16 in ``cpr16``)
+     - ``N`` (12 in ``cpr``, 16 in ``cpr16``, 20 in ``cpr20``)
      - ``SUBCARRIERS``
    * - 0x02
      - ``kp``
@@ -204,12 +259,12 @@ Registers
      - ``loop_control``
      - read/write
      - 0
-     - hold 0, clear 1 (reads 0), ``freeze`` 2 (release 1.5 only)
+     - hold 0, clear 1 (reads 0), ``freeze`` 2 (levels with the freeze)
    * - 0x07
      - ``status``
      - read
      - 0
-     - bit 0: ``f`` is at either limit; bit 1: ``freq_limit_seen`` (``cpr16`` from release 1.2)
+     - bit 0: ``f`` is at either limit; bit 1: ``freq_limit_seen`` (levels with the flag)
    * - 0x08
      - ``theta_low``
      - read
@@ -232,8 +287,12 @@ Registers
      - ``f`` 23:16 in 7:0
 
 Each subcarrier ``k``, from 0 to ``N - 1``, has four registers at
-``0x40 + 4k``. They span 0x40 to 0x6F in ``cpr`` and 0x40 to 0x7F in
-``cpr16``. Addresses from ``0x40 + 4N`` up are unmapped.
+``0x40 + 4k``. They span 0x40 to 0x6F in ``cpr``, 0x40 to 0x7F in ``cpr16``
+and 0x40 to 0x8F in ``cpr20``. Every address from ``0x40 + 4N`` to 0xFF is
+unmapped (0x90 to 0xFF in ``cpr20``), so a read of it returns 0 and a write
+to it is ignored. A read that runs past ``0x3F + 4N`` returns the mapped
+words and 0 for the rest. In ``cpr20`` a read of four words from 0x8E returns
+``r(19)`` 15:0, ``r(19)`` 23:16 and two words of 0.
 
 .. list-table:: Per-subcarrier registers
    :header-rows: 1
@@ -267,14 +326,75 @@ Each subcarrier ``k``, from 0 to ``N - 1``, has four registers at
 Unused bits read 0 and are ignored on write. ``weight`` reads the weight by
 which the word leaving the line in the snapshot cycle is multiplied.
 
+Levels
+------
+
+Each configuration is built as one or more levels, and a level's registers
+are those of its configuration with the bits below. A level without the flag
+reads 0 in bit 1 of ``status``, and a level without the freeze reads 0 in
+bit 2 of ``loop_control`` and ignores a write to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release
+     - Subcarriers
+     - Clock
+     - ``status`` bit 1, ``freq_limit_seen``
+     - ``loop_control`` bit 2, ``freeze``
+   * - ``cpr``
+     - 1.0
+     - 12
+     - 889 ps
+     - no
+     - no
+   * - ``cpr16``
+     - 1.1
+     - 16
+     - 889 ps
+     - no
+     - no
+   * - ``cpr16_eco1``
+     - 1.2
+     - 16
+     - 889 ps
+     - yes
+     - no
+   * - ``cpr16_1200``
+     - 1.3
+     - 16
+     - 833 ps
+     - yes
+     - no
+   * - ``cpr16_1200_spare``
+     - 1.4
+     - 16
+     - 833 ps
+     - yes
+     - no
+   * - ``cpr16_1200_eco2``
+     - 1.5
+     - 16
+     - 833 ps
+     - yes
+     - yes
+   * - ``cpr20``
+     - 1.6, not yet released
+     - 20
+     - 889 ps
+     - yes
+     - yes
+
 Frequency-limit flag
 --------------------
 
 Bit 0 of ``status`` shows only whether ``f`` is at either limit (0x7FFFFF or
-0x800000) in the snapshot cycle. ``cpr16`` from release 1.2 also holds every
-cycle at a limit in bit 1, ``freq_limit_seen``, until a read reports it, so
-that a saturation shorter than the polling interval is still seen. ``cpr``
-(release 1.0) has no flag, and its bit 1 reads 0.
+0x800000) in the snapshot cycle. The levels with the flag (`Levels`_) also
+hold every cycle at a limit in bit 1, ``freq_limit_seen``, until a read
+reports it, so that a saturation shorter than the polling interval is still
+seen. ``cpr`` (release 1.0) and ``cpr16`` (release 1.1) have no flag, and
+their bit 1 reads 0.
 
 Let ``L(c)`` be 1 when ``f`` is at either limit in cycle ``c``, and let
 ``s`` be the snapshot cycle ``a + 3`` of a read header accepted in cycle
@@ -298,12 +418,12 @@ No cycle at a limit is lost between a read and its clear.
 Frequency freeze
 ----------------
 
-Release 1.5 (level ``cpr16_1200_eco2``) has bit 2 of ``loop_control``,
-``freeze``, which keeps ``f`` while ``theta`` goes on tracking. It serves a
-loop whose ``f`` has run to a limit after a large frequency step, where
-``hold`` would stop the phase as well. No other level has the bit, so there
-bit 2 reads 0 and is ignored on write. Release 1.2 (``cpr16_eco1``, 889 ps)
-does not have it.
+Release 1.5 (level ``cpr16_1200_eco2``) and level ``cpr20`` have bit 2 of
+``loop_control``, ``freeze``, which keeps ``f`` while ``theta`` goes on
+tracking. It serves a loop whose ``f`` has run to a limit after a large
+frequency step, where ``hold`` would stop the phase as well. No other level
+has the bit (`Levels`_), so there bit 2 reads 0 and is ignored on write.
+Release 1.2 (``cpr16_eco1``, 889 ps) does not have it.
 
 * Every write to 0x06 loads ``hold`` from bit 0 and ``freeze`` from bit 2. A
   1 in bit 1 clears the loop in the cycle in which that write takes effect,
@@ -361,21 +481,21 @@ Requests that meet
      - The read is accepted while ``cfg_in_ready`` is high. Its answer waits in the queue.
    * - Write to a register that is being read back
      - A read returns the value in cycle ``a + 3`` of its header. A write accepted before the header is seen, and one accepted after it is not, whatever the state of the queue.
-   * - Read of ``status`` while ``f`` stays at a limit (``cpr16`` from release 1.2)
+   * - Read of ``status`` while ``f`` stays at a limit (levels with the flag)
      - Every read that covers ``status`` returns bits 0 and 1 set. The read after ``f`` leaves the limit returns bit 1 alone.
-   * - Write to ``status``, or loop clear, with the flag set (``cpr16`` from release 1.2)
+   * - Write to ``status``, or loop clear, with the flag set (levels with the flag)
      - The write is accepted and ignored. The clear zeroes ``f`` and keeps the flag. The next read that covers ``status`` returns bit 1.
-   * - Freeze with hold set (release 1.5, ``cpr16_1200_eco2``)
+   * - Freeze with hold set (levels with the freeze)
      - Hold wins. ``theta``, ``f`` and every ``r(k)`` keep their values, and ``loop_control`` reads 0x0005. A later write of 0x0004 releases hold alone, so ``theta`` and every ``r(k)`` update again from the cycle in which it takes effect while ``f`` keeps its value.
-   * - Loop clear 0x0006 while frozen (release 1.5, ``cpr16_1200_eco2``)
+   * - Loop clear 0x0006 while frozen (levels with the freeze)
      - For a data word accepted in cycle ``a``, ``theta``, ``f`` and every ``r(k)`` are 0 in cycle ``a + 3``, and ``freeze`` stays 1. ``f`` stays at 0 while ``theta`` and every ``r(k)`` update from 0, and ``loop_control`` reads 0x0004.
-   * - Loop clear 0x0002 while frozen (release 1.5, ``cpr16_1200_eco2``)
+   * - Loop clear 0x0002 while frozen (levels with the freeze)
      - For a data word accepted in cycle ``a``, ``theta``, ``f`` and every ``r(k)`` are 0 in cycle ``a + 3``, and the write loads ``freeze`` with 0. ``f`` tracks again from 0, with its first update in cycle ``a + 4``, and ``loop_control`` reads 0.
-   * - Loop clear 0x0007 while frozen (release 1.5, ``cpr16_1200_eco2``)
+   * - Loop clear 0x0007 while frozen (levels with the freeze)
      - For a data word accepted in cycle ``a``, ``theta``, ``f`` and every ``r(k)`` are 0 in cycle ``a + 3``, and ``hold`` and ``freeze`` are 1. The loop stays at 0 until a write releases hold, and ``loop_control`` reads 0x0005.
-   * - Write of ``freeze`` in the cycle of a loop update (release 1.5, ``cpr16_1200_eco2``)
+   * - Write of ``freeze`` in the cycle of a loop update (levels with the freeze)
      - The write takes effect in cycle ``a + 3`` like any write. The update of cycle ``a`` and those of the next two cycles proceed as before the write, and ``f`` keeps its cycle ``a + 3`` value from then on. A write that releases the freeze takes effect in the same way, and ``f`` has its next update in cycle ``a + 4``.
-   * - Freeze with ``f`` at a limit (release 1.5, ``cpr16_1200_eco2``)
+   * - Freeze with ``f`` at a limit (levels with the freeze)
      - While ``f`` stays frozen at the limit, every read that covers ``status`` returns bits 0 and 1 set. After the release, the first read after ``f`` leaves the limit returns bit 1 alone.
    * - Reset in the middle of a packet or an answer
      - The packet and the answer are lost. The first word accepted after reset is a header, so the master must drop its packet and any partial answer.

@@ -10,13 +10,15 @@ at 833 ps (1.2 GHz) in the speed grade of release 1.3 (Speed grade at 833 ps).
 Release 1.4 is that grade laid out again with spare cells for changes in the
 metal layers alone (Spare cells (release 1.4)), and release 1.5 adds a
 frequency freeze to that layout in its metal layers (Frequency freeze
-(ECO 2)). The chip has one instance. It sits between the subcarrier
-equalizer lanes on its south edge and their derotators on its north edge.
+(ECO 2)). Level ``cpr20`` implements the block at twenty subcarriers and
+889 ps for release 1.6 (Twenty subcarriers (release 1.6)). The chip has one
+instance. It sits between the subcarrier equalizer lanes on its south edge
+and their derotators on its north edge.
 
 The number of subcarriers is the parameter ``SUBCARRIERS`` (even, 12 to 20),
 written ``N`` where a figure depends on it. One SRAM serves each pair of
 subcarriers. The block is one design, with one RTL, reference model and
-testbench, built in two configurations.
+testbench, built in three configurations.
 
 .. list-table:: Configurations
    :header-rows: 1
@@ -24,45 +26,59 @@ testbench, built in two configurations.
    * - Item
      - ``cpr``
      - ``cpr16``
+     - ``cpr20``
    * - Top module
      - ``cpr``
      - ``cpr16``, which holds ``cpr`` at ``SUBCARRIERS`` = 16 as ``u_core``
+     - ``cpr20``, which holds ``cpr`` at ``SUBCARRIERS`` = 20 as ``u_core``
    * - Subcarriers
      - 12
      - 16
+     - 20
    * - SRAMs
      - 6
      - 8
+     - 10
    * - Equalizer lanes of the chip served
      - 12 of 16
      - all 16
+     - all 20, on the chip with twenty lanes
    * - Ceiling of the synthesized netlist
      - 100,000 cells
      - 120,000 cells
+     - 151,000 cells
    * - Cells synthesized and placed
      - 45,669 and 49,663 (run closure-12)
      - 60,593 and 66,722 (run closure-16)
+     - 73,286 (run trial-20) and 83,211, of them 1,328 spare cells (run pass-20)
    * - Layout
      - release 1.0, run closure-12
      - release 1.1, run closure-16; release 1.2, ECO 1 on that layout (run eco-1); at 833 ps, release 1.3 (run closure-1200), release 1.4 with spare cells (run spare-1) and release 1.5, ECO 2 on the layout of release 1.4 (level ``cpr16_1200_eco2``, run eco-2)
+     - level ``cpr20`` with spare cells from its first placement, for release 1.6; trial and outline in run trial-20, first full pass in run pass-20
    * - Frequency-limit flag (``status`` bit 1)
      - none
      - from release 1.2
+     - from the first synthesis
    * - Frequency freeze (``loop_control`` bit 2)
      - none
      - release 1.5 only (level ``cpr16_1200_eco2``)
+     - from the first synthesis
 
 ``cpr`` has 12 subcarriers, chosen after trial synthesis because that count
 comes nearest the specified size of about 50,000 placed cells (the counts are
 in the run records). The size is measured on the final layout. ``cpr16``
 serves all sixteen lanes. Its top module has a name of its own, so its GDS
 cell, LEF macro and Liberty cell never collide with those of ``cpr``, and
-every instance name in it starts with ``u_core.``. The synthesized netlist has
-a separate ceiling of twice the planned size (50,000 placed cells for ``cpr``
-and 60,000 synthesized cells for ``cpr16``), because synthesis settings alone
-move the count by about half, and sign-off allows 1.5 times that ceiling.
+every instance name in it starts with ``u_core.``. ``cpr20`` serves a second
+chip of the family, which has twenty lanes, the top of the block's range. Its
+top module follows the same rule, and it carries release 1.5's function, the
+flag and the freeze included. The synthesized netlist has a separate ceiling
+of twice the planned size (50,000 placed cells for ``cpr``, 60,000
+synthesized cells for ``cpr16`` and 75,500 for ``cpr20``), because synthesis
+settings alone move the count by about half, and sign-off allows 1.5 times
+that ceiling.
 
-A figure below holds for both configurations unless it is given for each or
+A figure below holds for every configuration unless it is given for each or
 as a formula in ``N``. Ports, registers and the configuration packet format
 are specified in the interface specification.
 
@@ -203,9 +219,9 @@ The root sum for cycle ``t`` adds two products for each subcarrier:
    Sum(t)  = sum over k of P(k, t)
 
 Each polarisation product is an exact 12 by 8 bit product, and the sum is
-exact (25 bits signed for up to 16 subcarriers). The common phase error is the
-weighted mean over both polarisations, so the normaliser divides by twice the
-weight sum:
+exact (25 bits signed for up to 16 subcarriers, 26 bits at 20). The common
+phase error is the weighted mean over both polarisations, so the normaliser
+divides by twice the weight sum:
 
 .. code-block:: text
 
@@ -427,6 +443,36 @@ switches to the new reciprocal 5 cycles later, when the first products made
 with those weights reach it. The clock-gate wrapper enables its clock while its
 region is in reset, so gated registers reset like the others.
 
+Sum widths
+----------
+
+The RTL sizes the weight sum and the root sum from ``N``, so that neither can
+overflow. A column adds its pair's four products in 22 bits, and the half
+sums and the root carry the root sum's width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Width
+     - ``cpr``
+     - ``cpr16``
+     - ``cpr20``
+   * - Weight sum ``W``, unsigned
+     - ceil(log2(255 N + 1)) bits
+     - 12 bits, at most 3,060
+     - 12 bits, at most 4,080
+     - 13 bits, at most 5,100
+   * - Root sum, signed
+     - ceil(log2(2 N)) + 20 bits
+     - 25 bits, magnitude at most 12,527,640
+     - 25 bits, magnitude at most 16,703,520
+     - 26 bits, magnitude at most 20,879,400
+
+The largest magnitude of the root sum is 2N x 2047 x 255, since a flagged word
+gives a zero product and every other error lies within -2047 to 2047. At 20
+subcarriers it exceeds the 16,777,215 that 25 signed bits hold.
+
 Floorplan and clocking
 ======================
 
@@ -446,30 +492,43 @@ frozen core of each configuration.
    * - Figure
      - ``cpr``
      - ``cpr16``
+     - ``cpr20``
    * - Netlist
      - RTL freeze
      - run outline-16
+     - run trial-20
    * - Cells after the scan swap
      - 7,166 um2
      - 9,380.5 um2
+     - 11,432.6 um2
+   * - Spare groups counted in the cells
+     -
+     -
+     - 83 x 1.69 um2 = 140.4 um2
    * - Taps
      - 168 um2
      - 233.5 um2 (4,807 taps)
+     - 305.0 um2 (5,556 taps)
    * - SRAMs
      - 6 x 280.9 um2
      - 8 x 280.9 um2
+     - 10 x 280.9 um2
    * - Core area at 48%
      - 18,788 um2
      - 24,711 um2
+     - 30,598 um2
    * - Rows and sites
      - 415 rows of 3,105 sites
      - 475 rows of 3,568 sites
+     - 529 rows of 3,967 sites
    * - Core
      - 167.670 by 112.050 um (1.496:1)
      - 192.672 by 128.250 um (1.502:1)
+     - 214.218 by 142.830 um (1.500:1)
    * - Die
      - 168.750 by 113.130 um (19,091 um2)
      - 193.752 by 129.330 um (25,058 um2, 1.498:1)
+     - 215.298 by 143.910 um (30,984 um2, 1.496:1)
 
 The RTL is frozen at commit e580b66, and the outline of ``cpr`` is fixed at
 the core above from that commit on. A later RTL change needs a reason from a
@@ -483,6 +542,39 @@ core above from the ``cpr16`` netlist in run outline-16, and the outline was
 fixed only after a trial on it with the released flow. The core stands in the
 flow settings as the frozen core of ``cpr16`` from commit d240718 on, and the
 locked limits of ``cpr16`` hold the die with a die-area goal of 25,058 um2.
+
+A layout with spare cells counts its planned groups in the starting figure,
+because they are placed after global placement and the netlist lacks them.
+The outline of ``cpr20`` is therefore
+(11,432.6 + 140.4 + 305.0 + 10 x 280.9) / 0.48 = 30,598 um2 of core, the
+83 groups included, which the rows and sites round to 30,596.8 um2. It was
+fixed only after a trial on it with the released flow (placement, clock tree
+and hold repair, and the congestion and channel fill of a global route) and
+after sign-off's own ir check at SS and FF with the workload activity
+(`Power`_). That check cannot run on a placed DEF, because it extracts the
+signal wires to take the workload's power and stops there ("extraction found
+no routed net"). The drop was therefore taken on the trial's own placement
+routed in detail, before the outline was fixed (run trial-20). No target was
+missed, so the outline was fixed as derived. The core stands in the flow
+settings as the frozen core of ``cpr20`` from commit c92fb08 on, and the
+layout rebuilt on it wrote the same DEF as the trial at every stage. The die
+area of 30,984 um2 becomes a goal of the level's locked limits at closure.
+
+.. list-table:: Placement of the trial on the ``cpr20`` outline (run trial-20, flow reports)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells, taps and SRAMs not counted
+     - 80,412, of them 1,328 spare cells
+   * - Cell area, and utilization with taps and SRAMs
+     - 11,827.4 um2, 48.4%
+   * - Threshold voltage mix
+     - 21.1% LVT, 68.5% RVT and 10.4% SLVT cells
+   * - Setup at SS before the tree (placement estimate of wires)
+     - +22.9 ps
+   * - Setup at SS of ``theta_q``, ``freq_q``, ``acc_q`` and ``shadow_q``
+     - +32.1, +28.4, +25.4 and +25.2 ps
 
 .. list-table:: Trial on the ``cpr16`` outline before it was fixed (run outline-16, flow reports)
    :header-rows: 1
@@ -519,7 +611,7 @@ this outline, and is given in `Power`_.
      - Ports
      - ``cpr`` (12)
      - ``cpr16`` (16)
-     - 20 subcarriers
+     - ``cpr20`` (20)
    * - South
      - ``lane_valid``, ``lane_ready``, ``lane_data``, 34 a lane
      - 408
@@ -540,6 +632,38 @@ Pins are on M5 on the south and north edges and on M4 on the east edge, in
 subcarrier order with subcarrier 0 at the west end. ``clk`` is the southmost
 pin of the east edge.
 
+The 68 lane pins of a pair stand in one row, centred over the half of the
+channel beside its SRAM's pin edge, from the macro's 1.08 um halo to the
+middle of the channel or to the die edge. Each pin gets an equal share of
+that room, rounded down to whole M5 tracks (0.048 um). In ``cpr20`` the room
+is 11.78 to 12.47 um, a share of 0.173 to 0.183 um, so the lane pins stand
+three tracks apart, where the 14.37 to 15.17 um of ``cpr16`` gave four.
+
+.. list-table:: Pin pitch within a group
+   :header-rows: 1
+
+   * - Pins
+     - ``cpr``
+     - ``cpr16``
+     - ``cpr20`` (run pass-20)
+   * - Lane pins of a pair
+     - 0.240 um (5 tracks)
+     - 0.192 um (4 tracks)
+     - 0.144 um (3 tracks)
+   * - Phase pins of a subcarrier
+     - 0.816 um (17 tracks)
+     - 0.672 um (14 tracks)
+     - 0.624 um (13 tracks)
+
+The pitches of ``cpr`` and ``cpr16`` are read from the pin places of their
+LEF abstracts (integration notes, Outline, pins and layers). Those of
+``cpr20`` are the ``pin_pitch`` figures of the floorplan check on the final
+DEF, which match its LEF abstract, and every pair has the same pitch. The
+check fails where two lane or phase pins stand closer than three M5 tracks
+(0.144 um) or off the M5 tracks, because a via and its end-of-line spacing
+need that room at the pin. Its bad input ``crowded_lane_pin`` moves one lane
+pin to two tracks from its neighbour and is caught (run pass-20).
+
 Regions
 -------
 
@@ -554,7 +678,7 @@ Regions
      - lane capture registers under their pin groups
    * - SRAM row
      - y 8 to 42 um
-     - SRAMs ``2q`` and ``2q+1`` back to back, couple ``q`` centred at x = (2q + 1) W/6 in ``cpr`` and (2q + 1) W/8 in ``cpr16``, ``2q`` in R0 with pins facing west, ``2q+1`` in MY with pins facing east
+     - SRAMs ``2q`` and ``2q+1`` back to back, couple ``q`` centred at x = (2q + 1) W/6 in ``cpr``, (2q + 1) W/8 in ``cpr16`` and (2q + 1) W/10 in ``cpr20``, ``2q`` in R0 with pins facing west, ``2q+1`` in MY with pins facing east
    * - Columns
      - y 8 to 85 um
      - per pair, beside its SRAM's pins: hold and window registers, estimators, four multipliers, column sum
@@ -579,6 +703,17 @@ by two facing pin edges. In ``cpr16`` the four couples leave channels of 30.9,
 the west and east die edges, measured between macro edges before the 1.08 um
 halos (run outline-16).
 
+In ``cpr20`` the five couples stand about 43 um apart (W/5 is 42.84 um on
+the 214.218 um core). The channels between them are 26.1, 25.7, 25.7 and
+25.7 um wide, and 13.6 and 13.5 um lie between the end couples and the west
+and east die edges, measured in the same way on the floorplan of run
+trial-20, whose places the final layout of run pass-20 keeps. The channels
+are narrower than those of ``cpr16``, but an inner channel still holds the
+columns of the two pairs whose pin edges face it. The middle couple (pairs 4
+and 5) stands at W/2 under the centre, as the middle couple of ``cpr`` does,
+so the centre logic lies north of it, and each half sum gathers the columns of
+five pairs (0 to 4 and 5 to 9).
+
 .. list-table:: SRAM lower-left corners in ``cpr16`` (x in um, y = 8.64 um, run outline-16)
    :header-rows: 1
 
@@ -598,10 +733,58 @@ halos (run outline-16).
      - 160.542
      - 169.236
 
-Each of the 80 live SRAM inputs of a macro needs about five hold buffers,
-because the macro's Liberty asks 50 ps of hold at every corner. Rows beside a
-macro can be too short for the stock tap command, so taps are placed in every
-row segment and the 30 um tap distance is checked on the placed design.
+.. list-table:: SRAM lower-left corners in ``cpr20`` (x in um, y = 8.64 um, runs trial-20 and pass-20)
+   :header-rows: 1
+
+   * - Couple
+     - SRAM ``2q``, R0
+     - SRAM ``2q+1``, MY
+   * - 0
+     - 13.554
+     - 21.978
+   * - 1
+     - 56.430
+     - 65.124
+   * - 2
+     - 99.198
+     - 107.892
+   * - 3
+     - 141.966
+     - 150.660
+   * - 4
+     - 184.734
+     - 193.428
+
+The SRAM inputs need hold buffers, because the macro's Liberty asks 50 ps
+of hold at every corner. The plan estimated about five buffers for each of
+the 80 live inputs of a macro, which gave about 800 for an inner channel of
+``cpr20``, facing the pin edges of two macros, and about 400 for an end
+channel. The layout of run pass-20 holds about half that. Counted by
+scripts/hold_channels.py on the final DEF, by the channel in which each
+buffer stands within the SRAM row (y up to 43.32 um), an inner channel holds
+368 to 413 and the end channels 207 and 232:
+
+.. list-table:: Hold buffers of ``cpr20`` by place (final DEF of run pass-20)
+   :header-rows: 1
+
+   * - Place
+     - Hold buffers
+   * - West end of the SRAM row
+     - 207
+   * - Between couples 0 and 1, 1 and 2, 2 and 3, 3 and 4
+     - 386, 375, 413 and 368
+   * - East end of the SRAM row
+     - 232
+   * - Under the couples, in the lane band
+     - 209
+   * - North of the SRAM row
+     - 242
+   * - All
+     - 2,432
+
+Rows beside a macro can be too short for the stock tap command, so taps are
+placed in every row segment and the 30 um tap distance is checked on the
+placed design.
 
 Clock
 -----
@@ -610,6 +793,9 @@ The clock enters at the south-east corner. A trunk of single buffers, wired
 on M6 and M7, runs from the pin to the tree root at the centre of the register
 mass, about 120 um in ``cpr`` and about 140 um in ``cpr16`` (the flow's tree
 report of run closure-16), and a balanced tree of low-Vt buffers fans out from there.
+In ``cpr20`` the middle of the die lies about 180 um from the corner
+(107.6 um west and 70.9 um north of ``clk``), so its
+trunk is the longest of the three.
 Both SRAM clock pins hang on the register tree.
 
 The trunk nets are routed under the rule ``clock_trunk``, which keeps twice
@@ -642,7 +828,10 @@ net has no route, or when no M6 or M7 wire keeps the rule.
 No M6 or M7 trunk wire is a taper, and no trunk wire below M6 lies farther
 than 0.36 um from a pin. In ``cpr16`` the route stage of run closure-16 drew
 294.1 um of trunk under the rule on the same three nets, with no taper on M6
-or M7 and no trunk wire below M6 farther than 0.80 um from a pin.
+or M7 and no trunk wire below M6 farther than 0.80 um from a pin. In
+``cpr20`` the route stage of run pass-20 drew 391.0 um, 212.8 um on M6 and
+178.2 um on M7, with no taper and no trunk wire below M6 farther than
+0.16 um from a pin.
 
 The spacing that the router drew is measured on the routed layout by the own
 check ``make trunk-spacing``, because the sign-off routing check holds a net
@@ -652,7 +841,7 @@ included. It fails where a trunk wire comes closer than 0.064 um to metal of
 another net, except near a pin where the wire may leave the rule, as above.
 The wire measured is the trunk wire outside those pin areas.
 
-.. list-table:: Trunk spacing (runs closure-12 and closure-16)
+.. list-table:: Trunk spacing (runs closure-12, closure-16 and pass-20)
    :header-rows: 1
 
    * - Configuration
@@ -680,11 +869,23 @@ The wire measured is the trunk wire outside those pin areas.
      - 116.2 of 124.1 um
      - 0.096 um, ``clknet_1_0_0_clk`` at (63.952, 40.240)
      - none
+   * - ``cpr20``
+     - M6
+     - 204.0 of 212.8 um
+     - 0.075 um, ``clknet_1_0_0_clk`` at (156.688, 61.019)
+     - none
+   * - ``cpr20``
+     - M7
+     - 165.9 of 178.2 um
+     - 0.129 um, ``clknet_0_clk`` at (211.712, 62.750)
+     - none
 
-On both layers of both configurations the nearest metal is two tracks away,
+On both layers of ``cpr`` and ``cpr16`` the nearest metal is two tracks away,
 with one free track between. Near the pins other metal comes to 0.083 um on M6
 and 0.121 um on M7 in ``cpr``, and to 0.083 um on M6 and 0.480 um on M7 in
-``cpr16``.
+``cpr16``. In ``cpr20`` the nearest metal is 0.075 um from the M6 trunk and
+0.129 um from the M7 trunk, and near the pins 0.096 and 0.138 um, all above
+0.064 um.
 
 .. list-table:: Clock budget at SS
    :header-rows: 1
@@ -745,12 +946,21 @@ pins. The M8 and M9 straps stand on a 10.8 um pitch and are 1.6 um wide in
 LEF allows. In ``cpr16`` the couple bumps alone feed the SRAM band, and with
 1.6 um straps the worst points of the band, beside the east SRAM of the
 second couple, read 3.03% on VDD and 3.05% on VSS at SS (run pass-16).
+``cpr20`` takes the grid of the spare layout of release 1.4: M8 straps
+2.0 um wide on the 10.8 um pitch, and M9 straps 2.0 um wide with a VDD and a
+VSS strap every 6.0 um, which keeps the 1.0 um that the kit asks between
+straps of 1 um and wider (35 VDD and 36 VSS straps).
 
 The plan took ``cpr`` at roughly 40 to 60 mW with 3 mW in each SRAM,
 or about 2 to 3 W/mm2, with 3 to 4 W/mm2 over the SRAM band. For ``cpr16``
 it scaled the released figures to about 106, 113 and 125 mW at SS, TT and FF,
 with 9.2 mW in each SRAM as sign-off counts it, and about 11 W/mm2 over the
-SRAM band. The M5 and M6 straps are denser over the macros in both.
+SRAM band. For ``cpr20`` it scaled the logic of ``cpr16`` by cell count to
+about 132, 141 and 156 mW at SS, TT and FF, and sign-off measured 130.1,
+138.6 and 152.7 mW on the first full pass, of which the ten SRAMs draw
+92.1 mW. The band holds ten macros in 215 um where ``cpr16`` holds eight in
+194 um, so about 12% more current flows along it. The M5 and M6 straps are
+denser over the macros in every configuration.
 
 Static drop is held to 3% of the supply per rail at SS, which is 18.9 mV at
 0.63 V. It is computed from the chip's bump sites over the block down to the
@@ -761,12 +971,82 @@ corner's supply.
 
 The feed points are the bump sites. VDD and VSS each have bumps on a 50 um
 pitch, VSS offset from VDD by half a pitch in x and in y. A VDD and a VSS bump
-stand over each SRAM couple, placed where the 16 um pad covers two M9 straps
-of its net. A grid bump within 25 um of a couple's bump is left out, because
+stand over each SRAM couple, placed where the 16 um pad covers the most M9
+straps of its net (two in ``cpr`` and ``cpr16``). A grid bump within 25 um of a couple's bump is left out, because
 two 16 um pads would not fit beside each other there. Five grid bumps are
 dropped in ``cpr`` and six in ``cpr16``, and in both the nearest two bumps of
 the map are 17.4 um apart. The map is written by scripts/power_sources.tcl
 from the outline and the straps.
+
+The column band is the band north of the SRAM row that holds the columns'
+estimators and multipliers. It runs from the SRAM tops one bump pitch up, at
+y = 42.24 to 92.24 um in every configuration. The five couples of ``cpr20``
+stand about 43 um apart, and the rule above would leave out all four VSS
+grid bumps of the row at y = 50 um, 16 to 22 um from the couples' VSS bumps,
+so that no VSS bump would stand over the band and its 20 estimators and
+40 multipliers. Where the couples' clearance leaves a net with no bump over
+the column band, the script therefore moves that net's left-out grid bumps of
+the band north along their strap columns, in 1 um steps, to the first site
+that clears every other bump by 25 um and whose pad still covers a strap of
+its net. North leads away from the couple bumps, and the M9 straps run north,
+so a moved pad keeps its straps.
+
+In ``cpr20`` the four VSS grid bumps of y = 50 um move to (50, 54),
+(100, 58), (150, 59) and (200, 58) um, each 25.1 to 25.4 um from its nearest
+neighbour. The four VDD grid bumps of y = 25 um lie over the SRAM row, below
+the band, and stay left out, since the VDD row at y = 75 um stands over the
+band. The map has 13 VDD and 13 VSS bumps, four of each over the column
+band. With a VDD and a VSS strap every 6.0 um each pad covers three straps
+of its net, which gives 39 feed points on each net. Its nearest two bumps are
+a couple's VDD and VSS bumps, 16.8 um apart. Under the released rule it would have
+9 VSS bumps, none over the band. Every released configuration keeps a grid
+bump of each net over its band, so its map and its sign-off sources are
+unchanged. ``make power-sources`` fails where a net has no bump over the
+column band (items ``column_band_VDD`` and ``column_band_VSS``), and on its
+bad input ``bare_column_band``, which moves the SRAM row of ``cpr20`` north
+and turns the move off, it reads 0 of 9 VSS bumps over the band and fails
+(run pass-20). The integration notes give the sites (Twenty subcarriers,
+Bump map).
+
+The outline of ``cpr20`` was fixed on sign-off's own ir check at SS and at
+FF, with the workload activity and 3 mW added to each SRAM's Liberty power.
+The flow's own drop analysis at TT, with a flat activity of 0.2, does not
+serve for it: on the outline of ``cpr16`` it read 0.65% and 0.92% (run
+outline-16), where sign-off read 3.03% and 3.05% at SS on the first routed
+layout (run pass-16). Sign-off's ir check extracts the signal wires to take
+the workload's power, so it needs a routed layout. On the placed DEF it
+stopped at extraction ("extraction found no routed net"). The drop was
+therefore taken on the trial's own placement routed in detail, before the
+outline was fixed, under the released rule and under the map for five
+couples (run trial-20). The worst point of the column band is read from the
+ir check's VSS voltage map by scripts/drop_band.py.
+
+.. list-table:: Sign-off's drop on the routed trial of ``cpr20`` under both bump maps (run trial-20)
+   :header-rows: 1
+
+   * - Figure
+     - Released rule, 9 VSS bumps
+     - Map for five couples, 13 VSS bumps
+   * - VDD at SS
+     - 11.8 mV (1.87%)
+     - 11.8 mV (1.87%)
+   * - VSS at SS
+     - 12.7 mV (2.01%)
+     - 12.4 mV (1.96%)
+   * - VDD at FF
+     - 13.6 mV (1.77%)
+     - 13.6 mV (1.77%)
+   * - VSS at FF
+     - 14.4 mV (1.87%)
+     - 14.0 mV (1.82%)
+   * - Worst VSS point in the column band, at (35.0, 74.5) um
+     - 6.7 mV at SS, 8.4 mV at FF
+     - 5.7 mV at SS, 7.3 mV at FF
+
+No limit was missed under either map, and the map for five couples lowers the
+column band's worst VSS point by 1.0 mV at SS. The outline was fixed as
+derived (`Sizes`_), and the first full pass on it, whose final DEF is the
+trial's byte for byte, gives the last table below.
 
 .. list-table:: Power and static drop of ``cpr`` at the workload (run closure-12)
    :header-rows: 1
@@ -823,9 +1103,41 @@ pass-16 had the same cells on the 1.6 um mesh and read 19.1 mV (3.03%) and
 19.2 mV (3.05%) at SS at those two points, over the limit. At TT the eight
 SRAMs draw 73.66 mW of the total, 9.2 mW each as sign-off counts them.
 
+.. list-table:: Power and static drop of ``cpr20`` at the workload (run pass-20 at TT; SS and FF from run trial-20 on the same final DEF)
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Power
+     - Drop on VDD
+     - Drop on VSS
+   * - SS
+     - 0.63 V
+     - 130.1 mW
+     - 11.8 mV (1.87%)
+     - 12.4 mV (1.96%)
+   * - TT
+     - 0.70 V
+     - 138.6 mW
+     - 12.2 mV (1.74%)
+     - 12.8 mV (1.83%)
+   * - FF
+     - 0.77 V
+     - 152.7 mW
+     - 13.6 mV (1.77%)
+     - 14.0 mV (1.82%)
+
+Every drop of ``cpr20`` is within 3%, with the map for five couples, and the
+largest share is at SS on VSS. At every corner the worst points lie in the
+SRAM row, in the channels that the west SRAMs of couples 3 and 4 face, at
+(140.6, 28.4) um on VDD and (183.5, 18.4) um on VSS. The drop is lower than
+that of release 1.2 (2.61% and 2.63% at SS), whose M9 straps stand a pair
+every 10.8 um against 6.0 um here. At TT the ten SRAMs draw 92.1 mW of the
+total.
+
 The SRAM's power comes from its typical view and the 3 mW that the
-specification adds for each macro at every corner, so the figures of both
-configurations are estimates.
+specification adds for each macro at every corner, so the figures of every
+configuration are estimates.
 
 Frequency-limit flag (ECO 1)
 ============================
@@ -836,6 +1148,8 @@ and its cycle numbering are in the interface specification (Registers,
 Frequency-limit flag). ``cpr`` stays at release 1.0 without the flag. The
 change was made after release as an ECO on the routed database of release
 1.1, so that the signed-off placement, tree and routing stay as they are.
+``cpr20`` is synthesized from a copy with the same patch, so it has the flag
+from its first synthesis (Twenty subcarriers (release 1.6)).
 
 RTL
 ---
@@ -1319,8 +1633,10 @@ keeps its value. Firmware can then keep the frequency estimate while the
 phase still tracks, for instance after a large frequency step has driven
 ``f`` to a limit. ``hold`` cannot do this, because it stops both. The
 register, its write and read-back rules and the requests that meet on it are
-in the interface specification (Registers, Frequency freeze). Only level
-``cpr16_1200_eco2`` has the bit. It was added after release 1.4 in the metal
+in the interface specification (Registers, Frequency freeze). Of the
+released levels only ``cpr16_1200_eco2`` has the bit, and ``cpr20`` has it
+from its first synthesis (Twenty subcarriers (release 1.6)). It was added
+after release 1.4 in the metal
 layers alone, on that release's routed database with its spare cells, so
 every cell of that layout keeps its type and place. Release 1.2 at 889 ps has
 no spare cells and does not get the bit. The figures of this section come
@@ -1707,6 +2023,290 @@ unless the proof's copy of the netlist gives the spare flop the RTL
 register's name. The stage writes that pair to eco2_registers.txt, and the
 proof takes it (tools/README.rst).
 
+Twenty subcarriers (release 1.6)
+================================
+
+A second chip of the family has twenty subcarrier equalizer lanes, the top of
+the block's range. Level ``cpr20`` implements the block for it at 889 ps
+(1.125 GHz), with every target of the requirements, on an outline of its own.
+Its top module ``cpr20`` holds ``cpr`` at ``SUBCARRIERS`` = 20 as
+``u_core``, so its GDS cell, LEF macro and Liberty cell never collide with
+those of ``cpr`` or ``cpr16``. It carries the function of release 1.5 and is
+laid out with spare groups from its first placement, so that it can serve as
+a tape-out base for changes in the metal layers. Release 1.6 will be this
+level's layout with its hand-off views. The trial synthesis, floorplan,
+placement and drop of run trial-20 fixed the outline, and run pass-20 is the
+first full pass on it, whose final DEF equals the trial's. Each figure of
+this section names its run.
+
+Sources
+-------
+
+``make`` builds ``cpr20`` from a copy of the RTL, model and testbench under
+build/cpr20/src, patched with eco/freq_limit_seen.patch and then
+eco/loop_freeze.patch, as for releases 1.2 to 1.5. ``status`` bit 1 and
+``loop_control`` bit 2 are therefore in the netlist from its first synthesis,
+and no netlist edit is made. The committed RTL, model and testbench stay as
+they are.
+
+The parameterised RTL and model had not run at 20 subcarriers before this
+level. The twelve testbench runs at 20 pass bit-exact against the patched
+model, with a latency of 16 cycles and a throughput of 100%, and coverage of
+the patched design reaches 512 of 512 lines and 219 of 219 branches
+(sign-off bench and coverage of ``cpr20``, run pass-20). A fault that showed only at 20
+would be fixed by a third patch in eco/, applied after the two released
+patches to the copy of ``cpr20`` alone, with the failing run as its reason. A
+change to the shared RTL would resynthesize ``cpr`` and ``cpr16`` and break
+the edits of the two ECO levels, which are tied to their start netlists
+(Design review, case 40). No third patch was needed.
+
+Function at twenty subcarriers
+------------------------------
+
+``cpr20`` has ten SRAMs, 40 weighting multipliers, a combining tree of 40
+operands, 20 estimators and 20 trackers. Each half sum adds five columns
+(pairs 0 to 4 in the west and 5 to 9 in the east) in its one stage. The
+weight sum is 13 bits and the root sum 26 bits wide (`Sum widths`_). The
+pipeline keeps its 16 cycles beyond ``D``, because its register stages do not
+depend on the operand count, and the testbench checks the phase at exactly
+``a + D + 16``. The per-subcarrier registers run from 0x40 to 0x8F
+(interface specification, Registers).
+
+Size
+----
+
+The size was planned at about 75,500 synthesized cells, since the count grows
+from 45,669 at 12 subcarriers to 60,593 at 16, about 3,730 a subcarrier. The
+trial synthesis with the released settings at 889 ps comes 2.9% under that.
+The ceiling of the synthesized netlist is 151,000 cells, twice the estimate.
+
+.. list-table:: Trial synthesis of ``cpr20`` at 889 ps (run trial-20)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - Logic gates
+     - 46,201
+   * - Registers
+     - 13,297
+   * - Clock gates
+     - 40
+   * - Buffers
+     - 302
+   * - Inverters
+     - 13,426
+   * - Tie cells
+     - 10
+   * - SRAM macros
+     - 10
+   * - Total
+     - 73,286
+   * - Area
+     - 13,215.3 um2, of it 2,751.9 um2 of SRAM at the area of its Liberty view
+
+The floorplan's 11,432.6 um2 of cells (`Sizes`_) is this netlist's
+10,463.5 um2 of standard cells after the scan swap, which replaces the
+13,295 flops outside the synchroniser by scan flops and adds about 969 um2.
+The placement of the trial is given in `Sizes`_ as well. The final layout of
+run pass-20 has 83,211 cells, with the 1,328 spare cells and 2,432 hold
+buffers among them.
+
+Floorplan
+---------
+
+The outline is derived from the netlist at 48% starting utilization on a
+1.5:1 rectangle with the 83 spare groups counted in the cell area
+(`Sizes`_). It was fixed at commit c92fb08, after the trial of run trial-20
+and sign-off's drop on the trial's own placement routed in detail, since the
+ir check does not run on a placed DEF (`Power`_). The core of 214.218 x
+142.830 um stands in the flow settings as the frozen core of ``cpr20``, and
+the die area of 30,984 um2 becomes a goal of the level's locked limits at
+closure.
+
+The ten SRAMs stand in five back-to-back couples at x = (2q + 1) W/10, the
+scheme of ``cpr`` (three couples) and ``cpr16`` (four), so each inner
+channel is shared by the two pin edges that face it (`Regions`_). The
+channels are narrower than in ``cpr16``. The global route of the trial had
+no overflow and used at most 22% of any layer's resources (M4), and the
+inner channels hold 368 to 413 hold buffers on the final layout. The pins
+keep the edges, layers and order of the other configurations, with the lane
+pins three M5 tracks apart within each pair (`Sizes`_). The floorplan check
+passed its 14 items on the final DEF of run pass-20, at 49.1% utilization.
+
+Spare cells
+-----------
+
+``cpr20`` takes the group of release 1.4 with its connections, names, flow
+and check (`Spare cells (release 1.4)`_). Only the array follows the outline.
+It has 11 columns at a pitch of 214.218 / 11 = 19.47 um, and rows 20 um apart
+from row 0, which runs through the middle of the lane band at 4.05 um from
+the die's south edge, to row 6 at 124.05 um. Row 6 stands 19.32 um below the
+core's top, more than half a row pitch, so the north band gets a row of its
+own, row 7, at 139.86 um, as far below the core's top as row 0 stands above
+its bottom. Row 1 loses its sites in columns 1, 3, 5, 7 and 9 to the couples
+and their halos, which leaves 88 - 5 = 83 groups, 1,328 cells and 140.4 um2,
+1.2% of the cell area after the scan swap.
+
+In the open array a point lies at most 9.74 + 10.0 = 19.7 um (Manhattan) from
+a site. Site 5_4 lies among the registers of ``u_cfg``, and sites 6_4 and 5_5
+move to the medians of the registers of ``u_regs`` and ``u_loop``.
+
+.. list-table:: Spare check of ``cpr20``
+   :header-rows: 1
+
+   * - Layout
+     - Items passed
+     - Largest distance from a standard cell to a group
+   * - Placed trial (run trial-20)
+     - 13, ``leaf`` skipped because the tree does not exist yet
+     - 20.8 um, at ``_105531_`` (40.5, 94.1) um
+   * - Tree and final layouts (run pass-20)
+     - 14 on each
+     - 20.7 um, at ``_083056_`` (40.5, 114.1) um
+
+The limit is 25 um. On every layout ``u_cfg`` holds groups 5_4 and 5_5,
+``u_regs`` holds 5_5, 6_4 and 6_5, and ``u_loop`` holds 5_5, and on the tree
+and final layouts every one of the 166 spare flops lies on a scan chain and
+on a leaf net of the tree.
+
+Scan
+----
+
+The final layout has 13,461 scan flops, 166 spare flops among them, in eight
+chains of 1,682 and 1,683 flops, stitched by place as in the other
+configurations. Chains 0 to 7 hold 22, 26, 12, 18, 20, 15, 24 and 29 spare
+flops. Chains 1, 3, 4, 6 and 7 invert, and the integration notes give the
+inverters of each (Scan). The scan shift simulation of the final netlist
+shifted 1,811 or 1,812 bits through every chain with none wrong and read
+back each length and inversion (run pass-20). The two synchroniser flops stay
+off the chains, and the 40 clock gates take ``scan_en`` on their test
+enable.
+
+Clock, timing and power
+-----------------------
+
+The targets are those of release 1.2 at 889 ps: setup at SS with 5% OCV and
+27 ps of uncertainty, hold at FF with 10 ps of uncertainty and 5 ps kept for
+the parent in both modes, the port budgets of `Timing budget`_ counted from
+the mean clock arrival, SLVT at most 28% of cells, insertion at most 350 ps
+and skew at most 80 ps from the corner entry, port registers within 44.45 ps
+(5% of the period) of the mean arrival, and static drop within 3% per rail
+at SS. The constraints are those of ``cpr`` (constraints/cpr_func.sdc and
+cpr_shift.sdc). The clock keeps the south-east entry, the trunk rule and the
+tree structure of `Clock`_.
+
+The first full pass on the fixed outline (run pass-20) meets every target.
+Its whole sign-off run with ``--record`` ended on ``SIGNOFF PASS cpr20: 28
+passed``, after a first whole run on the same layout that failed only its
+record check, because runs/signoff.csv had no row for ``cpr20`` yet.
+
+.. list-table:: First full pass of ``cpr20`` (run pass-20)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS, sign-off
+     - +23.3 ps, from ``smooth_q`` to ``shadow_q`` of the estimator ``u_core.g_pair[3].u_column.u_est1``, 18 cells with 3.7 ps of 666.7 ps in wires (1%), so logic depth
+   * - Hold at FF in modes ``func`` and ``shift``, sign-off
+     - +6.5 ps against the 5 ps kept for the parent, on the scan link from ``u_core.u_recip.reciprocal_q[2]`` to ``u_core.u_combine.root_q[13]``; the five worst hold paths at FF are scan links of +6.5 to +7.7 ps (``make worst-paths``)
+   * - Clock insertion and skew at SS from ``clk``, late arrivals with 5% OCV (``make clock-tree``)
+     - 243.7 ps, at the clock pin of the SRAM of pair 8, and 16.3 ps
+   * - Mean clock latency from ``clk`` (``make clock-latency``)
+     - 210.3 ps at SS and 136.4 ps at FF
+   * - Port registers from the mean arrival, sign-off
+     - within 6.7, 6.5 and 6.6 ps at SS, TT and FF
+   * - Clock slew at the registers at TT, sign-off
+     - 31.8 ps (limit 60 ps)
+   * - Threshold voltage mix (``make vt-mix``)
+     - 20.1% LVT, 69.3% RVT and 10.5% SLVT of 83,211 cells
+   * - Cells and utilization
+     - 83,211 placed with 1,328 spare cells, 12,065.0 um2, 49.1%
+   * - Power at SS, TT and FF, sign-off (estimates)
+     - 130.1, 138.6 and 152.7 mW, with the drop per rail in `Power`_
+   * - Routing
+     - no router violation and no antenna net, signals on M2 to M7
+   * - DRC, sign-off
+     - no marker judged in the 66 of the die's 330 windows drawn; 28,334 markers in 13 rules that stock blocks also break are not judged
+
+At 16 subcarriers the worst paths are logic depth (+19.4 ps at SS in
+release 1.2). The new outline adds wire to the fifth column of each half sum,
+to the configuration bus and to the broadcasts of ``theta`` and ``Ge`` along
+the 215 um north band. The loop registers and the tracker accumulators close
+in one cycle with no multicycle exception and no retiming across them, and the
+flow reports ``theta_q``, ``freq_q``, ``acc_q`` and ``shadow_q`` apart at
+every stage.
+
+.. list-table:: Path classes of ``cpr20`` at SS, setup slack (run pass-20)
+   :header-rows: 1
+
+   * - Class
+     - Flow report, final stage
+     - Own check or sign-off
+   * - ``theta_q`` to ``theta_q``
+     - +40.6 ps
+     - +31.4 ps (``make loop-timing``)
+   * - ``freq_q`` to ``freq_q``
+     - +45.2 ps
+     - +40.2 ps (``make loop-timing``)
+   * - Tracker ``acc_q``
+     - +35.9 ps
+     - +25.5 ps, in ``u_core.g_sub[2]`` (``make loop-timing``)
+   * - Estimator ``smooth_q`` to ``shadow_q``
+     - +16.4 ps
+     - +23.3 ps (sign-off)
+   * - Half sums of five columns
+     -
+     - +46.8 ps (``make class-timing``)
+   * - Configuration bus
+     -
+     - +74.7 ps (``make class-timing``)
+   * - Broadcasts into the quarter points
+     -
+     - +460.5 ps (``make class-timing``)
+   * - Broadcasts into the trackers
+     -
+     - +40.5 ps (``make class-timing``)
+
+``make loop-timing`` times the final layout at SS with the propagated clock
+and estimates the wires from the cells' places with the kit's wire
+resistance and capacitance, as for the released levels, instead of
+extracting the routed wires. It found the 48 loop bits and the 480 tracker
+accumulator bits kept by name, each still fed back from its own register and
+captured one period after launch, and neither of the two exceptions of the
+constraints reaching them. ``make class-timing`` times the other classes on
+sign-off's extracted parasitics. Every class that crosses the five-column
+half sums or the north band keeps more than 40 ps, so the worst path of the
+block stays an estimator's logic depth, as in the other configurations.
+
+Sign-off
+--------
+
+Level ``cpr20`` (signoff/cpr20.toml including the locked
+signoff/cpr20.limits.toml) has the same clocks, modes and port prefixes as
+``cpr16``. Its configuration judges the final DEF under build/cpr20/flow and
+takes the power and drop at TT, or at SS or FF with ``-D power_corner=SS`` or
+``FF``. ``-D layout_def`` can name another DEF of that folder, but the power
+and ir checks need a routed one, because they extract the signal wires to
+take the workload's power. On the placed DEF (``5_place.def``) they stop at
+extraction, which is why the drop that fixed the outline was taken on the
+trial's routed layout (run trial-20).
+
+Release 1.6 will be this level's final layout with its hand-off views: timing
+models at SS and FF at 889 ps, the abstract, the netlist, the GDS and a README
+with the threshold voltage mix and the clock latency. It is not released yet.
+The views of the first full pass (integration notes, Twenty subcarriers) have
+not been through a release run (``signoff run --release``), and the die area
+is not yet a goal of the level's locked limits.
+
+The flow settings, the floorplan and the spare scripts changed for ``cpr20``,
+so the released levels were rebuilt from a fresh clone at commit c92fb08 with
+an empty build folder. ``make gds`` wrote the final DEFs of releases 1.0 to
+1.5 byte for byte (SHA-256 ``9468fdf7...``, ``7ab3c80e...``,
+``d16c78ee...``, ``01782809...``, ``0334e9a5...`` and ``4967ddcc...``), and
+in the same clone the frozen checks of ``cpr16_eco1`` (7 of 7 items) and
+``cpr16_1200_eco2`` (11 of 11) passed (run pass-20). No third patch in eco/
+was needed, so no shared RTL changed.
+
 Test
 ====
 
@@ -1724,7 +2324,9 @@ answer queue's head pointer). In the draw of ``cpr16``, sign-off's mutant
 check with the testbench of commit 639854c caught 29 of 30 mutants, and 20 of
 20 in control logic (run closure-16). Its survivor is number 16, a bit of the reciprocal's
 divider. Neither survivor can be seen at a port in mode ``func``, as shown
-below.
+below. In the draw of ``cpr20`` the check caught 30 of 30 mutants, and 20 of
+20 in control logic, with no survivor (sign-off's mutant check of level
+``cpr20`` on the bench of the patched copy, run pass-20).
 
 Answer queue head
 -----------------
@@ -1794,22 +2396,30 @@ Reciprocal mask bit
 
 Survivor 16 of the ``cpr16`` draw holds the operand ``below[1]`` at 1 in the
 expression ``below[i+1] | weight_sum[i+1]`` of ``cpr_reciprocal`` (line 47,
-instance ``u_core.u_recip``). No test of the RTL can see it at a port. The
-proof follows. It rests on the RTL of ``cpr_reciprocal``, whose weight sum is
-12 bits wide in both configurations.
+instance ``u_core.u_recip``), in the iteration that forms ``below[0]``. No
+test of the RTL can see it at a port. The proof follows. It rests on the RTL
+of ``cpr_reciprocal`` and holds for any width ``w`` of the weight sum, which
+is 12 bits in ``cpr`` and ``cpr16`` and 13 bits in ``cpr20`` (`Sum widths`_).
 
-The divider loads ``divisor_q`` with the weight sum, ``remainder_q`` with
-``below`` and ``quotient_q`` with 0 in its load cycle, and then makes 16
-restoring steps. Bit ``i`` of ``below`` is 1 when a bit of the weight sum
-above ``i`` is set. In the design, bit 0 is
-``below[1] | weight_sum[1]``, which is 1 exactly when the weight sum is 2 or
-more.
+The divider loads ``divisor_q`` with the weight sum ``W``, ``remainder_q``
+with ``below``, ``quotient_q`` with 0, ``exponent_next_q`` with the index
+``z`` of the leading one of ``W`` and ``live_q`` with ``W != 0`` in its load
+cycle, and then makes 16 restoring steps. Bit ``i`` of ``below`` is 1 when a
+bit of ``W`` above ``i`` is set, and bit ``w - 1`` is always 0. For a nonzero
+``W``, ``below`` is therefore 2**z - 1, the top ``z`` bits of the dividend
+2**(16 + z) - 1, and it is less than ``W``. Each step shifts a 1 into the
+trial ``{remainder_q, 1}``, which is ``w + 1`` bits wide and at most
+2W - 1, and leaves a remainder below ``W``. No step loses a bit at either
+width, and the 16 steps give the reciprocal ``r`` of `Combining`_. ``z`` is
+at most 11 at 12 bits and 12 at 13 bits, within the 4 bits of the exponent.
+In the design, bit 0 of ``below`` is ``below[1] | weight_sum[1]``, which is 1
+exactly when ``W`` is 2 or more.
 
-The mutant changes that one expression, so it changes ``below[0]`` only. The
+The mutant changes that one operand, so it changes ``below[0]`` only. The
 load of ``remainder_q[1]`` still takes the design's ``below[1]``, and every
 other bit of ``below`` is unchanged. The mutant therefore always loads
 ``remainder_q[0]`` with 1, where the design loads 1 only for weight sums of 2
-or more, so the two differ only for sums of 0 and 1.
+or more, so the two differ only for sums of 0 and 1, whatever the width.
 
 * At a sum of 0, ``live_q`` is loaded with 0, so ``fits`` is 0 on every step
   and the quotient is 0 in both.
@@ -1818,17 +2428,23 @@ or more, so the two differ only for sums of 0 and 1.
   0xFFFF in both.
 
 ``remainder_q`` is read only by the trial, which gives ``fits`` and the next
-remainder. At every ``swap`` the two therefore hold the same ``quotient_q``
-and ``exponent_next_q``, so ``reciprocal_q`` and ``exponent_q``, the only
-outputs of the unit, are equal in every cycle. Reset gives both the same
-state. Every port therefore carries the same sequence for every input
-sequence.
+remainder, and every load overwrites it. ``divisor_q``, ``live_q`` and
+``exponent_next_q`` are loaded from the weight sum and its leading one, which
+the mutant does not reach. At every ``swap`` the two therefore hold the same
+``quotient_q`` and ``exponent_next_q``, so ``reciprocal_q`` and
+``exponent_q``, the only outputs of the unit, are equal in every cycle. Reset
+gives both the same state. Every port therefore carries the same sequence for
+every input sequence.
 
 Run ``extremes`` checks a weight sum of 0, at which ``f`` must stand still,
-and the slope of ``theta`` at a weight sum of 3, the smallest sum whose
-reciprocal is not all ones. A mutant that held the signal ``below[1]`` itself
-at 1 would load ``remainder_q[1]`` with 1 as well, and at a sum of 3 it would
-give a quotient of 0xFFFF instead of 0xAAAA, which changes that slope.
+the largest weight sum of each configuration (every weight at 255, which is
+5,100 in ``cpr20``), and the slope of ``theta`` at a weight sum of 3, the
+smallest sum whose reciprocal is not all ones. A mutant that held the signal
+``below[1]`` itself at 1 would load ``remainder_q[1]`` with 1 as well, and at
+a sum of 3 it would give a quotient of 0xFFFF instead of 0xAAAA, which changes
+that slope. The draw of ``cpr20`` places such a mutant in the same expression
+(number 15, the operand ``below[2]`` held at 1 in the iteration that forms
+``below[1]``), and run ``extremes`` catches it at that slope.
 
 As for the answer queue head, the proof covers the RTL in mode ``func``.
 After scan insertion ``remainder_q[0]`` sits on a scan chain, but the RTL
