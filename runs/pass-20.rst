@@ -170,7 +170,7 @@ Own checks and bad inputs
 scan shift through all eight chains, the four-state runs, the floorplan
 check (14 items, lane pins 0.144 um and phase pins 0.624 um apart), the
 clock tree, the trunk spacing, the Vt mix, the loop registers, the hand-off
-check (35 items, Liberty models within 0.52 ps of the flat block), the clock
+check (35 items, Liberty models within 0.54 ps of the flat block), the clock
 latency at SS and FF, the worst paths and the spare check on the tree and
 final layouts (14 items each, largest distance to a group 20.7 um).
 

@@ -5,7 +5,7 @@ design = "designs/cpr20.json"
 [vars]
 synth_dir = "build/cpr20/synth"
 layout_dir = "build/cpr20/flow"
-# -D layout_def=5_place.def judges the power and drop of the placed design before the outline is fixed
+# -D layout_def=NAME.def judges another stage's DEF; the power and drop need a routed one
 layout_def = "final.def"
 # -D power_corner=SS or FF takes the power and drop at that corner
 power_corner = "TT"

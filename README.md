@@ -184,7 +184,7 @@ layout) and recorded at commit af5ade0. The routed layout is in
 | Cells | about 75,500 synthesized, at most 151,000 | 73,286 synthesized, 83,211 placed with 1,328 spare cells |
 | Spare cells | every standard cell within 25 um of a group | 83 groups, largest distance 20.7 um on the final layout, a group in `u_cfg`, `u_regs` and `u_loop` |
 | DRC | no marker beyond a stock block's | none in 66 of 330 windows in the whole run's draw |
-| Hand-off views | usable alone at the integrator's | read alone at SS and FF; Liberty models within 0.52 ps of the flat block per port group |
+| Hand-off views | usable alone at the integrator's | read alone at SS and FF; Liberty models within 0.54 ps of the flat block per port group |
 
 Closed for `cpr20`: the bench at 20 (twelve runs bit-exact, 512 of 512
 lines and 219 of 219 branches, mutants 30 of 30 and 20 of 20 with no
