@@ -1,5 +1,7 @@
-# written by scripts/drc_windows.py from 3 drc runs on final.def; windows as column:row of 22 x 15, from the lower left
+# written by scripts/drc_windows.py from 5 drc runs on final.def; windows as column:row of 22 x 15, from the lower left
 seed,windows,new,so_far,drc,reached
 0,66,66,66,"pass, 0 markers",0:0 1:1 2:5 2:8 3:4 3:5 3:8 3:12 4:3 4:6 4:8 4:11 5:1 5:2 5:3 5:5 5:11 5:13 6:5 6:7 6:9 7:5 8:1 8:3 8:8 8:11 9:5 9:11 9:13 10:11 10:14 11:5 11:6 11:9 11:10 11:11 12:6 12:7 12:8 12:9 13:1 13:7 13:8 13:14 14:0 14:2 14:8 14:12 15:8 15:9 15:13 16:5 16:6 16:9 16:12 17:5 17:9 17:14 18:3 18:4 18:11 18:12 19:12 20:6 20:7 20:8
 1,66,50,116,"pass, 0 markers",1:4 2:6 2:8 3:0 3:2 3:4 3:8 3:10 3:11 4:0 4:1 4:6 4:11 4:12 4:13 5:6 5:7 5:9 5:10 5:14 6:8 7:0 7:1 7:7 7:13 8:0 8:3 8:5 8:7 8:8 8:10 9:7 10:10 10:11 10:12 10:14 11:6 11:9 11:12 12:0 12:1 12:3 12:9 12:10 12:11 13:1 13:4 13:11 14:1 14:4 14:8 15:10 15:14 16:4 16:7 16:10 16:14 17:3 17:13 17:14 18:1 18:7 18:9 18:12 19:5 21:4
 2,66,28,144,"pass, 0 markers",0:1 1:8 2:5 2:6 2:7 3:0 3:2 3:5 3:7 4:1 4:2 4:4 4:6 4:9 5:5 5:10 5:12 6:7 6:10 7:5 7:7 7:10 8:2 8:5 8:6 8:10 8:11 9:5 9:7 9:13 10:12 11:5 11:10 11:12 11:14 12:1 12:2 12:6 12:7 13:1 13:7 13:10 13:14 14:0 14:2 14:12 14:14 15:6 15:8 15:10 15:11 16:3 16:5 16:7 16:10 16:11 16:12 17:2 17:7 17:10 18:9 18:13 19:8 19:11 20:5 21:14
+3,66,30,174,"pass, 0 markers",0:5 2:4 3:3 3:6 4:4 4:6 4:10 4:13 5:2 5:3 7:7 7:12 7:13 8:2 8:3 8:6 8:10 9:2 9:3 9:6 9:10 9:12 10:10 10:13 11:9 11:13 12:2 12:10 12:14 13:1 13:2 13:5 13:7 13:9 14:3 14:4 14:8 14:12 14:13 15:5 15:6 15:13 16:0 16:2 16:4 16:6 16:7 16:8 16:12 17:0 17:1 17:5 17:7 17:8 17:10 17:11 17:13 18:3 18:8 18:10 18:11 19:5 19:6 19:12 20:5 20:6
+4,66,22,196,"pass, 0 markers",0:13 1:1 2:0 2:5 2:7 3:2 3:3 4:2 4:4 4:7 4:8 4:10 5:0 5:8 5:13 6:13 7:13 8:0 8:2 8:12 9:4 9:5 9:6 9:7 9:13 10:6 10:8 10:10 11:4 11:5 11:7 11:12 11:13 11:14 12:0 12:1 12:3 12:5 12:12 13:0 13:5 13:13 14:0 14:1 14:2 14:9 14:10 15:5 15:8 15:14 16:0 16:10 16:11 16:13 17:1 17:2 17:3 17:4 17:8 18:0 18:10 18:11 18:12 20:6 20:7 21:3

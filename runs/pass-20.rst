@@ -82,7 +82,7 @@ Figures
    * - Scan chains
      - 1,682 and 1,683 flops, chains 1, 3, 4, 6 and 7 inverted, every bit shifted through the final netlist
    * - DRC, sign-off
-     - 0 in 66 of 330 windows, 28,334 markers in 13 stock rules not judged; 0 in 144 of 330 windows over three draws
+     - 0 in 66 of 330 windows, 28,334 markers in 13 stock rules not judged; 0 in 196 of 330 windows over five draws
    * - Mutants in sign-off's draw
      - 30 of 30 and 20 of 20 in control logic, no survivor
 
@@ -243,11 +243,12 @@ Not run
 =======
 
 - DRC was drawn on 66 of the die's 330 windows in the whole runs, and on
-  two more draws with ``--seed 1`` and ``--seed 2`` (``signoff run
-  --only drc``), each passing with no marker beyond the 13 stock rules.
-  The three draws reached 144 of the 330 windows (66, 50 and 28 new), as
+  four more draws with ``--seed 1`` to ``--seed 4`` (``signoff run
+  --only drc``), each passing with no marker beyond the rules that stock
+  blocks break too (13 rules, and 15 in the draw of seed 4). The five draws
+  reached 196 of the 330 windows (66, 50, 28, 30 and 22 new), as
   runs/drc-windows-20.csv lists (written by scripts/drc_windows.py). The
-  other 186 windows are not drawn.
+  other 134 windows are not drawn.
 - The release run (``signoff run --release``) and the hand-off check's bad
   inputs were not run: release 1.6 follows at closure.
 - The die-area goal is not yet in the level's locked limits.

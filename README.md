@@ -183,7 +183,7 @@ layout) and recorded at commit af5ade0. The routed layout is in
 | Loop registers | close at 889 ps with no retiming | `theta_q` +31.4 ps, `freq_q` +40.2 ps, `acc_q` +25.5 ps (placement estimate of wires), each bit kept by name, no exception |
 | Cells | about 75,500 synthesized, at most 151,000 | 73,286 synthesized, 83,211 placed with 1,328 spare cells |
 | Spare cells | every standard cell within 25 um of a group | 83 groups, largest distance 20.7 um on the final layout, a group in `u_cfg`, `u_regs` and `u_loop` |
-| DRC | no marker beyond a stock block's | none in 144 of 330 windows over three draws, 66 of them in the whole run's |
+| DRC | no marker beyond a stock block's | none in 196 of 330 windows over five draws, 66 of them in the whole run's |
 | Hand-off views | usable alone at the integrator's | read alone at SS and FF; Liberty models within 0.54 ps of the flat block per port group |
 
 Closed for `cpr20`: the bench at 20 (twelve runs bit-exact, 512 of 512
@@ -196,8 +196,8 @@ the first full pass with every own check, and the released DEFs of releases
 
 - Closure and release 1.6: the die area is not yet a goal of the level's
   locked limits, and no release run (`signoff run --release`) was made.
-- DRC was drawn clean on 144 of the 330 windows over three draws (run
-  pass-20); the other 186 are not drawn.
+- DRC was drawn clean on 196 of the 330 windows over five draws (run
+  pass-20); the other 134 are not drawn.
 - Sign-off's ir check cannot run on a placed DEF (it stops at extraction), so
   the drop that fixed the outline was taken on the trial's routed layout.
 - The hand-off check's seven bad inputs were not run on `cpr20`.
