@@ -237,16 +237,19 @@ patched sources, netlist and layout under build/cpr20.
 | `make check-spares`, `spare-faults`, `spare-table` (`CONFIG=cpr16_1200_spare`, `cpr16_1200_eco2` or `cpr20`) | the spare check on a stage's database (`SPARE_STAGE=4_global_place`, `6_cts` or `final`; with ECO 2's connection list on its final layout), its bad inputs, and the integration notes' table of groups |
 | `make picture` | the layout picture |
 
-On a fresh clone of commit c03dba4 with an empty HOME, `.ci/run` ended on
-`39 passed, 0 failed` in 21 minutes (1,232 s):
-the sources, bench, coverage and mutants of each configuration, the flow
-through global placement with its equivalence proof, early sign-off run and
-floorplan check for `cpr`, `cpr16`, `cpr16_1200` and `cpr16_1200_spare`, the
-early runs of `cpr16_eco1` and `cpr16_1200_eco2` on their synthesized
-netlists with the latter's equivalence proof, the spare check with its two
-bad inputs, ECO 2's mapping, reach and edit check on the placed database of
-`cpr16_1200_spare`, and the own checks' bad inputs, four-state runs and scan
-shift of `cpr` and `cpr16`. ECO 2's layout stage needs release 1.4's routed
+On a fresh clone of commit 720d15e with an empty HOME, `.ci/run` ended on
+`46 passed, 0 failed` in 50 minutes (3,002 s), with four sign-off DRC draws of
+`cpr20` running beside it; at commit c03dba4, alone on the machine, its first
+39 steps had taken 21 minutes. It runs the sources, bench, coverage and
+mutants of each configuration, the flow through global placement with its
+equivalence proof, early sign-off run and floorplan check for `cpr`, `cpr16`,
+`cpr16_1200`, `cpr16_1200_spare` and `cpr20`, the early runs of `cpr16_eco1`
+and `cpr16_1200_eco2` on their synthesized netlists with the latter's
+equivalence proof, the spare check of `cpr16_1200_spare` with its two bad
+inputs and that of `cpr20`, ECO 2's mapping, reach and edit check on the
+placed database of `cpr16_1200_spare`, and the own checks' bad inputs,
+four-state runs and scan shift of `cpr` and `cpr16`. The seven steps of
+`cpr20` took 516 s together. ECO 2's layout stage needs release 1.4's routed
 database, which CI does not build, so its routing, hold reads and connection
 list run only in `make signoff`.
 
