@@ -249,7 +249,7 @@ equivalence proof, the spare check of `cpr16_1200_spare` with its two bad
 inputs and that of `cpr20`, ECO 2's mapping, reach and edit check on the
 placed database of `cpr16_1200_spare`, and the own checks' bad inputs,
 four-state runs and scan shift of `cpr` and `cpr16`. The seven steps of
-`cpr20` took 516 s together. ECO 2's layout stage needs release 1.4's routed
+`cpr20` took 497 s together. ECO 2's layout stage needs release 1.4's routed
 database, which CI does not build, so its routing, hold reads and connection
 list run only in `make signoff`.
 
