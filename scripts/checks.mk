@@ -169,3 +169,49 @@ spare-fault-spare_used_unlisted:
 .PHONY: spare-table
 spare-table:
 	@python3 scripts/spare_groups.py $(FLOW_BUILD)/final.def doc/spare_groups.rst $(SPARE_CONNECTIONS)
+
+# the reset's assertion on a gate-level netlist in mode func: rst_n reaches no
+# register's data, and each register that it clears is sampled by at most one
+# register, which it does not clear. The Liberty is the slow corner's that the
+# flow reads.
+RESET_NETLIST ?= $(FLOW_BUILD)/final.v
+RESET_TOP ?= $(TOP)
+RESET_HELD ?= scan_mode=0,scan_en=0
+RESET_LOG ?= $(CHECK_DIR)/reset_assertion.log
+RESET_LIBERTY = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) $(SRAM_LIB)
+
+.PHONY: reset-check reset-check-fault
+reset-check:
+	@mkdir -p $(dir $(RESET_LOG))
+	@python3 scripts/reset_assertion.py $(RESET_NETLIST) $(RESET_TOP) rst_n $(RESET_HELD) $(RESET_LIBERTY) > $(RESET_LOG) 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL) |^reset_assertion' $(RESET_LOG); \
+	  tail -n 1 $(RESET_LOG) | grep -qE '^reset_assertion: (PASS|FAIL),' || { tail -n 5 $(RESET_LOG); status=1; }; \
+	  exit $$status
+
+# The check must fail on release 1.1's synthesized netlist, whose second stage
+# is cleared with the first, and on the same netlist with scan_mode left free,
+# where the scan bypass passes rst_n to the region registers.
+RESET_FAULT_NETLIST ?= build/cpr16/synth/cpr16.v
+RESET_FAULT_DIR := $(CHECK_DIR)/faults/reset_assertion
+RESET_FAULTS := cleared_second_stage open_scan_bypass
+cleared_second_stage_HELD := scan_mode=0,scan_en=0
+cleared_second_stage_EXPECT := ^FAIL  cleared u_core\.u_reset\.u_sync\.second_q.* sampled by 39 registers that rst_n does not clear
+open_scan_bypass_HELD := scan_en=0
+open_scan_bypass_EXPECT := ^FAIL  data_pins: rst_n reaches 5 registers on a data
+
+reset-check-fault: $(addprefix reset-fault-,$(RESET_FAULTS))
+
+reset-fault-%:
+	@mkdir -p $(RESET_FAULT_DIR)
+	@test -f $(RESET_FAULT_NETLIST) || { echo "MISSED $*: no netlist $(RESET_FAULT_NETLIST) (make synth CONFIG=cpr16)"; exit 1; }
+	@if $(MAKE) --no-print-directory reset-check RESET_NETLIST=$(RESET_FAULT_NETLIST) RESET_TOP=cpr16 RESET_HELD=$($*_HELD) \
+	    RESET_LOG=$(RESET_FAULT_DIR)/$*.log > /dev/null 2>&1; then \
+	  echo "MISSED $*: reset-check passed"; exit 1; \
+	elif grep -qE '$($*_EXPECT)' $(RESET_FAULT_DIR)/$*.log && tail -n 1 $(RESET_FAULT_DIR)/$*.log | grep -q '^reset_assertion: FAIL,'; then \
+	  echo "CAUGHT $*: $$(grep -m1 -E '$($*_EXPECT)' $(RESET_FAULT_DIR)/$*.log | cut -c1-160)"; \
+	else \
+	  echo "MISSED $*: reset-check failed without '$($*_EXPECT)' (see $(RESET_FAULT_DIR))"; exit 1; \
+	fi
