@@ -75,8 +75,39 @@ SYNTH_SDC := constraints/cpr_func.sdc constraints/cpr_1200_synth.sdc
 BENCH_PERIOD_NS := 0.833
 LIMITS_NAME := cpr16_1200
 SPARES := yes
+else ifeq ($(CONFIG),cpr16_eco3)
+# ECO 3, the synchronised reset assertion, in the metal layers of release 1.2
+TOP := cpr16
+SUBCARRIERS := 16
+TOP_PARAMETERS :=
+DESIGN := designs/cpr16_eco3.json
+BUILD := build/cpr16_eco3
+INSTANCE_PREFIX := u_core.
+ECO_START_CONFIG := cpr16_eco1
+ECO_PATCHES := eco/freq_limit_seen.patch eco/reset_assert.patch
+RESET_SYNCHRONISED := yes
+SDC_NAME := cpr_sync
+SYNTH_SDC := constraints/cpr_func.sdc
+LIMITS_NAME := cpr16
+else ifeq ($(CONFIG),cpr16_1200_eco3)
+# ECO 3 in the metal layers of release 1.5
+TOP := cpr16
+SUBCARRIERS := 16
+TOP_PARAMETERS :=
+DESIGN := designs/cpr16_1200_eco3.json
+BUILD := build/cpr16_1200_eco3
+INSTANCE_PREFIX := u_core.
+ECO_START_CONFIG := cpr16_1200_eco2
+ECO_PATCHES := eco/freq_limit_seen.patch eco/loop_freeze.patch eco/reset_assert.patch
+RESET_SYNCHRONISED := yes
+SDC_NAME := cpr_1200_sync
+SYNTH_SDC := constraints/cpr_func.sdc constraints/cpr_1200_synth.sdc
+BENCH_PERIOD_NS := 0.833
+LIMITS_NAME := cpr16_1200
+SPARES := yes
 else ifeq ($(CONFIG),cpr20)
-# release 1.5's function at twenty subcarriers and 889 ps, laid out with spare cells
+# release 1.5's function at twenty subcarriers and 889 ps with the synchronised
+# reset assertion, laid out with spare cells
 TOP := cpr20
 SUBCARRIERS := 20
 TOP_PARAMETERS :=
@@ -84,10 +115,13 @@ DESIGN := designs/cpr20.json
 BUILD := build/cpr20
 INSTANCE_PREFIX := u_core.
 PATCHED_SOURCE := yes
-ECO_PATCHES := eco/freq_limit_seen.patch eco/loop_freeze.patch
+ECO_PATCHES := eco/freq_limit_seen.patch eco/loop_freeze.patch eco/reset_assert.patch
+RESET_SYNCHRONISED := yes
+SDC_NAME := cpr_sync
+SYNTH_SDC := constraints/cpr_func.sdc
 SPARES := yes
 else
-$(error CONFIG is cpr, cpr16, cpr16_eco1, cpr16_1200, cpr16_1200_spare, cpr16_1200_eco2 or cpr20, not $(CONFIG))
+$(error CONFIG is cpr, cpr16, cpr16_eco1, cpr16_1200, cpr16_1200_spare, cpr16_1200_eco2, cpr16_eco3, cpr16_1200_eco3 or cpr20, not $(CONFIG))
 endif
 LIMITS := signoff/$(LIMITS_NAME).limits.toml
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
@@ -141,6 +175,8 @@ include eco/source.mk
 endif
 else ifeq ($(CONFIG),cpr16_1200_eco2)
 include eco/eco2.mk
+else ifneq ($(filter cpr16_eco3 cpr16_1200_eco3,$(CONFIG)),)
+include eco/eco3.mk
 else
 include eco/eco.mk
 endif
@@ -316,6 +352,10 @@ OWN_CHECK_STEPS += "$(MAKE) --no-print-directory check-spares SPARE_STAGE=6_cts"
 endif
 OWN_CHECK_STEPS += "$(MAKE) --no-print-directory check-spares SPARE_STAGE=final"
 endif
+# the reset's assertion, where the synchroniser's second stage has no clear
+ifneq ($(RESET_SYNCHRONISED),)
+OWN_CHECK_STEPS += "$(MAKE) --no-print-directory reset-check"
+endif
 SIGNOFF_STEPS := "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS)" $(OWN_CHECK_STEPS) \
   "signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=SS --out $(BUILD)/signoff-power-SS" \
   "signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=FF --out $(BUILD)/signoff-power-FF"
@@ -353,6 +393,9 @@ FAULT_STEPS += "$(MAKE) --no-print-directory eco-faults"
 endif
 ifneq ($(SPARES),)
 FAULT_STEPS += "$(MAKE) --no-print-directory spare-faults SPARE_STAGE=final"
+endif
+ifneq ($(RESET_SYNCHRONISED),)
+FAULT_STEPS += "$(MAKE) --no-print-directory reset-check-fault"
 endif
 
 faults: gds handoff

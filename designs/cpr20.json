@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/cpr_func.sdc"
+      "constraints/cpr_sync_func.sdc"
     ]
   },
   "goal": {

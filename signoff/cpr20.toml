@@ -17,11 +17,11 @@ gds = "$layout_dir/cpr20.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/cpr_func.sdc"]
+sdc = ["constraints/cpr_sync_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cpr_shift.sdc"]
+sdc = ["constraints/cpr_sync_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -38,14 +38,26 @@ reason = "scan flops are swapped in after the floorplan and stitched into eight 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_core.u_reset.u_sync.first_q*"]
 modes = ["func"]
-reason = "asynchronous reset pin, released through the two-flop synchroniser in u_core.u_reset"
+reason = "asynchronous reset pin that clears the synchroniser's first stage alone; the second stage, which it does not clear, is that stage's only load and passes the assertion and the release to every other register at a clock edge"
+
+# The synthesized bypass gate in front of each region register is
+# (not scan_mode or not rst_n) and (scan_mode or the second stage) and
+# (not rst_n or the second stage), so the crossing search, which propagates
+# constants but does not simplify, finds a path from rst_n in mode func.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_reset.lane_reset_q", "u_core.u_reset.column_reset_q", "u_core.u_reset.centre_reset_q", "u_core.u_reset.north_reset_q", "u_core.u_reset.config_reset_q"]
+modes = ["func"]
+reason = "scan bypass of the region registers: with scan_mode low the gate's output is the second stage's alone, so rst_n reaches these registers in structure only; make reset-check evaluates the gate with scan_mode low and finds no register but the second stage that samples the first"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "scan mode takes the internal resets from rst_n directly, and the tester holds it steady while shifting"
+reason = "scan mode takes the region resets from rst_n directly, and the tester holds it steady while shifting"
 
 # Feed points at the bump sites over the block, written by scripts/power_sources.tcl
 # from the layout's outline and straps; make power-sources fails once they are stale.
