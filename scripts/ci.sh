@@ -167,6 +167,30 @@ step cpr20-signoff-early early_signoff cpr20
 step cpr20-check-floorplan floorplan cpr20
 step cpr20-check-spares spares cpr20
 
+# ECO 3, the synchronised reset assertion, for releases 1.2 and 1.5: its
+# patch after the release's own on a copy, the patched bench with its
+# coverage, the resynthesized netlist proved equal to the patched RTL, its
+# constraints judged on that netlist, and the reset check on it. The stage
+# itself needs the released routed databases, which CI does not build.
+eco3_sources() {
+  make eco-source CONFIG="$1" && signoff run "signoff/$1.toml" --only design,bench,coverage -j "${THREADS:-8}" --out "build/$1/signoff-ci"
+}
+for config in cpr16_eco3 cpr16_1200_eco3; do
+  step "$config-sources" eco3_sources "$config"
+  step "$config-synth" make synth CONFIG="$config"
+  step "$config-equivalence" make equivalence CONFIG="$config"
+  step "$config-signoff-early" early_signoff "$config" "build/$config/synth/cpr16.v"
+  step "$config-reset-check" make reset-check CONFIG="$config" RESET_NETLIST="build/$config/synth/cpr16.v"
+done
+
+# the reset check on cpr20's placed netlist, and its bad inputs on release
+# 1.1's synthesized netlist, which keeps the cleared second stage
+cpr20_reset_check() {
+  needs "$(placed_netlist cpr20)" && make reset-check CONFIG=cpr20 RESET_NETLIST="$(placed_netlist cpr20)"
+}
+step cpr20-reset-check cpr20_reset_check
+step reset-check-fault make reset-check-fault CONFIG=cpr20
+
 # for each configuration, the own checks' bad inputs on its placed design,
 # and four-state runs of the bench and scan shift through every chain, each
 # also seen to fail on its bad input
