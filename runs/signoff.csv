@@ -63,6 +63,22 @@ cpr16_1200_eco2,setup_slack_ns,0.020216
 cpr16_1200_eco2,synth_cells,60154
 cpr16_1200_eco2,timed_endpoints,45421
 cpr16_1200_eco2,wire_length_um,322833
+cpr16_1200_eco3,bench_cycles,11620
+cpr16_1200_eco3,bench_latency_cycles,16
+cpr16_1200_eco3,bench_throughput_pct,100
+cpr16_1200_eco3,cell_area_um2,9802.25
+cpr16_1200_eco3,core_area_um2,24710.2
+cpr16_1200_eco3,die_area_um2,25057.9
+cpr16_1200_eco3,excepted_endpoints,14
+cpr16_1200_eco3,exceptions,8
+cpr16_1200_eco3,hold_slack_ns,0.005366
+cpr16_1200_eco3,max_delays_ns,0.833
+cpr16_1200_eco3,period_ns,0.833
+cpr16_1200_eco3,power_mw,118.77
+cpr16_1200_eco3,setup_slack_ns,0.020216
+cpr16_1200_eco3,synth_cells,59750
+cpr16_1200_eco3,timed_endpoints,45418
+cpr16_1200_eco3,wire_length_um,322833
 cpr16_1200_spare,bench_cycles,11620
 cpr16_1200_spare,bench_latency_cycles,16
 cpr16_1200_spare,bench_throughput_pct,100
@@ -95,6 +111,22 @@ cpr16_eco1,setup_slack_ns,0.019373
 cpr16_eco1,synth_cells,60630
 cpr16_eco1,timed_endpoints,45155
 cpr16_eco1,wire_length_um,321256
+cpr16_eco3,bench_cycles,11620
+cpr16_eco3,bench_latency_cycles,16
+cpr16_eco3,bench_throughput_pct,100
+cpr16_eco3,cell_area_um2,9679.46
+cpr16_eco3,core_area_um2,24710.2
+cpr16_eco3,die_area_um2,25057.9
+cpr16_eco3,excepted_endpoints,14
+cpr16_eco3,exceptions,8
+cpr16_eco3,hold_slack_ns,0.005633
+cpr16_eco3,max_delays_ns,0.889
+cpr16_eco3,period_ns,0.889
+cpr16_eco3,power_mw,112.948
+cpr16_eco3,setup_slack_ns,0.019373
+cpr16_eco3,synth_cells,60231
+cpr16_eco3,timed_endpoints,45152
+cpr16_eco3,wire_length_um,321256
 cpr20,bench_cycles,12216
 cpr20,bench_latency_cycles,16
 cpr20,bench_throughput_pct,100
