@@ -74,11 +74,13 @@ if {$step in {extract constraints}} {
   close $target
 
   # The model's constraints leave out the outside driver, because the timing
-  # model would count the clock port's driver into every arc.
+  # model would count the clock port's driver into every arc. The model has no
+  # inside pins, so an exception that ends at one starts from its port alone.
   if {$mode eq "func"} {
     set model_lines {}
     foreach line $lines {
       if {![string match set_driving_cell* [string trim $line]]} {
+        regsub {\s+-to\s+\[get_pins\s+\{[^\}]*\}\]} $line "" line
         lappend model_lines $line
       }
     }
