@@ -53,13 +53,16 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco3.inputs
 	done
 	cat $(FLOW_BUILD)/reports/eco3.figures $(FLOW_BUILD)/reports/final.figures
 
-# ECO 2's spare flop stands for the freeze register in the proofs of release 1.5's netlist
+# ECO 2's spare flop stands for the freeze register in the proofs of release
+# 1.5's netlist, and ECO 2's connection list still names every used spare,
+# since ECO 3 touches none
 ifeq ($(CONFIG),cpr16_1200_eco3)
 EQ_REGISTER_MAP := $(FLOW_BUILD)/eco2_registers.txt
 $(FLOW_BUILD)/eco2_registers.txt: $(ECO_START)/eco2_registers.txt
 	@mkdir -p $(@D)
 	cp $< $@
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco2_registers.txt
+SPARE_CONNECTIONS = $(if $(filter final,$(SPARE_STAGE)),$(ECO_START)/eco2_connections.txt)
 endif
 
 include flow/views.mk
