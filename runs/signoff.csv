@@ -130,16 +130,16 @@ cpr16_eco3,wire_length_um,321256
 cpr20,bench_cycles,12216
 cpr20,bench_latency_cycles,16
 cpr20,bench_throughput_pct,100
-cpr20,cell_area_um2,12065
+cpr20,cell_area_um2,12030
 cpr20,core_area_um2,30596.8
 cpr20,die_area_um2,30983.5
-cpr20,excepted_endpoints,30
+cpr20,excepted_endpoints,14
 cpr20,exceptions,8
-cpr20,hold_slack_ns,0.00653
+cpr20,hold_slack_ns,0.00556
 cpr20,max_delays_ns,0.889
 cpr20,period_ns,0.889
-cpr20,power_mw,138.6
-cpr20,setup_slack_ns,0.023255
-cpr20,synth_cells,73276
-cpr20,timed_endpoints,55957
-cpr20,wire_length_um,401709
+cpr20,power_mw,138.516
+cpr20,setup_slack_ns,0.036276
+cpr20,synth_cells,74813
+cpr20,timed_endpoints,55956
+cpr20,wire_length_um,403815

@@ -306,8 +306,9 @@ def budget(limits, port, mode, direction):
 # arrival of the flat block's reference register, late for the maximum delays
 # and early for the minimum ones, as OpenSTA takes a reference pin. The
 # model's clock-to-output arcs are nominal, while its setup and hold arcs
-# already hold the block's derates, so the global derates of the hand-off SDC
-# are set here as at the top, and its case analysis and reset bound too.
+# already hold the block's derates, so the global derates of the model's SDC
+# are set here as at the top, and its case analysis and reset bound too. That
+# SDC, not the flat block's, bounds rst_n from its port alone.
 def write_model_sdc(limits, ports, handoff, reference, path):
     clock = next(entry for entry in limits["timing"]["clock"] if "func" in entry.get("modes", ["func"]))
     hold_ps, setup_ps = (1000 * value for value in clock["uncertainty_ns"])
@@ -319,7 +320,7 @@ def write_model_sdc(limits, ports, handoff, reference, path):
         "set_propagated_clock [all_clocks]",
     ]
     kept = 0
-    with open(os.path.join(handoff, f"{TOP}_func.sdc")) as handle:
+    with open(os.path.join(handoff, f"{TOP}_func_model.sdc")) as handle:
         for line in handle:
             text = line.strip()
             if (text.startswith("set_case_analysis") or "[get_ports rst_n]" in text
@@ -327,7 +328,7 @@ def write_model_sdc(limits, ports, handoff, reference, path):
                 lines.append(text)
                 kept += 1
     if kept == 0:
-        raise ValueError(f"no case analysis, derate or reset bound in {TOP}_func.sdc")
+        raise ValueError(f"no case analysis, derate or reset bound in {TOP}_func_model.sdc")
     for direction, name in ports:
         entry, delays = budget(limits, name, "func", direction)
         if entry is None:
