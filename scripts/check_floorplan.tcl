@@ -291,7 +291,7 @@ proc next_in_chain {net visited} {
       set pin [[$iterm getMTerm] getName]
       if {[scan_flop $master] && $pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]
