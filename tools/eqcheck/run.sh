@@ -63,6 +63,9 @@ if [ -n "${EQ_REGISTER_MAP:-}" ]; then
   done < "$EQ_REGISTER_MAP"
 fi
 
+# a cleared flop whose clear and set are both tied high is a plain register
+python3 "$here/tied_flops.py" "$work/in/net.v"
+
 lib_args=()
 for library in "${libraries[@]}"; do
   lib_args+=(--lib "$library")
