@@ -28,6 +28,7 @@ requirements, the plan with its section on that configuration, the earlier
 cases and the released specification, RTL, model, locked testbench, patches,
 flow and check scripts, with the configuration worked through at 20
 subcarriers in function, limits and budgets, added cases 39 to 41.
+Case 42 is a fault of the released reset found after release 1.5.
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it. The runs are those of the testbench (tb/cpr_tb.sv), which
 compares every output with the reference model in every cycle, unless
@@ -247,3 +248,8 @@ another check is named.
      - low
      - Figures corrected. The interface gives the lane pin pitch of each configuration and the integration notes that of ``cpr20``, and the specification gives the hold buffers of an inner channel (specification, Floorplan and clocking, Sizes and Regions).
      - the ``pin_pitch`` verdict of ``make check-floorplan`` on the final DEF of ``cpr20``: lane pins 0.144 um and phase pins 0.624 um apart, against the bound of three M5 tracks (0.144 um), and its bad input ``crowded_lane_pin`` (two tracks) caught; the hold buffers per channel of run pass-20, about 370 to 410 in each inner channel (368 to 413) and 207 and 232 at the ends of the SRAM row, 2,432 in all. The plan's figure of about 800 for an inner channel was an estimate of five buffers for each of the 80 live inputs of two SRAMs, and the measured count is about half of it
+   * - 42
+     - The reset's assertion is not synchronised. ``rst_n`` clears both synchroniser stages, and the second stage is the data of 39 registers without a clear in ``cpr16`` (five region registers, 32 port copies, and ``ready_q`` and ``out_valid_q`` of the configuration unit). A fall shortly before an edge reaches them at different times, so ``config_reset_q`` can take it while ``ready_q`` does not, and ``cfg_in_ready`` is then high in a cycle in which the parser is in reset. Lanes and ``phase_valid`` race alike, and the regions can enter reset a cycle apart. A zero-delay simulation cannot show it, and sign-off passed on a bound of the wire and a crossing entry that was true of the release alone.
+     - high
+     - ECO 3: the second stage loses its clear, so it takes the assertion at a clock edge and is the first stage's only load, and every region and port enters reset two cycles after ``rst_n`` falls (specification, Reset and Reset assertion (ECO 3)). Made in the metal layers of releases 1.2 and 1.5 as releases 1.7 and 1.8, and in the synthesis of ``cpr20``. The exceptions on ``rst_n`` end at the first stage's clear in mode ``func``, and the crossing entries name what each covers.
+     - ``make reset-check`` on gate netlists, which fails on release 1.1's synthesized and final netlists and on releases 1.2 and 1.5 (39 registers sample the cleared second stage) and passes on the three mended levels, with its two bad inputs caught; the patched testbench's entry, short-pulse and scan-mode checks, which fail on the unpatched RTL; sign-off of ``cpr16_eco3``, ``cpr16_1200_eco3`` and ``cpr20`` (runs eco-3 and reset-20)

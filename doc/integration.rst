@@ -16,8 +16,11 @@ subcarriers and eight register files, serves all sixteen lanes and is release
 `Release 1.2`_). Its top
 module ``cpr16`` holds ``cpr`` as ``u_core``, so every instance name inside
 it starts with ``u_core.``, and its views carry ``cpr16`` in their file names.
-``cpr20`` has 20 subcarriers and ten register files, for a chip with twenty
-lanes, and is to be release 1.6 (see `Twenty subcarriers (cpr20)`_).
+Releases 1.7 and 1.8 are releases 1.2 and 1.5 with ECO 3, which
+synchronises the assertion of the reset (see `Releases 1.7 and 1.8`_), and
+take their places in the chip. ``cpr20`` has 20 subcarriers and ten register
+files, for a chip with twenty lanes, and is to be release 1.6 (see `Twenty
+subcarriers (cpr20)`_).
 
 Figures for ``cpr`` come from the layout of run closure-12 (RTL eb3ddc0) and
 its whole sign-off run, and figures for ``cpr16`` from the layout of run
@@ -365,26 +368,85 @@ build/cpr16_1200_eco2/handoff with the same file names as those of release
    * - Power and static drop at the workload (estimates)
      - as release 1.4: SS 111.4 mW, 2.52% on VDD (15.9 mV) and 2.23% on VSS; TT 118.77 mW, 2.36% and 2.08%; FF 131.6 mW, 2.43% and 2.12%, each rail's worst point at ``clkbuf_leaf_1_clk`` as in release 1.4 (release build of release 1.5)
 
+Releases 1.7 and 1.8
+====================
+
+Releases 1.2 and 1.5 clear both stages of the reset synchroniser, and the
+registers behind the second stage can take a fall of ``rst_n`` at different
+edges, so a port can be ready for a cycle in which the logic behind it is in
+reset (specification, Reset assertion (ECO 3)). Release 1.7 is release 1.2
+with ECO 3, level ``cpr16_eco3``, and release 1.8 is release 1.5 with ECO 3,
+level ``cpr16_1200_eco3``. ECO 3 ties the second stage's clear inactive in
+the metal layers, so ``rst_n`` clears the first stage alone and every region
+and port enters reset at the same edge, two cycles after ``rst_n`` falls.
+``make handoff CONFIG=cpr16_eco3`` and ``make handoff CONFIG=cpr16_1200_eco3``
+write their views under build/cpr16_eco3/handoff and
+build/cpr16_1200_eco3/handoff with the file names of releases 1.2 and 1.5.
+
+.. list-table:: What changes for the chip from release 1.2 to 1.7 and from 1.5 to 1.8
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.7 and 1.8
+   * - Reset
+     - in reset from cycle ``c + 2`` when ``rst_n`` is low in cycle ``c``, one cycle later than before; a pulse with no rising edge gives one cycle in reset, not two; the release is unchanged (`Reset`_)
+   * - Ports, pins, pin order, outline, LEF abstract
+     - unchanged: sign-off's frozen check found no change in ports, pins, pin order or outline
+   * - Cells and layers
+     - none added, removed, moved or resized, fill included; the clear pin of ``u_core.u_reset.u_sync.second_q$_DFF_PN0_`` moved from the reset net to the tie-high net of its set, and the two nets were rerouted on M1 to M7; M8, M9, the vias above M7 and the supply grid are unchanged
+   * - Scan
+     - unchanged: both synchroniser flip-flops stay off the chains
+   * - Clock
+     - unchanged: no cell of the tree changed
+   * - Port timing and constraints
+     - the budgets of releases 1.2 and 1.5; in mode ``func`` the bound on ``rst_n`` ends at the first stage's clear (cpr_sync_func.sdc, cpr_1200_sync_func.sdc, and the views' SDC)
+   * - Hold kept for the parent
+     - release 1.2's +5.6 ps and release 1.5's +5.4 ps at FF in both modes (sign-off); at the second stage and the registers behind it +19.5 ps and +21.6 ps
+   * - Power and static drop
+     - unchanged: 112.95 mW at TT with 2.34% on VDD and 2.42% on VSS for release 1.7 (SS 2.61% and 2.63%, FF 2.27% and 2.38%), 118.77 mW with 2.36% and 2.08% for release 1.8, the figures of releases 1.2 and 1.5
+
 Twenty subcarriers (``cpr20``)
 ==============================
 
 Configuration ``cpr20`` is the block for a chip with twenty subcarrier
 equalizer lanes, at 889 ps, and is to be release 1.6 (specification, Twenty
-subcarriers (release 1.6)). It has the function of release 1.5, so
-``status`` bit 1 and ``loop_control`` bit 2 are in it from its first
-synthesis (interface specification, Levels). Its per-subcarrier registers
-run from 0x40 to 0x8F, and ``subcarriers`` (0x01) reads 20. The top module
-``cpr20`` holds ``cpr`` as ``u_core``, so every instance name inside it
-starts with ``u_core.``.
+subcarriers (release 1.6)). It has the function of release 1.5 with ECO 3, so
+``status`` bit 1, ``loop_control`` bit 2 and the synchronised reset
+assertion are in it from its synthesis (interface specification, Levels). Its
+per-subcarrier registers run from 0x40 to 0x8F, and ``subcarriers`` (0x01)
+reads 20. The top module ``cpr20`` holds ``cpr`` as ``u_core``, so every
+instance name inside it starts with ``u_core.``.
 
-Release 1.6 is not released yet. The views and figures below are those of
-the first full pass on the fixed outline (run pass-20), which gave
-``SIGNOFF PASS cpr20: 28 passed`` and passed every own check but has not
-been through a release run, and the die area is not yet a goal of the
-level's locked limits. Its final DEF is that of the trial of run trial-20
-byte for byte (SHA-256 ``20d99aca...``), so the power and drop that run
-took at SS and FF hold for it. The outline, pins and bump sites are fixed
-(specification, Floorplan and clocking, Sizes).
+Release 1.6 is not released yet, and the die area is not yet a goal of the
+level's locked limits. The level was laid out first without ECO 3 (run
+pass-20) and then again with it on the same outline (run reset-20), whose
+layout it has now. Run reset-20 gave ``SIGNOFF PASS cpr20: 28 passed`` and
+passed every own check, and has not been through a release run. Its final
+DEF has SHA-256 ``7e967cf9...``. The tables below that name run pass-20 are
+that layout's. Of them, the outline, pins, pin groups, bump sites and feed
+points hold for run reset-20 too. The figures that follow the cells and wires
+differ as this table gives, and the chip takes them from the views of run
+reset-20:
+
+.. list-table:: What run reset-20 changes for the chip from run pass-20
+   :header-rows: 1
+
+   * - Item
+     - Run reset-20
+   * - Reset
+     - in reset from cycle ``c + 2`` when ``rst_n`` is low in cycle ``c`` (`Reset`_)
+   * - Reference register of the port delays
+     - ``u_core.g_pair[6].u_column.delay_q[13]$_DFF_P_``
+   * - Clock latency from ``clk`` (``make clock-latency``)
+     - mean 222.3 ps at SS and 142.5 ps at FF; insertion 262.8 ps at an SRAM clock pin and skew 14.8 ps at SS
+   * - Port timing through the Liberty models
+     - within 0.66 ps of the flat block per port group at SS and FF
+   * - Scan
+     - 13,462 flip-flops in chains of 1,682 (chains 0 and 4) and 1,683; chains 0 and 4 do not invert, the others do
+   * - Power and drop (sign-off, estimates)
+     - SS 130.16 mW, 2.01% on VDD and 1.86% on VSS; TT 138.52 mW, 1.93% and 1.70%; FF 152.74 mW, 1.96% and 1.67%
+   * - Hold kept for the parent
+     - +5.6 ps at FF in both modes
 
 Views of the first full pass
 ----------------------------
@@ -844,9 +906,9 @@ have places on the chains. A later metal-only change of ``cpr20`` keeps every
 cell in place, as for release 1.4. The groups' places are in the final DEF
 and the hand-off netlist, and they are not yet tabulated in these notes.
 
-The clock gates, 40 in ``cpr20``, take ``scan_en`` on their test enable, and
-the two synchroniser flip-flops are on no chain, as in the other
-configurations (`Scan`_). The constraints of the two modes are
+The clock gates, 40 in ``cpr20``, take ``scan_en`` on their test enable. The
+synchroniser's second stage has no clear in ``cpr20`` and is a scan
+flip-flop on a chain, so the first stage alone is on no chain (`Scan`_). The constraints of the two modes are
 ``cpr20_func.sdc`` and ``cpr20_shift.sdc``.
 
 .. list-table:: Scan chains of ``cpr20``, run pass-20
@@ -2018,12 +2080,16 @@ covers only one, as VDD (125, 75) and VSS (100, 100) do. The points stand as
 Reset
 =====
 
-``rst_n`` is asynchronous and active low. It clears two flip-flops
-(``u_reset.u_sync``, or ``u_core.u_reset.u_sync`` in ``cpr16``,
-``DFFASRHQNx1_ASAP7_75t_R``) asynchronously, and the
-synchronised reset reaches every region through one register. Every other
-register resets synchronously, so ``clk`` must run while the block is in
-reset.
+``rst_n`` is asynchronous and active low. It clears the first flip-flop of
+the synchroniser (``u_core.u_reset.u_sync.first_q``, a
+``DFFASRHQNx1_ASAP7_75t_R``) asynchronously. The second stage
+has no clear and is that flip-flop's only load. In the levels with ECO 3 it
+is the released ``DFFASRHQNx1_ASAP7_75t_R`` with its clear tied high beside
+its set, and in ``cpr20`` a scan flip-flop. The synchronised reset reaches
+every region through one register and the ports through their own
+registers, all at the same edge. Every other register resets synchronously,
+so ``clk`` must run while the block is in reset. ``clk`` may stop low outside
+reset, and the block then keeps its state and outputs.
 
 .. list-table:: Reset timing (the specification, Reset)
    :header-rows: 1
@@ -2031,17 +2097,19 @@ reset.
    * - On ``rst_n``
      - In the block
    * - low at any time in cycle ``c``
-     - in reset from cycle ``c + 1``
+     - in reset from cycle ``c + 2``, or from ``c + 3`` for a fall that the second stage takes an edge late
    * - rises in cycle ``c`` before the edge that ends it, and stays high
      - cycle ``c + 3`` is cycle 0, the first cycle out of reset
 
 A release close to a rising edge can be taken one edge later by the
 synchroniser, so the chip should not count cycles from the release. It should
 wait for the ready ports instead. Whatever the length of the pulse, the block
-stays in reset for at least two cycles, because the synchroniser needs two
-edges after ``rst_n`` rises.
+stays in reset for at least one cycle. Releases 1.0 to 1.5 clear both stages,
+enter reset from cycle ``c + 1`` and stay in reset for at least two cycles,
+and their ports can take a fall of ``rst_n`` an edge apart from the logic
+behind them (specification, Reset).
 
-A pulse must be long enough to clear the synchroniser. The kit's SS Liberty
+A pulse must be long enough to clear the first stage. The kit's SS Liberty
 gives a minimum pulse width of 35 to 50 ps on their clear pin for transitions of
 5 to 40 ps, and 161 ps at a transition of 160 ps. The testbench applies pulses
 of a quarter cycle (222 ps) to the RTL and to the synthesized and final
@@ -2075,9 +2143,9 @@ every reset pulse at least 222 ps long.
 
 No port accepts a transfer in reset. A lane word accepted in cycle 0 is
 delivered, and a configuration header accepted in cycle 0 is decoded. Reset
-clears all state but the register file contents. In scan mode the region
-resets come from ``rst_n`` directly, while the port readies still follow the
-synchroniser, so the ports open two cycles after the logic behind them.
+clears all state but the register file contents. Scan mode differs at the
+entry and the release of reset, and its pulses must contain a rising edge of
+``clk`` (specification, Reset).
 
 Configuration master
 ====================
@@ -2126,7 +2194,8 @@ by placement, with 8,308 flip-flops in all in ``cpr``, 10,796 in ``cpr16`` relea
 The clock gates, 24 in ``cpr`` and 32 in ``cpr16``, take ``scan_en`` on their
 test enable, so every gated register shifts, and register file writes are
 blocked while ``scan_en`` is high. The two synchroniser flip-flops are on no
-chain, and the tester must hold ``rst_n`` steady while shifting.
+chain (in ``cpr20`` the first alone), and the tester must hold ``rst_n``
+steady while shifting.
 
 ASAP7 scan flip-flops have only an inverted output, so each flip-flop inverts
 the bit that it passes on. A chain inverts when its flip-flops and the

@@ -60,7 +60,7 @@ of ``phase_data``.
      - 16
      - 20
      - south
-     - low only while the block is in reset
+     - low while the block is in reset, and in scan mode from a cycle after the logic enters reset to two cycles after it leaves
    * - ``lane_data``
      - in
      - ``32N``
@@ -179,8 +179,9 @@ abstract of run pass-20 (specification, Floorplan and clocking, Sizes).
 Lane and phase links
 ====================
 
-A lane word is accepted at a rising edge at which ``lane_valid`` and
-``lane_ready`` are high. The block never stalls a lane: ``lane_ready`` is high
+In mode ``func`` a lane word is accepted at a rising edge at which
+``lane_valid`` and ``lane_ready`` are high. Scan mode differs at the release
+of reset (specification, Reset). The block never stalls a lane: ``lane_ready`` is high
 in every cycle out of reset. A cycle without a word is a gap. The phase for a
 word accepted in cycle ``a`` appears in cycle ``a + D + 16``. ``phase_valid``
 is high in every cycle out of reset, gaps and refills included, and the
@@ -288,8 +289,8 @@ Registers
 
 Each subcarrier ``k``, from 0 to ``N - 1``, has four registers at
 ``0x40 + 4k``. They span 0x40 to 0x6F in ``cpr``, 0x40 to 0x7F in ``cpr16``
-and 0x40 to 0x8F in ``cpr20``. Every address from ``0x40 + 4N`` to 0xFF is
-unmapped (0x90 to 0xFF in ``cpr20``), so a read of it returns 0 and a write
+and 0x40 to 0x8F in ``cpr20``. Every address from 0x0C to 0x3F and from
+``0x40 + 4N`` to 0xFF is unmapped (0x90 to 0xFF in ``cpr20``), so a read of it returns 0 and a write
 to it is ignored. A read that runs past ``0x3F + 4N`` returns the mapped
 words and 0 for the rest. In ``cpr20`` a read of four words from 0x8E returns
 ``r(19)`` 15:0, ``r(19)`` 23:16 and two words of 0.
@@ -323,8 +324,8 @@ words and 0 for the rest. In ``cpr20`` a read of four words from 0x8E returns
      - 0
      - ``r(k)`` 23:16 in 7:0
 
-Unused bits read 0 and are ignored on write. ``weight`` reads the weight by
-which the word leaving the line in the snapshot cycle is multiplied.
+Unused bits read 0 and are ignored on write. ``weight`` reads ``w(k, s)``
+for the snapshot cycle ``s``, whether or not that word is flagged.
 
 Levels
 ------
@@ -332,7 +333,9 @@ Levels
 Each configuration is built as one or more levels, and a level's registers
 are those of its configuration with the bits below. A level without the flag
 reads 0 in bit 1 of ``status``, and a level without the freeze reads 0 in
-bit 2 of ``loop_control`` and ignores a write to it.
+bit 2 of ``loop_control`` and ignores a write to it. The levels with ECO 3
+enter reset by the specification's rule (specification, Reset), and the
+others a cycle earlier, with the race that the specification describes.
 
 .. list-table::
    :header-rows: 1
@@ -343,10 +346,12 @@ bit 2 of ``loop_control`` and ignores a write to it.
      - Clock
      - ``status`` bit 1, ``freq_limit_seen``
      - ``loop_control`` bit 2, ``freeze``
+     - Reset assertion synchronised (ECO 3)
    * - ``cpr``
      - 1.0
      - 12
      - 889 ps
+     - no
      - no
      - no
    * - ``cpr16``
@@ -355,11 +360,13 @@ bit 2 of ``loop_control`` and ignores a write to it.
      - 889 ps
      - no
      - no
+     - no
    * - ``cpr16_eco1``
      - 1.2
      - 16
      - 889 ps
      - yes
+     - no
      - no
    * - ``cpr16_1200``
      - 1.3
@@ -367,11 +374,13 @@ bit 2 of ``loop_control`` and ignores a write to it.
      - 833 ps
      - yes
      - no
+     - no
    * - ``cpr16_1200_spare``
      - 1.4
      - 16
      - 833 ps
      - yes
+     - no
      - no
    * - ``cpr16_1200_eco2``
      - 1.5
@@ -379,10 +388,26 @@ bit 2 of ``loop_control`` and ignores a write to it.
      - 833 ps
      - yes
      - yes
+     - no
+   * - ``cpr16_eco3``
+     - 1.7
+     - 16
+     - 889 ps
+     - yes
+     - no
+     - yes
+   * - ``cpr16_1200_eco3``
+     - 1.8
+     - 16
+     - 833 ps
+     - yes
+     - yes
+     - yes
    * - ``cpr20``
      - 1.6, not yet released
      - 20
      - 889 ps
+     - yes
      - yes
      - yes
 
@@ -418,12 +443,12 @@ No cycle at a limit is lost between a read and its clear.
 Frequency freeze
 ----------------
 
-Release 1.5 (level ``cpr16_1200_eco2``) and level ``cpr20`` have bit 2 of
-``loop_control``, ``freeze``, which keeps ``f`` while ``theta`` goes on
-tracking. It serves a loop whose ``f`` has run to a limit after a large
+Releases 1.5 and 1.8 (levels ``cpr16_1200_eco2`` and ``cpr16_1200_eco3``)
+and level ``cpr20`` have bit 2 of ``loop_control``, ``freeze``, which keeps
+``f`` while ``theta`` goes on tracking. It serves a loop whose ``f`` has run to a limit after a large
 frequency step, where ``hold`` would stop the phase as well. No other level
 has the bit (`Levels`_), so there bit 2 reads 0 and is ignored on write.
-Release 1.2 (``cpr16_eco1``, 889 ps) does not have it.
+Releases 1.2 and 1.7 (``cpr16_eco1`` and ``cpr16_eco3``, 889 ps) do not have it.
 
 * Every write to 0x06 loads ``hold`` from bit 0 and ``freeze`` from bit 2. A
   1 in bit 1 clears the loop in the cycle in which that write takes effect,
@@ -457,7 +482,8 @@ read header accepted in cycle ``a`` returns the registers as they stand in
 cycle ``a + 3``, and its answer enters the 8-word answer queue at the end of
 cycle ``a + 5``. ``cfg_in_ready`` is high when the queued and pending answer
 words number 4 or fewer. The master must drain ``cfg_out`` without waiting for
-``cfg_in_ready``, because a full queue stops writes as well as reads.
+``cfg_in_ready``, because a full queue stops writes as well as reads. The
+master may withdraw or change a word until it is taken.
 
 Requests that meet
 ==================

@@ -107,8 +107,8 @@ decision-directed phase-error sums and an error energy.
 The words of each subcarrier pass through a programmable delay line that
 realigns the streams, then through a noise estimator that weights each
 subcarrier by its inverse noise variance. Two weighting multipliers per subcarrier and
-a combining tree form the common phase error ``e``, the weighted mean of all
-live errors. A second-order loop filter integrates ``e`` into a phase and a
+a combining tree form the common phase error ``e``, a weighted mean of the
+live errors (`Combining`_). A second-order loop filter integrates ``e`` into a phase and a
 frequency, and a residual tracker per subcarrier adds that subcarrier's own
 phase offset before the phase is returned.
 
@@ -232,8 +232,16 @@ divides by twice the weight sum:
 
 Here ``rnd(x, n)`` divides ``x`` by ``2**n`` and rounds to nearest with ties
 away from zero: ``sign(x) * floor((|x| + 2**(n-1)) / 2**n)``. ``e`` lies
-within -2047 to 2047 and is held in 12 bits. When every live subcarrier has
-the same error on both polarisations, ``e`` equals that error.
+within -2047 to 2047 and is held in 12 bits.
+
+``W`` counts every weight latched for the epoch, so while a subcarrier with a
+nonzero weight in use is flagged, ``e`` is smaller than the mean of the live
+errors by that weight's share, and the live trackers move. This lasts up to
+two epochs after a subcarrier falls silent (a gap, a refill after a write of
+``D``, or a disable), and for the ``D + 4`` cycles of a refill. ``e`` equals
+the common error, and every ``r(k)`` stays still, only while every
+subcarrier with a nonzero weight in use is live and has that error on both
+polarisations.
 
 Gain products
 -------------
@@ -274,8 +282,8 @@ same common error as ``theta``, one cycle later:
    r(k, t+10) = (r(k, t+9) + Go(k, t) - Ge(t)) mod 2**24   if word (k, t) is not flagged
    r(k, t+10) = r(k, t+9)                                   otherwise
 
-When every live subcarrier has the same error ``c`` on both polarisations,
-``e`` is ``c``, ``Go`` and ``Ge`` are equal, and every ``r(k)`` stays still.
+When ``e`` equals the common error of the live subcarriers (`Combining`_),
+``Go`` and ``Ge`` are equal and every ``r(k)`` stays still.
 
 Phase output
 ------------
@@ -346,15 +354,25 @@ The two spare cycles against the bound of 18 are kept for timing repair.
 Reset
 =====
 
-``rst_n`` is asynchronous and active low. It is synchronised by two flip-flops
-that it clears asynchronously, and the synchronised reset is distributed
-through one register to each region. Every region therefore enters and leaves
-reset in the same cycle.
+``rst_n`` is asynchronous and active low. It clears the first flip-flop of a
+two-stage synchroniser asynchronously. The second stage has no clear: it
+samples the first at every rising edge, so it takes both the assertion and
+the release at a clock edge, and it is the only register that samples the
+first stage. The synchronised reset is distributed through one register to
+each region, and the port registers sample the second stage at the same
+edge. Every region and every port therefore enters and leaves reset in the
+same cycle.
 
 * If ``rst_n`` is low at any time in cycle ``c``, the block is in reset in
-  cycle ``c + 1``.
+  cycle ``c + 2``. A fall so close to the edge that ends cycle ``c`` that the
+  second stage misses it there is taken at the next edge, and the block is
+  then in reset from cycle ``c + 3``.
 * If ``rst_n`` rises in cycle ``c``, before the edge that ends it, and stays
   high, then cycle ``c + 3`` is cycle 0, the first cycle out of reset.
+
+A pulse of ``rst_n`` from cycle ``c`` to cycle ``r`` thus holds the block in
+reset from cycle ``c + 2`` to cycle ``r + 2``, and a pulse that contains no
+rising edge of ``clk`` gives one cycle in reset.
 
 In reset, ``lane_ready``, ``phase_valid``, ``cfg_in_ready`` and
 ``cfg_out_valid`` are low, so no port accepts or delivers a transfer. Every
@@ -367,11 +385,25 @@ header and the answer queue is empty. ``phase_data`` and ``cfg_out_data`` are
 0 from the second cycle in reset.
 
 In cycle 0 every port is ready. A word accepted in cycle 0 is delivered, and a
-configuration header accepted in cycle 0 is decoded. In scan mode the region
-resets are taken from ``rst_n`` directly, while the port-side copies behind
-``lane_ready``, ``phase_valid``, ``cfg_in_ready`` and ``cfg_out_valid`` still
-follow the synchroniser, so the ports open two cycles after the logic behind
-them.
+configuration header accepted in cycle 0 is decoded.
+
+In scan mode the region resets are taken from ``rst_n`` directly at each
+rising edge, while the port registers behind ``lane_ready``, ``phase_valid``,
+``cfg_in_ready`` and ``cfg_out_valid`` still follow the synchroniser. The
+logic then enters reset a cycle before the ports close and leaves it two
+cycles before they open. The logic's cycle 0 is two cycles before the ports
+open, and each lane captures any word offered in those two cycles, although
+``lane_ready`` is low. In scan mode every pulse of ``rst_n`` must contain a
+rising edge of ``clk``, because a shorter pulse closes the ports for a cycle
+while the logic runs on.
+
+These rules hold for the levels with ECO 3 (`Reset assertion (ECO 3)`_) and
+for ``cpr20``. Releases 1.0 to 1.5 clear both stages of the synchroniser, so
+the block enters reset in cycle ``c + 1`` and a pulse with no rising edge
+gives two cycles in reset. Their port and region registers sample the
+cleared second stage, so they can take a fall of ``rst_n`` at different
+edges, and a port can be ready for a cycle in which its region is already in
+reset.
 
 Configuration
 =============
@@ -2023,6 +2055,111 @@ unless the proof's copy of the netlist gives the spare flop the RTL
 register's name. The stage writes that pair to eco2_registers.txt, and the
 proof takes it (tools/README.rst).
 
+Reset assertion (ECO 3)
+=======================
+
+Releases 1.0 to 1.5 clear both stages of the reset synchroniser, and the
+second stage drives, as data, registers that have no clear: the five region
+registers, the ``2N`` port copies behind ``lane_ready`` and ``phase_valid``,
+and ``ready_q`` and ``out_valid_q`` of the configuration unit, 39 registers
+in ``cpr16``. A fall of ``rst_n`` reaches them after their own wire and gate
+delays, so at the edge after a late fall some of them take the assertion and
+others do not. A port can then be ready for a cycle in which the logic
+behind it is in reset, the regions can enter reset a cycle apart, and each of
+these registers can go metastable. ECO 3 takes the clear off the second
+stage, which then samples the first at every edge, so that every register
+behind it samples a synchronous signal (`Reset`_). It is made in the metal
+layers of release 1.2 as level ``cpr16_eco3`` (release 1.7) and of release
+1.5 as level ``cpr16_1200_eco3`` (release 1.8), and ``cpr20`` is
+synthesized with it.
+
+Sources
+-------
+
+The change is a third patch, eco/reset_assert.patch, applied after ECO 1's
+patch (``cpr16_eco3``) or after ECO 1's and ECO 2's (``cpr16_1200_eco3`` and
+``cpr20``) to a copy of the frozen sources. In ``cpr_reset_sync`` the second
+stage becomes a plain register. The model's synchroniser follows it, and the
+testbench checks in every cycle of every run that the ports are closed in
+exactly the cycles in which the model is in reset, two cycles after ``rst_n``
+was low. The run ``reset`` adds the entry: a lane word and a configuration
+header offered in the cycle after ``rst_n`` falls are taken and handled, and
+every port is closed in the cycle after that. The run ``short_reset`` checks
+that a pulse with no rising edge gives one cycle in reset, and the scan-mode
+part checks its entry and release offsets. These runs fail on the unpatched
+RTL.
+
+Netlist edit
+------------
+
+In both released netlists the second stage is a ``DFFASRHQNx1_ASAP7_75t_R``
+whose ``SETN`` is on the net of a ``TIEHIx1_ASAP7_75t_L`` that also holds the
+first stage's ``SETN``. The edit moves its ``RESETN`` from the buffered
+``rst_n`` net to that tie net, so the cell stays where it is, off the scan
+chains, and acts as a plain register. No cell is added, removed, moved or
+resized. eco/eco3.tcl finds the cell by name, refuses any other master or a
+set pin on anything but one tie-high cell, makes the move on the released
+database, and routes the two nets whose pins changed on M1 to M7. Hold at FF
+is then read in each mode on the extracted wires, over the whole block and at
+the second stage and every register behind it.
+
+Constraints and crossings
+-------------------------
+
+The levels with ECO 3 use constraints of their own (cpr_sync_* at 889 ps and
+cpr_1200_sync_* at 833 ps), equal to the released ones but for ``rst_n``. In
+mode ``func`` the bound and the missing hold check of ``rst_n`` end at the
+first stage's ``RESETN``, the only pin that it reaches there. In mode
+``shift`` it still feeds the region registers through the scan bypass and
+keeps the released exceptions. Synthesis reads the released functional
+constraints, in which ``rst_n`` is a reset input. The reset crossing names the
+first stage as its only receiver. Each region register's bypass gate is
+synthesized as one ``OA222`` that takes ``rst_n`` on two inputs and is, with
+``scan_mode`` low, the second stage's output alone. The crossing search
+propagates constants but does not simplify the gate, so it finds a path from
+``rst_n`` to the five region registers, which a second entry lists with that
+reason.
+
+Reset check
+-----------
+
+``make reset-check`` (scripts/reset_assertion.py) reads a gate-level netlist
+with the slow corner's Liberty, holds ``scan_mode`` and ``scan_en`` at 0, and
+works out for each gate whether an input can move its output with the others
+as they are. It fails unless ``rst_n`` reaches no data, scan, enable or clock
+pin of a register, and each register that ``rst_n`` clears is sampled by at
+most one register that it does not clear. On the synthesized and final
+netlists of release 1.1, and the final netlists of releases 1.2 and 1.5, the
+second stage is sampled by the 39 registers and the check fails. On the
+netlists with ECO 3 ``rst_n`` clears one register, the first stage, whose only
+load is the second. Its bad inputs (``make reset-check-fault``) are release
+1.1's synthesized netlist, and the same netlist with ``scan_mode`` free, where
+``rst_n`` reaches the five region registers. The check reads structure only:
+it does not judge recovery and removal timing, which the timing checks do,
+and it judges each gate alone, so logic that splits and rejoins across gates
+can make it fail a correct netlist but not pass a faulty one.
+
+Sign-off
+--------
+
+Levels ``cpr16_eco3`` and ``cpr16_1200_eco3`` include the locked limits of
+``cpr16`` and ``cpr16_1200`` unchanged. Their frozen checks take the final
+DEF of release 1.2 or 1.5 as the start and keep ports, pins, pin order,
+outline, base layers and clock tree, and the layers M8, M9, V7, V8 and V9.
+
+.. list-table:: Goals of ``cpr16_eco3`` and ``cpr16_1200_eco3``
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0 each
+     - a change in the metal layers keeps every cell, fill included
+   * - ``nets_rerouted``
+     - 2 to 5
+     - the reset net that loses the pin and the tie net that takes it, and up to three neighbours that the router moves beside them
+
 Twenty subcarriers (release 1.6)
 ================================
 
@@ -2036,17 +2173,19 @@ laid out with spare groups from its first placement, so that it can serve as
 a tape-out base for changes in the metal layers. Release 1.6 will be this
 level's layout with its hand-off views. The trial synthesis, floorplan,
 placement and drop of run trial-20 fixed the outline, and run pass-20 is the
-first full pass on it, whose final DEF equals the trial's. Each figure of
-this section names its run.
+first full pass on it, whose final DEF equals the trial's. Run reset-20 laid
+the level out again on the same outline with ECO 3's patch (`Reset assertion
+(ECO 3)`_), and its layout is the level's now. Each figure of this section
+names its run.
 
 Sources
 -------
 
 ``make`` builds ``cpr20`` from a copy of the RTL, model and testbench under
-build/cpr20/src, patched with eco/freq_limit_seen.patch and then
-eco/loop_freeze.patch, as for releases 1.2 to 1.5. ``status`` bit 1 and
-``loop_control`` bit 2 are therefore in the netlist from its first synthesis,
-and no netlist edit is made. The committed RTL, model and testbench stay as
+build/cpr20/src, patched with eco/freq_limit_seen.patch, eco/loop_freeze.patch
+and eco/reset_assert.patch, the patches of the ECO levels. ``status`` bit 1,
+``loop_control`` bit 2 and the synchronised reset assertion are therefore in
+the netlist from its synthesis, and no netlist edit is made. The committed RTL, model and testbench stay as
 they are.
 
 The parameterised RTL and model had not run at 20 subcarriers before this
@@ -2057,8 +2196,9 @@ the patched design reaches 512 of 512 lines and 219 of 219 branches
 would be fixed by a third patch in eco/, applied after the two released
 patches to the copy of ``cpr20`` alone, with the failing run as its reason. A
 change to the shared RTL would resynthesize ``cpr`` and ``cpr16`` and break
-the edits of the two ECO levels, which are tied to their start netlists
-(Design review, case 40). No third patch was needed.
+the edits of the ECO levels, which are tied to their start netlists
+(Design review, case 40). No patch was needed for 20 alone. The reset
+repair, ECO 3's patch, serves every level that a chip takes.
 
 Function at twenty subcarriers
 ------------------------------

@@ -12,6 +12,15 @@ closure work behind them are in the run record of closure-12. Sign-off's
 drc sample was drawn 20 times on this layout, and the draws covered all 204
 windows without a marker.
 
+Release 1.0 keeps a fault of the reset found after release 1.5. ``rst_n``
+clears both stages of the synchroniser, and the second stage feeds, as data,
+the region registers, the port copies and the configuration port registers,
+which have no clear. A fall of ``rst_n`` shortly before an edge can reach some
+of them in time and others not, so a port can be ready for a cycle in which
+the logic behind it is in reset, and the regions can enter reset a cycle apart
+(specification, Reset assertion (ECO 3)). No chip takes release 1.0, and it
+gets no new layout. ``make reset-check`` fails on its netlist.
+
 Release run
 ===========
 

@@ -5,6 +5,12 @@ Release 1.1
 Release 1.1 is the ``cpr16`` layout of run closure-16, the configuration with
 sixteen subcarriers and eight register files. ``cpr`` stays at release 1.0.
 
+Release 1.1 keeps the reset fault of releases 1.0 to 1.5: ``rst_n`` clears
+both synchroniser stages, and 39 registers without a clear sample the second,
+so they can take a fall of ``rst_n`` at different edges (specification, Reset
+assertion (ECO 3)). No chip takes release 1.1, and it gets no new layout.
+``make reset-check`` fails on its synthesized and final netlists.
+
 ``make signoff CONFIG=cpr16 THREADS=8 SIGNOFF_RUN_FLAGS="-j 8"`` built it from
 a fresh clone at commit ccca325 with an empty build folder, in 93 minutes.
 The commit holds the locked limits with the outline as a die-area goal of

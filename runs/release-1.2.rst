@@ -6,6 +6,13 @@ Release 1.2 is ``cpr16`` with ECO 1, the frequency-limit flag, made on the
 routed database of release 1.1 (run eco-1). ``cpr`` stays at release 1.0 and
 ``cpr16`` without the flag at release 1.1.
 
+Release 1.2 keeps the reset fault of releases 1.0 to 1.5: ``rst_n`` clears
+both synchroniser stages, and 39 registers without a clear sample the second,
+so they can take a fall of ``rst_n`` at different edges (specification, Reset
+assertion (ECO 3)). Release 1.7 is release 1.2 with ECO 3, which mends it in
+the metal layers, and takes its place in the chip. ``make reset-check`` fails
+on release 1.2's final netlist.
+
 ``make signoff CONFIG=cpr16_eco1 THREADS=8 SIGNOFF_RUN_FLAGS="-j 8"`` built
 it from a fresh clone at commit 43baa72 with an empty build folder, in
 95 minutes (CI of the same commit and the extra DRC draw ran beside it). The run first rebuilt release 1.1 as its own

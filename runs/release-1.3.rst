@@ -16,6 +16,11 @@ same clone, ``make gds CONFIG=cpr16_eco1`` and ``make gds`` rebuilt the DEFs of
 releases 1.1 (7ab3c80e...), 1.2 (d16c78ee...) and 1.0 (9468fdf7...) byte for
 byte.
 
+Release 1.3 keeps the reset fault of releases 1.0 to 1.5: ``rst_n`` clears
+both synchroniser stages, and 39 registers without a clear sample the second,
+so they can take a fall of ``rst_n`` at different edges (specification, Reset
+assertion (ECO 3)). No chip takes release 1.3, and it gets no new layout.
+
 Targets and results
 ===================
 

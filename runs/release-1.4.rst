@@ -21,6 +21,12 @@ build. On the same clone, ``make gds`` for ``cpr``, ``cpr16``,
 byte for byte, with the spare insertion in the shared placement stage and the
 spare settings in the shared flow settings.
 
+Release 1.4 keeps the reset fault of releases 1.0 to 1.5: ``rst_n`` clears
+both synchroniser stages, and 39 registers without a clear sample the second,
+so they can take a fall of ``rst_n`` at different edges (specification, Reset
+assertion (ECO 3)). No chip takes release 1.4, and it gets no new layout;
+release 1.8 mends the fault on release 1.5, which is built on it.
+
 Targets and results
 ===================
 

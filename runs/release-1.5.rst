@@ -18,6 +18,13 @@ after 62 minutes (3,731 s), with DRC draws of run eco-2's build going on beside 
 that of run eco-2. ``make release CONFIG=cpr16_1200_eco2`` then ran the
 release run on the same build.
 
+Release 1.5 keeps the reset fault of releases 1.0 to 1.5: ``rst_n`` clears
+both synchroniser stages, and 39 registers without a clear sample the second,
+so they can take a fall of ``rst_n`` at different edges (specification, Reset
+assertion (ECO 3)). Release 1.8 is release 1.5 with ECO 3, which mends it in
+the metal layers, and takes its place in the chip. ``make reset-check`` fails
+on release 1.5's final netlist.
+
 A fresh clone at commit 2ed0738, with its own empty build folder, rebuilt by
 ``make gds`` the DEFs of releases 1.0 (``cpr``, 9468fdf7..., 159 s), 1.1
 (``cpr16``, 7ab3c80e..., 253 s), 1.2 (``cpr16_eco1``, d16c78ee..., 124 s)
