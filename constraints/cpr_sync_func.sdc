@@ -52,8 +52,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # rst_n is asynchronous, and with scan_mode low it reaches one pin, the clear of the synchroniser's first
 # stage, so it gets a bound to that pin instead of an input delay
-set reset_clear [get_pins {*u_reset.u_sync.first_q*/RESETN}]
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to $reset_clear
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {*u_reset.u_sync.first_q*/RESETN}]
 # A release inside the stage's removal window is taken at that edge or the next one. The second stage,
 # which rst_n does not clear, is the stage's only load, and it passes either outcome on at a clock edge.
-set_false_path -hold -from [get_ports rst_n] -to $reset_clear
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {*u_reset.u_sync.first_q*/RESETN}]
