@@ -2444,8 +2444,13 @@ an empty build folder. ``make gds`` wrote the final DEFs of releases 1.0 to
 1.5 byte for byte (SHA-256 ``9468fdf7...``, ``7ab3c80e...``,
 ``d16c78ee...``, ``01782809...``, ``0334e9a5...`` and ``4967ddcc...``), and
 in the same clone the frozen checks of ``cpr16_eco1`` (7 of 7 items) and
-``cpr16_1200_eco2`` (11 of 11) passed (run pass-20). No third patch in eco/
-was needed, so no shared RTL changed.
+``cpr16_1200_eco2`` (11 of 11) passed (run pass-20). No patch was needed for
+20 alone, so no shared RTL changed. ECO 3's patch, which serves every level
+that a chip takes, is applied to the copy of ``cpr20`` after the two released
+patches, and run reset-20 laid the level out again with it. The layout
+scripts did not change for it, and a fresh clone of commit 55790e7 rebuilt
+the final DEFs of releases 1.1, 1.2, 1.4 and 1.5 on the way to the ECO 3
+levels byte for byte (run eco-3).
 
 Test
 ====

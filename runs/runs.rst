@@ -212,12 +212,33 @@ those figures are estimates.
      - 0 (router); sign-off drc 0 in 66 of 330 windows
      - 12,065.0
      - 83,211
+   * - `eco-3 <eco-3.rst>`_
+     - 16 at 889 and 833 ps
+     - ECO 3 in the metal layers on the databases of releases 1.2 and 1.5: routed GDS, hand-off views
+     - +11.4 and +12.5, sign-off +19.4 and +20.2
+     - 0
+     - stage +5.7 and +6.2 per mode, sign-off +5.6 and +5.4
+     - 0
+     - 0 (router); sign-off drc 0, the changed windows drawn
+     - 9,679.5 and 9,802.3
+     - 66,737 and 69,744
+   * - `reset-20 <reset-20.rst>`_
+     - 20 at 889 ps, spare cells
+     - laid out again with ECO 3's patch: routed GDS, hand-off views, sign-off in both modes
+     - +27.7, sign-off +36.3
+     - 0
+     - +5.7, sign-off +5.6
+     - 0
+     - 0 (router); sign-off drc 0 in 66 of 330 windows
+     - 12,030.0
+     - 84,904
 
 The release records, `Release 1.0 <release-1.0.rst>`_ for the layout of
 closure-12, `Release 1.1 <release-1.1.rst>`_ for that of closure-16,
 `Release 1.2 <release-1.2.rst>`_ for that of eco-1, `Release 1.3
 <release-1.3.rst>`_ for that of closure-1200, `Release 1.4
-<release-1.4.rst>`_ for that of spare-1 and `Release 1.5 <release-1.5.rst>`_
-for that of eco-2, hold the release runs,
+<release-1.4.rst>`_ for that of spare-1, `Release 1.5 <release-1.5.rst>`_
+for that of eco-2, and `Release 1.7 <release-1.7.rst>`_ and `Release 1.8
+<release-1.8.rst>`_ for those of eco-3, hold the release runs,
 the views' checksums, the bad inputs run on each released build and, from
 1.1 on, the DRC draws.
