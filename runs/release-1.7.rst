@@ -14,8 +14,9 @@ build folder emptied at the start of the work. That build rebuilt release 1.1
 and release 1.2 byte for byte (``7ab3c80e...``, ``d16c78ee...``), made the
 change and streamed the GDS; the final DEF has SHA-256
 ``5427a6d0104ba2a666f5ee15faebf38cff3f632484c8aa4ad660f8414491d9c6``. A
-fresh clone of commit 55790e7 with its own empty build folder rebuilt the
-same DEF byte for byte with ``make gds``. The whole sign-off run with
+fresh clone of commit eb91dbb with its own empty build folder rebuilt the
+same DEF byte for byte with ``make gds``, and with ``make handoff`` the same
+Liberty models, SDC files and LEF as the table below. The whole sign-off run with
 ``--record`` passed on it (``SIGNOFF PASS cpr16_eco3: 29 passed``), and
 ``make release CONFIG=cpr16_eco3`` then ran the release run on the same
 build. Unlike releases 1.0 to 1.5, the release was not built by ``make

@@ -15,8 +15,9 @@ the build folder emptied at the start of the work. That build rebuilt
 releases 1.4 and 1.5 byte for byte (``0334e9a5...``, ``4967ddcc...``), made
 the change and streamed the GDS; the final DEF has SHA-256
 ``29da8130968025c8410c92d7fde4bb5405883b796dcbbfbc88651a470ffa1936``. A
-fresh clone of commit 55790e7 with its own empty build folder rebuilt the
-same DEF byte for byte with ``make gds``. The whole sign-off run with
+fresh clone of commit eb91dbb with its own empty build folder rebuilt the
+same DEF byte for byte with ``make gds``, and with ``make handoff`` the same
+Liberty models, SDC files and LEF as the table below. The whole sign-off run with
 ``--record`` passed on it (``SIGNOFF PASS cpr16_1200_eco3: 29 passed``), and
 ``make release CONFIG=cpr16_1200_eco3`` then ran the release run on the same
 build. Unlike releases 1.0 to 1.5, the release was not built by ``make

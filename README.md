@@ -108,16 +108,16 @@ other figure of the table above holds for releases 1.7 and 1.8 as for 1.2 and
 | 1.3 | `cpr16_1200`, `cpr16` at 833 ps | `SIGNOFF PASS cpr16_1200: 29 passed` | 75a8da0 | 49c6898 | 01782809... | Release 1.3, closure-1200, pass-1200, trial-1200 |
 | 1.4 | `cpr16_1200_spare`, release 1.3 with 66 spare groups | `SIGNOFF PASS cpr16_1200_spare: 29 passed` | c0c292f | ccb14a0 | 0334e9a5... | Release 1.4, spare-1, spare-trial |
 | 1.5 | `cpr16_1200_eco2`, release 1.4 with ECO 2 in the metal layers | `SIGNOFF PASS cpr16_1200_eco2: 30 passed` | e887085 | ce3b7c5 | 4967ddcc... | Release 1.5, eco-2 |
-| 1.7 | `cpr16_eco3`, release 1.2 with ECO 3 in the metal layers | `SIGNOFF PASS cpr16_eco3: 30 passed` | 55790e7 | 80e9718 | 5427a6d0... | Release 1.7, eco-3 |
-| 1.8 | `cpr16_1200_eco3`, release 1.5 with ECO 3 in the metal layers | `SIGNOFF PASS cpr16_1200_eco3: 30 passed` | 55790e7 | 80e9718 | 29da8130... | Release 1.8, eco-3 |
+| 1.7 | `cpr16_eco3`, release 1.2 with ECO 3 in the metal layers | `SIGNOFF PASS cpr16_eco3: 30 passed` | eb91dbb | 80e9718 | 5427a6d0... | Release 1.7, eco-3 |
+| 1.8 | `cpr16_1200_eco3`, release 1.5 with ECO 3 in the metal layers | `SIGNOFF PASS cpr16_1200_eco3: 30 passed` | eb91dbb | 80e9718 | 29da8130... | Release 1.8, eco-3 |
 
 Releases 1.0 to 1.5 were each built by `make signoff` from a fresh clone
 with an empty build folder and passed the sign-off command's release run on
 the same layout. Releases 1.7 and 1.8 were built step by step in the
 project's checkout from an empty build folder (`make gds`, the whole sign-off
 run with `--record`, the own checks, the views and the release run), and a
-fresh clone of commit 55790e7 rebuilt their final DEFs byte for byte with
-`make gds`. Release 1.6 is reserved for `cpr20`. On the clone of release 1.4, `make gds` for `cpr`, `cpr16`,
+fresh clone of commit eb91dbb rebuilt their final DEFs, Liberty models, SDC
+files and LEFs byte for byte with `make gds` and `make handoff`. Release 1.6 is reserved for `cpr20`. On the clone of release 1.4, `make gds` for `cpr`, `cpr16`,
 `cpr16_eco1` and `cpr16_1200` also rebuilt the DEFs of releases 1.0 to 1.3
 byte for byte, and from a clone of release 1.5's tree `make gds` rebuilt
 those of releases 1.0 to 1.3 again and `make signoff CONFIG=cpr16_1200_eco2`
@@ -314,9 +314,10 @@ patched sources, netlist and layout under build/cpr20.
 | `make check-spares`, `spare-faults`, `spare-table` (`CONFIG=cpr16_1200_spare`, `cpr16_1200_eco2` or `cpr20`) | the spare check on a stage's database (`SPARE_STAGE=4_global_place`, `6_cts` or `final`; with ECO 2's connection list on its final layout), its bad inputs, and the integration notes' table of groups |
 | `make picture` | the layout picture |
 
-On a fresh clone of commit 244e689 with an empty HOME, `.ci/run` ended on
-`58 passed, 0 failed` in 33 minutes (1,957 s), beside two equivalence proofs
-and a release run on the same machine. It runs the sources, bench, coverage
+On a fresh clone of commit eb91dbb with an empty HOME, `.ci/run` ended on
+`58 passed, 0 failed` in 32 minutes (1,919 s), beside a fresh-clone rebuild of
+both ECO 3 levels and their views on the same machine (244e689 had passed the
+same 58 in 33 minutes). It runs the sources, bench, coverage
 and mutants of each configuration, the flow through global placement with
 its equivalence proof, early sign-off run and floorplan check for `cpr`,
 `cpr16`, `cpr16_1200`, `cpr16_1200_spare` and `cpr20`, the early runs of
