@@ -117,6 +117,16 @@ at ``rebuffer2246`` near the east edge for VSS. The twelve bench runs at 20
 pass with the entry, short-pulse and scan-mode checks, 512 of 512 lines and
 219 of 219 branches, and mutants 30 of 30 and 20 of 20.
 
+Path classes
+============
+
+``make class-timing`` on sign-off's SS parasitics of this layout: half sums
++46.0 ps (``column_sum_q`` of pair 6 into ``east_q``), configuration bus
++126.3 ps, broadcasts into the quarter points +497.6 ps and into the trackers
++56.5 ps (``u_bcast_west.ge_q`` into ``g_sub[6]``'s ``acc_q``), against
++46.8, +74.7, +460.5 and +40.5 ps in run pass-20. No class is short of
+889 ps, and the worst path stays an estimator's logic depth.
+
 Not checked or open
 ===================
 
@@ -125,5 +135,3 @@ Not checked or open
   that this one replaces.
 * The outline's die-area goal is not yet in the locked limits, and no release
   run was made.
-* The class timing of run pass-20 (``make class-timing``) was not read again
-  on this layout.

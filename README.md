@@ -272,8 +272,7 @@ check.
   that run reset-20 replaces.
 - Sign-off's ir check cannot run on a placed DEF (it stops at extraction), so
   the drop that fixed the outline was taken on the trial's routed layout.
-- The hand-off check's seven bad inputs were not run on `cpr20`, and the class
-  timing of run pass-20 was not read again on this layout.
+- The hand-off check's seven bad inputs were not run on `cpr20`.
 - Sign-off's RTL comparison rests on 20,000 random cycles for 2,032 of 41,876
   compare points, and scan capture cycles are not simulated, as for the
   released levels.
