@@ -130,8 +130,15 @@ Path classes
 Not checked or open
 ===================
 
-* DRC was drawn by the whole run's sample alone, 66 of the 330 windows; the
-  196 windows that run pass-20 reached over five draws belong to the layout
-  that this one replaces.
+* DRC: beside the whole run's draw, seeds 1 to 6 were drawn with ``signoff
+  run signoff/cpr20.toml --only drc --seed N``, each with its own ``--out``.
+  Every draw passed with no judged marker (27,408 to 28,722 markers in 13
+  stock rules a draw), and scripts/drc_windows.py counted 223 of the 330
+  windows reached (runs/drc-windows-reset20.csv); 107 are not drawn. The
+  script placed two of seed 6's 66 cut files in one window and flags that
+  draw for it. The windows that run pass-20 reached belong to the layout
+  that this one replaces (runs/drc-windows-20.csv).
+* The hand-off check's seven bad inputs ran on this layout's views and were
+  all caught.
 * The outline's die-area goal is not yet in the locked limits, and no release
   run was made.

@@ -254,25 +254,26 @@ CONFIG=cpr20` on that build.
 | Loop registers | close at 889 ps with no retiming | `theta_q` +34.0 ps, `freq_q` +102.4 ps, `acc_q` +42.0 ps (placement estimate of wires), each bit kept by name, no exception |
 | Cells | about 75,500 synthesized, at most 151,000 | 74,823 synthesized, 84,904 placed with 1,328 spare cells |
 | Spare cells | every standard cell within 25 um of a group | 83 groups, largest distance 20.8 um on the final layout, a group in `u_cfg`, `u_regs` and `u_loop` |
-| DRC | no marker beyond a stock block's | none in the whole run's 66 of 330 windows |
+| DRC | no marker beyond a stock block's | none in 223 of 330 windows over seven draws (runs/drc-windows-reset20.csv), 66 of them in the whole run's |
 | Hand-off views | usable alone at the integrator's | read alone at SS and FF; Liberty models within 0.66 ps of the flat block per port group; 1,078 LEF pins match |
 
 Closed for `cpr20`: the bench at 20 (twelve runs bit-exact with the reset
 checks, 512 of 512 lines and 219 of 219 branches, mutants 30 of 30 and 20 of
 20 with no survivor), the trial and the fixed outline, the bump map for five
 couples, the reset repair, and the layout of run reset-20 with every own
-check.
+check, its class timing and the hand-off check's seven bad inputs (all
+caught).
 
 ## Open for `cpr20`
 
 - Closure and release 1.6: the die area is not yet a goal of the level's
   locked limits, and no release run (`signoff run --release`) was made.
-- DRC was drawn on the new layout by the whole run's sample alone, 66 of the
-  330 windows; the 196 windows that run pass-20 reached belong to the layout
-  that run reset-20 replaces.
+- DRC was drawn clean on 223 of the 330 windows of the new layout over seven
+  draws; 107 windows are not drawn. In the seventh draw the window script
+  placed two of the 66 cut files in one window, so it counts that draw as 65
+  windows and flags it.
 - Sign-off's ir check cannot run on a placed DEF (it stops at extraction), so
   the drop that fixed the outline was taken on the trial's routed layout.
-- The hand-off check's seven bad inputs were not run on `cpr20`.
 - Sign-off's RTL comparison rests on 20,000 random cycles for 2,032 of 41,876
   compare points, and scan capture cycles are not simulated, as for the
   released levels.
