@@ -229,7 +229,7 @@ those figures are estimates.
      - 0
      - +5.7, sign-off +5.6
      - 0
-     - 0 (router); sign-off drc 0 in 66 of 330 windows
+     - 0 (router); sign-off drc 0 in 223 of 330 windows over seven draws
      - 12,030.0
      - 84,904
 
