@@ -180,10 +180,11 @@ Lane and phase links
 ====================
 
 In mode ``func`` a lane word is accepted at a rising edge at which
-``lane_valid`` and ``lane_ready`` are high. Scan mode differs at the release
-of reset (specification, Reset). The block never stalls a lane: ``lane_ready`` is high
-in every cycle out of reset. A cycle without a word is a gap. The phase for a
-word accepted in cycle ``a`` appears in cycle ``a + D + 16``. ``phase_valid``
+``lane_valid`` and ``lane_ready`` are high. Scan mode differs at the entry
+and the release of reset (specification, Reset). The block never stalls a
+lane: ``lane_ready`` is high in every cycle out of reset. A cycle without a
+word is a gap. The phase for a word accepted in cycle ``a`` appears in cycle
+``a + D + 16``. ``phase_valid``
 is high in every cycle out of reset, gaps and refills included, and the
 derotator takes a phase in every cycle. The phase return has no ready.
 

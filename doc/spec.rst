@@ -236,9 +236,11 @@ within -2047 to 2047 and is held in 12 bits.
 
 ``W`` counts every weight latched for the epoch, so while a subcarrier with a
 nonzero weight in use is flagged, ``e`` is smaller than the mean of the live
-errors by that weight's share, and the live trackers move. This lasts up to
-two epochs after a subcarrier falls silent (a gap, a refill after a write of
-``D``, or a disable), and for the ``D + 4`` cycles of a refill. ``e`` equals
+errors by that weight's share, and the live trackers move. When the last live
+word of a subcarrier leaves its line in cycles ``B(n) - 32`` to
+``B(n) - 1``, its weight stays in use until cycle ``B(n+2) - 1``, so this
+lasts up to 95 cycles after the subcarrier falls silent (a gap, the
+``D + 4`` cycles of a refill after a write of ``D``, or a disable). ``e`` equals
 the common error, and every ``r(k)`` stays still, only while every
 subcarrier with a nonzero weight in use is live and has that error on both
 polarisations.
