@@ -184,9 +184,9 @@ In mode ``func`` a lane word is accepted at a rising edge at which
 and the release of reset (specification, Reset). The block never stalls a
 lane: ``lane_ready`` is high in every cycle out of reset. A cycle without a
 word is a gap. The phase for a word accepted in cycle ``a`` appears in cycle
-``a + D + 16``. ``phase_valid``
-is high in every cycle out of reset, gaps and refills included, and the
-derotator takes a phase in every cycle. The phase return has no ready.
+``a + D + 16``. ``phase_valid`` is high in every cycle out of reset, gaps
+and refills included, and the derotator takes a phase in every cycle. The
+phase return has no ready.
 
 Configuration packets
 =====================
